@@ -1,0 +1,186 @@
+import unittest
+
+from checks import StateChecker, check_trace
+from traffic import backlogged_rate
+from wfq_model import BINS, NODES, Slice, make_desc
+
+
+class Harness:
+
+    def __init__(self, **options):
+        self.model = Slice(**options)
+        self.checker = StateChecker(self.model)
+        self.events = []
+        self.served = []
+        self.failures = []
+
+    # tags given here stand for tags formed earlier, before V moved
+    def put(self, desc, tag):
+        self.events.append((self.model.cycle, "enq", desc))
+        return self.model.append(desc, tag)
+
+    def cycle(self, pull=True, offer=None):
+        accepted, out = self.model.step(offer, pull)
+        if accepted:
+            self.events.append((self.model.cycle - 1, "enq", offer))
+        if out is not None:
+            self.events.append((self.model.cycle - 1, "deq", out))
+            self.served.append(out)
+        self.failures += self.checker.check()
+        return accepted, out
+
+    def drain(self, limit=100000):
+        for _ in range(limit):
+            if self.model.is_empty():
+                break
+            self.cycle()
+        self.failures += check_trace(self.events, self.model.limit)
+
+
+class MigrationRate(unittest.TestCase):
+
+    def test_level2_descriptors_move_once(self):
+        figures = backlogged_rate(flows=512, length=64, weight=65535, gran=13)
+        self.assertLess(figures["moves_per_descriptor"], 1.05)
+        self.assertGreater(figures["dequeue_rate"], 0.95)
+
+    # few backlogged flows leave one descriptor per level-1 bin, and every level-1 step costs a pull
+    @unittest.expectedFailure
+    def test_single_flow_with_one_level1_bin_per_descriptor(self):
+        figures = backlogged_rate(flows=1, length=64, weight=8192, gran=13)
+        self.assertGreaterEqual(figures["dequeue_rate"], 0.75)
+
+
+class FreedNodes(unittest.TestCase):
+
+    def test_one_node_freed_a_cycle_and_store_bound(self):
+        harness = Harness(gran=13)
+        model = harness.model
+        for handle in range(1, model.limit + 40):
+            harness.cycle(pull=False, offer=make_desc(handle % 7, 1500, handle))
+        self.assertEqual(model.held, model.limit)
+        self.assertEqual(model.held + 3 * BINS, NODES)
+        before = model.stats["dequeue"]
+        cycles = 0
+        while not model.is_empty():
+            harness.cycle()
+            cycles += 1
+        harness.drain()
+        self.assertEqual(harness.failures, [])
+        self.assertEqual(model.stats["dequeue"] - before, model.limit)
+        self.assertGreaterEqual(cycles, model.limit)
+
+
+class StrandedLevel1(unittest.TestCase):
+
+    def level2_pair(self, harness):
+        first = make_desc(1, 64, 1)
+        second = make_desc(2, 64, 2)
+        harness.put(first, (1 << 25) + (10 << 19))
+        harness.put(second, (1 << 25) + (2 << 19))
+        return first, second
+
+    def test_move_behind_v_is_clamped(self):
+        harness = Harness(gran=13)
+        first, second = self.level2_pair(harness)
+        harness.cycle()
+        harness.cycle()
+        self.assertEqual(harness.model.middle_offset(), 10)
+        self.assertEqual(len(harness.model.levels[1][10]), 2)
+        harness.drain()
+        self.assertEqual(harness.failures, [])
+        self.assertEqual(harness.served, [first, second])
+
+    # a clamp against the V read before a step of the same cycle leaves the descriptor behind V
+    def test_clamp_with_stale_v_is_caught(self):
+        harness = Harness(gran=13)
+        self.level2_pair(harness)
+        harness.cycle()
+        model = harness.model
+        entry = model._pop(2, 1)
+        target = max(entry.offset, model.middle_offset())
+        model._step()
+        model._push(1, target, entry)
+        self.assertEqual(target, 2)
+        self.assertIn("level-1 bin 2 behind V", harness.checker.check())
+
+
+class FullStore(unittest.TestCase):
+
+    def test_paused_pulls_with_level2_backlog(self):
+        harness = Harness(gran=13)
+        model = harness.model
+        for flow in range(512):
+            model.write_weight(flow, 65535)
+        handle = 0
+        offer = None
+        for cycle in range(6000):
+            if offer is None:
+                handle += 1
+                offer = make_desc(handle % 512, 64, handle)
+            if cycle == 3000:
+                moves = model.stats["move_level2"]
+            accepted, _ = harness.cycle(pull=cycle < 3000, offer=offer)
+            if accepted:
+                offer = None
+        self.assertEqual(model.held, model.limit)
+        self.assertGreater(model.stats["move_level2"] - moves, 100)
+        harness.drain()
+        self.assertEqual(harness.failures, [])
+        self.assertEqual(model.stats["dequeue"], model.stats["enqueue"])
+
+
+class LateTag(unittest.TestCase):
+
+    def test_late_tag_behind_draining_level2_bin(self):
+        harness = Harness(gran=13)
+        fillers = [make_desc(7, 64, handle) for handle in range(1, 21)]
+        for desc in fillers:
+            harness.put(desc, (1 << 25) + (30 << 19))
+        early = make_desc(3, 64, 100)
+        late = make_desc(3, 64, 101)
+        harness.put(early, (1 << 25) + (1 << 19))
+        for _ in range(4):
+            harness.cycle()
+        self.assertEqual(harness.model.middle_offset(), 30)
+        placement = harness.put(late, (1 << 25) + (2 << 19))
+        self.assertTrue(placement.raised)
+        self.assertEqual((placement.level, placement.rule), (2, 2))
+        harness.drain()
+        self.assertEqual(harness.failures, [])
+        self.assertLess(harness.served.index(early), harness.served.index(late))
+
+    def test_late_tag_behind_draining_level1_bin(self):
+        harness = Harness(gran=13)
+        for handle in range(1, 6):
+            harness.put(make_desc(7, 64, handle), (1 << 19) + (40 << 13))
+        early = make_desc(3, 64, 100)
+        late = make_desc(3, 64, 101)
+        harness.put(early, (1 << 19) + (1 << 13))
+        for _ in range(3):
+            harness.cycle()
+        self.assertEqual(harness.model.fine_offset(), 40)
+        placement = harness.put(late, (1 << 19) + (2 << 13))
+        self.assertTrue(placement.raised)
+        self.assertEqual((placement.level, placement.rule), (1, 3))
+        harness.drain()
+        self.assertEqual(harness.failures, [])
+        self.assertLess(harness.served.index(early), harness.served.index(late))
+
+    def test_late_tags_from_pipeline_delay(self):
+        harness = Harness(gran=13, append_delay=2)
+        harness.cycle(pull=False, offer=make_desc(1, 24576, 1))
+        for _ in range(3):
+            harness.cycle(pull=False)
+        first = make_desc(2, 100, 2)
+        second = make_desc(2, 100, 3)
+        harness.cycle(pull=False, offer=first)
+        harness.cycle(pull=True, offer=second)
+        harness.drain()
+        self.assertEqual(harness.model.stats["raised"], 1)
+        self.assertEqual(harness.failures, [])
+        self.assertLess(harness.served.index(first), harness.served.index(second))
+
+
+if __name__ == "__main__":
+    unittest.main()
