@@ -1,0 +1,162 @@
+=========================
+Zaniah-WFQ Design Review
+=========================
+
+The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits
+and mode changes, and the area, timing, power and pin budgets. Each finding below has the case that failed, its
+severity, the fix now in the specification or the reason for none, and the testbench run or flow run that covers it.
+Testbench runs are named as in the specification (Figures the testbench confirms).
+
+Findings on the plan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - With a two-entry crosspoint and a registered credit return, a credit spent in cycle 0 is back in cycle 3, so
+       one input reaches one slice at 0.667 a cycle, below the 0.70 of a 400G port at 64-byte frames.
+     - serious
+     - The crosspoint depth covers the credit round trip: two entries with a one-cycle return, three with a
+       registered one.
+     - stream
+   * - O2
+     - A flow's second descriptor, enqueued after its coarse bin became due, goes straight to level 0 and leaves
+       before the first, which still waits in the coarse bin.
+     - serious
+     - While a due bin drains, an enqueue with a tag in its range joins its tail (append rules 2 and 3).
+     - draining, per-flow order check in every run
+   * - O3
+     - A tag formed in fine bin 63 as V enters the next level-1 bin lands at offset 63 of the new bin, or is read as
+       far ahead.
+     - serious
+     - A tag behind V at the append stage is raised to V's fine bin.
+     - draining
+   * - O4
+     - With level 0 empty, the dequeue and the migration engine both take the due coarse bin's head, so one
+       descriptor leaves twice and the next is lost with its node.
+     - serious
+     - Only the engine moves a due bin. The dequeue takes only the due level-1 bin's head, through the same head
+       pointer, with one removal a cycle.
+     - workload, draining, check that every descriptor leaves once
+   * - O5
+     - With egress paused, the read of a popped free node's successor loses to writes in the same bank and returns
+       a node that is already a bin's tail, merging two lists.
+     - serious
+     - Free nodes are kept in a bitmap per bank in flops, so no successor is read (this replaces the plan's
+       prefetched free-list head).
+     - fill
+   * - O6
+     - The scrub reads flow 12, an enqueue then writes its tag, and the scrub's later write of V erases it.
+     - moderate
+     - The scrub's write is dropped if the enqueue wrote the flow after the scrub's read, and both write the tag
+       bits only.
+     - onebank
+   * - L1
+     - With egress paused, 513 descriptors of 16,383 bytes at inverse weight 65,535 put a flow 5.5 x 10^11 ahead
+       of V, past 2^39 of a 40-bit tag, so the 514th is served first.
+     - serious
+     - 48-bit tags, the last tag saturated at the end of the level-2 window, and G limited to 13 to 15.
+     - backlog
+   * - L2
+     - Level 2 maps bin c + ``BINS`` onto the slot of bin c while c still drains, and two clamped descriptors of
+       one flow migrate by their true offsets in reverse order.
+     - serious
+     - Level 2 holds ``BINS`` - 1 bins ahead, and the saturated tag itself is binned and written back.
+     - backlog
+   * - L3
+     - Enqueues to flows 0 to 3 keep flow-state bank 0 busy, so a weight write to flow 100 never ends, the bus
+       hangs, and idle flows are never scrubbed.
+     - serious
+     - A weight write takes the port after 16 cycles of waiting, and the scrub after 16 cycles kept out, each
+       holding the enqueue for one cycle.
+     - onebank
+   * - L4
+     - The core completes write W1 after ``hresetn``, and its acknowledge is taken as the next write's, which is
+       then lost. A reset of the crossing's data registers could turn W1 into a write of zero to address zero.
+     - serious
+     - Core accesses are bounded, the crossing's address and data registers have no reset, a new request waits for
+       the acknowledge to fall, and the minimum reset lengths are derived (2 ``clk``, 16 ``hclk`` cycles).
+     - resets, both_resets
+   * - L5
+     - A pull made while the slice is empty is answered 110 cycles later when a descriptor arrives, and pulls
+       during reset are either taken or lost.
+     - serious
+     - Every pull is answered exactly 4 cycles later, empty when nothing can be served, and pulls during reset and
+       initialisation are answered empty.
+     - workload (latency figure), resets
+   * - B1
+     - In a 25 um band about 550 wires cross its middle against about 640 usable M4 and M6 tracks, before any
+       local routing.
+     - serious
+     - The band height is derived from the track count (at least 30.2 um at half the tracks) and set at 45 um, with
+       the top at 630 x 300 um.
+     - global-route overflow of the top at its first full pass
+   * - B2
+     - At about 2.6 W/mm2, bumps 50 um apart give about 2.1% drop at the top against a 2% share.
+     - serious
+     - Bumps on a 40 um pitch per rail, and the 3% split as 0.75% in a slice and 2.25% at the top.
+     - static IR-drop check at both levels
+   * - B3
+     - The top's 14,000-cell estimate is below its own crosspoint, skid, counter and AHB flops (about 9,000), which
+       with their logic give 17,000 to 18,000 cells.
+     - serious
+     - The top's planned size is set from the first synthesis, with no padding or cutting of function.
+     - first synthesis cell count
+   * - B4
+     - 192 eleven-bit counts, each with its own adder moving by up to three a cycle, cost about 7,700 cells and
+       put the slice over 24,000.
+     - moderate
+     - Tails and counts are written like a register file from one shared +1 and -1 a level. The counts stay,
+       because the requirements keep a count per bin.
+     - first synthesis cell count, choice of ``BINS``
+
+Findings on a second reading
+============================
+
+A second reading of the plan, with the fixes above, found five more cases. Each held for the plan and is fixed in
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 9 33 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A descriptor from level 2 migrates twice, level 2 to 1 and 1 to 0. At six bank accesses and two engine
+       moves a descriptor, with one move a cycle, a slice is capped at 0.5 descriptors a cycle, below 0.75.
+     - serious
+     - While the due level-2 bin drains the engine moves only from it, and the dequeue serves the due level-1 bin
+       straight from its list, so a level-2 descriptor moves once (four accesses a descriptor).
+     - workload migrating figures, with 512 flows a slice, GRAN 13, 64-byte frames and inverse weight 65,535
+   * - Freed nodes go through the write queue of their bank, which drains only into cycles that no read uses. When
+       the dequeue reads that bank every cycle the queue fills, and the only way out is to stall the dequeue.
+     - serious
+     - Free lists are 256-bit bitmaps per bank in flops, so a free needs no bank access.
+     - fill
+   * - V moves through level-1 bins while a level-2 bin is still partly drained. A later move targets a level-1
+       bin behind V, which V would have to go back to serve.
+     - serious
+     - A move whose target is behind V goes to V's bin, and V never decreases.
+     - draining, per-flow order check
+   * - Moves from level 2 into empty bins each take a node from the migration reserve. With the store full of
+       arrivals the reserve runs out, the engine waits for a node that only a dequeue of a moved descriptor would
+       free, and the slice hangs.
+     - serious
+     - Every bin always owns its tail node, so a move needs no new node, and admission stops at
+       1,024 - 3 x 64 = 832 descriptors.
+     - fill
+   * - A flow's descriptor is moved to V's fine bin 20 because its own bin 12 is behind V. The flow's next tag, in
+       fine bin 15, reaches the append stage after V reached 20. Raised only when below the level-0 window, it goes
+       into level-0 bin 15 and leaves first.
+     - serious
+     - Every tag behind V's fine bin is raised to it at the append stage.
+     - draining, per-flow order check

@@ -1,0 +1,538 @@
+============================
+Zaniah-WFQ Interface
+============================
+
+The block takes 48-bit descriptors on eight ingress ports, schedules them per egress port by weighted fair queuing
+and returns each descriptor unchanged on the pull port of the egress port named in its bits 47:45. Inverse weights,
+the tag granularity and the counters are reached over a 32-bit AHB-Lite port. This document gives what is seen at
+the ports of ``wfq_top`` and of its partition ``wfq_slice``. The scheduling rules themselves are those of the
+Zaniah-WFQ Specification.
+
+Conventions
+===========
+
+Every port is sampled and driven at the rising edge of its clock. A valid/ready transfer happens at a rising edge at
+which both are high. Cycle numbers count rising edges of ``clk`` (``core_clk``), cycle 0 being the cycle in which a
+request is at the pin. Reset pins are active low. All outputs come straight from flops, with no combinational path
+from an input.
+
+Descriptor
+==========
+
+A descriptor is 48 bits and leaves the block unchanged. Every value of every field is legal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 47:45
+     - egress port, which selects the slice
+   * - 44:36
+     - flow within the slice
+   * - 35:22
+     - length in bytes (0 to 16,383)
+   * - 21:0
+     - buffer handle, opaque to the scheduler
+
+Ports of wfq_top
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - ``core_clk``
+     - core clock, 850 MHz (1.176 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, asserted asynchronously, released through a synchroniser
+   * - ``hclk``
+     - in
+     - 1
+     - ``hclk``
+     - fabric clock, 400 MHz (2.5 ns), asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - fabric reset, asserted asynchronously, released through a synchroniser
+   * - ``ingress<i>_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - descriptor offered on ingress port i (i = 0 to 7)
+   * - ``ingress<i>_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - the port takes the offered descriptor at this edge
+   * - ``ingress<i>_desc``
+     - in
+     - 48
+     - ``core_clk``
+     - descriptor, format in the specification
+   * - ``egress<i>_pull``
+     - in
+     - 1
+     - ``core_clk``
+     - request for one descriptor of egress port i, at most one a cycle
+   * - ``egress<i>_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - answer of the pull made 4 cycles earlier carries a descriptor
+   * - ``egress<i>_desc``
+     - out
+     - 48
+     - ``core_clk``
+     - descriptor of the answer, 0 when ``egress<i>_valid`` is low
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 32
+     - ``hclk``
+     - address, bits 15:0 decoded, bits 31:16 ignored
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - NONSEQ and SEQ start a transfer, IDLE and BUSY do not
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - 1 = write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - must be 2 (word)
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - ``hclk``
+     - ignored, a burst is served as a sequence of single transfers
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - ``hclk``
+     - ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - bus ready, the address phase is taken when it is high
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - low inserts wait states
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 0 = OKAY, 1 = ERROR
+   * - ``scan_en``
+     - in
+     - 1
+     - all
+     - scan shift enable, 0 in mode ``func``
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in test: bypasses the reset synchronisers and opens every clock gate
+   * - ``scan_in``
+     - in
+     - 37
+     - per chain
+     - [4s+3:4s] slice s, [35:32] top ``core_clk`` chains, [36] top ``hclk`` chain
+   * - ``scan_out``
+     - out
+     - 37
+     - per chain
+     - chain outputs, numbered as ``scan_in``
+
+The egress ports connect straight to slice i, so their timing and latency at the top pins equal those at the slice.
+
+Ports of wfq_slice
+==================
+
+All ports are on ``clk``. The top drives ``rst_n`` and every ``cfg_*`` input from registers, and registers every
+``stat_*`` output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - ``core_clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan shift enable, test mode (opens the clock gates)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - the slice's four scan chains, ``scan_out`` tied low in the RTL and driven after stitching
+   * - ``ingress_valid``
+     - in
+     - 1
+     - descriptor offered
+   * - ``ingress_ready``
+     - out
+     - 1
+     - the slice takes the offered descriptor at this edge
+   * - ``ingress_desc``
+     - in
+     - 48
+     - descriptor
+   * - ``egress_pull``
+     - in
+     - 1
+     - pull, at most one a cycle
+   * - ``egress_valid``
+     - out
+     - 1
+     - answer of the pull 4 cycles earlier carries a descriptor
+   * - ``egress_desc``
+     - out
+     - 48
+     - descriptor, 0 when ``egress_valid`` is low
+   * - ``cfg_valid``
+     - in
+     - 1
+     - one-cycle request pulse, never a second before ``cfg_done``
+   * - ``cfg_write``
+     - in
+     - 1
+     - 1 = write, held with the request
+   * - ``cfg_addr``
+     - in
+     - 10
+     - register address, held with the request
+   * - ``cfg_wdata``
+     - in
+     - 16
+     - write data, held with the request
+   * - ``cfg_done``
+     - out
+     - 1
+     - one-cycle pulse that ends the request
+   * - ``cfg_error``
+     - out
+     - 1
+     - with ``cfg_done``: the request was refused and changed nothing
+   * - ``cfg_rdata``
+     - out
+     - 16
+     - with ``cfg_done``: read data
+   * - ``stat_enq``
+     - out
+     - 1
+     - pulse: one ingress transfer
+   * - ``stat_deq``
+     - out
+     - 1
+     - pulse: one answer with ``egress_valid`` high
+   * - ``stat_mig``
+     - out
+     - 1
+     - pulse: one migration move, level 2 to 1 or level 1 to 0
+
+Ingress
+=======
+
+An ingress port of ``wfq_top`` takes a descriptor at every edge where valid and ready are both high. Ready comes
+from a flop. It is low while the core domain is in reset or initialising, and otherwise falls when the port's skid
+buffer is full, which happens when the crosspoint of the head descriptor's slice holds no credit. One input can
+stream to one slice at one descriptor a cycle while that slice keeps up, and a slice that holds back stops only the
+inputs whose head descriptor is for it.
+
+``ingress_ready`` of a slice is low while the slice is in reset or initialising, while its enqueue pipeline is held
+(by a full write queue, a weight write or a scrub that takes its port), and while the descriptors held plus those in
+its pipeline reach 830. A slice therefore never holds more than 832.
+
+Egress and the answer latency
+=============================
+
+Every pull is answered exactly ``L`` = 4 cycles later. A pull high at the pin in cycle n gives ``egress_valid`` and
+``egress_desc`` at the pin in cycle n + 4, with the descriptor of the earliest bin that could be served, or
+``egress_valid`` low when none could. A pull answered empty is not kept, and a later arrival never answers an
+earlier pull. No answer is ever given without a pull, and each descriptor taken at ingress leaves exactly once,
+unless a core reset drops it.
+
+The testbench measures the pull latency as the number of cycles from the pull to its answer at the pins. It is 4 in
+every cycle, which meets the bound of 5.
+
+Slice registers
+===============
+
+The top reaches these over ``cfg_*``. Every request ends with ``cfg_done`` within 20 cycles of ``cfg_valid`` when
+the slice is initialised. A request that arrives during initialisation is held and served after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 8 10 54
+
+   * - ``cfg_addr``
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000 to 0x1FF
+     - WEIGHT[f]
+     - RW
+     - 1
+     - inverse weight of flow f, 16 bits, written into bits 63:48 of the flow-state word only
+   * - 0x200
+     - GRAN
+     - RW
+     - 13
+     - G in bits 4:0. A write below 13 is stored as 13 and above 15 as 15. A write while the slice holds any
+       descriptor, pipeline included, is refused with ``cfg_error`` and changes nothing
+   * - 0x201
+     - OCC
+     - RO
+     - 0
+     - descriptors held (0 to 832)
+   * - others
+     - none
+     - none
+     - none
+     - read 0, a write is ignored, ``cfg_error`` stays low
+
+An inverse weight of 0 is legal and gives a zero increment, as does a length of 0.
+
+AHB register map
+================
+
+Registers are 32 bits wide and word aligned, at ``ahb_haddr[15:0]``. Bits not listed read 0 and are ignored on
+write. In the table s is the slice (0 to 7) and f the flow (0 to 511). Core registers are reset by ``rst_n`` and
+fabric registers by ``hresetn``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 8 8 12 38
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ID
+     - fabric
+     - RO
+     - 0x5A570100
+     - block identifier
+   * - 0x0004
+     - STATUS
+     - fabric
+     - RO
+     - 0
+     - bit 0: the core is out of reset and every slice is initialised, synchronised to ``hclk``
+   * - 0x0008
+     - SNAPSHOT
+     - core
+     - WO
+     - none
+     - a write of any value copies all 24 counters into their snapshot registers in one core cycle
+   * - 0x0100 + 16 s
+     - GRAN[s]
+     - core
+     - RW
+     - 13
+     - slice s GRAN, bits 4:0
+   * - 0x0104 + 16 s
+     - OCC[s]
+     - core
+     - RO
+     - 0
+     - slice s OCC, bits 9:0
+   * - 0x0200 + 16 s
+     - ENQ[s]
+     - core
+     - RO
+     - 0
+     - snapshot of descriptors taken by slice s, 32 bits, wrapping
+   * - 0x0204 + 16 s
+     - DEQ[s]
+     - core
+     - RO
+     - 0
+     - snapshot of descriptors returned by slice s, 32 bits, wrapping
+   * - 0x0208 + 16 s
+     - MIG[s]
+     - core
+     - RO
+     - 0
+     - snapshot of migration moves in slice s, 32 bits, wrapping
+   * - 0x8000 + 0x800 s + 4 f
+     - WEIGHT[s][f]
+     - core
+     - RW
+     - 1
+     - inverse weight of flow f of slice s, bits 15:0
+
+ID and STATUS answer with no wait state. A core register access holds ``ahb_hreadyout`` low while it crosses to the
+core and back, and ends within 24 ``hclk`` cycles of its address phase.
+
+AHB errors
+----------
+
+The following end with the two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high)
+and change nothing:
+
+* an access to a core register while STATUS bit 0, as seen in the ``hclk`` domain, is 0;
+* an access that the core refuses: a GRAN write while the slice holds a descriptor, or any core access that reaches
+  the core while it is in reset or initialising;
+* an address that is not in the map, including the unused words of each 16-byte slice group;
+* a write to ID, STATUS, OCC, ENQ, DEQ or MIG, and a read of SNAPSHOT;
+* ``ahb_hsize`` other than 2, or an address whose bits 1:0 are not 0.
+
+Transfers with ``ahb_htrans`` IDLE or BUSY get a zero-wait OKAY answer.
+
+Resets
+======
+
+Core reset
+----------
+
+``rst_n`` asserted clears every ``core_clk`` flop of the top and the slices within 3 cycles. Every descriptor held
+in the crossbar or a slice is dropped, every counter and snapshot is cleared, and every ``ingress<i>_ready`` and
+``egress<i>_valid`` is low. A descriptor offered in the cycle in which ``rst_n`` falls may be dropped after ready
+was seen high. After ``rst_n`` rises, each slice initialises its memories for 128 cycles (every inverse weight to 1,
+every last tag to 0, every bin head to its reserved tail) and GRAN returns to 13. The ingress ports open once every
+slice has finished, 2 + 1 + 128 = 131 cycles after ``rst_n`` rises plus the top's ready registers, within 136
+cycles. STATUS bit 0 follows within 3 ``hclk`` cycles. A core reset alone leaves the AHB slave running: core
+register accesses end with ERROR until STATUS bit 0 is 1, and an access in flight when ``rst_n`` falls ends with
+OKAY or ERROR (either may happen) and never takes effect after the reset.
+
+The minimum length of ``rst_n`` is 2 ``clk`` cycles. The derivation is in the specification (Clocks and resets).
+
+Fabric reset
+------------
+
+``hresetn`` asserted resets the AHB slave and the fabric half of the crossing. While ``hresetn`` is low and up to
+the second ``hclk`` edge after it rises, the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and takes no
+transfer. The fabric reset ends at that second edge. An address phase sampled at the first or second edge after
+``hresetn`` rises is ignored, so a manager keeps ``ahb_htrans`` IDLE there. One sampled at the third edge, the first
+cycle after the reset ends, or later is served normally. A core write whose request the core had already seen
+when ``hresetn`` fell completes or not (either may happen) and is never applied twice or with other data. The core
+domain keeps running: traffic, weights, GRAN and the counters are unchanged.
+
+The minimum length of ``hresetn`` is 16 ``hclk`` cycles, long enough for a core access already taken to finish and
+its acknowledge to fall and cross back (derivation in the specification, Clocks and resets).
+
+Both resets
+-----------
+
+Together the resets do both of the above. No order between their releases is required.
+
+Where requests meet
+===================
+
+This section gives the outcome wherever two requests can meet on one address or resource, or says that the order is
+free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - two enqueues to one flow
+     - The slice takes them in the order of its ingress transfers, and they leave in that order. The later tag is
+       max(V, earlier tag) + its own increment, taken from the bypass however close they are. From one ingress port
+       to one slice the crossbar keeps order. From two ingress ports the order in which the crossbar delivers them
+       is free.
+   * - an enqueue and a migration into one bin
+     - They never meet: while a coarse bin drains, an enqueue with a tag in its range joins that coarse bin, so the
+       bins that the engine fills take no enqueue. Within any bin, descriptors leave in the order they were
+       appended.
+   * - an enqueue into a draining bin
+     - The descriptor joins the tail of the draining bin, behind every descriptor already in it, and is moved or
+       served after them. A bin counts as draining in the cycle of its last move, so an enqueue in that cycle
+       joins it too and is moved next.
+   * - a dequeue and an append on one bin
+     - Both complete in the cycle. The dequeue takes the head, the append writes the tail node, and a descriptor
+       appended to a bin with one descriptor becomes its new head. A descriptor appended in the cycle of a pull's
+       selection is not seen by that pull.
+   * - a read of a queued write
+     - The read returns the data of the newest queued write to that node, never the older bank content.
+   * - a configuration write against an enqueue
+     - A weight write changes only the weight bits, an enqueue's tag write only the tag bits, so neither is lost. A
+       descriptor taken at the slice's port after ``cfg_done`` of the weight write uses the new weight, one taken
+       before ``cfg_valid`` uses the old one, and one taken in between uses either. At the top, every descriptor
+       taken at an ingress pin after the write's data phase ends uses the new weight. A GRAN write is refused while
+       any descriptor is in the slice. A descriptor taken at the slice's port in the cycle of an accepted GRAN write
+       is binned with the old or the new G (free), and leaves normally.
+   * - the scrub against an enqueue
+     - Not visible at the ports. The scrub never changes a tag that an enqueue wrote after the scrub's read, and
+       when it takes a port it holds the enqueue for one cycle, which can lower ``ingress_ready``.
+   * - two AHB accesses to one register
+     - Accesses are served one at a time in bus order, so a read after a write returns the written value (after
+       the GRAN clamp).
+   * - an AHB access during a core reset
+     - ERROR, with no effect, until STATUS bit 0 is 1. ID and STATUS answer normally.
+   * - an AHB access during a fabric reset
+     - Not taken, as in Fabric reset above.
+   * - pulls during reset
+     - Every pull made while its slice is in reset or initialising, and every pull whose answer cycle falls in a
+       reset, is answered empty. Pulls are never queued.
+   * - egress answer latency
+     - Exactly 4 cycles for every pull, empty or not, including the first pull after a reset.
+   * - pulls to different slices
+     - Independent. Each egress port answers only from its own slice.
+   * - counters and SNAPSHOT
+     - A SNAPSHOT write copies all 24 counters in one core cycle. An event in that cycle counts in the next
+       snapshot. Counters wrap at 2^32.
+   * - OCC read during traffic
+     - Any value between the counts before and after the request. With no traffic for 10 cycles it equals the
+       descriptors taken minus those returned.
+
+Service order
+=============
+
+The testbench checks order as follows. Descriptors of one flow that reach a slice leave in the order they reached
+it. Across flows a slice serves in tag order, except that a descriptor can leave ahead of one whose tag is smaller
+by less than the bounds of the specification (Approximations and their bounds). Throughput and latency figures, with
+their definitions, are given in the specification (Figures the testbench confirms).

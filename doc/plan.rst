@@ -1,0 +1,819 @@
+==========================
+Zaniah-WFQ Specification
+==========================
+
+Zaniah-WFQ is the egress weighted-fair-queuing scheduler of a 32-port switch. One block serves eight egress ports
+at 850 MHz on ASAP7. It is built from a hardened partition, ``wfq_slice``, placed eight times (one slice per egress
+port), and a top level, ``wfq_top``, which holds the ingress crossbar, the AHB-Lite slave with its clock crossing,
+the weight configuration path and the per-slice counters.
+
+A slice schedules by approximate fair queuing on calendar levels. Each descriptor gets a finish tag, is kept in one
+of three levels of ``BINS`` bins, and leaves through the egress pull port in tag order, up to the approximations
+bounded in `Approximations and their bounds`_. Every port, register and ordering rule seen from outside is given in
+the Zaniah-WFQ Interface specification.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Name
+     - Value
+     - Note
+   * - ``BINS``
+     - 64
+     - bins per level, parameter of ``wfq_slice``, never overridden at instantiation
+   * - ``L``
+     - 4 cycles
+     - egress answer latency
+   * - nodes
+     - 1,024
+     - four banks of 256, bank = node bits 9:8
+   * - reserved tail nodes
+     - 3 x ``BINS`` = 192
+     - one per bin, always owned
+   * - admission limit
+     - 1,024 - 192 = 832
+     - descriptors held by a slice, its pipeline included
+   * - ``G``
+     - 13 to 15, reset 13
+     - fine-bin width 2^G tag units, register GRAN of each slice
+   * - flows
+     - 512 a slice
+     - default inverse weight 1
+
+``BINS`` is accepted from 32 to 128 and is set from the first synthesis. Throughput does not depend on it. The
+figures below are for ``BINS`` = 64 unless stated.
+
+Descriptor and tag formats
+==========================
+
+A descriptor is 48 bits and leaves the block unchanged. Its fields (egress port, flow, length, buffer handle) are
+given in the Zaniah-WFQ Interface specification (Descriptor).
+
+The flow-state word holds the last tag of the flow in bits 47:0 and its 16-bit inverse weight in bits 63:48. A
+descriptor node holds the descriptor in bits 47:0, the next node in bits 57:48 and its bin offset at the level below
+in bits 63:58.
+
+Tags and virtual time (V) are 48-bit unsigned numbers that wrap. Every comparison between two of them is made on
+their 48-bit difference read as a signed number. A tag unit is the unit of length x inverse weight.
+
+Tags, levels and bins
+=====================
+
+Finish tag
+----------
+
+The enqueue pipeline forms F = max(V, last tag) + length x inverse weight. The increment is at most
+16,383 x 65,535 = 1,073,659,905, just below 2^30. The multiply is exact.
+
+Windows
+-------
+
+A fine (level-0) bin is 2^G tag units wide, a level-1 bin is ``BINS`` fine bins (2^(G+6)), and a level-2 bin is
+``BINS`` level-1 bins (2^(G+12)). V is the start of a fine bin. A GRAN write, accepted only while the slice is
+empty, leaves V as it is, and V's fields for the new width are taken from it by truncation. Its fields are the fine
+offset f_V = V[G+5:G], the level-1 offset l_V = V[G+11:G+6] and the level-2 index K = V >> (G+12).
+
+The windows are aligned. Level 0 holds the fine bins of V's level-1 bin. Level 1 holds the level-1 bins of the
+level-2 bin K. Level 2 holds the level-2 bins K+1 to K+63, each in slot (index mod 64). Slot K of level 2 holds the
+due level-2 bin itself, which has entries only while it drains after V entered it. The level-2 window W is therefore
+63 level-2 bins, 63 x 2^(G+12) tag units.
+
+Clamps
+------
+
+Two clamps keep every tag inside the windows.
+
+Saturation (tag stage). The window ends at Wend = ((K + 64) << (G+12)) - 1. A tag with F - V > Wend - V is set to
+Wend. The saturated value is binned and is also written back as the flow's last tag, so every stored tag stays less
+than W + 2^(G+12) = 2^(G+18) ahead of V and a backlogged flow never wraps past V.
+
+Late-tag raise (append stage). V can move while a tag is in the pipeline. Every tag T with T - V < 0 at the append
+stage is raised to V, that is to V's fine bin, whichever level V's fine bin is served from. Raising only the tags
+below the level-0 window would reorder a flow whose earlier descriptor waits in a draining coarse bin.
+
+Range of G
+----------
+
+G has two bounds at ``BINS`` = 64.
+
+* One maximum increment must fit in the window, so that a flow that starts at V is never saturated by one
+  descriptor: 2^30 <= 63 x 2^(G+12). G = 12 gives 1,056,964,608, below the largest increment, and G = 13 gives
+  2,113,929,216, so G >= 13.
+* A last tag must never fall so far behind V that the signed difference changes sign. The scrub visits every flow
+  within 512 x 35 = 17,920 cycles (`Flow-state scrub`_). V takes at most one coarse step in two cycles, because a
+  step is prepared in one cycle and taken in the next, and a step stays inside the window, so V advances by less
+  than 2^(G+18) in any two cycles. With the window ahead of V this needs 8,960 x 2^(G+18) + W < 2^47. G = 15 gives
+  7.70 x 10^13 against 1.41 x 10^14, and G = 16 gives 1.54 x 10^14, so G <= 15.
+
+A GRAN write stores values below 13 as 13 and values above 15 as 15.
+
+Append rules
+------------
+
+At most one enqueue reaches the append stage a cycle. Its tag T, after the late-tag raise, is placed by the first
+rule that matches, with the state of that cycle. A due bin is draining while its count is not zero or a move out of
+it is still in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Rule
+     - Condition
+     - Target and stored offset
+   * - 1
+     - T - V < 0
+     - T := V, then the rules below
+   * - 2
+     - T >> (G+12) = K and the due level-2 bin is draining
+     - level-2 slot K, offset T[G+11:G+6]
+   * - 3
+     - T >> (G+6) = V >> (G+6) and the due level-1 bin is draining
+     - level-1 bin l_V, offset T[G+5:G]
+   * - 4
+     - T >> (G+6) = V >> (G+6)
+     - level-0 bin T[G+5:G]
+   * - 5
+     - T >> (G+12) = K
+     - level-1 bin T[G+11:G+6], offset T[G+5:G]
+   * - 6
+     - otherwise
+     - level-2 slot (T >> (G+12)) mod 64, offset T[G+11:G+6]
+
+Rules 2 and 3 keep the descriptors of one flow in arrival order: while a due bin still holds older descriptors, a
+newer one with a tag in its range joins its tail instead of overtaking it in the level below.
+
+Slice
+=====
+
+The slice's data flows from the north edge (ingress) to the south edge (egress). Its units are the enqueue
+pipeline with the flow-state scrub, the bin manager, the descriptor store with its bank arbiter, the migration
+engine, the dequeue and the egress port.
+
+Enqueue pipeline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - c0
+     - ingress port register, flow-state read (bank = flow bits 8:7, row = flow bits 6:0)
+   * - c1
+     - flow-state data and last-tag bypass, multiply stage 1
+   * - c2
+     - multiply stage 2, increment (30 bits)
+   * - c3
+     - F = max(V, last) + increment, saturation, write-back of the tag bits under the write mask
+   * - c4
+     - append stage: late-tag raise, append rules, one descriptor-store write
+
+A later enqueue to the same flow takes the newest tag from a bypass while the older descriptor is still in c3 or c4
+or its write is pending, so the recurrence max(V, F) + increment closes in one cycle. The multiply is written as
+partial products summed over two stages, because the approved list has no adder cells.
+
+``ingress_ready`` is a flop. It is high when the slice is out of reset and initialised, and the descriptors held
+plus those in the pipeline plus 2 are fewer than 832. The 2 covers the transfers already committed when the flop
+falls.
+
+Flow-state scrub
+----------------
+
+A background scan reads the flows bank-interleaved (bank 0 row r, bank 1 row r, bank 2 row r, bank 3 row r, then
+row r+1) from a bank whose read port the enqueue does not use in that cycle. A cycle later it compares the last tag
+with V. When the tag is behind V, it writes V into the tag bits through a write port that the enqueue does not use,
+unless the enqueue wrote that flow since the read, in which case the write is dropped. After 16 cycles kept out of a
+port, the scrub takes it for one cycle and holds the enqueue. A visit therefore takes at most 17 cycles to read,
+1 to compare and 17 to write, and every flow is visited within 512 x 35 = 17,920 cycles. The scrub is not visible at
+the ports, because max(V, last) gives the same tag whether or not a stale last tag has been raised.
+
+Bin manager
+-----------
+
+Each level has ``BINS`` bins. A bin is a list through the descriptor store from its head to its tail. Every bin owns
+one reserved tail node at all times, also while empty, and the tail holds no descriptor. At reset bin b of level l
+owns node 64 l + b, spread over the banks, with head = tail.
+
+* Heads are kept in the level's bin-table macro (bits 9:0 of the word). They change only when a reader removes a
+  node, never on an append.
+* Tails (10 bits), counts (11 bits) and the occupancy bitmap are flops, about 22 bits a bin, 4,224 flops over 192
+  bins. They are written like a register file. A level takes at most one append and one removal a cycle, so one +1
+  and one -1 are formed and steered to their bins.
+* An append writes {descriptor, next = N, offset} into the bin's tail node and makes N, a newly allocated node, the
+  tail.
+
+Enqueue appends and engine moves never target one level in the same cycle. While the due level-2 bin drains, the
+enqueue appends only to level 2 and the engine writes level 1. While only the due level-1 bin drains, the enqueue
+appends only to levels 1 and 2 and the engine writes level 0. Otherwise the engine is idle. Removals from level 0
+are made only by the dequeue, and removals from levels 1 and 2 only from their due bins, one a cycle.
+
+Descriptor store
+----------------
+
+The store holds 1,024 nodes of 64 bits in four single-port banks of 256 (``fakeram_256x64``). Each bank has a
+256-bit free bitmap in flops. Allocation takes the first free bit of the chosen bank and a free sets the bit, so
+free-list traffic never uses a bank access. The bank of a new node is chosen round robin among banks with a free
+node, preferring banks whose write queue is not full. A dequeued node is freed in the bitmap.
+
+With 192 tail nodes reserved and at most 832 descriptors held, pipeline included, an allocation always finds a node.
+A move needs no new node, so no separate reserve is kept for the migration engine.
+
+Bank arbiter
+------------
+
+Each bank takes one access a cycle: the dequeue read first, then the migration read, then the oldest queued write.
+Writes from the append stage and the migration engine enter a four-entry FIFO per bank. A read of a node that has a
+queued write takes the data of the newest matching entry. A full queue stalls its source (the append stage or the
+engine), never the dequeue.
+
+Migration engine
+----------------
+
+When V enters a coarse bin, that bin is due. The engine moves one descriptor a cycle at most. A move reads the head
+node H of a due bin, writes {descriptor of H, next = H, offset'} into the target bin's tail node and makes H the
+target's new tail. It allocates and frees nothing. The source head becomes H.next, the source count falls by one and
+the target count rises by one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Source
+     - Target
+     - Stored offset
+   * - due level-2 bin
+     - level-1 bin max(offset of H, l_V)
+     - 0 (the level-0 offset is lost)
+   * - due level-1 bin
+     - level-0 bin max(offset of H, f_V)
+     - not used
+
+While the due level-2 bin drains, the engine moves only from it. Otherwise it moves from the due level-1 bin. A
+target behind V is replaced by V's bin, so V never decreases. The target is clamped with V as it stands after the V
+step or dequeue of the same cycle, never with an older copy. Otherwise a descriptor read while V steps past its bin
+(A at offset 10 moves to level-1 bin 10, V steps to 10 while B at offset 2 is read) lands behind V and is stranded.
+
+Dequeue
+-------
+
+A pull at the pin in cycle 0 is registered at the south edge and selects, in cycle 1:
+
+#. the earliest non-empty level-0 bin (lowest set bit of the level-0 bitmap, the aligned windows need no rotation);
+#. else, when level 0 is empty, the due level-2 bin is draining and the due level-1 bin is not empty, the head of
+   the due level-1 bin (pass-through), served straight from its list;
+#. else nothing, and the pull is answered empty.
+
+The count is decremented at selection, the bank is read in cycle 2, the data arrives in cycle 3 and is registered in
+the egress port flop, so the answer is at the pin in cycle 4. A dequeue from level 0 sets V to the start of the
+served bin, never lower. A pass-through leaves V.
+
+While the due level-2 bin drains, level 0 receives nothing: every enqueue in its range joins it (rule 2) and the
+engine moves only into level 1. The dequeue then serves the due level-1 bin in list order, so a descriptor from
+level 2 costs one move and never two. The due level-1 bin's head pointer is shared by the engine and the dequeue,
+with one removal a cycle and the dequeue first.
+
+Back-to-back dequeues from one bin close a loop with no pipeline stage: bank read data, four-bank mux, write-queue
+bypass mux and the next pointer to the bank address. The next bin's head is read from the bin table ahead of need,
+so a change of bin costs no cycle.
+
+Virtual time
+------------
+
+V takes at most one step a cycle, and only in a cycle with no removal in flight from the bins concerned.
+
+* Level 0 is empty, the due level-1 bin is not draining and a level-1 bin is not empty: V moves to the start of the
+  earliest non-empty level-1 bin, which becomes due.
+* Levels 0 and 1 are empty, the due level-2 bin is not draining and a level-2 slot is not empty: V moves to the start
+  of the earliest non-empty level-2 bin, searching slots K+1 to K+63 in order, which becomes due.
+
+Egress
+------
+
+Each pull is answered exactly ``L`` = 4 cycles later from a port register at the south edge, with ``egress_valid``
+high and a descriptor, or low when nothing could be selected. No credit is kept, so the five-cycle bound holds by
+construction and a pull never waits for a later arrival. Pulls during reset and initialisation are answered empty.
+
+Configuration port
+------------------
+
+The top reaches a slice's registers over ``cfg_*``: the 512 inverse weights, GRAN and the occupancy OCC. A weight
+write waits for a cycle in which its flow-state bank's write port is free. After 16 cycles of waiting it takes the
+port and the enqueue pipeline stalls for that cycle. It writes the weight bits only, so the write mask keeps it
+apart from a concurrent tag write. A weight read uses the bank's read port in the same way. Every request ends
+within 20 cycles with ``cfg_done`` (17 cycles for the port, plus the read and the reply). A GRAN write is refused
+while the slice holds any descriptor, pipeline included.
+
+Throughput
+----------
+
+In steady state every tag falls in level 0, and a descriptor costs two bank accesses: the append write and the
+dequeue read. One enqueue and one dequeue a cycle use two of the four bank accesses, which leaves the write queues
+room to absorb bank conflicts.
+
+With migration, a descriptor costs four bank accesses: the append write, the move read and write, and the dequeue
+read. Four banks give four accesses a cycle, so the bank bound is one descriptor a cycle each way, and the engine's
+one move a cycle gives the same bound. The requirement of 750 per mille uses three quarters of the banks. Had a
+level-2 descriptor moved twice (level 2 to 1, then 1 to 0), it would cost six accesses and two moves, a bound of
+0.5 a cycle set by the engine.
+
+The bank bound is reached only when many flows are backlogged. With few backlogged flows whose increments are about
+one level-1 bin or more, each level-1 bin holds one descriptor, and every V step to the next bin costs an empty
+pull. The reference model gives 0.47 to 0.72 descriptors a cycle for 1 to 16 such flows, and 0.98 with 512. The
+migrating figure is therefore defined with 512 backlogged flows a slice. A candidate fix, not taken, lets the
+pass-through take the earliest non-empty level-1 bin and set V to its start in the same cycle.
+
+Pipeline hazards
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Hazard
+     - Resolution
+   * - two enqueues to one flow in flight
+     - last-tag bypass from c3, c4 and the pending write
+   * - tag formed before V moves on
+     - late-tag raise at the append stage
+   * - enqueue and move into one level
+     - cannot happen, by the draining rules
+   * - read of a node with a queued write
+     - bypass from the newest matching queue entry
+   * - append and dequeue on a bin with one descriptor
+     - the append writes the tail node, the dequeue reads the head and takes the tail as the new head
+   * - engine and dequeue on the due level-1 bin
+     - one removal a cycle, dequeue first
+   * - scrub write after an enqueue write
+     - the scrub's write is dropped
+   * - weight write and tag write to one word
+     - disjoint write masks
+   * - full write queue
+     - stalls the append stage or the engine, never the dequeue
+
+Top
+===
+
+Ingress crossbar
+----------------
+
+Each ingress port has a registered skid buffer at its north pin. Each crosspoint (input, slice) holds a small
+buffer, and each slice's column has a round-robin arbiter that takes one descriptor a cycle from its eight
+crosspoints into the slice. An input sends its head descriptor (slice from bits 47:45) to its crosspoint when it
+holds a credit for it. Every path across the band starts and ends at a register. The crosspoint depth covers the
+credit round trip: with the credit returned in one cycle two entries are enough, with a registered return three are
+needed, so one input can stream to one slice at one descriptor a cycle. A slice that holds back stops only the
+inputs whose head descriptor is for it, and uniform traffic is not limited by head-of-line blocking.
+
+AHB-Lite slave and crossing
+---------------------------
+
+The slave runs on ``hclk``. The registers ID and STATUS are in the fabric domain and answer without wait states. An
+access to a core register is carried to ``core_clk`` by a four-phase request and acknowledge through two-flop
+synchronisers. The address and data registers of the crossing have no reset and are held stable while the request
+is up. A new request waits until the previous acknowledge has fallen. On the core side, a request taken while the
+core is not ready is refused with an error reply.
+
+An access to a core register spends at most 28 core cycles on the core side: 3 to synchronise the request, 2 to
+capture and issue it, 1 register to the slice, 20 in the slice, 1 reply register and 1 acknowledge flop. The fabric
+side adds 1 hclk to raise the request, 3 to synchronise the acknowledge and 1 to answer, so an access takes at most
+28 x 1.176 + 5 x 2.5 = 45.4 ns. A preceding access's return to zero adds at most 4 core and 3 hclk cycles, 12.2 ns.
+Every access therefore ends within 24 hclk cycles of its address phase (57.6 ns = 23.0 hclk).
+
+Weight configuration and counters
+---------------------------------
+
+Inverse weights live in the slices' flow state and are reached over ``cfg_*`` from the AHB crossing. Each slice's
+``stat_enq``, ``stat_deq`` and ``stat_mig`` pulses drive 32-bit wrapping counters in the band above it. A write of
+SNAPSHOT copies all 24 counters into snapshot registers in one core cycle, and the counter registers of the AHB map
+read the snapshots.
+
+Approximations and their bounds
+===============================
+
+The slice serves in tag order except in the cases below. A bound is the largest tag difference T_a - T_b for a
+descriptor a served before a descriptor b with the smaller tag T_b, given in tag units and, in parentheses, at
+G = 13. Divided by a flow's inverse weight it gives bytes of that flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Approximation
+     - Bound
+     - Reason
+   * - FIFO service within a fine bin
+     - below 2^G (8,192)
+     - both tags lie in one fine bin
+   * - level-0 offset lost on a move from level 2, and FIFO service of the due level-1 bin while level 2 drains
+     - below 2^(G+6) (524,288)
+     - both tags lie in one level-1 bin
+   * - move target behind V replaced by V's bin, from level 1
+     - below 2^(G+6) (524,288)
+     - V stays in the draining level-1 bin, so both tags lie in it
+   * - move target behind V replaced by V's bin, from level 2
+     - below 2^(G+12) (33,554,432)
+     - V stays in the draining level-2 bin, so both tags lie in it
+
+Two clamps also change tags. A tag that V passes between the tag stage and the append stage is raised to V, and
+can then be served behind descriptors of V's bin whose tags are larger by less than the V step that passed it plus
+one level-2 bin, at most 2^(G+18) when V steps to the furthest level-2 bin in that cycle. A flow more than W ahead
+of V has its tags held at the window's end, and its later descriptors are served in arrival order behind the other
+tags of that level-2 bin. Neither clamp reorders a flow.
+
+Memories and wrappers
+=====================
+
+Every memory sits behind a project wrapper that instantiates the kit macro as ``u_macro``. The project writes the
+behavioural models of the three macros with the kit's module and port names, because the kit's models are missing or
+have other ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 22 8 16 16
+
+   * - Use
+     - Wrapper
+     - Macro
+     - Per slice
+     - Size (um)
+     - Area (um2)
+   * - flow state
+     - ``sram_flow_128x64``
+     - ``fakeregfile_128x64`` (1R1W, write mask)
+     - 4
+     - 8.36 x 33.60
+     - 280.90
+   * - descriptor banks
+     - ``sram_desc_256x64``
+     - ``fakeram_256x64`` (single port)
+     - 4
+     - 16.72 x 42.00
+     - 702.24
+   * - bin tables
+     - ``sram_bin_64x64``
+     - ``fakeregfile_64x64`` (1R1W, write mask)
+     - 3
+     - 8.36 x 28.00
+     - 234.08
+
+A slice holds 4,634.8 um2 of macros, and the block 88 macros. In the models a write replaces the masked bits, read
+data appears after the clock edge, a read of the row written in the same cycle returns the old word, and the read
+data of ``fakeram_256x64`` in a write cycle is unknown. The macros have only a typical timing view, with a
+clock-to-output of 218 ps and setup and hold of 50 ps at every corner, so they carry a 10% derate.
+
+Other wrapped cells are ``cell_clock_gate`` (``ICGx1``), ``cell_sync2`` (two-flop data synchroniser, flops
+``stage1_q`` and ``stage2_q``) and ``cell_reset_sync`` (two flops with asynchronous reset, bypassed in
+``test_mode``).
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``clk``
+     - 1.176 ns
+     - slices, crossbar, counters, core half of the AHB crossing
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns
+     - AHB slave and fabric half of the crossing
+
+The clocks are asynchronous. Mode ``shift`` runs every clock at 10 ns with ``scan_en`` and ``test_mode`` high. Each
+level has one clock tree. The SRAM clock pins hang on the register tree, and any useful skew toward them is chosen
+from placed timing. The top balances its own registers against each slice's insertion delay, judged by flat timing.
+
+The crossings are the request (fabric to core), the held address and write data (fabric to core), the acknowledge
+and ``core_ready`` (core to fabric) and the reply data and error, held while the acknowledge is high (core to
+fabric). The request, acknowledge and ``core_ready`` pass ``cell_sync2``. The held buses are sampled only after the
+synchronised control bit that guards them.
+
+Resets
+------
+
+Each reset pin feeds only its ``cell_reset_sync``, which asserts at once and releases two edges after the pin rises.
+Every other flop has a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. The top
+drives each slice's ``rst_n`` from one register per column, which also resets the band logic above that slice, so
+every column leaves reset at the same edge and the crossbar credits agree. Every clock gate is enabled while its
+domain is in reset.
+
+A core reset alone empties the crossbar and the slices, clears the counters and re-initialises every slice. The AHB
+slave keeps running and answers core accesses with ERROR until it sees ``core_ready``. A fabric reset alone resets
+the AHB slave and the fabric half of the crossing, and traffic continues. The Zaniah-WFQ Interface specification
+gives what each reset shows at the ports.
+
+Minimum core reset. The reset reaches the top's flops at the first edge after ``rst_n`` falls, the slice reset
+registers at the same edge, the slices' flops at the second edge and flops behind a clock gate at the third. The
+synchroniser's output stays low until the second edge after the pin rises, so even a pulse that covers no edge
+clears all of them, provided that it meets the minimum reset pulse width of the synchroniser's flops. The minimum is
+set at 2 ``clk`` cycles to leave one cycle for the pin's phase. After release the slices stay closed for 2
+(synchroniser) + 1 (slice reset register) + 128 (initialisation) = 131 cycles. In that window the core side refuses
+every request, and the fabric side, which sees ``core_ready`` fall within 3 ``hclk`` cycles, ends its access and
+withdraws the request within 5 ``hclk`` plus 3 ``clk`` cycles (16 ns, 14 ``clk`` cycles). No request taken before a
+core reset is therefore served after it.
+
+Minimum fabric reset. A request raised just before ``hresetn`` falls can still be taken by the core. The core
+acknowledges within 28 ``clk`` cycles (`AHB-Lite slave and crossing`_) and drops the acknowledge one cycle later,
+because the request is already low: 29 x 1.176 = 34.1 ns. The fall crosses the fabric's ``cell_sync2`` within 3
+``hclk`` cycles (7.5 ns), 41.6 ns or 16.6 ``hclk`` cycles after the request rose. The acknowledge synchroniser has
+no reset, and the slave raises a new request only after it sees the acknowledge low, so the fabric side must stay in
+reset until that fall has crossed. The reset synchroniser adds 2 cycles to the pin, so the pin needs 16.6 - 2 =
+14.6, that is 15 cycles, plus one for its phase against ``hclk``: 16 ``hclk`` cycles. The first estimate of 12
+``hclk`` cycles covered the core access alone. The figure rests on the count of the top's core-side registers, and
+the reset runs of the testbench apply both resets at their minimum lengths.
+
+Initialisation
+==============
+
+After ``rst_n`` rises, each slice spends 128 cycles writing its memories, with ``ingress_ready`` low, pulls answered
+empty and configuration requests held:
+
+* every flow-state word to last tag 0 and inverse weight 1, 128 rows in each of the four banks in parallel;
+* every bin head to its reserved tail node, 64 rows in each bin table.
+
+Flops reset directly: tails to their reserved nodes, counts and bitmaps to 0, each free bitmap to all its nodes but
+the reserved tails, V to 0 and GRAN to 13. ``core_ready`` rises when every slice has finished.
+
+Floorplan
+=========
+
+Slice
+-----
+
+The slice's core area is set from its macros and cells at 54% utilization (cells and macros over the core). The
+macros take 4 x 702.24 + 4 x 280.90 + 3 x 234.08 = 4,634.8 um2, and the cells are first estimated at 4,100 um2. The
+core is then (4,634.8 + 4,100) / 0.54 = 16,175 um2. Two columns of the widest macro (16.72 um) with a logic channel
+between them give a width of 66 um, so the height is 16,175 / 66 = 245 um. Both are set again from the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Region
+     - Macros
+     - Logic beside them
+   * - north third
+     - 4 flow state, two a side
+     - ingress port register, enqueue pipeline, scrub, configuration port
+   * - middle
+     - 3 bin tables, two west and one east
+     - bin manager, migration engine, virtual time
+   * - south third
+     - 4 descriptor banks, two a side
+     - bank arbiter, write queues, free bitmaps, dequeue loop, egress port registers
+
+Every macro pin is on M4 along one edge, at x = 0 in the macro's own frame. The east column is placed unmirrored and
+the west column mirrored (MY), so all pins face the channel. The taller column holds 2 x 33.6 + 2 x 28 + 2 x 42 =
+207.2 um of macros, which leaves 37.8 um of the 245 um for the halos and for the north and south strips of port
+registers. The channel is 66 - 2 x 16.72 = 32.56 um wide beside the banks and 66 - 2 x 8.36 = 49.28 um beside the
+register files. A 2 um halo on each pin edge leaves room for hold buffers at the SRAM inputs. Beside a flow-state
+macro it is 2 x 33.6 = 67 um2, against 146 x 0.073 = 10.6 um2 for a ``BUFx2`` on each of its 146 inputs.
+
+Pins: ``ingress_*``, ``cfg_*``, ``stat_*``, ``clk``, ``rst_n`` and the scan pins on the north edge, and ``egress_*``
+on the south edge. Signals use M1 to M6, and the supply pins are on M6.
+
+Top
+---
+
+The eight slices stand in one row in port order, west to east, separated by 12 um plain channels:
+8 x 66 + 7 x 12 = 612 um, and 9 um at each end give 630 um. Each slice's south edge is 2 um from the die's south
+edge, and the band of top logic runs along the north edge. In height, the 2 um margin, the 245 um slices, an 8 um
+strip in which the band's wires drop into the slices' north pins and the 45 um band give 300 um. The die is
+630 x 300 um, 2.1 to 1.
+
+Every horizontal top wire runs in the band, because the slices own M1 to M6 and M7 is vertical. Its height is set by
+the wires that cross its middle: the eight ingress buses (8 x 49 = 392 wires), the 32 crosspoint credits that cross
+between the west and east halves, and the configuration, reset and scan wires, about 550 in all. They must stay
+under half of the M4 and M6 tracks. From the technology LEF, M4 has a 0.048 um pitch (20.83 tracks a um) and M6 a
+0.064 um pitch (15.63 tracks a um), 36.46 tracks a um together, so the band needs at least 550 / (0.5 x 36.46) =
+30.2 um. It is set at 45 um, where the crossing wires take 550 / 1,640 = 34% of the tracks and leave the rest to the
+band's local routing. The band's cells, about 18,000 at the slice's 4,100 / 24,000 = 0.17 um2 a cell, fill 11% of
+its 612 x 45 um, so the band is set by wires, not by area.
+
+The band holds, above each slice, that slice's ingress skid buffer, its column of crosspoint buffers and arbiter,
+and its counters. The AHB slave, the crossing and the configuration registers sit at its west end. Ingress pins are
+on the north edge above their columns, egress pins on the south edge below their slices, both in port order 0 to 7,
+AHB pins with ``hclk`` and ``hresetn`` on the west edge, ``clk`` and ``rst_n`` at the middle of the north edge, and
+scan and test pins on the east edge.
+
+Power grid
+==========
+
+The slice's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7 straps that
+meet the slices' M6 pins and an M8 and M9 mesh, which carry power only. The chip feeds each rail from bumps on a
+40 um pitch, each modelled as points on the M9 straps under a 16 um pad, about 15 x 7 = 105 bumps a rail over the
+die.
+
+The static IR-drop limit of 3% of the supply is shared between the levels, because their drops add: 0.75% in a slice
+and 2.25% at the top, which carries the current of all eight slices. At the 0.7 V of the typical corner at which
+the drop is judged, that is 5.25 mV in a slice and 15.75 mV at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 15 25
+
+   * - Macro
+     - Power (mW)
+     - Per slice
+     - Slice (mW)
+     - Block (mW)
+   * - ``fakeram_256x64``
+     - 2.5
+     - 4
+     - 10
+     - 80
+   * - ``fakeregfile_128x64``
+     - 3
+     - 4
+     - 12
+     - 96
+   * - ``fakeregfile_64x64``
+     - 2
+     - 3
+     - 6
+     - 48
+   * - total
+     -
+     -
+     - 28
+     - 224
+
+These are estimated macro powers at 850 MHz. The macros alone draw 28 / 0.7 = 40 mA a slice. Cell power comes from
+the workload run's activity on the final netlist and is set from the first power run.
+
+Timing budgets
+==============
+
+Every mode has a setup uncertainty of 35 ps and a hold uncertainty of 8 ps. OCV is 5% on cells and nets, early and
+late, and 10% on the SRAMs. Port delays count from the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 14 38
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+     - Inside the level
+   * - top ingress
+     - ``core_clk``
+     - 530 ps
+     - 530 ps
+     - 646 ps to the skid buffer, registered at the north edge
+   * - top egress
+     - ``core_clk``
+     - 765 ps
+     - 765 ps
+     - 411 ps from each slice's port register to the south pin
+   * - top AHB-Lite
+     - ``hclk``
+     - 1,250 ps
+     - 1,250 ps
+     - 1,250 ps
+   * - slice egress
+     - ``core_clk``
+     - 825 ps
+     - 825 ps
+     - 351 ps
+   * - slice ingress, ``cfg_*``, ``stat_*``, ``rst_n``
+     - ``core_clk``
+     - 588 ps
+     - 588 ps
+     - 588 ps
+   * - slice scan (mode ``shift``)
+     - 10 ns
+     - 3,000 ps
+     - 3,000 ps
+     - 7,000 ps
+
+The slice's egress budget is the top's 765 ps plus 60 ps for the short wire and one buffer between the slice's south
+pins and the die's, so 1,176 - 825 = 351 ps remain inside the slice, and the pull flop and the egress port flops
+must stand at the south edge. The slice's other north-edge ports are driven or captured by registers in the band
+directly above, and the wire and the band's logic take at most half the period, 588 ps. Scan ports get 30% of the
+shift period.
+
+The back-to-back dequeue loop has no pipeline stage. Of the 1,176 ps, the bank's clock-to-output with derate takes
+218 x 1.1 = 240 ps, the address setup 50 x 1.1 = 55 ps and the uncertainty 35 ps, which leaves 846 ps for the bank
+mux, the bypass mux and the wires, less the skew between the banks' clock pins. It is placed as one tight group
+between the four banks.
+
+Crossings are bounded by ``set_max_delay -ignore_clock_latency`` of at most 1.176 ns with ``set_false_path -hold``.
+No path inside one clock is multicycle or false without a proof or a testbench assertion, and every exception has a
+written reason.
+
+Design for test
+===============
+
+Every flop but the reset synchronisers' is a scan flop. The flow swaps flops to ``SDFHx1`` with an odb script,
+because the flow's own scan replacement fails on ASAP7, and stitches the chains by location. A slice has four chains
+and the top five (four on ``core_clk``, one on ``hclk``), 37 in all. No chain mixes clocks, and no chain ends on the
+first stage of a ``cell_sync2``. Chain lengths are set from the first synthesis. Clock gates are ``ICGx1`` cells
+behind ``cell_clock_gate``, with their test enable driven by ``test_mode`` or ``scan_en``, so every clock runs in
+shift. In ``test_mode`` the reset synchronisers are bypassed.
+
+Approved cells
+==============
+
+The approved list is made by script at build time from the installed libraries. In every Vt (LVT, RVT and SLVT)
+it removes:
+
+* every logic drive below x1, that is every ``xp`` variant (in this kit xp2, xp25, xp33, xp5, xp67 and xp75),
+  fillers excepted (``FILLERxp5`` stays);
+* the AOI33, OAI33, AOI333 and OAI333 cells and their AO and OA forms (AO33, OA33, AO333, OA333);
+* the full adder (``FAx1``), the half adder (``HAxp5``) and the majority cells (``MAJx2``, ``MAJx3``,
+  ``MAJIxp5``).
+
+The flow also bars ``DFFHQx4`` and the multi-bit flops that have only placeholder timing (``DFFHQNV2X``,
+``DFFHQNH2V2X``, ``DFFHQNV4X``). Every instance at every routed level is on the list, clock-tree and hold buffers
+included. RVT is always among the Vts used, because the port driver is an RVT cell, and SLVT is at most 25% of the
+instances of each level. The hand-off carries a per-level audit of the list and the Vt shares.
+
+Without adders and majority cells, the tag multiply, the tag comparisons and the bitmap priority trees are mapped to
+plain gates.
+
+Size
+====
+
+The requirements estimate about 24,000 cells a slice and 14,000 at the top, 206,000 in all, and the crosspoint
+buffers bring the top nearer 18,000. The planned counts against which the synthesised netlists are judged are
+48,000 cells a slice and 28,000 at the top. The counts are set from the first synthesis and ``BINS`` is chosen then,
+without padding or cutting function.
+
+Figures the testbench confirms
+==============================
+
+The workload run of the top testbench prints each figure as ``FIGURE <name> <value>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Figure
+     - Bound
+     - Definition
+   * - ``steady_enq_permille``, ``steady_deq_permille``
+     - 1,000
+     - 1,000 x descriptors taken (returned) by the lowest slice / cycles of the window, over 2,000 cycles or more,
+       with every port saturated and every tag in level 0
+   * - ``migrating_enq_permille``, ``migrating_deq_permille``
+     - at least 750
+     - as above, with 512 backlogged flows a slice, GRAN 13, 64-byte frames and inverse weight 65,535, so that
+       each increment is 4,194,240 tag units, just under eight level-1 bins, and every descriptor is migrated at
+       least once
+   * - ``pull_latency_max_cycles``
+     - at most 5
+     - largest number of cycles from a pull to its answer at the pins, over the whole run (4 by design)
+
+Other runs check the rest of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - workload
+     - the figures above, per-flow order and every descriptor once, activity for power
+   * - stream
+     - one input streaming to one slice at one descriptor a cycle
+   * - draining
+     - enqueues into bins while they drain, V passing partly filled bins, per-flow order
+   * - fill
+     - the store filled to 832 with egress paused, then drained, every descriptor once
+   * - backlog
+     - one flow far ahead of V (saturation), per-flow order
+   * - onebank
+     - all traffic on one flow-state bank, with weight writes that must end within their bound and the scrub
+   * - resets
+     - each reset alone at its minimum length, in mid-traffic, in each cycle of a crossing transfer, and an access
+       in the first cycle after it ends
+   * - both_resets
+     - both resets together and overlapping, from a random start state
+   * - ahb
+     - the register map, reset values, access kinds and every error case
+   * - weights
+     - service shares against inverse weights, within the stated bounds
+
+Estimates
+=========
+
+The SRAM models have a typical view only. Every figure that rests on them is an estimate: the slack of every path
+to or from a macro (the dequeue loop, the flow-state read, the bin-table read), the hold fixing at the SRAM inputs,
+the macro powers, and the power and IR-drop figures that include them.
