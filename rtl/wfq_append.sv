@@ -1,0 +1,241 @@
+module wfq_append #(
+  parameter int unsigned BINS = 64
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    enable,
+  input  logic [4:0]              gran,
+
+  input  logic                    tag_valid,
+  output logic                    tag_ready,
+  input  logic [47:0]             tag_desc,
+  input  logic [47:0]             tag_value,
+  output logic                    accepted,
+
+  input  logic [47:0]             virtual_time,
+  input  logic [$clog2(BINS)-1:0] time_fine,
+  input  logic [$clog2(BINS)-1:0] time_level1,
+  input  logic [$clog2(BINS)-1:0] time_slot,
+  input  logic [16+$clog2(BINS):0] time_coarse,
+  input  logic                    level2_draining,
+  input  logic                    level1_draining,
+  input  logic                    block_load,
+  input  logic                    block_commit,
+
+  input  logic [BINS*10-1:0]      tails0,
+  input  logic [BINS*10-1:0]      tails1,
+  input  logic [BINS*10-1:0]      tails2,
+
+  input  logic [11:0]             queue_count,
+  input  logic                    migrate_request,
+  input  logic [1:0]              migrate_bank,
+
+  input  logic                    spare_valid,
+  input  logic [9:0]              spare_node,
+  output logic                    take,
+
+  output logic [BINS-1:0]         append_lookup0,
+  output logic [BINS-1:0]         append_lookup1,
+  output logic [BINS-1:0]         append_lookup2,
+  output logic [BINS-1:0]         append_select0,
+  output logic [BINS-1:0]         append_select1,
+  output logic [BINS-1:0]         append_select2,
+  output logic                    push,
+  output logic [9:0]              push_node,
+  output logic [63:0]             push_data,
+  output logic                    commit_due_level2,
+  output logic                    stage_busy
+);
+
+  localparam int unsigned BIN_BITS    = $clog2(BINS);
+  // legal G: one maximum increment fits the level-2 window, and V stays far enough from a scrubbed tag
+  localparam int unsigned GRAN_MIN    = 31 - 3 * BIN_BITS;
+  localparam int unsigned GRAN_MAX    = GRAN_MIN + 2;
+  localparam int unsigned COARSE_BITS = 48 - GRAN_MIN - 2 * BIN_BITS;
+  localparam int unsigned OFFSET_SHIFT = (BIN_BITS > 6) ? BIN_BITS - 6 : 0;
+
+  // input skid, so tag_ready comes from a flop
+  logic [1:0][47:0] skid_desc;
+  logic [1:0][47:0] skid_tag;
+  logic [1:0]       skid_count;
+  logic [1:0]       skid_count_next;
+  logic             skid_push;
+  logic             skid_pop;
+
+  // classification of the skid head
+  logic                   late;
+  logic [BIN_BITS-1:0]    tag_fine;
+  logic [BIN_BITS-1:0]    tag_level1;
+  logic [COARSE_BITS-1:0] tag_coarse;
+  logic                   same_coarse;
+  logic                   same_level1;
+
+  // append stage
+  logic                stage_valid;
+  logic [47:0]         stage_desc;
+  logic [BIN_BITS-1:0] stage_fine;
+  logic [BIN_BITS-1:0] stage_level1;
+  logic [BIN_BITS-1:0] stage_slot;
+  logic                stage_in_due2;
+  logic                stage_in_due1;
+
+  logic       rule2;
+  logic       rule3;
+  logic       rule4;
+  logic       rule5;
+  logic [9:0] tail_level2;
+  logic [9:0] tail_level1;
+  logic [9:0] tail_level0;
+  logic [9:0] tail;
+  logic [5:0] offset;
+  logic [2:0] bank_count;
+  logic       bank_shared;
+  logic       room;
+  logic       fire;
+
+  function automatic logic [5:0] pack_offset(input logic [BIN_BITS-1:0] bin);
+    return 6'(bin >> OFFSET_SHIFT);
+  endfunction
+
+  function automatic logic [9:0] pick_tail(input logic [BINS*10-1:0] tails, input logic [BIN_BITS-1:0] bin);
+    logic [9:0] node;
+    node = '0;
+    for (int i = 0; i < BINS; i++)
+      node = node | (tails[i*10 +: 10] & {10{bin == BIN_BITS'(i)}});
+    return node;
+  endfunction
+
+  // skid
+  assign skid_push       = tag_valid && tag_ready;
+  assign skid_pop        = (skid_count != 2'd0) && (!stage_valid || fire) && !block_load;
+  assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+  assign accepted        = skid_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= '0;
+      tag_ready  <= 1'b0;
+    end else begin
+      skid_count <= skid_count_next;
+      tag_ready  <= enable && (skid_count_next < 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_pop) begin
+      skid_desc[0] <= skid_desc[1];
+      skid_tag[0]  <= skid_tag[1];
+    end
+    if (skid_push) begin
+      if (skid_count_next == 2'd1 || (skid_count == 2'd0)) begin
+        skid_desc[0] <= tag_desc;
+        skid_tag[0]  <= tag_value;
+      end else begin
+        skid_desc[1] <= tag_desc;
+        skid_tag[1]  <= tag_value;
+      end
+    end
+  end
+
+  // late tags are raised to V, windows are compared on V's fields
+  always_comb begin
+    tag_fine   = skid_tag[0][GRAN_MIN +: BIN_BITS];
+    tag_level1 = skid_tag[0][GRAN_MIN + BIN_BITS +: BIN_BITS];
+    tag_coarse = skid_tag[0][47:GRAN_MIN + 2 * BIN_BITS];
+    for (int g = GRAN_MIN + 1; g <= GRAN_MAX; g++) begin
+      if (gran == 5'(g)) begin
+        tag_fine   = BIN_BITS'(skid_tag[0] >> g);
+        tag_level1 = BIN_BITS'(skid_tag[0] >> (g + BIN_BITS));
+        tag_coarse = COARSE_BITS'(skid_tag[0] >> (g + 2 * BIN_BITS));
+      end
+    end
+  end
+
+  assign late        = $signed(skid_tag[0] - virtual_time) < 0;
+  assign same_coarse = late || (tag_coarse == time_coarse);
+  assign same_level1 = late || ((tag_coarse == time_coarse) && (tag_level1 == time_level1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (skid_pop) begin
+      stage_valid <= 1'b1;
+    end else if (fire) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_pop) begin
+      stage_desc    <= skid_desc[0];
+      stage_fine    <= late ? time_fine : tag_fine;
+      stage_level1  <= late ? time_level1 : tag_level1;
+      stage_slot    <= late ? time_slot : BIN_BITS'(tag_coarse);
+      stage_in_due2 <= same_coarse;
+      stage_in_due1 <= same_level1;
+    end
+  end
+
+  // level and bin from the draining state of this cycle
+  assign rule2 = stage_in_due2 && level2_draining;
+  assign rule3 = !rule2 && stage_in_due1 && level1_draining;
+  assign rule4 = !rule2 && !rule3 && stage_in_due1;
+  assign rule5 = !rule2 && !rule3 && !rule4 && stage_in_due2;
+
+  // A tag in the due level-2 bin has the due slot as its slot, and one in the due level-1 bin has V's
+  // level-1 offset, because V leaves its level-1 bin only by a step. One tail lookup a level is enough.
+  assign tail_level2 = pick_tail(tails2, stage_slot);
+  assign tail_level1 = pick_tail(tails1, stage_level1);
+  assign tail_level0 = pick_tail(tails0, stage_fine);
+
+  always_comb begin
+    if (rule4) begin
+      tail   = tail_level0;
+      offset = '0;
+    end else if (rule3 || rule5) begin
+      tail   = tail_level1;
+      offset = pack_offset(stage_fine);
+    end else begin
+      tail   = tail_level2;
+      offset = pack_offset(stage_level1);
+    end
+  end
+
+  // the migration engine's write goes first into a shared bank queue
+  assign bank_count  = queue_count[tail[9:8]*3 +: 3];
+  assign bank_shared = migrate_request && (migrate_bank == tail[9:8]);
+  assign room        = bank_shared ? (bank_count < 3'd3) : (bank_count < 3'd4);
+  assign fire        = stage_valid && spare_valid && room && !block_commit;
+
+  assign take      = fire;
+  assign push      = fire;
+  assign push_node = tail;
+  assign push_data = {offset, spare_node, stage_desc};
+
+  always_comb begin
+    append_lookup0 = '0;
+    append_lookup1 = '0;
+    append_lookup2 = '0;
+    append_lookup0[stage_fine]   = 1'b1;
+    append_lookup1[stage_level1] = 1'b1;
+    append_lookup2[stage_slot]   = 1'b1;
+  end
+
+  always_comb begin
+    append_select0 = '0;
+    append_select1 = '0;
+    append_select2 = '0;
+    if (fire) begin
+      if (rule4)
+        append_select0[stage_fine] = 1'b1;
+      else if (rule3 || rule5)
+        append_select1[stage_level1] = 1'b1;
+      else
+        append_select2[stage_slot] = 1'b1;
+    end
+  end
+
+  assign commit_due_level2 = fire && rule2;
+  assign stage_busy        = stage_valid;
+
+endmodule

@@ -1,0 +1,183 @@
+module wfq_dequeue #(
+  parameter int unsigned BINS = 64
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    enable,
+
+  input  logic                    egress_pull,
+  output logic                    egress_valid,
+  output logic [47:0]             egress_desc,
+  output logic                    delivered,
+
+  input  logic [BINS-1:0]         occupied0,
+  input  logic                    pass_ready,
+  input  logic [$clog2(BINS)-1:0] time_fine,
+  input  logic [$clog2(BINS)-1:0] time_level1,
+  output logic                    time_update,
+  output logic [$clog2(BINS)-1:0] time_update_bin,
+
+  output logic                    head_read0,
+  output logic                    head_read1,
+  output logic [$clog2(BINS)-1:0] head_read_bin,
+  input  logic [9:0]              head_node0,
+  input  logic [9:0]              head_node1,
+  output logic                    head_write0,
+  output logic                    head_write1,
+  output logic [$clog2(BINS)-1:0] head_write_bin,
+  output logic [9:0]              head_write_node,
+  output logic [BINS-1:0]         remove_select0,
+  output logic [BINS-1:0]         remove_select1,
+
+  output logic                    read,
+  output logic [9:0]              read_node,
+  input  logic [63:0]             read_data,
+
+  output logic                    release_valid,
+  output logic [9:0]              release_node,
+  output logic                    level1_busy
+);
+
+  localparam int unsigned BIN_BITS = $clog2(BINS);
+
+  logic                pull_q;
+  logic                go;
+  logic                any0;
+  logic [BINS-1:0]     lowest;
+  logic [BIN_BITS-1:0] lowest_bin;
+  logic                pass;
+  logic                take;
+  logic [BIN_BITS-1:0] bin;
+  logic                match_read;
+  logic                match_data;
+
+  logic                read_valid_q;
+  logic                read_level1_q;
+  logic [BIN_BITS-1:0] read_bin_q;
+  logic                read_match_read_q;
+  logic                read_match_data_q;
+
+  logic                data_valid_q;
+  logic                data_level1_q;
+  logic [BIN_BITS-1:0] data_bin_q;
+  logic [9:0]          data_node_q;
+
+  logic                write_valid_q;
+  logic                write_level1_q;
+  logic [BIN_BITS-1:0] write_bin_q;
+  logic [9:0]          write_node_q;
+  logic [9:0]          write_next_q;
+
+  // pull port flop at the south edge
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pull_q <= 1'b0;
+    else
+      pull_q <= egress_pull;
+  end
+
+  // cycle 1: bin choice, earliest level-0 bin or pass-through from the due level-1 bin
+  assign go     = pull_q && enable;
+  assign any0   = |occupied0;
+  assign lowest = occupied0 & (~occupied0 + 1'b1);
+
+  always_comb begin
+    lowest_bin = '0;
+    for (int i = 0; i < BINS; i++)
+      lowest_bin = lowest_bin | (BIN_BITS'(i) & {BIN_BITS{lowest[i]}});
+  end
+
+  assign pass = !any0 && pass_ready;
+  assign take = go && (any0 || pass);
+  assign bin  = pass ? time_level1 : lowest_bin;
+
+  always_comb begin
+    remove_select0 = '0;
+    remove_select1 = '0;
+    if (take && !pass)
+      remove_select0 = lowest;
+    if (take && pass)
+      remove_select1[time_level1] = 1'b1;
+  end
+
+  assign head_read0      = take && !pass;
+  assign head_read1      = take && pass;
+  assign head_read_bin   = bin;
+  assign time_update     = take && !pass && (lowest_bin > time_fine);
+  assign time_update_bin = lowest_bin;
+
+  // heads still on their way to the bin table are taken from the pipeline
+  assign match_read = read_valid_q && (read_level1_q == pass) && (read_bin_q == bin);
+  assign match_data = data_valid_q && (data_level1_q == pass) && (data_bin_q == bin);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid_q  <= 1'b0;
+      data_valid_q  <= 1'b0;
+      write_valid_q <= 1'b0;
+    end else begin
+      read_valid_q  <= take;
+      data_valid_q  <= read_valid_q;
+      write_valid_q <= data_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_level1_q     <= pass;
+    read_bin_q        <= bin;
+    read_match_read_q <= match_read;
+    read_match_data_q <= match_data;
+  end
+
+  // cycle 2: descriptor read
+  // Back-to-back pulls of one bin take the next pointer straight from the bank data, with no register in the loop.
+  always_comb begin
+    if (read_match_read_q)
+      read_node = read_data[57:48];
+    else if (read_match_data_q)
+      read_node = write_next_q;
+    else if (read_level1_q)
+      read_node = head_node1;
+    else
+      read_node = head_node0;
+  end
+
+  assign read = read_valid_q;
+
+  always_ff @(posedge clk) begin
+    data_level1_q <= read_level1_q;
+    data_bin_q    <= read_bin_q;
+    data_node_q   <= read_node;
+  end
+
+  // cycle 3: data to the egress port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egress_valid <= 1'b0;
+      egress_desc  <= '0;
+      delivered    <= 1'b0;
+    end else begin
+      egress_valid <= data_valid_q;
+      egress_desc  <= data_valid_q ? read_data[47:0] : 48'd0;
+      delivered    <= data_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_level1_q <= data_level1_q;
+    write_bin_q    <= data_bin_q;
+    write_node_q   <= data_node_q;
+    write_next_q   <= read_data[57:48];
+  end
+
+  // cycle 4: new head and node release
+  assign head_write0     = write_valid_q && !write_level1_q;
+  assign head_write1     = write_valid_q && write_level1_q;
+  assign head_write_bin  = write_bin_q;
+  assign head_write_node = write_next_q;
+  assign release_valid   = write_valid_q;
+  assign release_node    = write_node_q;
+
+  assign level1_busy = (read_valid_q && read_level1_q) || (data_valid_q && data_level1_q) || (write_valid_q && write_level1_q);
+
+endmodule

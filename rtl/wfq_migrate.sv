@@ -1,0 +1,278 @@
+module wfq_migrate #(
+  parameter int unsigned BINS = 64
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    level2_draining,
+  input  logic [$clog2(BINS)-1:0] time_fine,
+  input  logic [$clog2(BINS)-1:0] time_level1,
+  input  logic [$clog2(BINS)-1:0] time_slot,
+  input  logic [BINS-1:0]         occupied1,
+  input  logic [BINS-1:0]         occupied2,
+  input  logic                    dequeue_level1_busy,
+  input  logic                    block_push,
+  input  logic                    step_level1,
+  input  logic                    step_level2,
+  input  logic [$clog2(BINS)-1:0] step_bin,
+
+  output logic                    head_read1,
+  output logic                    head_read2,
+  output logic [$clog2(BINS)-1:0] head_read_bin,
+  input  logic [9:0]              head_node1,
+  input  logic [9:0]              head_node2,
+  output logic                    head_write1,
+  output logic                    head_write2,
+  output logic [$clog2(BINS)-1:0] head_write_bin,
+  output logic [9:0]              head_write_node,
+  output logic [BINS-1:0]         remove_select1,
+  output logic [BINS-1:0]         remove_select2,
+
+  output logic                    read,
+  output logic [9:0]              read_node,
+  input  logic                    read_grant,
+  input  logic [63:0]             read_data,
+
+  input  logic [BINS*10-1:0]      tails0,
+  input  logic [BINS*10-1:0]      tails1,
+  input  logic [11:0]             queue_count,
+  output logic                    request,
+  output logic [1:0]              request_bank,
+  output logic                    push,
+  output logic [9:0]              push_node,
+  output logic [63:0]             push_data,
+  output logic                    request_level2,
+  output logic [BINS-1:0]         append_lookup0,
+  output logic [BINS-1:0]         append_lookup1,
+  output logic [BINS-1:0]         append_select0,
+  output logic [BINS-1:0]         append_select1,
+  output logic [9:0]              append_tail,
+
+  output logic                    level2_moving,
+  output logic                    level1_moving,
+  output logic                    level1_active,
+  output logic                    idle
+);
+
+  localparam int unsigned BIN_BITS     = $clog2(BINS);
+  localparam int unsigned OFFSET_SHIFT = (BIN_BITS > 6) ? BIN_BITS - 6 : 0;
+  localparam int unsigned DEPTH        = 3;
+
+  logic                source_valid;
+  logic                source_level2;
+  logic [BIN_BITS-1:0] source_bin;
+  logic                source_occupied;
+  logic                loading;
+  logic                load;
+  logic                load_level2;
+  logic [9:0]          head_q;
+  logic [9:0]          load_node;
+
+  logic       loop_q;
+  logic       loop_level2_q;
+  logic [9:0] loop_node_q;
+  logic [9:0] loop_next;
+
+  logic                write_valid_q;
+  logic                write_level2_q;
+  logic [BIN_BITS-1:0] write_bin_q;
+  logic [9:0]          write_node_q;
+
+  logic [DEPTH-1:0][47:0] move_desc;
+  logic [DEPTH-1:0][5:0]  move_offset;
+  logic [DEPTH-1:0][9:0]  move_node;
+  logic [DEPTH-1:0]       move_level2;
+  logic [1:0]             move_count;
+  logic [1:0]             move_kept;
+  logic [DEPTH-1:0]       move_valid;
+
+  logic [BIN_BITS-1:0] offset_bin;
+  logic [BIN_BITS-1:0] target_bin1;
+  logic [BIN_BITS-1:0] target_bin0;
+  logic [9:0]          target_tail1;
+  logic [9:0]          target_tail0;
+  logic [9:0]          target_tail;
+  logic                room;
+
+  function automatic logic [9:0] pick_tail(input logic [BINS*10-1:0] tails, input logic [BIN_BITS-1:0] bin);
+    logic [9:0] node;
+    node = '0;
+    for (int i = 0; i < BINS; i++)
+      node = node | (tails[i*10 +: 10] & {10{bin == BIN_BITS'(i)}});
+    return node;
+  endfunction
+
+  // source: the due level-2 bin while it drains, otherwise the due level-1 bin
+  assign source_occupied = source_level2 ? occupied2[source_bin] : occupied1[source_bin];
+
+  // a step names the new due bin, so its head is read in the step cycle
+  always_comb begin
+    load          = 1'b0;
+    load_level2   = 1'b0;
+    head_read_bin = time_level1;
+    if (!source_valid && !loading && !loop_q && !write_valid_q) begin
+      if (step_level2) begin
+        load          = 1'b1;
+        load_level2   = 1'b1;
+        head_read_bin = step_bin;
+      end else if (level2_draining && occupied2[time_slot]) begin
+        load          = 1'b1;
+        load_level2   = 1'b1;
+        head_read_bin = time_slot;
+      end else if (!level2_draining && step_level1) begin
+        load          = 1'b1;
+        head_read_bin = step_bin;
+      end else if (!level2_draining && !step_level1 && occupied1[time_level1] && !dequeue_level1_busy) begin
+        load = 1'b1;
+      end
+    end
+  end
+
+  assign head_read1 = load && !load_level2;
+  assign head_read2 = load && load_level2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      source_valid <= 1'b0;
+      loading      <= 1'b0;
+    end else begin
+      loading <= load;
+      if (loading)
+        source_valid <= 1'b1;
+      else if (source_valid && !source_occupied && !loop_q)
+        source_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      source_level2 <= load_level2;
+      source_bin    <= head_read_bin;
+    end
+  end
+
+  // one move a cycle, the next pointer of the node just read addresses the next read
+  assign loop_next = read_data[57:48];
+  assign load_node = source_level2 ? head_node2 : head_node1;
+  assign read_node = loading ? load_node : (loop_q ? loop_next : head_q);
+  assign read      = (source_valid || loading) && source_occupied && ({1'b0, move_count} + {2'b0, loop_q} <= 3'(DEPTH - 1));
+
+  always_ff @(posedge clk) begin
+    if (loading && !read_grant)
+      head_q <= load_node;
+    else if (loop_q && !read_grant)
+      head_q <= loop_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_q        <= 1'b0;
+      write_valid_q <= 1'b0;
+    end else begin
+      loop_q        <= read_grant;
+      write_valid_q <= loop_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_grant) begin
+      loop_level2_q <= source_level2;
+      loop_node_q   <= read_node;
+    end
+    if (loop_q) begin
+      write_level2_q <= loop_level2_q;
+      write_bin_q    <= source_bin;
+      write_node_q   <= loop_next;
+    end
+  end
+
+  always_comb begin
+    remove_select1 = '0;
+    remove_select2 = '0;
+    if (read_grant) begin
+      if (source_level2)
+        remove_select2[source_bin] = 1'b1;
+      else
+        remove_select1[source_bin] = 1'b1;
+    end
+  end
+
+  assign head_write1     = write_valid_q && !write_level2_q;
+  assign head_write2     = write_valid_q && write_level2_q;
+  assign head_write_bin  = write_bin_q;
+  assign head_write_node = write_node_q;
+
+  // moves waiting for their target's write queue
+  assign move_kept = move_count - {1'b0, push};
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      move_valid[i] = (2'(i) < move_count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      move_count <= '0;
+    else
+      move_count <= move_kept + {1'b0, loop_q};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (loop_q && (2'(i) == move_kept)) begin
+        move_desc[i]   <= read_data[47:0];
+        move_offset[i] <= read_data[63:58];
+        move_node[i]   <= loop_node_q;
+        move_level2[i] <= loop_level2_q;
+      end else if (push && (i < DEPTH - 1)) begin
+        move_desc[i]   <= move_desc[(i + 1) % DEPTH];
+        move_offset[i] <= move_offset[(i + 1) % DEPTH];
+        move_node[i]   <= move_node[(i + 1) % DEPTH];
+        move_level2[i] <= move_level2[(i + 1) % DEPTH];
+      end
+    end
+  end
+
+  // target bin clamped to V
+  assign offset_bin   = BIN_BITS'(12'(move_offset[0]) << OFFSET_SHIFT);
+  assign target_bin1  = (offset_bin > time_level1) ? offset_bin : time_level1;
+  assign target_bin0  = (offset_bin > time_fine) ? offset_bin : time_fine;
+  assign target_tail1 = pick_tail(tails1, target_bin1);
+  assign target_tail0 = pick_tail(tails0, target_bin0);
+  assign target_tail  = move_level2[0] ? target_tail1 : target_tail0;
+
+  assign request      = move_count != 2'd0;
+  assign request_bank = target_tail[9:8];
+  assign room         = queue_count[target_tail[9:8]*3 +: 3] < 3'd4;
+  assign push         = request && room && !block_push;
+  assign push_node    = target_tail;
+  assign push_data    = {6'd0, move_node[0], move_desc[0]};
+  assign append_tail  = move_node[0];
+
+  assign request_level2 = move_level2[0];
+
+  always_comb begin
+    append_lookup0 = '0;
+    append_lookup1 = '0;
+    append_lookup0[target_bin0] = 1'b1;
+    append_lookup1[target_bin1] = 1'b1;
+  end
+
+  always_comb begin
+    append_select0 = '0;
+    append_select1 = '0;
+    if (push) begin
+      if (move_level2[0])
+        append_select1[target_bin1] = 1'b1;
+      else
+        append_select0[target_bin0] = 1'b1;
+    end
+  end
+
+  // status for the draining state and the step rules
+  assign level2_moving = (loop_q && loop_level2_q) || |(move_valid & move_level2);
+  assign level1_moving = (loop_q && !loop_level2_q) || |(move_valid & ~move_level2);
+  assign level1_active = ((source_valid || loading) && !source_level2) || level1_moving || (write_valid_q && !write_level2_q);
+  assign idle          = !source_valid && !loading && !loop_q && (move_count == 2'd0) && !write_valid_q;
+
+endmodule

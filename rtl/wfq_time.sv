@@ -1,0 +1,170 @@
+module wfq_time #(
+  parameter int unsigned BINS = 64
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    enable,
+  input  logic [4:0]              gran,
+
+  input  logic [BINS-1:0]         occupied0,
+  input  logic [BINS-1:0]         occupied1,
+  input  logic [BINS-1:0]         occupied2,
+  input  logic                    level2_moving,
+  input  logic                    level1_moving,
+  input  logic                    engine_idle,
+  input  logic                    append_busy,
+  input  logic                    commit_due_level2,
+  input  logic                    dequeue_update,
+  input  logic [$clog2(BINS)-1:0] dequeue_bin,
+
+  output logic [47:0]             virtual_time,
+  output logic [$clog2(BINS)-1:0] time_fine,
+  output logic [$clog2(BINS)-1:0] time_level1,
+  output logic [$clog2(BINS)-1:0] time_slot,
+  output logic [16+$clog2(BINS):0] time_coarse,
+  output logic                    level2_draining,
+  output logic                    level1_draining,
+  output logic                    block_load,
+  output logic                    block_commit,
+  output logic                    step_level1,
+  output logic                    step_level2,
+  output logic [$clog2(BINS)-1:0] step_bin
+);
+
+  localparam int unsigned BIN_BITS    = $clog2(BINS);
+  // legal G: one maximum increment fits the level-2 window, and V stays far enough from a scrubbed tag
+  localparam int unsigned GRAN_MIN    = 31 - 3 * BIN_BITS;
+  localparam int unsigned GRAN_MAX    = GRAN_MIN + 2;
+  localparam int unsigned COARSE_BITS = 48 - GRAN_MIN - 2 * BIN_BITS;
+
+  logic [47:0] time_q;
+  logic        level2_state;
+  logic        prepare_q;
+  logic        step_wanted;
+
+  logic                   empty0;
+  logic                   empty1;
+  logic                   step1_wanted;
+  logic                   step2_wanted;
+  logic                   step1;
+  logic                   step2;
+  logic [BINS-1:0]        lowest1;
+  logic [BIN_BITS-1:0]    first1;
+  logic [BINS-1:0]        later2;
+  logic [BINS-1:0]        search2;
+  logic [BINS-1:0]        lowest2;
+  logic [BIN_BITS-1:0]    first2;
+  logic                   wrapped2;
+  logic [COARSE_BITS-1:0] coarse_next;
+  logic [47:0]            time_fine_set;
+  logic [47:0]            time_level1_set;
+  logic [47:0]            time_coarse_set;
+
+  assign virtual_time = time_q;
+
+  // fields of V for the active granularity
+  always_comb begin
+    time_fine   = time_q[GRAN_MIN +: BIN_BITS];
+    time_level1 = time_q[GRAN_MIN + BIN_BITS +: BIN_BITS];
+    time_coarse = time_q[47:GRAN_MIN + 2 * BIN_BITS];
+    for (int g = GRAN_MIN + 1; g <= GRAN_MAX; g++) begin
+      if (gran == 5'(g)) begin
+        time_fine   = BIN_BITS'(time_q >> g);
+        time_level1 = BIN_BITS'(time_q >> (g + BIN_BITS));
+        time_coarse = COARSE_BITS'(time_q >> (g + 2 * BIN_BITS));
+      end
+    end
+  end
+
+  assign time_slot = BIN_BITS'(time_coarse);
+
+  // draining state of the due bins
+  assign level1_draining = occupied1[time_level1] || level1_moving;
+  assign level2_draining = level2_state;
+
+  // the level-2 state ends once the due bin is empty and no move or append to it is in flight,
+  // and it does not return before the next level-2 step, so every reader sees one owner of the due bins
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      level2_state <= 1'b0;
+    else if (step2)
+      level2_state <= 1'b1;
+    else if (!occupied2[time_slot] && !level2_moving && !commit_due_level2)
+      level2_state <= 1'b0;
+  end
+
+  // step rules
+  assign empty0       = (occupied0 == '0);
+  assign empty1       = (occupied1 == '0);
+  assign step1_wanted = empty0 && !level1_draining && !empty1;
+  assign step2_wanted = empty0 && empty1 && !level1_draining && !level2_state && engine_idle && (occupied2 != '0);
+
+  // A step fires only in a cycle with the append stage empty, and no tag enters the stage in that cycle,
+  // so no append is binned against the old windows and committed against the new ones. While the stage
+  // is busy, new tags are held back so that it empties.
+  assign step_wanted = enable && (step1_wanted || step2_wanted);
+  assign step1       = step_wanted && !append_busy && step1_wanted;
+  assign step2       = step_wanted && !append_busy && !step1_wanted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      prepare_q <= 1'b0;
+    else
+      prepare_q <= step_wanted && append_busy;
+  end
+
+  assign block_load   = prepare_q || step1 || step2;
+  assign block_commit = step1 || step2;
+  assign step_level1  = step1;
+  assign step_level2  = step2;
+  assign step_bin     = step1 ? first1 : first2;
+
+  // earliest non-empty level-1 bin
+  assign lowest1 = occupied1 & (~occupied1 + 1'b1);
+
+  always_comb begin
+    first1 = '0;
+    for (int i = 0; i < BINS; i++)
+      first1 = first1 | (BIN_BITS'(i) & {BIN_BITS{lowest1[i]}});
+  end
+
+  // earliest non-empty level-2 bin after the due one, in slot order from slot K + 1
+  always_comb begin
+    for (int i = 0; i < BINS; i++)
+      later2[i] = occupied2[i] && (BIN_BITS'(i) > time_slot);
+    wrapped2 = (later2 == '0);
+    search2  = wrapped2 ? occupied2 : later2;
+    lowest2  = search2 & (~search2 + 1'b1);
+    first2   = '0;
+    for (int i = 0; i < BINS; i++)
+      first2 = first2 | (BIN_BITS'(i) & {BIN_BITS{lowest2[i]}});
+  end
+
+  assign coarse_next = {time_coarse[COARSE_BITS-1:BIN_BITS] + {{(COARSE_BITS-BIN_BITS-1){1'b0}}, wrapped2}, first2};
+
+  // new values of V
+  always_comb begin
+    time_fine_set   = time_q;
+    time_level1_set = time_q;
+    time_coarse_set = time_q;
+    for (int g = GRAN_MIN; g <= GRAN_MAX; g++) begin
+      if ((gran == 5'(g)) || ((g == GRAN_MIN) && ((gran < 5'(GRAN_MIN)) || (gran > 5'(GRAN_MAX))))) begin
+        time_fine_set   = ((time_q >> (g + BIN_BITS)) << (g + BIN_BITS)) | (48'(dequeue_bin) << g);
+        time_level1_set = ((time_q >> (g + 2 * BIN_BITS)) << (g + 2 * BIN_BITS)) | (48'(first1) << (g + BIN_BITS));
+        time_coarse_set = 48'(coarse_next) << (g + 2 * BIN_BITS);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      time_q <= '0;
+    else if (step1)
+      time_q <= time_level1_set;
+    else if (step2)
+      time_q <= time_coarse_set;
+    else if (dequeue_update)
+      time_q <= time_fine_set;
+  end
+
+endmodule
