@@ -1,0 +1,1 @@
+/^ *egress_valid <= 1'b0;$/d
