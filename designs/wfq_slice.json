@@ -1,0 +1,87 @@
+{
+  "top": "wfq_slice",
+  "files": [
+    "rtl/cell_clock_gate.sv",
+    "rtl/cell_sync2.sv",
+    "rtl/cell_reset_sync.sv",
+    "rtl/sram_desc_256x64.sv",
+    "rtl/sram_flow_128x64.sv",
+    "rtl/sram_bin_64x64.sv",
+    "rtl/wfq_multiply.sv",
+    "rtl/wfq_scrub.sv",
+    "rtl/wfq_enqueue.sv",
+    "rtl/wfq_time.sv",
+    "rtl/wfq_append.sv",
+    "rtl/wfq_bin_level.sv",
+    "rtl/wfq_write_queue.sv",
+    "rtl/wfq_node_pool.sv",
+    "rtl/wfq_store.sv",
+    "rtl/wfq_migrate.sv",
+    "rtl/wfq_dequeue.sv",
+    "rtl/wfq_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wfq_tb",
+    "files": [
+      "rtl/wfq_ingress_port.sv",
+      "rtl/wfq_crosspoint.sv",
+      "rtl/wfq_column_arbiter.sv",
+      "rtl/wfq_config_port.sv",
+      "rtl/wfq_counters.sv",
+      "rtl/wfq_ahb_core.sv",
+      "rtl/wfq_ahb_slave.sv",
+      "rtl/wfq_top.sv",
+      "tb/wfq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stream",
+      "+test=draining",
+      "+test=fill",
+      "+test=backlog",
+      "+test=onebank",
+      "+test=resets",
+      "+test=both_resets",
+      "+test=ahb",
+      "+test=weights"
+    ],
+    "instance": "dut.g_slice[0].u_slice"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/wfq_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/wfq_slice/config.mk",
+    "sdc": [
+      "flow/wfq_slice/wfq_slice.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
