@@ -2,29 +2,45 @@ import os
 import unittest
 
 from checks import check_trace, read_trace
-from traffic import random_run
-from wfq_model import BINS, MASK48, NODES
+from traffic import random_run, wrap_start
+from wfq_model import BINS, NODES, Slice, gran_range
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+BINS_UNDER_TEST = [int(value) for value in os.environ.get("MODEL_BINS", "32 64").split()]
+
+
+class Parameters(unittest.TestCase):
+
+    def test_derived_values(self):
+        for bins, low, high, limit in ((32, 16, 18, 928), (64, 13, 15, 832), (128, 10, 12, 640)):
+            with self.subTest(bins=bins):
+                self.assertEqual(gran_range(bins), (low, high))
+                model = Slice(bins=bins)
+                self.assertEqual((model.gran, model.limit), (low, limit))
+                self.assertEqual(Slice(bins=bins, gran=0).gran, low)
+                self.assertEqual(Slice(bins=bins, gran=31).gran, high)
+        self.assertEqual(BINS, 32)
 
 
 class RandomTraffic(unittest.TestCase):
 
     def test_random_traffic(self):
-        for seed in range(int(os.environ.get("MODEL_SEEDS", "16"))):
-            with self.subTest(seed=seed):
-                model, failures = random_run(seed)
-                self.assertEqual(failures[:5], [])
-                self.assertEqual(model.stats["enqueue"], model.stats["dequeue"])
+        for bins in BINS_UNDER_TEST:
+            for seed in range(int(os.environ.get("MODEL_SEEDS", "16"))):
+                with self.subTest(bins=bins, seed=seed):
+                    model, failures = random_run(seed, bins=bins)
+                    self.assertEqual(failures[:5], [])
+                    self.assertEqual(model.stats["enqueue"], model.stats["dequeue"])
 
     def test_wrap_of_virtual_time(self):
-        wraps = 0
-        for seed in range(100, 104):
-            with self.subTest(seed=seed):
-                model, failures = random_run(seed, start=MASK48 - (1 << 26) + 1, weights=[65535])
-                self.assertEqual(failures[:5], [])
-                wraps += model.stats["wrap"]
-        self.assertGreater(wraps, 0)
+        for bins in BINS_UNDER_TEST:
+            wraps = 0
+            for seed in range(100, 104):
+                with self.subTest(bins=bins, seed=seed):
+                    model, failures = random_run(seed, start=wrap_start(bins, 2), weights=[65535], bins=bins)
+                    self.assertEqual(failures[:5], [])
+                    wraps += model.stats["wrap"]
+            self.assertGreater(wraps, 0)
 
 
 class BadInput(unittest.TestCase):

@@ -1,8 +1,11 @@
+import os
 import unittest
 
 from checks import StateChecker, check_trace
 from traffic import backlogged_rate
-from wfq_model import BINS, NODES, Slice, make_desc
+from wfq_model import NODES, Slice, make_desc
+
+BINS_UNDER_TEST = [int(value) for value in os.environ.get("MODEL_BINS", "32 64").split()]
 
 
 class Harness:
@@ -37,29 +40,38 @@ class Harness:
         self.failures += check_trace(self.events, self.model.limit)
 
 
-class MigrationRate(unittest.TestCase):
+# each case runs at the lowest G of the BINS under test
+class ReviewCase:
+    bins = None
+
+    def harness(self, **options):
+        return Harness(bins=self.bins, **options)
+
+
+class MigrationRate(ReviewCase):
 
     def test_level2_descriptors_move_once(self):
-        figures = backlogged_rate(flows=512, length=64, weight=65535, gran=13)
+        figures = backlogged_rate(flows=512, length=64, weight=65535, bins=self.bins)
         self.assertLess(figures["moves_per_descriptor"], 1.05)
         self.assertGreater(figures["dequeue_rate"], 0.95)
 
-    # few backlogged flows leave one descriptor per level-1 bin, and every level-1 step costs a pull
+    # one backlogged flow leaves one descriptor per level-1 bin, and every level-1 step costs a pull (0.50 a cycle)
     @unittest.expectedFailure
     def test_single_flow_with_one_level1_bin_per_descriptor(self):
-        figures = backlogged_rate(flows=1, length=64, weight=8192, gran=13)
+        weight = (1 << Slice(bins=self.bins).shift1) // 64
+        figures = backlogged_rate(flows=1, length=64, weight=weight, bins=self.bins)
         self.assertGreaterEqual(figures["dequeue_rate"], 0.75)
 
 
-class FreedNodes(unittest.TestCase):
+class FreedNodes(ReviewCase):
 
     def test_one_node_freed_a_cycle_and_store_bound(self):
-        harness = Harness(gran=13)
+        harness = self.harness()
         model = harness.model
         for handle in range(1, model.limit + 40):
             harness.cycle(pull=False, offer=make_desc(handle % 7, 1500, handle))
         self.assertEqual(model.held, model.limit)
-        self.assertEqual(model.held + 3 * BINS, NODES)
+        self.assertEqual(model.held + 3 * self.bins, NODES)
         before = model.stats["dequeue"]
         cycles = 0
         while not model.is_empty():
@@ -71,17 +83,18 @@ class FreedNodes(unittest.TestCase):
         self.assertGreaterEqual(cycles, model.limit)
 
 
-class StrandedLevel1(unittest.TestCase):
+class StrandedLevel1(ReviewCase):
 
     def level2_pair(self, harness):
+        model = harness.model
         first = make_desc(1, 64, 1)
         second = make_desc(2, 64, 2)
-        harness.put(first, (1 << 25) + (10 << 19))
-        harness.put(second, (1 << 25) + (2 << 19))
+        harness.put(first, (1 << model.shift2) + (10 << model.shift1))
+        harness.put(second, (1 << model.shift2) + (2 << model.shift1))
         return first, second
 
     def test_move_behind_v_is_clamped(self):
-        harness = Harness(gran=13)
+        harness = self.harness()
         first, second = self.level2_pair(harness)
         harness.cycle()
         harness.cycle()
@@ -93,7 +106,7 @@ class StrandedLevel1(unittest.TestCase):
 
     # a clamp against the V read before a step of the same cycle leaves the descriptor behind V
     def test_clamp_with_stale_v_is_caught(self):
-        harness = Harness(gran=13)
+        harness = self.harness()
         self.level2_pair(harness)
         harness.cycle()
         model = harness.model
@@ -105,10 +118,10 @@ class StrandedLevel1(unittest.TestCase):
         self.assertIn("level-1 bin 2 behind V", harness.checker.check())
 
 
-class FullStore(unittest.TestCase):
+class FullStore(ReviewCase):
 
     def test_paused_pulls_with_level2_backlog(self):
-        harness = Harness(gran=13)
+        harness = self.harness()
         model = harness.model
         for flow in range(512):
             model.write_weight(flow, 65535)
@@ -130,20 +143,21 @@ class FullStore(unittest.TestCase):
         self.assertEqual(model.stats["dequeue"], model.stats["enqueue"])
 
 
-class LateTag(unittest.TestCase):
+class LateTag(ReviewCase):
 
     def test_late_tag_behind_draining_level2_bin(self):
-        harness = Harness(gran=13)
+        harness = self.harness()
+        model = harness.model
         fillers = [make_desc(7, 64, handle) for handle in range(1, 21)]
         for desc in fillers:
-            harness.put(desc, (1 << 25) + (30 << 19))
+            harness.put(desc, (1 << model.shift2) + (30 << model.shift1))
         early = make_desc(3, 64, 100)
         late = make_desc(3, 64, 101)
-        harness.put(early, (1 << 25) + (1 << 19))
+        harness.put(early, (1 << model.shift2) + (1 << model.shift1))
         for _ in range(4):
             harness.cycle()
-        self.assertEqual(harness.model.middle_offset(), 30)
-        placement = harness.put(late, (1 << 25) + (2 << 19))
+        self.assertEqual(model.middle_offset(), 30)
+        placement = harness.put(late, (1 << model.shift2) + (2 << model.shift1))
         self.assertTrue(placement.raised)
         self.assertEqual((placement.level, placement.rule), (2, 2))
         harness.drain()
@@ -151,25 +165,28 @@ class LateTag(unittest.TestCase):
         self.assertLess(harness.served.index(early), harness.served.index(late))
 
     def test_late_tag_behind_draining_level1_bin(self):
-        harness = Harness(gran=13)
+        harness = self.harness()
+        model = harness.model
         for handle in range(1, 6):
-            harness.put(make_desc(7, 64, handle), (1 << 19) + (40 << 13))
+            harness.put(make_desc(7, 64, handle), (1 << model.shift1) + (20 << model.gran))
         early = make_desc(3, 64, 100)
         late = make_desc(3, 64, 101)
-        harness.put(early, (1 << 19) + (1 << 13))
+        harness.put(early, (1 << model.shift1) + (1 << model.gran))
         for _ in range(3):
             harness.cycle()
-        self.assertEqual(harness.model.fine_offset(), 40)
-        placement = harness.put(late, (1 << 19) + (2 << 13))
+        self.assertEqual(model.fine_offset(), 20)
+        placement = harness.put(late, (1 << model.shift1) + (2 << model.gran))
         self.assertTrue(placement.raised)
         self.assertEqual((placement.level, placement.rule), (1, 3))
         harness.drain()
         self.assertEqual(harness.failures, [])
         self.assertLess(harness.served.index(early), harness.served.index(late))
 
+    # the first descriptor's tag lies three fine bins ahead
     def test_late_tags_from_pipeline_delay(self):
-        harness = Harness(gran=13, append_delay=2)
-        harness.cycle(pull=False, offer=make_desc(1, 24576, 1))
+        harness = self.harness(append_delay=2)
+        harness.model.write_weight(1, 1 << (harness.model.gran - 10))
+        harness.cycle(pull=False, offer=make_desc(1, 3 << 10, 1))
         for _ in range(3):
             harness.cycle(pull=False)
         first = make_desc(2, 100, 2)
@@ -180,6 +197,12 @@ class LateTag(unittest.TestCase):
         self.assertEqual(harness.model.stats["raised"], 1)
         self.assertEqual(harness.failures, [])
         self.assertLess(harness.served.index(first), harness.served.index(second))
+
+
+for bins in BINS_UNDER_TEST:
+    for case in (MigrationRate, FreedNodes, StrandedLevel1, FullStore, LateTag):
+        name = "%sBins%d" % (case.__name__, bins)
+        globals()[name] = type(name, (case, unittest.TestCase), {"bins": bins})
 
 
 if __name__ == "__main__":

@@ -2,7 +2,7 @@ import random
 from collections import Counter
 
 from checks import StateChecker, check_trace
-from wfq_model import MASK48, Slice, make_desc
+from wfq_model import BINS, MASK48, Slice, bin_bits, gran_range, make_desc
 
 
 class Flows:
@@ -19,13 +19,22 @@ class Flows:
         return make_desc(self.rng.choice(self.flows), self.rng.choice(self.lengths), self.handle)
 
 
-def random_run(seed, cycles=6000, check_every=1, start=None, weights=None):
+# a start near 2^48 lies inside the last level-1 bin, inside the last level-2 bin, or two level-2 bins below the wrap
+def wrap_start(bins, level):
+    low, _ = gran_range(bins)
+    bits = bin_bits(bins)
+    return MASK48 - (1 << (low + (bits - 1, 2 * bits - 3, 2 * bits + 1)[level])) + 1
+
+
+def random_run(seed, cycles=6000, check_every=1, start=None, weights=None, bins=BINS):
     rng = random.Random(seed)
     if start is None:
-        start = rng.choice([0, rng.getrandbits(48), MASK48 - (1 << rng.choice([18, 22, 26])) + 1])
+        start = rng.choice([0, rng.getrandbits(48), wrap_start(bins, rng.choice([0, 1, 2]))])
     stall = rng.choice([0.0, 0.1, 0.4])
-    model = Slice(gran=rng.choice([13, 14, 15]), virtual_time=start, append_delay=rng.choice([0, 0, 1, 3]),
-                  engine_stall=(lambda: rng.random() < stall) if stall else None, trace=[])
+    low, high = gran_range(bins)
+    model = Slice(gran=rng.choice(range(low, high + 1)), bins=bins, virtual_time=start,
+                  append_delay=rng.choice([0, 0, 1, 3]), engine_stall=(lambda: rng.random() < stall) if stall else None,
+                  trace=[])
     flows = Flows(rng, rng.choice([1, 3, 16, 200]), rng.choice([[64], [64, 1500, 9000], [16383], list(range(0, 16384, 97))]),
                   weights or rng.choice([[1], [1, 2, 4, 8], [300, 4096, 65535], [65535], [0, 1, 65535]]))
     for flow, weight in flows.weights.items():
@@ -54,15 +63,18 @@ def random_run(seed, cycles=6000, check_every=1, start=None, weights=None):
     return model, failures
 
 
-def backlogged_rate(flows, length, weight, gran=13, cycles=30000, warm=15000):
-    model = Slice(gran=gran)
+def backlogged_rate(flows, length, weight, gran=None, bins=BINS, cycles=30000, warm=15000):
+    model = Slice(gran=gran, bins=bins)
     for flow in range(flows):
         model.write_weight(flow, weight)
     offer = None
     handle = 0
+    held = 0
     for cycle in range(cycles):
         if cycle == warm:
             before = Counter(model.stats)
+        if cycle >= warm:
+            held += model.occupancy_total()
         if offer is None:
             handle += 1
             offer = make_desc(handle % flows, length, handle)
@@ -75,4 +87,5 @@ def backlogged_rate(flows, length, weight, gran=13, cycles=30000, warm=15000):
     span = cycles - warm
     return {"dequeue_rate": window["dequeue"] / span, "enqueue_rate": window["enqueue"] / span,
             "moves_per_descriptor": moves / max(1, window["dequeue"]), "engine_busy": moves / span,
-            "empty_pulls": window["pull_empty"] / span, "level1_steps": window["step_level1"] / span}
+            "empty_pulls": window["pull_empty"] / span, "level1_steps": window["step_level1"] / span,
+            "mean_held": held / span}

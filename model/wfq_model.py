@@ -3,9 +3,34 @@ from collections import Counter, deque
 MASK48 = (1 << 48) - 1
 NODES = 1024
 FLOWS = 512
-BINS = 64
-GRAN_MIN = 13
-GRAN_MAX = 15
+BINS = 32
+MAX_INCREMENT = 16383 * 65535
+SCRUB_CYCLES = FLOWS * 16
+
+
+def bin_bits(bins):
+    bits = bins.bit_length() - 1
+    if bins != 1 << bits or not 32 <= bins <= 128:
+        raise ValueError("BINS must be 32, 64 or 128, not %d" % bins)
+    return bits
+
+
+# G is legal when the largest increment fits in the level-2 window of BINS - 1 level-2 bins, and when a last tag that
+# the scrub has not visited for SCRUB_CYCLES, while V moves up to BINS level-2 bins a cycle, stays within 2^47 of V
+def gran_range(bins=BINS):
+    bits = bin_bits(bins)
+    low = 0
+    while (bins - 1) << (low + 2 * bits) <= MAX_INCREMENT:
+        low += 1
+    high = low
+    while (SCRUB_CYCLES << (high + 1 + 3 * bits)) + ((bins - 1) << (high + 1 + 2 * bits)) < 1 << 47:
+        high += 1
+    return low, high
+
+
+def clamp_gran(value, bins=BINS):
+    low, high = gran_range(bins)
+    return min(max(value, low), high)
 
 
 class ModelError(Exception):
@@ -51,7 +76,7 @@ class Placement:
 
 
 def place(tag, virtual_time, gran, draining2=False, draining1=False, bins=BINS):
-    bits = bins.bit_length() - 1
+    bits = bin_bits(bins)
     mask = bins - 1
     shift1 = gran + bits
     shift2 = gran + 2 * bits
@@ -80,13 +105,14 @@ def place(tag, virtual_time, gran, draining2=False, draining1=False, bins=BINS):
 # unless append_delay holds it back to reproduce a tag that V has overtaken.
 class Slice:
 
-    def __init__(self, gran=GRAN_MIN, bins=BINS, virtual_time=0, append_delay=0, engine_stall=None, step_stall=None,
+    def __init__(self, gran=None, bins=BINS, virtual_time=0, append_delay=0, engine_stall=None, step_stall=None,
                  trace=None):
         self.bins = bins
-        self.bits = bins.bit_length() - 1
+        self.bits = bin_bits(bins)
         self.mask = bins - 1
         self.limit = NODES - 3 * bins
-        self.gran = min(max(gran, GRAN_MIN), GRAN_MAX)
+        self.gran_min, self.gran_max = gran_range(bins)
+        self.gran = self.gran_min if gran is None else clamp_gran(gran, bins)
         self.virtual_time = virtual_time & MASK48 & ~((1 << self.gran) - 1)
         self.last = [self.virtual_time] * FLOWS
         self.inverse_weight = [1] * FLOWS
@@ -134,7 +160,7 @@ class Slice:
     def write_gran(self, value):
         if not self.is_empty():
             return False
-        self.gran = min(max(value, GRAN_MIN), GRAN_MAX)
+        self.gran = clamp_gran(value, self.bins)
         self.virtual_time &= ~((1 << self.gran) - 1)
         return True
 
