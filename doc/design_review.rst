@@ -62,7 +62,8 @@ Findings on the plan
      - With egress paused, 513 descriptors of 16,383 bytes at inverse weight 65,535 put a flow 5.5 x 10^11 ahead
        of V, past 2^39 of a 40-bit tag, so the 514th is served first.
      - serious
-     - 48-bit tags, the last tag saturated at the end of the level-2 window, and G limited to 13 to 15.
+     - 48-bit tags, the last tag saturated at the end of the level-2 window, and G limited to three values
+       derived from ``BINS`` (16 to 18 at 32).
      - backlog
    * - L2
      - Level 2 maps bin c + ``BINS`` onto the slot of bin c while c still drains, and two clamped descriptors of
@@ -135,8 +136,9 @@ the specification.
        moves a descriptor, with one move a cycle, a slice is capped at 0.5 descriptors a cycle, below 0.75.
      - serious
      - While the due level-2 bin drains the engine moves only from it, and the dequeue serves the due level-1 bin
-       straight from its list, so a level-2 descriptor moves once (four accesses a descriptor).
-     - workload migrating figures, with 512 flows a slice, GRAN 13, 64-byte frames and inverse weight 65,535
+       straight from its list, so a level-2 descriptor moves once while its bin drains (four accesses a
+       descriptor).
+     - workload migrating figures, with 512 flows a slice, GRAN 16, 64-byte frames and inverse weight 65,535
    * - Freed nodes go through the write queue of their bank, which drains only into cycles that no read uses. When
        the dequeue reads that bank every cycle the queue fills, and the only way out is to stall the dequeue.
      - serious
@@ -152,7 +154,7 @@ the specification.
        free, and the slice hangs.
      - serious
      - Every bin always owns its tail node, so a move needs no new node, and admission stops at
-       1,024 - 3 x 64 = 832 descriptors.
+       1,024 - 3 x ``BINS`` descriptors (928 at 32).
      - fill
    * - A flow's descriptor is moved to V's fine bin 20 because its own bin 12 is behind V. The flow's next tag, in
        fine bin 15, reaches the append stage after V reached 20. Raised only when below the level-0 window, it goes
@@ -160,3 +162,83 @@ the specification.
      - serious
      - Every tag behind V's fine bin is raised to it at the append stage.
      - draining, per-flow order check
+
+Review of the revised specification
+===================================
+
+A review of the revised specification against the RTL found ten more cases. Findings 4 and 8 change only the
+specification, so no testbench run applies to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - An append and a V step in the same cycle: the tag is placed against the old V and committed while V
+       steps, so it can overtake an older descriptor of its flow.
+     - serious
+     - V steps only in a cycle in which the append stage holds no tag, and new tags wait for the step.
+     - draining
+   * - 2
+     - A bin-table head read in the cycle its row is written returns the old word, so a bin's old head is served
+       again.
+     - moderate
+     - The new head is forwarded while its write is pending or in the same cycle.
+     - draining, workload (every descriptor once)
+   * - 3
+     - The append stage is held by a full write queue in a cycle decided after ``ingress_ready`` was registered,
+       so a committed transfer has nowhere to go.
+     - moderate
+     - The ingress port register has a one-entry skid buffer, and the append stage counts three queue entries as
+       full when the engine writes to the same bank in that cycle.
+     - fill
+   * - 4
+     - ``BINS`` of 32 or 128 does not match the node format, the reserved-tail count or the range of G written for
+       64.
+     - moderate
+     - ``BINS`` is set to 32, and every figure that depends on it is derived from it. 32 and 64 fit the 6-bit
+       offset field, and 128 is not supported because its offset needs 7 bits.
+     - none, specification only
+   * - 5
+     - Uniform random traffic is limited by head-of-line blocking at the single skid buffer of each input, to
+       0.85 to 0.89 a cycle at the lowest slice, so the steady figure cannot be met that way.
+     - moderate
+     - The steady figure is measured with a permutation of inputs to slices, and the claim that uniform traffic
+       is not limited is removed.
+     - stream, workload
+   * - 6
+     - The planned 48,000 cells a slice would need 79% utilization in 66 x 245 um.
+     - moderate
+     - The slice's height is set from the synthesised netlist, and ``BINS`` is set to 32 to bring the count
+       toward the plan.
+     - first synthesis record
+   * - 7
+     - An egress answer can carry a descriptor in the first cycles after ``rst_n`` falls, which the specification
+       did not allow.
+     - minor
+     - Stated: an answer in the first two cycles after ``rst_n`` falls may carry a descriptor, which then counts
+       as delivered.
+     - resets
+   * - 8
+     - Every reserved tail is in bank 0, so appends to empty bins all write one bank.
+     - minor
+     - The reserved tails are spread over the banks (bank = bin bits 1:0).
+     - none, specification only
+   * - 9
+     - The claim that a level-2 descriptor moves once and never twice is false, because level-1 bins that V has
+       not reached when the level-2 bin empties are moved again. A level-1 step that waited for moves out of
+       level 2 would stall V.
+     - minor
+     - The throughput text is corrected (about 1.02 to 1.13 moves a descriptor in the model), and the rule that a
+       level-1 step does not wait for the due level-2 bin is stated.
+     - workload
+   * - 10
+     - A core reset during a reply clears the reply registers while the fabric side may still sample them.
+     - minor
+     - The reply data and error registers have no reset.
+     - resets

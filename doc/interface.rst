@@ -283,11 +283,12 @@ An ingress port of ``wfq_top`` takes a descriptor at every edge where valid and 
 from a flop. It is low while the core domain is in reset or initialising, and otherwise falls when the port's skid
 buffer is full, which happens when the crosspoint of the head descriptor's slice holds no credit. One input can
 stream to one slice at one descriptor a cycle while that slice keeps up, and a slice that holds back stops only the
-inputs whose head descriptor is for it.
+inputs whose head descriptor is for it. A head descriptor that waits for its slice also blocks the descriptors
+behind it on the same input, so uniform random traffic does not reach one descriptor a cycle at every slice.
 
 ``ingress_ready`` of a slice is low while the slice is in reset or initialising, while its enqueue pipeline is held
 (by a full write queue, a weight write or a scrub that takes its port), and while the descriptors held plus those in
-its pipeline reach 830. A slice therefore never holds more than 832.
+its pipeline reach 926. A slice therefore never holds more than 928.
 
 Egress and the answer latency
 =============================
@@ -324,14 +325,14 @@ the slice is initialised. A request that arrives during initialisation is held a
    * - 0x200
      - GRAN
      - RW
-     - 13
-     - G in bits 4:0. A write below 13 is stored as 13 and above 15 as 15. A write while the slice holds any
+     - 16
+     - G in bits 4:0. A write below 16 is stored as 16 and above 18 as 18. A write while the slice holds any
        descriptor, pipeline included, is refused with ``cfg_error`` and changes nothing
    * - 0x201
      - OCC
      - RO
      - 0
-     - descriptors held (0 to 832)
+     - descriptors held (0 to 928)
    * - others
      - none
      - none
@@ -379,7 +380,7 @@ fabric registers by ``hresetn``.
      - GRAN[s]
      - core
      - RW
-     - 13
+     - 16
      - slice s GRAN, bits 4:0
    * - 0x0104 + 16 s
      - OCC[s]
@@ -439,14 +440,16 @@ Core reset
 ``rst_n`` asserted clears every ``core_clk`` flop of the top and the slices within 3 cycles. Every descriptor held
 in the crossbar or a slice is dropped, every counter and snapshot is cleared, and every ``ingress<i>_ready`` and
 ``egress<i>_valid`` is low. A descriptor offered in the cycle in which ``rst_n`` falls may be dropped after ready
-was seen high. After ``rst_n`` rises, each slice initialises its memories for 128 cycles (every inverse weight to 1,
-every last tag to 0, every bin head to its reserved tail) and GRAN returns to 13. The ingress ports open once every
-slice has finished, 2 + 1 + 128 = 131 cycles after ``rst_n`` rises plus the top's ready registers, within 136
-cycles. STATUS bit 0 follows within 3 ``hclk`` cycles. A core reset alone leaves the AHB slave running: core
-register accesses end with ERROR until STATUS bit 0 is 1, and an access in flight when ``rst_n`` falls ends with
-OKAY or ERROR (either may happen) and never takes effect after the reset.
+was seen high. An egress answer in the first two cycles after ``rst_n`` falls may still carry a descriptor, which
+then counts as delivered. After ``rst_n`` rises, each slice initialises its memories for 128 cycles (every inverse
+weight to 1, every last tag to 0, every bin head to its reserved tail) and GRAN returns to 16. The ingress ports
+open once every slice has finished, 2 + 1 + 128 = 131 cycles after ``rst_n`` rises plus the top's ready registers,
+within 136 cycles. STATUS bit 0 follows within 3 ``hclk`` cycles. A core reset alone leaves the AHB slave running:
+core register accesses end with ERROR until STATUS bit 0 is 1, and an access in flight when ``rst_n`` falls ends
+with OKAY or ERROR (either may happen) and never takes effect after the reset.
 
-The minimum length of ``rst_n`` is 2 ``clk`` cycles. The derivation is in the specification (Clocks and resets).
+The minimum length of ``rst_n`` is 2 ``clk`` cycles, with both clocks running. The derivation is in the
+specification (Clocks and resets).
 
 Fabric reset
 ------------
@@ -459,8 +462,9 @@ cycle after the reset ends, or later is served normally. A core write whose requ
 when ``hresetn`` fell completes or not (either may happen) and is never applied twice or with other data. The core
 domain keeps running: traffic, weights, GRAN and the counters are unchanged.
 
-The minimum length of ``hresetn`` is 16 ``hclk`` cycles, long enough for a core access already taken to finish and
-its acknowledge to fall and cross back (derivation in the specification, Clocks and resets).
+The minimum length of ``hresetn`` is 16 ``hclk`` cycles. A core access already taken must have acknowledged, and
+the acknowledge must have crossed back, before the first request after the reset, which needs 12 ``hclk`` cycles
+(derivation in the specification, Clocks and resets). The other 4 are margin.
 
 Both resets
 -----------
@@ -517,7 +521,8 @@ free.
      - Not taken, as in Fabric reset above.
    * - pulls during reset
      - Every pull made while its slice is in reset or initialising, and every pull whose answer cycle falls in a
-       reset, is answered empty. Pulls are never queued.
+       reset, is answered empty, apart from the first two answers after ``rst_n`` falls (Core reset). Pulls are
+       never queued.
    * - egress answer latency
      - Exactly 4 cycles for every pull, empty or not, including the first pull after a reset.
    * - pulls to different slices

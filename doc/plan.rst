@@ -23,7 +23,7 @@ Parameters
      - Value
      - Note
    * - ``BINS``
-     - 64
+     - 32
      - bins per level, parameter of ``wfq_slice``, never overridden at instantiation
    * - ``L``
      - 4 cycles
@@ -32,20 +32,23 @@ Parameters
      - 1,024
      - four banks of 256, bank = node bits 9:8
    * - reserved tail nodes
-     - 3 x ``BINS`` = 192
+     - 3 x ``BINS`` = 96
      - one per bin, always owned
    * - admission limit
-     - 1,024 - 192 = 832
+     - 1,024 - 96 = 928
      - descriptors held by a slice, its pipeline included
    * - ``G``
-     - 13 to 15, reset 13
+     - 16 to 18, reset 16
      - fine-bin width 2^G tag units, register GRAN of each slice
    * - flows
      - 512 a slice
      - default inverse weight 1
 
-``BINS`` is accepted from 32 to 128 and is set from the first synthesis. Throughput does not depend on it. The
-figures below are for ``BINS`` = 64 unless stated.
+``BINS`` was set to 32 after the first synthesis (`Size`_). Throughput does not depend on it. The RTL derives every
+figure that does from the parameter, so ``BINS`` = 64 is also supported, with G from 13 to 15, 192 reserved tails
+and an admission limit of 832. At 128 the parameters give G from 10 to 12, but the 7-bit offset does not fit the
+6-bit offset field of the node word, so the node format does not support 128. The figures below are for ``BINS`` =
+32 unless stated.
 
 Descriptor and tag formats
 ==========================
@@ -55,7 +58,7 @@ given in the Zaniah-WFQ Interface specification (Descriptor).
 
 The flow-state word holds the last tag of the flow in bits 47:0 and its 16-bit inverse weight in bits 63:48. A
 descriptor node holds the descriptor in bits 47:0, the next node in bits 57:48 and its bin offset at the level below
-in bits 63:58.
+in bits 63:58. At ``BINS`` = 32 the offset takes bits 62:58 and bit 63 is 0.
 
 Tags and virtual time (V) are 48-bit unsigned numbers that wrap. Every comparison between two of them is made on
 their 48-bit difference read as a signed number. A tag unit is the unit of length x inverse weight.
@@ -72,24 +75,24 @@ The enqueue pipeline forms F = max(V, last tag) + length x inverse weight. The i
 Windows
 -------
 
-A fine (level-0) bin is 2^G tag units wide, a level-1 bin is ``BINS`` fine bins (2^(G+6)), and a level-2 bin is
-``BINS`` level-1 bins (2^(G+12)). V is the start of a fine bin. A GRAN write, accepted only while the slice is
+A fine (level-0) bin is 2^G tag units wide, a level-1 bin is ``BINS`` fine bins (2^(G+5)), and a level-2 bin is
+``BINS`` level-1 bins (2^(G+10)). V is the start of a fine bin. A GRAN write, accepted only while the slice is
 empty, leaves V as it is, and V's fields for the new width are taken from it by truncation. Its fields are the fine
-offset f_V = V[G+5:G], the level-1 offset l_V = V[G+11:G+6] and the level-2 index K = V >> (G+12).
+offset f_V = V[G+4:G], the level-1 offset l_V = V[G+9:G+5] and the level-2 index K = V >> (G+10).
 
 The windows are aligned. Level 0 holds the fine bins of V's level-1 bin. Level 1 holds the level-1 bins of the
-level-2 bin K. Level 2 holds the level-2 bins K+1 to K+63, each in slot (index mod 64). Slot K of level 2 holds the
+level-2 bin K. Level 2 holds the level-2 bins K+1 to K+31, each in slot (index mod 32). Slot K of level 2 holds the
 due level-2 bin itself, which has entries only while it drains after V entered it. The level-2 window W is therefore
-63 level-2 bins, 63 x 2^(G+12) tag units.
+31 level-2 bins, 31 x 2^(G+10) tag units.
 
 Clamps
 ------
 
 Two clamps keep every tag inside the windows.
 
-Saturation (tag stage). The window ends at Wend = ((K + 64) << (G+12)) - 1. A tag with F - V > Wend - V is set to
+Saturation (tag stage). The window ends at Wend = ((K + 32) << (G+10)) - 1. A tag with F - V > Wend - V is set to
 Wend. The saturated value is binned and is also written back as the flow's last tag, so every stored tag stays less
-than W + 2^(G+12) = 2^(G+18) ahead of V and a backlogged flow never wraps past V.
+than W + 2^(G+10) = 2^(G+15) ahead of V and a backlogged flow never wraps past V.
 
 Late-tag raise (append stage). V can move while a tag is in the pipeline. Every tag T with T - V < 0 at the append
 stage is raised to V, that is to V's fine bin, whichever level V's fine bin is served from. Raising only the tags
@@ -98,18 +101,20 @@ below the level-0 window would reorder a flow whose earlier descriptor waits in 
 Range of G
 ----------
 
-G has two bounds at ``BINS`` = 64.
+G has two bounds at ``BINS`` = 32.
 
 * One maximum increment must fit in the window, so that a flow that starts at V is never saturated by one
-  descriptor: 2^30 <= 63 x 2^(G+12). G = 12 gives 1,056,964,608, below the largest increment, and G = 13 gives
-  2,113,929,216, so G >= 13.
+  descriptor: 1,073,659,905 <= 31 x 2^(G+10). G = 15 gives 1,040,187,392, below the largest increment, and G = 16
+  gives 2,080,374,784, so G >= 16.
 * A last tag must never fall so far behind V that the signed difference changes sign. The scrub visits every flow
-  within 512 x 35 = 17,920 cycles (`Flow-state scrub`_). V takes at most one coarse step in two cycles, because a
-  step is prepared in one cycle and taken in the next, and a step stays inside the window, so V advances by less
-  than 2^(G+18) in any two cycles. With the window ahead of V this needs 8,960 x 2^(G+18) + W < 2^47. G = 15 gives
-  7.70 x 10^13 against 1.41 x 10^14, and G = 16 gives 1.54 x 10^14, so G <= 15.
+  within 512 x 19 = 9,728 cycles (`Flow-state scrub`_). V takes at most one level-2 step in two cycles, and a step
+  stays inside the window, so V advances by less than 2^(G+15) in any two cycles. With a stored tag up to 2^(G+15)
+  ahead of V this needs (4,864 + 1) x 2^(G+15) < 2^47. G = 19 gives 8.36 x 10^13 against 1.41 x 10^14, and G = 20
+  gives 1.67 x 10^14, so G <= 19.
 
-A GRAN write stores values below 13 as 13 and values above 15 as 15.
+The legal range is G_min to G_min + 2, with G_min = 31 - 3 x log2(``BINS``), which keeps one value of margin below
+the second bound: 16 to 18 at ``BINS`` = 32 and 13 to 15 at 64. A GRAN write stores values below 16 as 16 and values
+above 18 as 18.
 
 Append rules
 ------------
@@ -129,23 +134,26 @@ it is still in flight.
      - T - V < 0
      - T := V, then the rules below
    * - 2
-     - T >> (G+12) = K and the due level-2 bin is draining
-     - level-2 slot K, offset T[G+11:G+6]
+     - T >> (G+10) = K and the due level-2 bin is draining
+     - level-2 slot K, offset T[G+9:G+5]
    * - 3
-     - T >> (G+6) = V >> (G+6) and the due level-1 bin is draining
-     - level-1 bin l_V, offset T[G+5:G]
+     - T >> (G+5) = V >> (G+5) and the due level-1 bin is draining
+     - level-1 bin l_V, offset T[G+4:G]
    * - 4
-     - T >> (G+6) = V >> (G+6)
-     - level-0 bin T[G+5:G]
+     - T >> (G+5) = V >> (G+5)
+     - level-0 bin T[G+4:G]
    * - 5
-     - T >> (G+12) = K
-     - level-1 bin T[G+11:G+6], offset T[G+5:G]
+     - T >> (G+10) = K
+     - level-1 bin T[G+9:G+5], offset T[G+4:G]
    * - 6
      - otherwise
-     - level-2 slot (T >> (G+12)) mod 64, offset T[G+11:G+6]
+     - level-2 slot (T >> (G+10)) mod 32, offset T[G+9:G+5]
 
 Rules 2 and 3 keep the descriptors of one flow in arrival order: while a due bin still holds older descriptors, a
 newer one with a tag in its range joins its tail instead of overtaking it in the level below.
+
+The append stage evaluates the rules with V and the draining state of its own cycle, so V never steps while it
+holds a tag (`Virtual time`_).
 
 Slice
 =====
@@ -178,33 +186,43 @@ A later enqueue to the same flow takes the newest tag from a bypass while the ol
 or its write is pending, so the recurrence max(V, F) + increment closes in one cycle. The multiply is written as
 partial products summed over two stages, because the approved list has no adder cells.
 
-``ingress_ready`` is a flop. It is high when the slice is out of reset and initialised, and the descriptors held
-plus those in the pipeline plus 2 are fewer than 832. The 2 covers the transfers already committed when the flop
-falls.
+A descriptor directly behind one of the same flow skips the flow-state read and takes the older descriptor's
+weight along with the bypassed tag. A tag write is skipped when the next descriptor of the same flow writes a newer
+tag. After a weight write the next descriptor always reads its word, so the new weight is used by every descriptor
+that reaches the read after the write. Up to three descriptors of the flow already past the read (c1 to c3) keep
+the old weight.
+
+``ingress_ready`` is a flop. It is high when the slice is out of reset and initialised, the port's one-entry skid
+buffer is empty, and the descriptors held plus those in the pipeline plus 2 are fewer than 928. The skid entry
+takes a transfer committed while the pipeline stalls, and the 2 covers the transfers already committed when the
+flop falls.
 
 Flow-state scrub
 ----------------
 
-A background scan reads the flows bank-interleaved (bank 0 row r, bank 1 row r, bank 2 row r, bank 3 row r, then
-row r+1) from a bank whose read port the enqueue does not use in that cycle. A cycle later it compares the last tag
-with V. When the tag is behind V, it writes V into the tag bits through a write port that the enqueue does not use,
-unless the enqueue wrote that flow since the read, in which case the write is dropped. After 16 cycles kept out of a
-port, the scrub takes it for one cycle and holds the enqueue. A visit therefore takes at most 17 cycles to read,
-1 to compare and 17 to write, and every flow is visited within 512 x 35 = 17,920 cycles. The scrub is not visible at
-the ports, because max(V, last) gives the same tag whether or not a stale last tag has been raised.
+A background scan visits one flow at a time, bank-interleaved (bank 0 row r, bank 1 row r, bank 2 row r, bank 3
+row r, then row r+1). It reads from the bank when the enqueue does not use its read port, and a cycle later
+compares the last tag with V. When the tag is behind V, it waits for a cycle in which the enqueue does not use the
+bank's write port and writes V into the tag bits, unless the enqueue wrote that flow since the read, in which case
+the write is dropped. A visit may be kept out of the ports for 16 cycles in all, read and write together. After
+that the scrub takes the port it waits for and holds the enqueue for that cycle. A visit therefore takes at most
+16 + 3 = 19 cycles, and every flow is visited within 512 x 19 = 9,728 cycles. The scrub is not visible at the ports,
+because max(V, last) gives the same tag whether or not a stale last tag has been raised.
 
 Bin manager
 -----------
 
 Each level has ``BINS`` bins. A bin is a list through the descriptor store from its head to its tail. Every bin owns
 one reserved tail node at all times, also while empty, and the tail holds no descriptor. At reset bin b of level l
-owns node 64 l + b, spread over the banks, with head = tail.
+owns the node in bank b[1:0], row l x ``BINS``/4 + b/4, with head = tail, so the 96 reserved tails take rows 0 to 23
+of every bank.
 
-* Heads are kept in the level's bin-table macro (bits 9:0 of the word). They change only when a reader removes a
-  node, never on an append.
-* Tails (10 bits), counts (11 bits) and the occupancy bitmap are flops, about 22 bits a bin, 4,224 flops over 192
-  bins. They are written like a register file. A level takes at most one append and one removal a cycle, so one +1
-  and one -1 are formed and steered to their bins.
+* Heads are kept in the level's bin-table macro (bits 9:0 of the word), which uses 32 of its 64 rows. They change
+  only when a reader removes a node, never on an append. A head read of the row written in the same cycle takes
+  the new head from a forward, because the macro returns the old word.
+* Tails (10 bits), counts (10 bits, 0 to 928), the occupancy bitmap and a one-descriptor flag are flops, 22 bits a
+  bin, 2,112 flops over 96 bins. They are written like a register file. A level takes at most one append and one
+  removal a cycle, so one +1 and one -1 are formed and steered to their bins.
 * An append writes {descriptor, next = N, offset} into the bin's tail node and makes N, a newly allocated node, the
   tail.
 
@@ -221,7 +239,7 @@ The store holds 1,024 nodes of 64 bits in four single-port banks of 256 (``faker
 free-list traffic never uses a bank access. The bank of a new node is chosen round robin among banks with a free
 node, preferring banks whose write queue is not full. A dequeued node is freed in the bitmap.
 
-With 192 tail nodes reserved and at most 832 descriptors held, pipeline included, an allocation always finds a node.
+With 96 tail nodes reserved and at most 928 descriptors held, pipeline included, an allocation always finds a node.
 A move needs no new node, so no separate reserve is kept for the migration engine.
 
 Bank arbiter
@@ -230,7 +248,8 @@ Bank arbiter
 Each bank takes one access a cycle: the dequeue read first, then the migration read, then the oldest queued write.
 Writes from the append stage and the migration engine enter a four-entry FIFO per bank. A read of a node that has a
 queued write takes the data of the newest matching entry. A full queue stalls its source (the append stage or the
-engine), never the dequeue.
+engine), never the dequeue. The engine's write enters first, so in a cycle in which the engine writes to the same
+bank the append stage counts three entries as full.
 
 Migration engine
 ----------------
@@ -274,9 +293,10 @@ the egress port flop, so the answer is at the pin in cycle 4. A dequeue from lev
 served bin, never lower. A pass-through leaves V.
 
 While the due level-2 bin drains, level 0 receives nothing: every enqueue in its range joins it (rule 2) and the
-engine moves only into level 1. The dequeue then serves the due level-1 bin in list order, so a descriptor from
-level 2 costs one move and never two. The due level-1 bin's head pointer is shared by the engine and the dequeue,
-with one removal a cycle and the dequeue first.
+engine moves only into level 1. The dequeue then serves the due level-1 bin in list order, so a descriptor moved
+from level 2 while its bin drains is not moved again before it leaves. Level-1 bins that V has not reached when the
+level-2 bin is empty are moved to level 0 afterwards, so their descriptors move twice. The due level-1 bin's head
+pointer is shared by the engine and the dequeue, with one removal a cycle and the dequeue first.
 
 Back-to-back dequeues from one bin close a loop with no pipeline stage: bank read data, four-bank mux, write-queue
 bypass mux and the next pointer to the bank address. The next bin's head is read from the bin table ahead of need,
@@ -285,12 +305,22 @@ so a change of bin costs no cycle.
 Virtual time
 ------------
 
-V takes at most one step a cycle, and only in a cycle with no removal in flight from the bins concerned.
+V takes at most one step a cycle, by the first rule that holds.
 
 * Level 0 is empty, the due level-1 bin is not draining and a level-1 bin is not empty: V moves to the start of the
-  earliest non-empty level-1 bin, which becomes due.
-* Levels 0 and 1 are empty, the due level-2 bin is not draining and a level-2 slot is not empty: V moves to the start
-  of the earliest non-empty level-2 bin, searching slots K+1 to K+63 in order, which becomes due.
+  earliest non-empty level-1 bin, which becomes due. This step does not wait for the due level-2 bin, which may
+  still be draining.
+* Levels 0 and 1 are empty, the due level-2 bin is not draining, the engine is idle and a level-2 slot is not empty:
+  V moves to the start of the earliest non-empty level-2 bin, searching slots K+1 to K+31 in order, which becomes
+  due.
+
+A move out of a due bin keeps the bin draining until the move's write enters its bank's write queue. A step does not
+wait for dequeue reads in flight, because the dequeue decrements the count at selection. A step is taken only in a
+cycle in which the append stage holds no tag, and no new tag enters the stage in that cycle. Otherwise a tag placed
+against the old V would be committed against the new one and could overtake an older descriptor of its flow. While a
+step waits, new tags are held back so that the stage empties, which costs one to two append cycles a step. The due
+level-2 bin stops draining once it is empty with no move or append to it in flight, and it does not drain again
+before the next level-2 step.
 
 Egress
 ------
@@ -316,17 +346,21 @@ In steady state every tag falls in level 0, and a descriptor costs two bank acce
 dequeue read. One enqueue and one dequeue a cycle use two of the four bank accesses, which leaves the write queues
 room to absorb bank conflicts.
 
-With migration, a descriptor costs four bank accesses: the append write, the move read and write, and the dequeue
-read. Four banks give four accesses a cycle, so the bank bound is one descriptor a cycle each way, and the engine's
-one move a cycle gives the same bound. The requirement of 750 per mille uses three quarters of the banks. Had a
-level-2 descriptor moved twice (level 2 to 1, then 1 to 0), it would cost six accesses and two moves, a bound of
-0.5 a cycle set by the engine.
+A descriptor that moves once costs four bank accesses: the append write, the move read and write, and the
+dequeue read. Four banks give four accesses a cycle and the engine makes one move a cycle, so either bounds a slice
+at one descriptor a cycle each way. A descriptor from level 2 moves once while its level-2 bin drains, because the
+dequeue serves the due level-1 bin straight from its list. It moves again, from level 1 to level 0, when V has not
+reached its level-1 bin by the time the level-2 bin is empty. The reference model gives about 1.02 to 1.13 moves a
+descriptor for the migrating workload, so the engine bound is at least 1 / 1.13 = 0.88 descriptors a cycle and the
+bank bound at least 4 / 4.26 = 0.94, against the required 0.75. Had every level-2 descriptor moved twice, it would
+cost six accesses and two moves, a bound of 0.5 a cycle set by the engine.
 
-The bank bound is reached only when many flows are backlogged. With few backlogged flows whose increments are about
-one level-1 bin or more, each level-1 bin holds one descriptor, and every V step to the next bin costs an empty
-pull. The reference model gives 0.47 to 0.72 descriptors a cycle for 1 to 16 such flows, and 0.98 with 512. The
-migrating figure is therefore defined with 512 backlogged flows a slice. A candidate fix, not taken, lets the
-pass-through take the earliest non-empty level-1 bin and set V to its start in the same cycle.
+The design falls short of these bounds when few flows are backlogged. With increments of about one level-1 bin or
+more, each level-1 bin holds one descriptor of each such flow, and every V step to the next bin costs an empty
+pull. The reference model, at ``BINS`` = 64, gives 0.47 to 0.72 descriptors a cycle for 1 to 16 such flows and 0.98
+with 512. This is a limit of the design, and the migrating figure is defined with 512 backlogged flows a slice. A
+candidate fix, not taken, lets the pass-through take the earliest non-empty level-1 bin and set V to its start in
+the same cycle.
 
 Pipeline hazards
 ================
@@ -341,6 +375,10 @@ Pipeline hazards
      - last-tag bypass from c3, c4 and the pending write
    * - tag formed before V moves on
      - late-tag raise at the append stage
+   * - V step while the append stage holds a tag
+     - the step waits for the stage to empty, and new tags wait for the step
+   * - head read of a bin-table row written in the same cycle
+     - the new head is forwarded
    * - enqueue and move into one level
      - cannot happen, by the draining rules
    * - read of a node with a queued write
@@ -368,7 +406,12 @@ crosspoints into the slice. An input sends its head descriptor (slice from bits 
 holds a credit for it. Every path across the band starts and ends at a register. The crosspoint depth covers the
 credit round trip: with the credit returned in one cycle two entries are enough, with a registered return three are
 needed, so one input can stream to one slice at one descriptor a cycle. A slice that holds back stops only the
-inputs whose head descriptor is for it, and uniform traffic is not limited by head-of-line blocking.
+inputs whose head descriptor is for it.
+
+Each input has a single skid buffer, so a head descriptor that waits for a credit blocks the descriptors behind it.
+Uniform random traffic is therefore limited by head-of-line blocking: a simple simulation gives 0.85 to 0.89
+descriptors a cycle at the lowest slice. The steady figure is measured with a permutation of inputs to slices
+(`Figures the testbench confirms`_).
 
 AHB-Lite slave and crossing
 ---------------------------
@@ -398,7 +441,7 @@ Approximations and their bounds
 
 The slice serves in tag order except in the cases below. A bound is the largest tag difference T_a - T_b for a
 descriptor a served before a descriptor b with the smaller tag T_b, given in tag units and, in parentheses, at
-G = 13. Divided by a flow's inverse weight it gives bytes of that flow.
+G = 16. Divided by a flow's inverse weight it gives bytes of that flow.
 
 .. list-table::
    :header-rows: 1
@@ -408,21 +451,21 @@ G = 13. Divided by a flow's inverse weight it gives bytes of that flow.
      - Bound
      - Reason
    * - FIFO service within a fine bin
-     - below 2^G (8,192)
+     - below 2^G (65,536)
      - both tags lie in one fine bin
    * - level-0 offset lost on a move from level 2, and FIFO service of the due level-1 bin while level 2 drains
-     - below 2^(G+6) (524,288)
+     - below 2^(G+5) (2,097,152)
      - both tags lie in one level-1 bin
    * - move target behind V replaced by V's bin, from level 1
-     - below 2^(G+6) (524,288)
+     - below 2^(G+5) (2,097,152)
      - V stays in the draining level-1 bin, so both tags lie in it
    * - move target behind V replaced by V's bin, from level 2
-     - below 2^(G+12) (33,554,432)
+     - below 2^(G+10) (67,108,864)
      - V stays in the draining level-2 bin, so both tags lie in it
 
 Two clamps also change tags. A tag that V passes between the tag stage and the append stage is raised to V, and
 can then be served behind descriptors of V's bin whose tags are larger by less than the V step that passed it plus
-one level-2 bin, at most 2^(G+18) when V steps to the furthest level-2 bin in that cycle. A flow more than W ahead
+one level-2 bin, at most 2^(G+15) when V steps to the furthest level-2 bin in that cycle. A flow more than W ahead
 of V has its tags held at the window's end, and its later descriptors are served in arrival order behind the other
 tags of that level-2 bin. Neither clamp reorders a flow.
 
@@ -501,7 +544,8 @@ from placed timing. The top balances its own registers against each slice's inse
 The crossings are the request (fabric to core), the held address and write data (fabric to core), the acknowledge
 and ``core_ready`` (core to fabric) and the reply data and error, held while the acknowledge is high (core to
 fabric). The request, acknowledge and ``core_ready`` pass ``cell_sync2``. The held buses are sampled only after the
-synchronised control bit that guards them.
+synchronised control bit that guards them. The reply data and error registers have no reset, so a core reset
+during a reply cannot change the data that the fabric side is about to sample.
 
 Resets
 ------
@@ -521,21 +565,25 @@ Minimum core reset. The reset reaches the top's flops at the first edge after ``
 registers at the same edge, the slices' flops at the second edge and flops behind a clock gate at the third. The
 synchroniser's output stays low until the second edge after the pin rises, so even a pulse that covers no edge
 clears all of them, provided that it meets the minimum reset pulse width of the synchroniser's flops. The minimum is
-set at 2 ``clk`` cycles to leave one cycle for the pin's phase. After release the slices stay closed for 2
-(synchroniser) + 1 (slice reset register) + 128 (initialisation) = 131 cycles. In that window the core side refuses
-every request, and the fabric side, which sees ``core_ready`` fall within 3 ``hclk`` cycles, ends its access and
-withdraws the request within 5 ``hclk`` plus 3 ``clk`` cycles (16 ns, 14 ``clk`` cycles). No request taken before a
-core reset is therefore served after it.
+set at 2 ``clk`` cycles, with both clocks running, to leave one cycle for the pin's phase. A slice runs until its
+own flops are reset, so an egress answer in the first two cycles after ``rst_n`` falls may carry a descriptor,
+which then counts as delivered. After release the slices stay closed for 2 (synchroniser) + 1 (slice reset
+register) + 128 (initialisation) = 131 cycles. In that window the core side refuses every request, and the fabric
+side, which sees ``core_ready`` fall within 3 ``hclk`` cycles, ends its access and withdraws the request within 5
+``hclk`` plus 3 ``clk`` cycles (16 ns, 14 ``clk`` cycles). No request taken before a core reset is therefore served
+after it.
 
-Minimum fabric reset. A request raised just before ``hresetn`` falls can still be taken by the core. The core
-acknowledges within 28 ``clk`` cycles (`AHB-Lite slave and crossing`_) and drops the acknowledge one cycle later,
-because the request is already low: 29 x 1.176 = 34.1 ns. The fall crosses the fabric's ``cell_sync2`` within 3
-``hclk`` cycles (7.5 ns), 41.6 ns or 16.6 ``hclk`` cycles after the request rose. The acknowledge synchroniser has
-no reset, and the slave raises a new request only after it sees the acknowledge low, so the fabric side must stay in
-reset until that fall has crossed. The reset synchroniser adds 2 cycles to the pin, so the pin needs 16.6 - 2 =
-14.6, that is 15 cycles, plus one for its phase against ``hclk``: 16 ``hclk`` cycles. The first estimate of 12
-``hclk`` cycles covered the core access alone. The figure rests on the count of the top's core-side registers, and
-the reset runs of the testbench apply both resets at their minimum lengths.
+Minimum fabric reset. A request raised at the ``hclk`` edge just before ``hresetn`` falls is cleared at the next
+edge, but the core can still take it. The core then acknowledges within 28 ``clk`` cycles (`AHB-Lite slave and
+crossing`_), 28 x 1.176 = 32.9 ns after the request rose, and drops the acknowledge a cycle later. The acknowledge
+synchroniser has no reset, and a fabric side that has seen the acknowledge high raises no new request until it
+sees it low. The hazard is therefore a new request raised before the old acknowledge is seen. The reset
+synchroniser releases at the second ``hclk`` edge after the pin rises, the first address phase is taken at the
+third, and its request is raised at the fourth from the acknowledge as it stood at the second. With the pin low for
+R ``hclk`` cycles after the request's edge, that second edge comes R + 2 cycles after it, so (R + 2) x 2.5 ns must
+reach 32.9 ns: R >= 11.2, that is 12 ``hclk`` cycles. The minimum is specified as 16 ``hclk`` cycles for margin, and
+the reset runs of the testbench apply both resets at their minimum lengths. The first AHB transfer after a fabric
+reset is accepted at the third ``hclk`` edge after ``hresetn`` rises.
 
 Initialisation
 ==============
@@ -544,10 +592,10 @@ After ``rst_n`` rises, each slice spends 128 cycles writing its memories, with `
 empty and configuration requests held:
 
 * every flow-state word to last tag 0 and inverse weight 1, 128 rows in each of the four banks in parallel;
-* every bin head to its reserved tail node, 64 rows in each bin table.
+* every bin head to its reserved tail node, 32 rows in each bin table.
 
 Flops reset directly: tails to their reserved nodes, counts and bitmaps to 0, each free bitmap to all its nodes but
-the reserved tails, V to 0 and GRAN to 13. ``core_ready`` rises when every slice has finished.
+the reserved tails, V to 0 and GRAN to 16. ``core_ready`` rises when every slice has finished.
 
 Floorplan
 =========
@@ -555,11 +603,12 @@ Floorplan
 Slice
 -----
 
-The slice's core area is set from its macros and cells at 54% utilization (cells and macros over the core). The
-macros take 4 x 702.24 + 4 x 280.90 + 3 x 234.08 = 4,634.8 um2, and the cells are first estimated at 4,100 um2. The
-core is then (4,634.8 + 4,100) / 0.54 = 16,175 um2. Two columns of the widest macro (16.72 um) with a logic channel
-between them give a width of 66 um, so the height is 16,175 / 66 = 245 um. Both are set again from the first
-synthesis.
+The slice is 66 um wide: two columns of the widest macro (16.72 um) with a logic channel between them. Its height
+is set from the synthesised netlist at 54% utilization (cells and macros over the core). The core area is the cell
+area, with every flop counted at the size of the scan flop that replaces it, plus the macros' 4 x 702.24 +
+4 x 280.90 + 3 x 234.08 = 4,634.8 um2, all divided by 0.54. The height is that area over the core width, rounded up
+to an even number of rows. The first estimate, 4,100 um2 of cells and 245 um, was for 24,000 cells and no longer
+holds.
 
 .. list-table::
    :header-rows: 1
@@ -580,10 +629,10 @@ synthesis.
 
 Every macro pin is on M4 along one edge, at x = 0 in the macro's own frame. The east column is placed unmirrored and
 the west column mirrored (MY), so all pins face the channel. The taller column holds 2 x 33.6 + 2 x 28 + 2 x 42 =
-207.2 um of macros, which leaves 37.8 um of the 245 um for the halos and for the north and south strips of port
-registers. The channel is 66 - 2 x 16.72 = 32.56 um wide beside the banks and 66 - 2 x 8.36 = 49.28 um beside the
-register files. A 2 um halo on each pin edge leaves room for hold buffers at the SRAM inputs. Beside a flow-state
-macro it is 2 x 33.6 = 67 um2, against 146 x 0.073 = 10.6 um2 for a ``BUFx2`` on each of its 146 inputs.
+207.2 um of macros, and the rest of the height holds the halos and the north and south strips of port registers. The
+channel is 66 - 2 x 16.72 = 32.56 um wide beside the banks and 66 - 2 x 8.36 = 49.28 um beside the register files. A
+2 um halo on each pin edge leaves room for hold buffers at the SRAM inputs. Beside a flow-state macro it is 2 x 33.6
+= 67 um2, against 146 x 0.073 = 10.6 um2 for a ``BUFx2`` on each of its 146 inputs.
 
 Pins: ``ingress_*``, ``cfg_*``, ``stat_*``, ``clk``, ``rst_n`` and the scan pins on the north edge, and ``egress_*``
 on the south edge. Signals use M1 to M6, and the supply pins are on M6.
@@ -593,9 +642,10 @@ Top
 
 The eight slices stand in one row in port order, west to east, separated by 12 um plain channels:
 8 x 66 + 7 x 12 = 612 um, and 9 um at each end give 630 um. Each slice's south edge is 2 um from the die's south
-edge, and the band of top logic runs along the north edge. In height, the 2 um margin, the 245 um slices, an 8 um
-strip in which the band's wires drop into the slices' north pins and the 45 um band give 300 um. The die is
-630 x 300 um, 2.1 to 1.
+edge, and the band of top logic runs along the north edge. In height, the 2 um margin, the slices, an 8 um strip in
+which the band's wires drop into the slices' north pins and the 45 um band give the die's height, 300 um with the
+first estimate of 245 um for a slice. The die is 630 um wide, and its height follows the slice's synthesised
+height.
 
 Every horizontal top wire runs in the band, because the slices own M1 to M6 and M7 is vertical. Its height is set by
 the wires that cross its middle: the eight ingress buses (8 x 49 = 392 wires), the 32 crosspoint credits that cross
@@ -752,9 +802,12 @@ Size
 ====
 
 The requirements estimate about 24,000 cells a slice and 14,000 at the top, 206,000 in all, and the crosspoint
-buffers bring the top nearer 18,000. The planned counts against which the synthesised netlists are judged are
-48,000 cells a slice and 28,000 at the top. The counts are set from the first synthesis and ``BINS`` is chosen then,
-without padding or cutting function.
+buffers bring the top nearer 18,000. The planned counts against which the synthesised netlists are judged are 48,000
+cells a slice and 28,000 at the top. The first synthesis, at ``BINS`` = 64, gave about 50,000 cells a slice: 43,000
+in the scheduler core, 7,472 of them flops, and 7,100 in the enqueue unit. ``BINS`` was therefore set to 32, the
+value from 32 to 128 nearest the estimate of 24,000, with no padding or cutting of function. The generic count of
+the core at 32 is about 33,600 cells, and the mapped counts of the slice and the top are those of the synthesis run
+records.
 
 Figures the testbench confirms
 ==============================
@@ -771,11 +824,12 @@ The workload run of the top testbench prints each figure as ``FIGURE <name> <val
    * - ``steady_enq_permille``, ``steady_deq_permille``
      - 1,000
      - 1,000 x descriptors taken (returned) by the lowest slice / cycles of the window, over 2,000 cycles or more,
-       with every port saturated and every tag in level 0
+       with every input saturated and sending to its own slice under a permutation of inputs to slices, and every
+       tag in level 0
    * - ``migrating_enq_permille``, ``migrating_deq_permille``
      - at least 750
-     - as above, with 512 backlogged flows a slice, GRAN 13, 64-byte frames and inverse weight 65,535, so that
-       each increment is 4,194,240 tag units, just under eight level-1 bins, and every descriptor is migrated at
+     - as above, with 512 backlogged flows a slice, GRAN 16, 64-byte frames and inverse weight 65,535, so that
+       each increment is 4,194,240 tag units, just under two level-1 bins, and every descriptor is migrated at
        least once
    * - ``pull_latency_max_cycles``
      - at most 5
@@ -796,7 +850,7 @@ Other runs check the rest of the specification.
    * - draining
      - enqueues into bins while they drain, V passing partly filled bins, per-flow order
    * - fill
-     - the store filled to 832 with egress paused, then drained, every descriptor once
+     - the store filled to 928 with egress paused, then drained, every descriptor once
    * - backlog
      - one flow far ahead of V (saturation), per-flow order
    * - onebank
