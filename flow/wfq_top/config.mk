@@ -1,0 +1,53 @@
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = wfq_top
+export DESIGN_NICKNAME = wfq_top
+export PLATFORM = asap7
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard \
+  $(TOP_ROOT)/rtl/wfq_top*.sv \
+  $(TOP_ROOT)/rtl/wfq_ingress_*.sv \
+  $(TOP_ROOT)/rtl/wfq_crosspoint*.sv \
+  $(TOP_ROOT)/rtl/wfq_column_*.sv \
+  $(TOP_ROOT)/rtl/wfq_ahb_*.sv \
+  $(TOP_ROOT)/rtl/wfq_counters*.sv \
+  $(TOP_ROOT)/rtl/wfq_config*.sv \
+  $(TOP_ROOT)/rtl/cell_*.sv))
+export SDC_FILE = $(TOP_FLOW_DIR)/wfq_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ADDER_MAP_FILE =
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# the slice as a hardened macro
+export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
+export ADDITIONAL_LIBS = $(TOP_SLICE_LIB_SS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_LIB_SS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_LIB_FF)
+
+# floorplan
+export DIE_AREA = 0 0 630 300
+export CORE_AREA = 1.08 1.08 628.92 298.92
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TOP_SLICE_CHANNEL_UM = 12
+export TOP_SLICE_SOUTH_UM = 2.16
+export TOP_BAND_MIN_UM = 40
+
+# placement
+export PLACE_DENSITY = 0.55
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SKIP_REPORT_METRICS = 1

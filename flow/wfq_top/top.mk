@@ -1,0 +1,79 @@
+TOP_BUILD := $(abspath build/flow/wfq_top)
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/base
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_CORES ?= 4
+
+# slice views, written from the slice's own database
+TOP_SLICE_RESULTS ?= $(abspath build/flow/wfq_slice/results/asap7/wfq_slice/base)
+TOP_SLICE_ODB ?= $(TOP_SLICE_RESULTS)/3_place.odb
+TOP_SLICE_SPEF ?=
+TOP_SLICE_CLOCK_TREE ?= $(if $(filter 4_% 5_% 6_%,$(notdir $(TOP_SLICE_ODB))),1,0)
+TOP_SLICE_VIEWS := $(TOP_BUILD)/slice
+TOP_SLICE_VT ?= RVT LVT
+TOP_SLICE_LEFS := $(foreach vt,$(TOP_SLICE_VT),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
+  $(TOP_PLATFORM)/lef/fakeram_256x64.lef \
+  $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef \
+  $(TOP_PLATFORM)/lef/fakeregfile_64x64.lef
+TOP_SLICE_MACRO_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
+  $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
+  $(TOP_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+top_slice_cell_libs = $(foreach vt,$(TOP_SLICE_VT),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
+
+TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/wfq_slice.lef
+TOP_SLICE_LIB_SS := $(TOP_SLICE_VIEWS)/wfq_slice_SS.lib
+TOP_SLICE_LIB_TT := $(TOP_SLICE_VIEWS)/wfq_slice_TT.lib
+TOP_SLICE_LIB_FF := $(TOP_SLICE_VIEWS)/wfq_slice_FF.lib
+
+# approved cells, from the installed libraries; the platform's own bars are
+# repeated because a DONT_USE_CELLS on make's command line replaces them
+ifdef DONT_USE_LIST
+TOP_DONT_USE_LIST := $(DONT_USE_LIST)
+else
+TOP_DONT_USE_LIST := $(TOP_BUILD)/cells/dont_use_cells.txt
+endif
+TOP_DONT_USE = *x1p*_ASAP7* SDF* ICG* $$(tr '\n' ' ' < $(TOP_DONT_USE_LIST))
+
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/wfq_top/config.mk) \
+  WORK_HOME=$(TOP_BUILD) \
+  NUM_CORES=$(TOP_CORES) \
+  DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  TOP_SLICE_LEF=$(TOP_SLICE_LEF) \
+  TOP_SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) \
+  TOP_SLICE_LIB_FF=$(TOP_SLICE_LIB_FF)
+
+.PHONY: slice-views-top synth-top floorplan-top place-top early-top
+
+slice-views-top: $(TOP_SLICE_LIB_SS)
+
+synth-top: $(TOP_SLICE_LIB_SS) $(TOP_DONT_USE_LIST)
+	$(TOP_ORFS) synth
+
+floorplan-top: synth-top
+	$(TOP_ORFS) floorplan
+
+place-top: floorplan-top
+	$(TOP_ORFS) place
+
+# the placed database when there is one, else the netlist
+early-top:
+	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
+	  signoff run signoff/wfq_top.toml --early $(TOP_RESULTS)/3_place.odb; \
+	else \
+	  signoff run signoff/wfq_top.toml --early $(TOP_RESULTS)/1_2_yosys.v; \
+	fi
+
+$(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_TT) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_LEF) &: $(TOP_SLICE_ODB) flow/wfq_top/slice_views.tcl flow/wfq_top/slice_views.sdc
+	mkdir -p $(TOP_SLICE_VIEWS)
+	for corner in SS TT FF; do \
+	  SLICE_CORNER=$$corner SLICE_VIEWS_DIR=$(TOP_SLICE_VIEWS) SLICE_ODB=$(TOP_SLICE_ODB) \
+	  SLICE_SPEF="$(TOP_SLICE_SPEF)" SLICE_CLOCK_TREE=$(TOP_SLICE_CLOCK_TREE) SLICE_VIEWS_SDC=$(abspath flow/wfq_top/slice_views.sdc) \
+	  SLICE_LEFS="$(TOP_SLICE_LEFS)" SLICE_LIBS="$(call top_slice_cell_libs,$${corner}) $(TOP_SLICE_MACRO_LIBS)" \
+	  openroad -exit -no_init -threads $(TOP_CORES) flow/wfq_top/slice_views.tcl \
+	    > $(TOP_SLICE_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+ifndef DONT_USE_LIST
+$(TOP_DONT_USE_LIST): scripts/cell_list.py
+	$(PYTHON_EXE) scripts/cell_list.py --out-dir $(dir $@)
+endif
