@@ -40,6 +40,8 @@ module wfq_ahb_core (
   logic        access_clock;
   logic        start;
   logic        refuse;
+  logic        answered;
+  logic        resend;
   logic [2:0]  access_slice;
   logic [1:0]  access_kind;
   logic [9:0]  access_cfg_addr;
@@ -57,7 +59,8 @@ module wfq_ahb_core (
 
   // capture the held request
   assign start = (state == IDLE) & request_sync;
-  assign refuse = start & ~core_ready;
+  assign refuse = start & ~answered & ~core_ready;
+  assign resend = start & answered;
 
   cell_clock_gate u_access_gate (
     .clk         (clk),
@@ -110,8 +113,18 @@ module wfq_ahb_core (
     column_wdata <= access_wdata;
   end
 
-  // reply registers, held while acknowledge is high
-  assign reply_load = refuse | response_arrived;
+  // A request already acknowledged before a core reset is acknowledged again with its held reply, because the
+  // fabric side may still be taking that reply. The flag has no reset for that reason and clears with the request.
+  always_ff @(posedge clk) begin
+    if (!request_sync) begin
+      answered <= 1'b0;
+    end else if (acknowledge) begin
+      answered <= 1'b1;
+    end
+  end
+
+  // reply registers, without reset and never loaded in reset
+  assign reply_load = reset_n & (refuse | response_arrived);
 
   cell_clock_gate u_reply_gate (
     .clk         (clk),
@@ -133,7 +146,7 @@ module wfq_ahb_core (
     end else begin
       case (state)
         IDLE: begin
-          if (refuse) begin
+          if (refuse | resend) begin
             state <= DONE;
             acknowledge <= 1'b1;
           end else if (start) begin

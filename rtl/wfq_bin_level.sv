@@ -1,5 +1,5 @@
 module wfq_bin_level #(
-  parameter int unsigned BINS  = 64,
+  parameter int unsigned BINS  = 32,
   parameter int unsigned LEVEL = 0
 ) (
   input  logic                           clk,
@@ -24,7 +24,7 @@ module wfq_bin_level #(
 );
 
   localparam int unsigned BIN_BITS   = $clog2(BINS);
-  localparam int unsigned COUNT_BITS = 11;
+  localparam int unsigned COUNT_BITS = $clog2(1024 - 3 * BINS + 1);
   localparam int unsigned TABLES     = (BINS + 63) / 64;
   localparam int unsigned QUARTER    = BINS / 4;
 

@@ -1,4 +1,7 @@
-module wfq_enqueue (
+module wfq_enqueue #(
+  parameter int unsigned BINS = 32,
+  parameter int unsigned HELD_BITS = 10
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -12,7 +15,7 @@ module wfq_enqueue (
   input  logic        tag_ready,
 
   input  logic [47:0] virtual_time,
-  input  logic [10:0] held_count,
+  input  logic [HELD_BITS-1:0] held_count,
   input  logic        core_empty,
   input  logic        core_init_done,
   output logic [4:0]  gran,
@@ -29,7 +32,11 @@ module wfq_enqueue (
   output logic        stat_enq
 );
 
-  localparam logic [10:0] ADMISSION_LIMIT = 11'd832;
+  localparam int unsigned BIN_BITS = $clog2(BINS);
+  localparam int unsigned ADMISSION_LIMIT = 1024 - 3 * BINS;
+  // legal G: one maximum increment fits the level-2 window, and V stays far enough from a scrubbed tag
+  localparam int unsigned GRAN_MIN = 31 - 3 * BIN_BITS;
+  localparam int unsigned GRAN_MAX = GRAN_MIN + 2;
   localparam logic [63:0] TAG_MASK = {16'h0000, {48{1'b1}}};
   localparam logic [63:0] WEIGHT_MASK = {16'hFFFF, 48'd0};
 
@@ -88,13 +95,22 @@ module wfq_enqueue (
   logic [47:0] window_end_q;
   logic [47:0] window_end;
 
+  // last tag of the level-2 window
+  logic [47:0] window_mask;
+  logic [47:0] window_step;
+
   always_comb begin
-    case (gran)
-      5'd14:   window_end = (virtual_time | {22'd0, {26{1'b1}}}) + {16'd0, 6'd63, 26'd0};
-      5'd15:   window_end = (virtual_time | {21'd0, {27{1'b1}}}) + {15'd0, 6'd63, 27'd0};
-      default: window_end = (virtual_time | {23'd0, {25{1'b1}}}) + {17'd0, 6'd63, 25'd0};
-    endcase
+    window_mask = (48'd1 << (GRAN_MIN + 2 * BIN_BITS)) - 48'd1;
+    window_step = 48'(BINS - 1) << (GRAN_MIN + 2 * BIN_BITS);
+    for (int g = GRAN_MIN + 1; g <= GRAN_MAX; g++) begin
+      if (gran == 5'(g)) begin
+        window_mask = (48'd1 << (g + 2 * BIN_BITS)) - 48'd1;
+        window_step = 48'(BINS - 1) << (g + 2 * BIN_BITS);
+      end
+    end
   end
+
+  assign window_end = (virtual_time | window_mask) + window_step;
 
   always_ff @(posedge clk) begin
     time_q <= virtual_time;
@@ -387,10 +403,10 @@ module wfq_enqueue (
   assign gran_written = config_data[4:0];
 
   always_comb begin
-    if (gran_written < 5'd13) begin
-      gran_clamped = 5'd13;
-    end else if (gran_written > 5'd15) begin
-      gran_clamped = 5'd15;
+    if (gran_written < 5'(GRAN_MIN)) begin
+      gran_clamped = 5'(GRAN_MIN);
+    end else if (gran_written > 5'(GRAN_MAX)) begin
+      gran_clamped = 5'(GRAN_MAX);
     end else begin
       gran_clamped = gran_written;
     end
@@ -404,7 +420,7 @@ module wfq_enqueue (
       cfg_done <= 1'b0;
       cfg_error <= 1'b0;
       cfg_rdata <= 16'd0;
-      gran <= 5'd13;
+      gran <= 5'(GRAN_MIN);
     end else begin
       cfg_done <= 1'b0;
       cfg_error <= 1'b0;
@@ -445,7 +461,7 @@ module wfq_enqueue (
               cfg_error <= 1'b1;
             end
           end else if (config_addr == 10'h201 && !config_write) begin
-            cfg_rdata <= {5'd0, held_count};
+            cfg_rdata <= 16'(held_count);
           end
         end
       end
@@ -568,7 +584,8 @@ module wfq_enqueue (
 
   assign occupancy = {2'd0, port_valid} + {2'd0, spare_valid} + {2'd0, stage1_valid} + {2'd0, stage2_valid}
     + {2'd0, stage3_valid} + {2'd0, tag_valid} + {2'd0, spill_valid};
-  assign committed = {1'b0, held_count} + {9'd0, occupancy} + 12'd2;
+  // the transfer of this cycle and the one of the next cycle land before the low ready is seen
+  assign committed = 12'(held_count) + 12'(occupancy) + 12'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -579,7 +596,7 @@ module wfq_enqueue (
     end else begin
       port_valid <= port_valid_next;
       spare_valid <= spare_valid_next;
-      ingress_ready <= slice_ready && !spare_valid_next && (committed < {1'b0, ADMISSION_LIMIT});
+      ingress_ready <= slice_ready && !spare_valid_next && (committed <= 12'(ADMISSION_LIMIT));
       stat_enq <= transfer;
     end
   end

@@ -1,5 +1,5 @@
 module wfq_migrate #(
-  parameter int unsigned BINS = 64
+  parameter int unsigned BINS = 32
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -1,5 +1,5 @@
 module wfq_slice #(
-  parameter int unsigned BINS = 64
+  parameter int unsigned BINS = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -31,6 +31,7 @@ module wfq_slice #(
 
   localparam int unsigned BIN_BITS    = $clog2(BINS);
   localparam int unsigned COARSE_BITS = 17 + BIN_BITS;
+  localparam int unsigned HELD_BITS   = $clog2(1024 - 3 * BINS + 1);
 
   // enqueue unit to core
   logic        tag_valid;
@@ -38,7 +39,7 @@ module wfq_slice #(
   logic [47:0] tag_desc;
   logic [47:0] tag_value;
   logic [4:0]  gran;
-  logic [10:0] held_count;
+  logic [HELD_BITS-1:0] held_count;
   logic        core_empty;
   logic        enqueue_init_done;
   logic        slice_ready;
@@ -157,7 +158,10 @@ module wfq_slice #(
   assign scan_out = 4'd0;
 
   // enqueue pipeline, flow state and configuration
-  wfq_enqueue u_enqueue (
+  wfq_enqueue #(
+    .BINS      (BINS),
+    .HELD_BITS (HELD_BITS)
+  ) u_enqueue (
     .clk            (clk),
     .rst_n          (rst_n),
     .ingress_valid  (ingress_valid),
@@ -445,10 +449,10 @@ module wfq_slice #(
     if (!rst_n)
       held_count <= '0;
     else
-      held_count <= held_count + {10'd0, accepted} - {10'd0, release_valid};
+      held_count <= held_count + HELD_BITS'(accepted) - HELD_BITS'(release_valid);
   end
 
-  assign core_empty = (held_count == 11'd0);
+  assign core_empty = (held_count == '0);
 
   // event pulses
   always_ff @(posedge clk) begin
