@@ -1,0 +1,106 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place-slice
+
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES := 4
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build/flow
+
+# approved cells
+CELLS_DIR := $(BUILD)/cells
+CELL_LIBRARIES := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*.lib*))
+APPROVED_CELLS := $(CELLS_DIR)/approved_cells.txt
+DONT_USE_LIST := $(CELLS_DIR)/dont_use_cells.txt
+
+# Stages rerun when the content of their inputs changes. Each stamp holds a hash of its inputs and is rewritten only
+# when that hash changes, because a fresh checkout gives every file a new date.
+define hash_inputs
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(CELLS_DIR)/cells.hash: FORCE
+	$(call hash_inputs,scripts/cell_list.py,$(notdir $(CELL_LIBRARIES)))
+
+$(APPROVED_CELLS) $(DONT_USE_LIST) &: $(CELLS_DIR)/cells.hash
+	$(PYTHON) scripts/cell_list.py --out-dir $(CELLS_DIR)
+
+.PHONY: cells
+cells: $(APPROVED_CELLS) $(DONT_USE_LIST)
+
+# cell audit, seen to fail on a netlist that breaks the list
+.PHONY: audit-test
+audit-test: $(APPROVED_CELLS)
+	@if $(PYTHON) scripts/audit_cells.py tests/cases/audit_bad_netlist.v --approved $(APPROVED_CELLS); then \
+	  echo "audit-test: FAIL, the audit passed a netlist with barred cells"; exit 1; \
+	else \
+	  echo "audit-test: PASS, the audit rejected the bad netlist"; \
+	fi
+
+# slice flow on ORFS
+SLICE_CONFIG := $(ROOT)/flow/wfq_slice/config.mk
+SLICE_WORK := $(BUILD)/wfq_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/wfq_slice/base
+SLICE_LOGS := $(SLICE_WORK)/logs/asap7/wfq_slice/base
+SLICE_RTL := $(shell $(MAKE) --no-print-directory -s -f $(SLICE_CONFIG) -f scripts/print_var.mk print-VERILOG_FILES 2>/dev/null)
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$$(tr '\n' ' ' < $(DONT_USE_LIST))"
+
+$(SLICE_WORK)/synth.hash: FORCE
+	$(call hash_inputs,$(SLICE_RTL) $(SLICE_CONFIG) flow/wfq_slice/wfq_slice.sdc scripts/cell_list.py,$(FLOW_HOME))
+
+$(SLICE_WORK)/floorplan.hash: FORCE
+	$(call hash_inputs,$(SLICE_CONFIG) $(wildcard flow/wfq_slice/*.tcl flow/common/*.tcl),floorplan)
+
+$(SLICE_WORK)/place.hash: FORCE
+	$(call hash_inputs,$(SLICE_CONFIG) $(wildcard flow/wfq_slice/*.tcl flow/common/*.tcl),place)
+
+$(SLICE_WORK)/synth.done: $(SLICE_WORK)/synth.hash $(DONT_USE_LIST)
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) scripts/audit_cells.py $(SLICE_RESULTS)/1_2_yosys.v --top wfq_slice --approved $(APPROVED_CELLS) \
+	  --macro fakeram_256x64 --macro fakeregfile_128x64 --macro fakeregfile_64x64 | tee $(SLICE_WORK)/synth_audit.txt
+	touch $@
+
+$(SLICE_WORK)/floorplan.done: $(SLICE_WORK)/synth.done $(SLICE_WORK)/floorplan.hash
+	$(SLICE_ORFS) do-floorplan
+	touch $@
+
+$(SLICE_WORK)/place.done: $(SLICE_WORK)/floorplan.done $(SLICE_WORK)/place.hash
+	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+.PHONY: synth-slice floorplan-slice place-slice early-slice check-slice check-test audit-slice
+synth-slice: $(SLICE_WORK)/synth.done
+floorplan-slice: $(SLICE_WORK)/floorplan.done
+
+place-slice: $(SLICE_WORK)/place.done
+	$(MAKE) --no-print-directory check-slice audit-slice
+
+check-slice:
+	$(PYTHON) scripts/check_floorplan.py $(SLICE_RESULTS)/3_3_place_gp.odb --config $(SLICE_CONFIG)
+
+audit-slice:
+	$(PYTHON) scripts/audit_cells.py $(SLICE_RESULTS)/3_3_place_gp.odb --approved $(APPROVED_CELLS) \
+	  --macro fakeram_256x64 --macro fakeregfile_128x64 --macro fakeregfile_64x64
+
+# the floorplan check, seen to fail on a copy of the placed slice with a west macro unmirrored and two pins swapped
+check-test: $(SLICE_WORK)/place.done
+	PERTURB_INPUT=$(SLICE_RESULTS)/3_3_place_gp.odb PERTURB_OUTPUT=$(SLICE_WORK)/perturbed.odb \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) tests/cases/perturb_floorplan.tcl
+	@if $(PYTHON) scripts/check_floorplan.py $(SLICE_WORK)/perturbed.odb --config $(SLICE_CONFIG); then \
+	  echo "check-test: FAIL, the check passed a perturbed floorplan"; exit 1; \
+	else \
+	  echo "check-test: PASS, the check rejected the perturbed floorplan"; \
+	fi
+
+early-slice: $(SLICE_WORK)/place.done
+	signoff run signoff/wfq_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
+
+-include flow/wfq_top/top.mk
