@@ -48,7 +48,9 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/model_preload_level0.mem",
+      "tests/cases/model_coarse_boundary.mem",
+      "tests/cases/model_weight_share.mem"
     ],
     "seconds": 40,
     "plusargs": [
@@ -61,9 +63,11 @@
       "+test=resets",
       "+test=both_resets",
       "+test=ahb",
-      "+test=weights"
+      "+test=weights",
+      "+test=model"
     ],
-    "instance": "dut.g_slice[0].u_slice"
+    "instance": "dut.g_slice[0].u_slice",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/wfq_model.py",

@@ -202,9 +202,11 @@ module wfq_top (
       slice_reset_n[s] <= core_reset_n;
     end
 
+    // the ingress port takes the synchronizer's output directly, so its ready flop falls at
+    // the first edge of a core reset and no transfer lands in band logic that is being cleared
     wfq_ingress_port u_ingress (
       .clk            (clk),
-      .reset_n        (slice_reset_n[s]),
+      .reset_n        (core_reset_n),
       .test_enable    (test_enable),
       .core_ready     (core_ready),
       .ingress_valid  (ingress_valid[s]),
