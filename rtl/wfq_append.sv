@@ -4,7 +4,7 @@ module wfq_append #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    enable,
-  input  logic [4:0]              gran,
+  input  logic [2:0]              gran_select,
 
   input  logic                    tag_valid,
   output logic                    tag_ready,
@@ -20,7 +20,6 @@ module wfq_append #(
   input  logic                    level2_draining,
   input  logic                    level1_draining,
   input  logic                    block_load,
-  input  logic                    block_commit,
 
   input  logic [BINS*10-1:0]      tails0,
   input  logic [BINS*10-1:0]      tails1,
@@ -50,7 +49,6 @@ module wfq_append #(
   localparam int unsigned BIN_BITS    = $clog2(BINS);
   // legal G: one maximum increment fits the level-2 window, and V stays far enough from a scrubbed tag
   localparam int unsigned GRAN_MIN    = 31 - 3 * BIN_BITS;
-  localparam int unsigned GRAN_MAX    = GRAN_MIN + 2;
   localparam int unsigned COARSE_BITS = 48 - GRAN_MIN - 2 * BIN_BITS;
   localparam int unsigned OFFSET_SHIFT = (BIN_BITS > 6) ? BIN_BITS - 6 : 0;
 
@@ -88,8 +86,9 @@ module wfq_append #(
   logic [9:0] tail_level0;
   logic [9:0] tail;
   logic [5:0] offset;
-  logic [2:0] bank_count;
-  logic       bank_shared;
+  logic       room0;
+  logic       room1;
+  logic       room2;
   logic       room;
   logic       fire;
 
@@ -139,15 +138,13 @@ module wfq_append #(
 
   // late tags are raised to V, windows are compared on V's fields
   always_comb begin
-    tag_fine   = skid_tag[0][GRAN_MIN +: BIN_BITS];
-    tag_level1 = skid_tag[0][GRAN_MIN + BIN_BITS +: BIN_BITS];
-    tag_coarse = skid_tag[0][47:GRAN_MIN + 2 * BIN_BITS];
-    for (int g = GRAN_MIN + 1; g <= GRAN_MAX; g++) begin
-      if (gran == 5'(g)) begin
-        tag_fine   = BIN_BITS'(skid_tag[0] >> g);
-        tag_level1 = BIN_BITS'(skid_tag[0] >> (g + BIN_BITS));
-        tag_coarse = COARSE_BITS'(skid_tag[0] >> (g + 2 * BIN_BITS));
-      end
+    tag_fine   = '0;
+    tag_level1 = '0;
+    tag_coarse = '0;
+    for (int g = 0; g < 3; g++) begin
+      tag_fine   = tag_fine | (BIN_BITS'(skid_tag[0] >> (GRAN_MIN + g)) & {BIN_BITS{gran_select[g]}});
+      tag_level1 = tag_level1 | (BIN_BITS'(skid_tag[0] >> (GRAN_MIN + g + BIN_BITS)) & {BIN_BITS{gran_select[g]}});
+      tag_coarse = tag_coarse | (COARSE_BITS'(skid_tag[0] >> (GRAN_MIN + g + 2 * BIN_BITS)) & {COARSE_BITS{gran_select[g]}});
     end
   end
 
@@ -202,10 +199,22 @@ module wfq_append #(
   end
 
   // the migration engine's write goes first into a shared bank queue
-  assign bank_count  = queue_count[tail[9:8]*3 +: 3];
-  assign bank_shared = migrate_request && (migrate_bank == tail[9:8]);
-  assign room        = bank_shared ? (bank_count < 3'd3) : (bank_count < 3'd4);
-  assign fire        = stage_valid && spare_valid && room && !block_commit;
+  // Room is found for each candidate tail beside the rules, which then pick one.
+  function automatic logic bank_room(input logic [1:0] bank, input logic [11:0] counts, input logic shared,
+                                     input logic [1:0] shared_bank);
+    logic [2:0] count;
+    count = counts[bank*3 +: 3];
+    if (shared && (shared_bank == bank))
+      return count < 3'd3;
+    return count < 3'd4;
+  endfunction
+
+  assign room0 = bank_room(tail_level0[9:8], queue_count, migrate_request, migrate_bank);
+  assign room1 = bank_room(tail_level1[9:8], queue_count, migrate_request, migrate_bank);
+  assign room2 = bank_room(tail_level2[9:8], queue_count, migrate_request, migrate_bank);
+  assign room  = rule4 ? room0 : ((rule3 || rule5) ? room1 : room2);
+  // A step is taken only while the stage is empty, so a step never meets an append here.
+  assign fire        = stage_valid && spare_valid && room;
 
   assign take      = fire;
   assign push      = fire;

@@ -8,6 +8,7 @@ module wfq_bin_level #(
   input  logic [BINS-1:0]                append_lookup,
   input  logic [BINS-1:0]                append_select,
   input  logic [9:0]                     append_tail,
+  input  logic [BINS-1:0]                remove_lookup,
   input  logic [BINS-1:0]                remove_select,
 
   output logic [BINS-1:0]                occupied,
@@ -53,14 +54,14 @@ module wfq_bin_level #(
   endfunction
 
   // shared increment and decrement
-  // The increment reads its count through the early bin choice (append_lookup), so the late append enable
-  // only steers the write.
+  // The increment and the decrement read their counts through the early bin choices (append_lookup,
+  // remove_lookup), so the late enables only steer the writes.
   always_comb begin
     append_count = '0;
     remove_count = '0;
     for (int i = 0; i < BINS; i++) begin
       append_count = append_count | (count[i] & {COUNT_BITS{append_lookup[i]}});
-      remove_count = remove_count | (count[i] & {COUNT_BITS{remove_select[i]}});
+      remove_count = remove_count | (count[i] & {COUNT_BITS{remove_lookup[i]}});
     end
     count_up   = append_count + 1'b1;
     count_down = remove_count - 1'b1;

@@ -12,6 +12,11 @@ module wfq_dequeue #(
 
   input  logic [BINS-1:0]         occupied0,
   input  logic                    pass_ready,
+  input  logic                    serve_ready,
+  input  logic [47:0]             serve_desc,
+  input  logic [9:0]              serve_node,
+  input  logic [$clog2(BINS)-1:0] serve_bin,
+  output logic                    serve_take,
   input  logic [$clog2(BINS)-1:0] time_fine,
   input  logic [$clog2(BINS)-1:0] time_level1,
   output logic                    time_update,
@@ -28,6 +33,7 @@ module wfq_dequeue #(
   output logic [9:0]              head_write_node,
   output logic [BINS-1:0]         remove_select0,
   output logic [BINS-1:0]         remove_select1,
+  output logic [BINS-1:0]         remove_lookup0,
 
   output logic                    read,
   output logic [9:0]              read_node,
@@ -62,11 +68,28 @@ module wfq_dequeue #(
   logic [BIN_BITS-1:0] data_bin_q;
   logic [9:0]          data_node_q;
 
+  logic                serve_read_q;
+  logic                serve_data_q;
+  logic                serve_write_q;
+  logic [47:0]         serve_read_desc_q;
+  logic [47:0]         serve_data_desc_q;
+  logic [9:0]          serve_read_node_q;
+  logic [9:0]          serve_data_node_q;
+  logic [9:0]          serve_write_node_q;
+
   logic                write_valid_q;
   logic                write_level1_q;
   logic [BIN_BITS-1:0] write_bin_q;
   logic [9:0]          write_node_q;
   logic [9:0]          write_next_q;
+
+  // earliest set bit, with no carry chain
+  function automatic logic [BINS-1:0] lowest_set(input logic [BINS-1:0] bits);
+    logic [BINS-1:0] first;
+    for (int i = 0; i < BINS; i++)
+      first[i] = bits[i] && !(|(bits & ((BINS'(1) << i) - 1'b1)));
+    return first;
+  endfunction
 
   // pull port flop at the south edge
   always_ff @(posedge clk) begin
@@ -79,7 +102,7 @@ module wfq_dequeue #(
   // cycle 1: bin choice, earliest level-0 bin or pass-through from the due level-1 bin
   assign go     = pull_q && enable;
   assign any0   = |occupied0;
-  assign lowest = occupied0 & (~occupied0 + 1'b1);
+  assign lowest = lowest_set(occupied0);
 
   always_comb begin
     lowest_bin = '0;
@@ -91,6 +114,8 @@ module wfq_dequeue #(
   assign take = go && (any0 || pass);
   assign bin  = pass ? time_level1 : lowest_bin;
 
+  assign remove_lookup0 = lowest;
+
   always_comb begin
     remove_select0 = '0;
     remove_select1 = '0;
@@ -100,11 +125,16 @@ module wfq_dequeue #(
       remove_select1[time_level1] = 1'b1;
   end
 
+  // With level 0 empty, the move at the head of the engine's queue is served at once. This saves its write
+  // and the dequeue's read, and gives the same order as writing it into level 0 and serving it there. A waiting
+  // move comes from the due level-1 bin, which keeps the pass-through off, so the two never meet.
+  assign serve_take = go && !any0 && serve_ready;
+
   assign head_read0      = take && !pass;
   assign head_read1      = take && pass;
   assign head_read_bin   = bin;
-  assign time_update     = take && !pass && (lowest_bin > time_fine);
-  assign time_update_bin = lowest_bin;
+  assign time_update     = (take && !pass && (lowest_bin > time_fine)) || (serve_take && (serve_bin > time_fine));
+  assign time_update_bin = any0 ? lowest_bin : serve_bin;
 
   // heads still on their way to the bin table are taken from the pipeline
   assign match_read = read_valid_q && (read_level1_q == pass) && (read_bin_q == bin);
@@ -150,6 +180,32 @@ module wfq_dequeue #(
     data_node_q   <= read_node;
   end
 
+  // served moves skip the store
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      serve_read_q  <= 1'b0;
+      serve_data_q  <= 1'b0;
+      serve_write_q <= 1'b0;
+    end else begin
+      serve_read_q  <= serve_take;
+      serve_data_q  <= serve_read_q;
+      serve_write_q <= serve_data_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (serve_take) begin
+      serve_read_desc_q <= serve_desc;
+      serve_read_node_q <= serve_node;
+    end
+    if (serve_read_q) begin
+      serve_data_desc_q <= serve_read_desc_q;
+      serve_data_node_q <= serve_read_node_q;
+    end
+    if (serve_data_q)
+      serve_write_node_q <= serve_data_node_q;
+  end
+
   // cycle 3: data to the egress port register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -157,9 +213,9 @@ module wfq_dequeue #(
       egress_desc  <= '0;
       delivered    <= 1'b0;
     end else begin
-      egress_valid <= data_valid_q;
-      egress_desc  <= data_valid_q ? read_data[47:0] : 48'd0;
-      delivered    <= data_valid_q;
+      egress_valid <= data_valid_q || serve_data_q;
+      egress_desc  <= serve_data_q ? serve_data_desc_q : (data_valid_q ? read_data[47:0] : 48'd0);
+      delivered    <= data_valid_q || serve_data_q;
     end
   end
 
@@ -175,8 +231,8 @@ module wfq_dequeue #(
   assign head_write1     = write_valid_q && write_level1_q;
   assign head_write_bin  = write_bin_q;
   assign head_write_node = write_next_q;
-  assign release_valid   = write_valid_q;
-  assign release_node    = write_node_q;
+  assign release_valid   = write_valid_q || serve_write_q;
+  assign release_node    = serve_write_q ? serve_write_node_q : write_node_q;
 
   assign level1_busy = (read_valid_q && read_level1_q) || (data_valid_q && data_level1_q) || (write_valid_q && write_level1_q);
 

@@ -18,7 +18,7 @@ module wfq_enqueue #(
   input  logic [HELD_BITS-1:0] held_count,
   input  logic        core_empty,
   input  logic        core_init_done,
-  output logic [4:0]  gran,
+  output logic [2:0]  gran_select,
   output logic        init_done,
 
   input  logic        cfg_valid,
@@ -39,6 +39,8 @@ module wfq_enqueue #(
   localparam int unsigned GRAN_MAX = GRAN_MIN + 2;
   localparam logic [63:0] TAG_MASK = {16'h0000, {48{1'b1}}};
   localparam logic [63:0] WEIGHT_MASK = {16'hFFFF, 48'd0};
+
+  logic [4:0] gran;
 
   // flow-state banks
   logic        bank_read_enable [4];
@@ -100,13 +102,11 @@ module wfq_enqueue #(
   logic [47:0] window_step;
 
   always_comb begin
-    window_mask = (48'd1 << (GRAN_MIN + 2 * BIN_BITS)) - 48'd1;
-    window_step = 48'(BINS - 1) << (GRAN_MIN + 2 * BIN_BITS);
-    for (int g = GRAN_MIN + 1; g <= GRAN_MAX; g++) begin
-      if (gran == 5'(g)) begin
-        window_mask = (48'd1 << (g + 2 * BIN_BITS)) - 48'd1;
-        window_step = 48'(BINS - 1) << (g + 2 * BIN_BITS);
-      end
+    window_mask = '0;
+    window_step = '0;
+    for (int g = 0; g < 3; g++) begin
+      window_mask = window_mask | (((48'd1 << (GRAN_MIN + g + 2 * BIN_BITS)) - 48'd1) & {48{gran_select[g]}});
+      window_step = window_step | ((48'(BINS - 1) << (GRAN_MIN + g + 2 * BIN_BITS)) & {48{gran_select[g]}});
     end
   end
 
@@ -421,6 +421,7 @@ module wfq_enqueue #(
       cfg_error <= 1'b0;
       cfg_rdata <= 16'd0;
       gran <= 5'(GRAN_MIN);
+      gran_select <= 3'b001;
     end else begin
       cfg_done <= 1'b0;
       cfg_error <= 1'b0;
@@ -457,6 +458,7 @@ module wfq_enqueue #(
               cfg_rdata <= {11'd0, gran};
             end else if (core_empty && pipeline_empty) begin
               gran <= gran_clamped;
+              gran_select <= 3'b001 << (gran_clamped - 5'(GRAN_MIN));
             end else begin
               cfg_error <= 1'b1;
             end

@@ -27,6 +27,8 @@ module wfq_migrate #(
   output logic [9:0]              head_write_node,
   output logic [BINS-1:0]         remove_select1,
   output logic [BINS-1:0]         remove_select2,
+  output logic [BINS-1:0]         remove_lookup,
+  output logic                    source_level1,
 
   output logic                    read,
   output logic [9:0]              read_node,
@@ -47,6 +49,12 @@ module wfq_migrate #(
   output logic [BINS-1:0]         append_select0,
   output logic [BINS-1:0]         append_select1,
   output logic [9:0]              append_tail,
+
+  output logic                    serve_ready,
+  output logic [47:0]             serve_desc,
+  output logic [9:0]              serve_node,
+  output logic [$clog2(BINS)-1:0] serve_bin,
+  input  logic                    serve_take,
 
   output logic                    level2_moving,
   output logic                    level1_moving,
@@ -84,6 +92,7 @@ module wfq_migrate #(
   logic [DEPTH-1:0]       move_level2;
   logic [1:0]             move_count;
   logic [1:0]             move_kept;
+  logic                   move_pop;
   logic [DEPTH-1:0]       move_valid;
 
   logic [BIN_BITS-1:0] offset_bin;
@@ -92,6 +101,13 @@ module wfq_migrate #(
   logic [9:0]          target_tail1;
   logic [9:0]          target_tail0;
   logic [9:0]          target_tail;
+  logic                behind1;
+  logic                behind0;
+  logic [9:0]          offset_tail1;
+  logic [9:0]          offset_tail0;
+  logic [9:0]          time_tail1;
+  logic [9:0]          time_tail0;
+  logic [3:0]          bank_room;
   logic                room;
 
   function automatic logic [9:0] pick_tail(input logic [BINS*10-1:0] tails, input logic [BIN_BITS-1:0] bin);
@@ -186,6 +202,14 @@ module wfq_migrate #(
     end
   end
 
+  // removals come only from the source bin, so its one-hot form is ready before the grant
+  always_comb begin
+    remove_lookup = '0;
+    remove_lookup[source_bin] = 1'b1;
+  end
+
+  assign source_level1 = (source_valid || loading) && !source_level2;
+
   always_comb begin
     remove_select1 = '0;
     remove_select2 = '0;
@@ -203,7 +227,8 @@ module wfq_migrate #(
   assign head_write_node = write_node_q;
 
   // moves waiting for their target's write queue
-  assign move_kept = move_count - {1'b0, push};
+  assign move_pop  = push || serve_take;
+  assign move_kept = move_count - {1'b0, move_pop};
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++)
@@ -224,7 +249,7 @@ module wfq_migrate #(
         move_offset[i] <= read_data[63:58];
         move_node[i]   <= loop_node_q;
         move_level2[i] <= loop_level2_q;
-      end else if (push && (i < DEPTH - 1)) begin
+      end else if (move_pop && (i < DEPTH - 1)) begin
         move_desc[i]   <= move_desc[(i + 1) % DEPTH];
         move_offset[i] <= move_offset[(i + 1) % DEPTH];
         move_node[i]   <= move_node[(i + 1) % DEPTH];
@@ -234,22 +259,41 @@ module wfq_migrate #(
   end
 
   // target bin clamped to V
+  // The tails of the stored offset and of V's bin are looked up beside the clamp, which then only picks one.
   assign offset_bin   = BIN_BITS'(12'(move_offset[0]) << OFFSET_SHIFT);
-  assign target_bin1  = (offset_bin > time_level1) ? offset_bin : time_level1;
-  assign target_bin0  = (offset_bin > time_fine) ? offset_bin : time_fine;
-  assign target_tail1 = pick_tail(tails1, target_bin1);
-  assign target_tail0 = pick_tail(tails0, target_bin0);
+  assign behind1      = offset_bin <= time_level1;
+  assign behind0      = offset_bin <= time_fine;
+  assign target_bin1  = behind1 ? time_level1 : offset_bin;
+  assign target_bin0  = behind0 ? time_fine : offset_bin;
+  assign offset_tail1 = pick_tail(tails1, offset_bin);
+  assign offset_tail0 = pick_tail(tails0, offset_bin);
+  assign time_tail1   = pick_tail(tails1, time_level1);
+  assign time_tail0   = pick_tail(tails0, time_fine);
+  assign target_tail1 = behind1 ? time_tail1 : offset_tail1;
+  assign target_tail0 = behind0 ? time_tail0 : offset_tail0;
   assign target_tail  = move_level2[0] ? target_tail1 : target_tail0;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      bank_room[k] = queue_count[k*3 +: 3] < 3'd4;
+  end
 
   assign request      = move_count != 2'd0;
   assign request_bank = target_tail[9:8];
-  assign room         = queue_count[target_tail[9:8]*3 +: 3] < 3'd4;
+  assign room         = move_level2[0] ? (behind1 ? bank_room[time_tail1[9:8]] : bank_room[offset_tail1[9:8]])
+                                       : (behind0 ? bank_room[time_tail0[9:8]] : bank_room[offset_tail0[9:8]]);
   assign push         = request && room && !block_push;
   assign push_node    = target_tail;
   assign push_data    = {6'd0, move_node[0], move_desc[0]};
   assign append_tail  = move_node[0];
 
   assign request_level2 = move_level2[0];
+
+  // a move into level 0 can be handed to the dequeue instead of being written
+  assign serve_ready = request && !move_level2[0];
+  assign serve_desc  = move_desc[0];
+  assign serve_node  = move_node[0];
+  assign serve_bin   = target_bin0;
 
   always_comb begin
     append_lookup0 = '0;

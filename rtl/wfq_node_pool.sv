@@ -74,6 +74,21 @@ module wfq_node_pool #(
     end
   end
 
+  function automatic logic [15:0] lowest_set(input logic [15:0] bits);
+    logic [15:0] lowest;
+    for (int i = 0; i < 16; i++)
+      lowest[i] = bits[i] && !(|(bits & ((16'd1 << i) - 16'd1)));
+    return lowest;
+  endfunction
+
+  function automatic logic [3:0] encode(input logic [15:0] one_hot);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < 16; i++)
+      index = index | (4'(i) & {4{one_hot[i]}});
+    return index;
+  endfunction
+
   // free bitmaps and candidates
   // The next candidate is searched with the current one masked, so a bank can hand out a node every cycle.
   for (genvar k = 0; k < 4; k++) begin : g_bank
@@ -84,6 +99,7 @@ module wfq_node_pool #(
     logic [15:0]  group_any;
     logic [3:0]   group;
     logic [15:0]  group_bits;
+    logic [15:0]  group_first;
     logic [3:0]   member;
     logic         taken;
     logic         candidate_valid_q;
@@ -101,17 +117,12 @@ module wfq_node_pool #(
     always_comb begin
       for (int g = 0; g < 16; g++)
         group_any[g] = |masked[g*16 +: 16];
-      group = '0;
-      for (int g = 15; g >= 0; g--) begin
-        if (group_any[g])
-          group = 4'(g);
-      end
-      group_bits = masked[group*16 +: 16];
-      member     = '0;
-      for (int i = 15; i >= 0; i--) begin
-        if (group_bits[i])
-          member = 4'(i);
-      end
+      group_first = lowest_set(group_any);
+      group       = encode(group_first);
+      group_bits  = '0;
+      for (int g = 0; g < 16; g++)
+        group_bits = group_bits | (masked[g*16 +: 16] & {16{group_first[g]}});
+      member = encode(lowest_set(group_bits));
     end
 
     always_ff @(posedge clk) begin

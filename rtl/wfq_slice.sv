@@ -38,7 +38,7 @@ module wfq_slice #(
   logic        tag_ready;
   logic [47:0] tag_desc;
   logic [47:0] tag_value;
-  logic [4:0]  gran;
+  logic [2:0]  gran_select;
   logic [HELD_BITS-1:0] held_count;
   logic        core_empty;
   logic        enqueue_init_done;
@@ -109,6 +109,8 @@ module wfq_slice #(
   logic [9:0]          migrate_head_write_node;
   logic [BINS-1:0]     migrate_remove1;
   logic [BINS-1:0]     migrate_remove2;
+  logic [BINS-1:0]     migrate_remove_lookup;
+  logic                migrate_source_level1;
   logic                migrate_read;
   logic [9:0]          migrate_node;
   logic                migrate_grant;
@@ -128,6 +130,12 @@ module wfq_slice #(
   logic                level1_moving;
   logic                level1_active;
   logic                engine_idle;
+  logic                serve_ready;
+  logic [47:0]         serve_desc;
+  logic [9:0]          serve_node;
+  logic [BIN_BITS-1:0] serve_bin;
+  logic                serve_take;
+  logic                migrate_hold;
 
   // dequeue
   logic                pass_ready;
@@ -142,6 +150,9 @@ module wfq_slice #(
   logic [9:0]          dequeue_head_write_node;
   logic [BINS-1:0]     dequeue_remove0;
   logic [BINS-1:0]     dequeue_remove1;
+  logic [BINS-1:0]     dequeue_lookup0;
+  logic [BINS-1:0]     time_lookup1;
+  logic [BINS-1:0]     level_remove_lookup1;
   logic                dequeue_read;
   logic [9:0]          dequeue_node;
   logic [63:0]         dequeue_data;
@@ -175,7 +186,7 @@ module wfq_slice #(
     .held_count     (held_count),
     .core_empty     (core_empty),
     .core_init_done (core_init_done),
-    .gran           (gran),
+    .gran_select    (gran_select),
     .init_done      (enqueue_init_done),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),
@@ -194,7 +205,7 @@ module wfq_slice #(
     .clk               (clk),
     .rst_n             (rst_n),
     .enable            (slice_ready),
-    .gran              (gran),
+    .gran_select       (gran_select),
     .occupied0         (occupied0),
     .occupied1         (occupied1),
     .occupied2         (occupied2),
@@ -223,7 +234,7 @@ module wfq_slice #(
     .clk               (clk),
     .rst_n             (rst_n),
     .enable            (core_init_done),
-    .gran              (gran),
+    .gran_select       (gran_select),
     .tag_valid         (tag_valid),
     .tag_ready         (tag_ready),
     .tag_desc          (tag_desc),
@@ -237,7 +248,6 @@ module wfq_slice #(
     .level2_draining   (level2_draining),
     .level1_draining   (level1_draining),
     .block_load        (block_load),
-    .block_commit      (block_commit),
     .tails0            (tails0),
     .tails1            (tails1),
     .tails2            (tails2),
@@ -270,7 +280,7 @@ module wfq_slice #(
     .occupied1           (occupied1),
     .occupied2           (occupied2),
     .dequeue_level1_busy (dequeue_level1_busy),
-    .block_push          (block_commit),
+    .block_push          (migrate_hold),
     .step_level1         (step_level1),
     .step_level2         (step_level2),
     .step_bin            (step_bin),
@@ -285,6 +295,8 @@ module wfq_slice #(
     .head_write_node     (migrate_head_write_node),
     .remove_select1      (migrate_remove1),
     .remove_select2      (migrate_remove2),
+    .remove_lookup       (migrate_remove_lookup),
+    .source_level1       (migrate_source_level1),
     .read                (migrate_read),
     .read_node           (migrate_node),
     .read_grant          (migrate_grant),
@@ -303,6 +315,11 @@ module wfq_slice #(
     .append_select0      (migrate_append0),
     .append_select1      (migrate_append1),
     .append_tail         (migrate_tail),
+    .serve_ready         (serve_ready),
+    .serve_desc          (serve_desc),
+    .serve_node          (serve_node),
+    .serve_bin           (serve_bin),
+    .serve_take          (serve_take),
     .level2_moving       (level2_moving),
     .level1_moving       (level1_moving),
     .level1_active       (level1_active),
@@ -310,6 +327,9 @@ module wfq_slice #(
   );
 
   assign pass_ready = level2_draining && occupied1[time_level1] && !level1_active;
+
+  // a move taken by the dequeue is not written
+  assign migrate_hold = block_commit || serve_take;
 
   wfq_dequeue #(.BINS(BINS)) u_dequeue (
     .clk             (clk),
@@ -321,6 +341,11 @@ module wfq_slice #(
     .delivered       (delivered),
     .occupied0       (occupied0),
     .pass_ready      (pass_ready),
+    .serve_ready     (serve_ready),
+    .serve_desc      (serve_desc),
+    .serve_node      (serve_node),
+    .serve_bin       (serve_bin),
+    .serve_take      (serve_take),
     .time_fine       (time_fine),
     .time_level1     (time_level1),
     .time_update     (time_update),
@@ -336,6 +361,7 @@ module wfq_slice #(
     .head_write_node (dequeue_head_write_node),
     .remove_select0  (dequeue_remove0),
     .remove_select1  (dequeue_remove1),
+    .remove_lookup0  (dequeue_lookup0),
     .read            (dequeue_read),
     .read_node       (dequeue_node),
     .read_data       (dequeue_data),
@@ -351,9 +377,17 @@ module wfq_slice #(
   assign level_append0     = append_select0 | migrate_append0;
   assign level_append1     = append_select1 | migrate_append1;
   assign level_append2     = append_select2;
-  assign level_tail0       = (migrate_append0 != '0) ? migrate_tail : spare_node;
-  assign level_tail1       = (migrate_append1 != '0) ? migrate_tail : spare_node;
+  assign level_tail0       = (migrate_request && !migrate_request_level2) ? migrate_tail : spare_node;
+  assign level_tail1       = (migrate_request && migrate_request_level2) ? migrate_tail : spare_node;
   assign level_remove1     = dequeue_remove1 | migrate_remove1;
+
+  // the dequeue passes through the due level-1 bin only while the engine has no level-1 source
+  always_comb begin
+    time_lookup1 = '0;
+    time_lookup1[time_level1] = 1'b1;
+  end
+
+  assign level_remove_lookup1 = migrate_source_level1 ? migrate_remove_lookup : time_lookup1;
   assign level_read1       = dequeue_head_read1 || migrate_head_read1;
   assign level_read_bin1   = dequeue_head_read1 ? dequeue_head_read_bin : migrate_head_read_bin;
   assign level_write1      = dequeue_head_write1 || migrate_head_write1;
@@ -366,6 +400,7 @@ module wfq_slice #(
     .append_lookup     (level_lookup0),
     .append_select     (level_append0),
     .append_tail       (level_tail0),
+    .remove_lookup     (dequeue_lookup0),
     .remove_select     (dequeue_remove0),
     .occupied          (occupied0),
     .tails             (tails0),
@@ -384,6 +419,7 @@ module wfq_slice #(
     .append_lookup     (level_lookup1),
     .append_select     (level_append1),
     .append_tail       (level_tail1),
+    .remove_lookup     (level_remove_lookup1),
     .remove_select     (level_remove1),
     .occupied          (occupied1),
     .tails             (tails1),
@@ -402,6 +438,7 @@ module wfq_slice #(
     .append_lookup     (append_lookup2),
     .append_select     (level_append2),
     .append_tail       (spare_node),
+    .remove_lookup     (migrate_remove_lookup),
     .remove_select     (migrate_remove2),
     .occupied          (occupied2),
     .tails             (tails2),
@@ -461,7 +498,7 @@ module wfq_slice #(
       stat_mig <= 1'b0;
     end else begin
       stat_deq <= delivered;
-      stat_mig <= migrate_push;
+      stat_mig <= migrate_push || serve_take;
     end
   end
 

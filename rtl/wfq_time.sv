@@ -4,7 +4,7 @@ module wfq_time #(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    enable,
-  input  logic [4:0]              gran,
+  input  logic [2:0]              gran_select,
 
   input  logic [BINS-1:0]         occupied0,
   input  logic [BINS-1:0]         occupied1,
@@ -34,7 +34,6 @@ module wfq_time #(
   localparam int unsigned BIN_BITS    = $clog2(BINS);
   // legal G: one maximum increment fits the level-2 window, and V stays far enough from a scrubbed tag
   localparam int unsigned GRAN_MIN    = 31 - 3 * BIN_BITS;
-  localparam int unsigned GRAN_MAX    = GRAN_MIN + 2;
   localparam int unsigned COARSE_BITS = 48 - GRAN_MIN - 2 * BIN_BITS;
 
   logic [47:0] time_q;
@@ -59,22 +58,65 @@ module wfq_time #(
   logic [47:0]            time_fine_set;
   logic [47:0]            time_level1_set;
   logic [47:0]            time_coarse_set;
+  logic [BIN_BITS-1:0]    fine_q;
+  logic [BIN_BITS-1:0]    level1_q;
+  logic [COARSE_BITS-1:0] coarse_q;
+  logic [BIN_BITS-1:0]    fine_copy;
+  logic [BIN_BITS-1:0]    level1_copy;
+  logic [COARSE_BITS-1:0] coarse_copy;
+  logic [COARSE_BITS-1:0] coarse_mask;
+
+  // earliest set bit, with no carry chain
+  function automatic logic [BINS-1:0] lowest_set(input logic [BINS-1:0] bits);
+    logic [BINS-1:0] lowest;
+    for (int i = 0; i < BINS; i++)
+      lowest[i] = bits[i] && !(|(bits & ((BINS'(1) << i) - 1'b1)));
+    return lowest;
+  endfunction
 
   assign virtual_time = time_q;
 
-  // fields of V for the active granularity
+  // fields of V, kept in registers beside V
+  // Each update writes the fields directly, and an idle cycle copies them from V, so a GRAN write is
+  // reflected one cycle later, long before a descriptor can reach the append stage of the emptied slice.
+  // The level-2 index is cut to the width that V holds at the active G, as V wraps.
   always_comb begin
-    time_fine   = time_q[GRAN_MIN +: BIN_BITS];
-    time_level1 = time_q[GRAN_MIN + BIN_BITS +: BIN_BITS];
-    time_coarse = time_q[47:GRAN_MIN + 2 * BIN_BITS];
-    for (int g = GRAN_MIN + 1; g <= GRAN_MAX; g++) begin
-      if (gran == 5'(g)) begin
-        time_fine   = BIN_BITS'(time_q >> g);
-        time_level1 = BIN_BITS'(time_q >> (g + BIN_BITS));
-        time_coarse = COARSE_BITS'(time_q >> (g + 2 * BIN_BITS));
-      end
+    fine_copy   = '0;
+    level1_copy = '0;
+    coarse_copy = '0;
+    coarse_mask = '0;
+    for (int g = 0; g < 3; g++) begin
+      fine_copy   = fine_copy | (BIN_BITS'(time_q >> (GRAN_MIN + g)) & {BIN_BITS{gran_select[g]}});
+      level1_copy = level1_copy | (BIN_BITS'(time_q >> (GRAN_MIN + g + BIN_BITS)) & {BIN_BITS{gran_select[g]}});
+      coarse_copy = coarse_copy | (COARSE_BITS'(time_q >> (GRAN_MIN + g + 2 * BIN_BITS)) & {COARSE_BITS{gran_select[g]}});
+      coarse_mask = coarse_mask | (({COARSE_BITS{1'b1}} >> g) & {COARSE_BITS{gran_select[g]}});
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fine_q   <= '0;
+      level1_q <= '0;
+      coarse_q <= '0;
+    end else if (step1) begin
+      fine_q   <= '0;
+      level1_q <= first1;
+    end else if (step2) begin
+      fine_q   <= '0;
+      level1_q <= '0;
+      coarse_q <= coarse_next & coarse_mask;
+    end else if (dequeue_update) begin
+      fine_q <= dequeue_bin;
+    end else begin
+      fine_q   <= fine_copy;
+      level1_q <= level1_copy;
+      coarse_q <= coarse_copy;
+    end
+  end
+
+  assign time_fine   = fine_q;
+  assign time_level1 = level1_q;
+  assign time_coarse = coarse_q;
 
   assign time_slot = BIN_BITS'(time_coarse);
 
@@ -120,7 +162,7 @@ module wfq_time #(
   assign step_bin     = step1 ? first1 : first2;
 
   // earliest non-empty level-1 bin
-  assign lowest1 = occupied1 & (~occupied1 + 1'b1);
+  assign lowest1 = lowest_set(occupied1);
 
   always_comb begin
     first1 = '0;
@@ -134,7 +176,7 @@ module wfq_time #(
       later2[i] = occupied2[i] && (BIN_BITS'(i) > time_slot);
     wrapped2 = (later2 == '0);
     search2  = wrapped2 ? occupied2 : later2;
-    lowest2  = search2 & (~search2 + 1'b1);
+    lowest2  = lowest_set(search2);
     first2   = '0;
     for (int i = 0; i < BINS; i++)
       first2 = first2 | (BIN_BITS'(i) & {BIN_BITS{lowest2[i]}});
@@ -144,15 +186,17 @@ module wfq_time #(
 
   // new values of V
   always_comb begin
-    time_fine_set   = time_q;
-    time_level1_set = time_q;
-    time_coarse_set = time_q;
-    for (int g = GRAN_MIN; g <= GRAN_MAX; g++) begin
-      if ((gran == 5'(g)) || ((g == GRAN_MIN) && ((gran < 5'(GRAN_MIN)) || (gran > 5'(GRAN_MAX))))) begin
-        time_fine_set   = ((time_q >> (g + BIN_BITS)) << (g + BIN_BITS)) | (48'(dequeue_bin) << g);
-        time_level1_set = ((time_q >> (g + 2 * BIN_BITS)) << (g + 2 * BIN_BITS)) | (48'(first1) << (g + BIN_BITS));
-        time_coarse_set = 48'(coarse_next) << (g + 2 * BIN_BITS);
-      end
+    time_fine_set   = '0;
+    time_level1_set = '0;
+    time_coarse_set = '0;
+    for (int g = 0; g < 3; g++) begin
+      time_fine_set   = time_fine_set
+                      | ((((time_q >> (GRAN_MIN + g + BIN_BITS)) << (GRAN_MIN + g + BIN_BITS)) | (48'(dequeue_bin) << (GRAN_MIN + g)))
+                         & {48{gran_select[g]}});
+      time_level1_set = time_level1_set
+                      | ((((time_q >> (GRAN_MIN + g + 2 * BIN_BITS)) << (GRAN_MIN + g + 2 * BIN_BITS)) | (48'(first1) << (GRAN_MIN + g + BIN_BITS)))
+                         & {48{gran_select[g]}});
+      time_coarse_set = time_coarse_set | ((48'(coarse_next) << (GRAN_MIN + g + 2 * BIN_BITS)) & {48{gran_select[g]}});
     end
   end
 
