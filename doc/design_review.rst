@@ -122,7 +122,7 @@ Findings on a second reading
 ============================
 
 A second reading of the plan, with the fixes above, found five more cases. Each held for the plan and is fixed in
-the specification.
+the specification. The first of them fell short again in the RTL, as the row after it gives.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +139,14 @@ the specification.
        straight from its list, so a level-2 descriptor moves once while its bin drains (four accesses a
        descriptor).
      - workload migrating figures, with 512 flows a slice, GRAN 16, 64-byte frames and inverse weight 65,535
+   * - With the fix above, the RTL still spends four bank accesses on every migrating descriptor, and the engine's
+       reads, made one at a time, lose bank conflicts to the dequeue. The workload run first measured 735 and 730
+       per mille migrating, below 750.
+     - serious
+     - Served move: with level 0 empty, a pull returns the oldest move out of the due level-1 bin still waiting
+       for its write, and the write is dropped, so such a descriptor costs two accesses. The run now measures 981
+       and 973 per mille.
+     - workload migrating figures
    * - Freed nodes go through the write queue of their bank, which drains only into cycles that no read uses. When
        the dequeue reads that bank every cycle the queue fills, and the only way out is to stall the dequeue.
      - serious

@@ -500,6 +500,10 @@ free.
      - Both complete in the cycle. The dequeue takes the head, the append writes the tail node, and a descriptor
        appended to a bin with one descriptor becomes its new head. A descriptor appended in the cycle of a pull's
        selection is not seen by that pull.
+   * - a dequeue and a migration on one descriptor
+     - When level 0 is empty and a move out of the due level-1 bin still waits for its write, a pull returns that
+       descriptor and the write is dropped. The descriptor leaves once, four cycles after the pull and after every
+       older descriptor of its flow. The move counts once in MIG.
    * - a read of a queued write
      - The read returns the data of the newest queued write to that node, never the older bank content.
    * - a configuration write against an enqueue

@@ -76,9 +76,12 @@ Windows
 -------
 
 A fine (level-0) bin is 2^G tag units wide, a level-1 bin is ``BINS`` fine bins (2^(G+5)), and a level-2 bin is
-``BINS`` level-1 bins (2^(G+10)). V is the start of a fine bin. A GRAN write, accepted only while the slice is
-empty, leaves V as it is, and V's fields for the new width are taken from it by truncation. Its fields are the fine
-offset f_V = V[G+4:G], the level-1 offset l_V = V[G+9:G+5] and the level-2 index K = V >> (G+10).
+``BINS`` level-1 bins (2^(G+10)). V is the start of a fine bin. Its fields are the fine offset f_V = V[G+4:G], the
+level-1 offset l_V = V[G+9:G+5] and the level-2 index K = V >> (G+10). They are kept in registers beside V.
+
+G is held as a registered one-hot select of its three legal values. A GRAN write, accepted only while the slice is
+empty, leaves V as it is, and V's fields for the new width are taken from it by truncation one cycle after the
+write. No descriptor can reach the append stage in that cycle, so the delay is not seen.
 
 The windows are aligned. Level 0 holds the fine bins of V's level-1 bin. Level 1 holds the level-1 bins of the
 level-2 bin K. Level 2 holds the level-2 bins K+1 to K+31, each in slot (index mod 32). Slot K of level 2 holds the
@@ -273,10 +276,11 @@ the target count rises by one.
      - level-0 bin max(offset of H, f_V)
      - not used
 
-While the due level-2 bin drains, the engine moves only from it. Otherwise it moves from the due level-1 bin. A
-target behind V is replaced by V's bin, so V never decreases. The target is clamped with V as it stands after the V
-step or dequeue of the same cycle, never with an older copy. Otherwise a descriptor read while V steps past its bin
-(A at offset 10 moves to level-1 bin 10, V steps to 10 while B at offset 2 is read) lands behind V and is stranded.
+While the due level-2 bin drains, the engine moves only from it. Otherwise it moves from the due level-1 bin. A move
+into level 0 that still waits for its write can be taken by the dequeue instead (`Dequeue`_). A target behind V is
+replaced by V's bin, so V never decreases. The target is clamped with V as it stands after the V step or dequeue of
+the same cycle, never with an older copy. Otherwise a descriptor read while V steps past its bin (A at offset 10
+moves to level-1 bin 10, V steps to 10 while B at offset 2 is read) lands behind V and is stranded.
 
 Dequeue
 -------
@@ -286,6 +290,8 @@ A pull at the pin in cycle 0 is registered at the south edge and selects, in cyc
 #. the earliest non-empty level-0 bin (lowest set bit of the level-0 bitmap, the aligned windows need no rotation);
 #. else, when level 0 is empty, the due level-2 bin is draining and the due level-1 bin is not empty, the head of
    the due level-1 bin (pass-through), served straight from its list;
+#. else, when level 0 is empty and the engine holds a move from the due level-1 bin still waiting for its level-0
+   write, the descriptor of the oldest such move (served move);
 #. else nothing, and the pull is answered empty.
 
 The count is decremented at selection, the bank is read in cycle 2, the data arrives in cycle 3 and is registered in
@@ -297,6 +303,14 @@ engine moves only into level 1. The dequeue then serves the due level-1 bin in l
 from level 2 while its bin drains is not moved again before it leaves. Level-1 bins that V has not reached when the
 level-2 bin is empty are moved to level 0 afterwards, so their descriptors move twice. The due level-1 bin's head
 pointer is shared by the engine and the dequeue, with one removal a cycle and the dequeue first.
+
+A served move takes the descriptor from the engine, which has already read it, and carries it through the same
+stages to the pin in cycle 4. The move's write is dropped, the target bin is left as it is and the source node is
+freed. V moves to the start of the move's target bin if that is later. The served move counts as one move on
+``stat_mig``. Per-flow order holds, because level 0 is empty and no older move from the due level-1 bin is waiting.
+A later move whose target lies before the served one's is then clamped to V's bin, an error within the bound of a
+level-1 target behind V (`Approximations and their bounds`_). A waiting move out of the due level-1 bin keeps the
+pass-through off, so the two never meet.
 
 Back-to-back dequeues from one bin close a loop with no pipeline stage: bank read data, four-bank mux, write-queue
 bypass mux and the next pointer to the bank address. The next bin's head is read from the bin table ahead of need,
@@ -314,13 +328,13 @@ V takes at most one step a cycle, by the first rule that holds.
   V moves to the start of the earliest non-empty level-2 bin, searching slots K+1 to K+31 in order, which becomes
   due.
 
-A move out of a due bin keeps the bin draining until the move's write enters its bank's write queue. A step does not
-wait for dequeue reads in flight, because the dequeue decrements the count at selection. A step is taken only in a
-cycle in which the append stage holds no tag, and no new tag enters the stage in that cycle. Otherwise a tag placed
-against the old V would be committed against the new one and could overtake an older descriptor of its flow. While a
-step waits, new tags are held back so that the stage empties, which costs one to two append cycles a step. The due
-level-2 bin stops draining once it is empty with no move or append to it in flight, and it does not drain again
-before the next level-2 step.
+A move out of a due bin keeps the bin draining until the move's write enters its bank's write queue or the dequeue
+serves the move. A step does not wait for dequeue reads in flight, because the dequeue decrements the count at
+selection. A step is taken only in a cycle in which the append stage holds no tag, and no new tag enters the stage
+in that cycle. Otherwise a tag placed against the old V would be committed against the new one and could overtake an
+older descriptor of its flow. While a step waits, new tags are held back so that the stage empties, which costs one
+to two append cycles a step. The due level-2 bin stops draining once it is empty with no move or append to it in
+flight, and it does not drain again before the next level-2 step.
 
 Egress
 ------
@@ -346,21 +360,53 @@ In steady state every tag falls in level 0, and a descriptor costs two bank acce
 dequeue read. One enqueue and one dequeue a cycle use two of the four bank accesses, which leaves the write queues
 room to absorb bank conflicts.
 
-A descriptor that moves once costs four bank accesses: the append write, the move read and write, and the
-dequeue read. Four banks give four accesses a cycle and the engine makes one move a cycle, so either bounds a slice
-at one descriptor a cycle each way. A descriptor from level 2 moves once while its level-2 bin drains, because the
-dequeue serves the due level-1 bin straight from its list. It moves again, from level 1 to level 0, when V has not
-reached its level-1 bin by the time the level-2 bin is empty. The reference model gives about 1.02 to 1.13 moves a
-descriptor for the migrating workload, so the engine bound is at least 1 / 1.13 = 0.88 descriptors a cycle and the
-bank bound at least 4 / 4.26 = 0.94, against the required 0.75. Had every level-2 descriptor moved twice, it would
-cost six accesses and two moves, a bound of 0.5 a cycle set by the engine.
+A descriptor from level 2 moves once while its level-2 bin drains, because the dequeue serves the due level-1 bin
+straight from its list. It moves again, from level 1 to level 0, when V has not reached its level-1 bin by the time
+the level-2 bin is empty. The reference model gives about 1.02 to 1.13 moves a descriptor for the migrating
+workload. The engine makes one move a cycle, so it bounds a slice at 1 / 1.13 = 0.88 descriptors a cycle or more.
+Had every level-2 descriptor moved twice, the bound would be 0.5.
 
-The design falls short of these bounds when few flows are backlogged. With increments of about one level-1 bin or
-more, each level-1 bin holds one descriptor of each such flow, and every V step to the next bin costs an empty
-pull. The reference model, at ``BINS`` = 64, gives 0.47 to 0.72 descriptors a cycle for 1 to 16 such flows and 0.98
-with 512. This is a limit of the design, and the migrating figure is defined with 512 backlogged flows a slice. A
-candidate fix, not taken, lets the pass-through take the earliest non-empty level-1 bin and set V to its start in
-the same cycle.
+A move that is written costs a read and a write, so with the append write and the dequeue read its descriptor costs
+four bank accesses. Before the served move every migrating descriptor paid these four, and the engine's reads, made
+one at a time, lost bank conflicts to the dequeue. This capped a slice near 0.8 descriptors a cycle, and the
+workload run measured 735 per mille enqueued and 730 dequeued while migrating. A served move costs two accesses, the
+append write and the move read, as in steady state. The workload run now measures 981 per mille enqueued and 973
+dequeued while migrating, 1,000 each way in steady state, and a pull latency of 4 cycles (commit 78710d7).
+
+Before the served move, 730 to 810 of the 3,000 pulls a slice in the migrating window were answered empty, nearly
+all while a move out of the due level-1 bin was still in flight. Now 2,920 to 2,950 of them are served moves, and
+the 50 to 80 empty answers fall around V's level-1 steps.
+
+The design falls short when only one or two flows are backlogged with increments of one or two level-1 bins. Each
+level-1 bin then holds one descriptor of each such flow, and every V step to the next bin costs an empty pull. The
+reference model, which has no banks and no pipeline, gives the figures below at ``BINS`` = 32 and G = 16. The RTL
+was not measured on this traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Flows
+     - Increment
+     - Descriptors a cycle (per mille)
+   * - 1
+     - one level-1 bin
+     - 500
+   * - 1
+     - two level-1 bins
+     - 625
+   * - 2
+     - one level-1 bin
+     - 660
+   * - 2
+     - two level-1 bins
+     - 653
+   * - 4 or more
+     - one or two level-1 bins
+     - 790 and above
+
+The migrating figure is defined with 512 backlogged flows a slice. A candidate fix, not taken, lets the
+pass-through take the earliest non-empty level-1 bin and set V to its start in the same cycle.
 
 Pipeline hazards
 ================
@@ -387,6 +433,9 @@ Pipeline hazards
      - the append writes the tail node, the dequeue reads the head and takes the tail as the new head
    * - engine and dequeue on the due level-1 bin
      - one removal a cycle, dequeue first
+   * - served move and the engine's write of the same move
+     - the engine holds back the write in the cycle in which the dequeue takes the move, then drops it, so the
+       write never enters its queue
    * - scrub write after an enqueue write
      - the scrub's write is dropped
    * - weight write and tag write to one word
@@ -456,7 +505,7 @@ G = 16. Divided by a flow's inverse weight it gives bytes of that flow.
    * - level-0 offset lost on a move from level 2, and FIFO service of the due level-1 bin while level 2 drains
      - below 2^(G+5) (2,097,152)
      - both tags lie in one level-1 bin
-   * - move target behind V replaced by V's bin, from level 1
+   * - move target behind V replaced by V's bin, from level 1, also after a served move
      - below 2^(G+5) (2,097,152)
      - V stays in the draining level-1 bin, so both tags lie in it
    * - move target behind V replaced by V's bin, from level 2
