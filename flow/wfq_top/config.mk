@@ -30,20 +30,31 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_LIB_SS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_LIB_FF)
 
-# floorplan
-export DIE_AREA = 0 0 630 300
-export CORE_AREA = 1.08 1.08 628.92 298.92
+# floorplan: the outline follows the slice abstract
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_size.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+# a half-micron halo leaves two rows under each slice for its egress port buffers
+export MACRO_ROWS_HALO_Y = 0.54
 export TOP_SLICE_CHANNEL_UM = 12
+export TOP_SIDE_UM = 9
 export TOP_SLICE_SOUTH_UM = 2.16
-export TOP_BAND_MIN_UM = 40
+export TOP_DROP_UM = 8
+export TOP_BAND_WIRES = 550
+export TOP_BAND_TRACK_SHARE = 0.33
 
 # placement
-export PLACE_DENSITY = 0.55
+# The band's cells fill about a fifth of it. A low target density spreads them over
+# the whole band, so each column stays above the slice it feeds.
+export PLACE_DENSITY = 0.30
+
+# the top's own chains, stitched once the cells have a location
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export TOP_SCAN_CHAINS_clk = 32 33 34 35
+export TOP_SCAN_CHAINS_hclk = 36
+export TOP_SCAN_LANE_UM = 4.32
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 

@@ -35,21 +35,20 @@ set master [[lindex $slices 0 1] getMaster]
 set slice_width [expr {double([$master getWidth]) / $dbu}]
 set slice_height [expr {double([$master getHeight]) / $dbu}]
 
-# One row west to east. Slice origins sit on a 0.432 um grid, the common
-# multiple of the M5 pitch and the site width, so the slices' north and south
-# pins land on the top's M5 tracks.
-set channel $::env(TOP_SLICE_CHANNEL_UM)
-if {$channel > 12} {
-  error "floorplan: channel of $channel um is wider than 12 um"
+# One row west to east, on the pitch that floorplan_size.tcl derived. Slice
+# origins sit on a 0.432 um grid, the common multiple of the M5 pitch and the
+# site width, so the slices' north and south pins land on the top's M5 tracks.
+set pitch $::env(TOP_SLICE_PITCH_UM)
+if {$pitch - $slice_width > 12.0 + 1e-6} {
+  error "floorplan: a channel of [format %.3f [expr {$pitch - $slice_width}]] um is wider than 12 um"
 }
-set row_width [expr {8 * $slice_width + 7 * $channel}]
+set row_width [expr {7 * $pitch + $slice_width}]
 set row_left [snap [expr {($core_left + $core_right - $row_width) / 2}] 0.432]
 set slice_bottom [snap $::env(TOP_SLICE_SOUTH_UM) 0.432]
 set slice_top [expr {$slice_bottom + $slice_height}]
 if {$row_left < $core_left || $row_left + $row_width > $core_right} {
   error "floorplan: a row of $row_width um does not fit the core"
 }
-set pitch [snap [expr {$slice_width + $channel}] 0.432]
 set column_left {}
 foreach entry $slices {
   lassign $entry index inst
@@ -58,12 +57,9 @@ foreach entry $slices {
   place_macro -macro_name [$inst getName] -location [list $x $slice_bottom] -orientation R0
   $inst setPlacementStatus FIRM
 }
-set band_height [expr {$core_top - $slice_top}]
-if {$band_height < $::env(TOP_BAND_MIN_UM)} {
-  error "floorplan: the north band is [format %.2f $band_height] um, under $::env(TOP_BAND_MIN_UM) um"
-}
+set band_height [expr {$core_top - $::env(TOP_BAND_BOTTOM_UM)}]
 puts "floorplan: slices of [format %.3f $slice_width] x [format %.3f $slice_height] um, pitch $pitch um"
-puts "floorplan: north band [format %.2f $band_height] um from y = [format %.2f $slice_top]"
+puts "floorplan: band of [format %.2f $band_height] um above a drop strip of $::env(TOP_DROP_UM) um from y = [format %.2f $slice_top]"
 
 # The channels and the margins beside the row take only buffers (repair,
 # hold, egress port buffers), so the top's own logic stays in the band.

@@ -1,11 +1,13 @@
+TOP_CONFIG := $(abspath flow/wfq_top/config.mk)
 TOP_BUILD := $(abspath build/flow/wfq_top)
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/base
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
-TOP_CORES ?= 4
+TOP_CORES ?= $(NUM_CORES)
+TOP_RTL := $(shell $(MAKE) --no-print-directory -s -f $(TOP_CONFIG) -f scripts/print_var.mk print-VERILOG_FILES 2>/dev/null)
 
-# slice views, written from the slice's own database
-TOP_SLICE_RESULTS ?= $(abspath build/flow/wfq_slice/results/asap7/wfq_slice/base)
-TOP_SLICE_ODB ?= $(TOP_SLICE_RESULTS)/3_place.odb
+# slice views, written from the slice's newest placed database of any flow variant
+TOP_SLICE_RESULTS ?= $(abspath build/flow/wfq_slice/results/asap7/wfq_slice)
+TOP_SLICE_ODB ?= $(firstword $(shell ls -t $(wildcard $(TOP_SLICE_RESULTS)/*/3_place.odb $(TOP_SLICE_RESULTS)/*/3_3_place_gp.odb) 2>/dev/null))
 TOP_SLICE_SPEF ?=
 TOP_SLICE_CLOCK_TREE ?= $(if $(filter 4_% 5_% 6_%,$(notdir $(TOP_SLICE_ODB))),1,0)
 TOP_SLICE_VIEWS := $(TOP_BUILD)/slice
@@ -23,18 +25,14 @@ TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/wfq_slice.lef
 TOP_SLICE_LIB_SS := $(TOP_SLICE_VIEWS)/wfq_slice_SS.lib
 TOP_SLICE_LIB_TT := $(TOP_SLICE_VIEWS)/wfq_slice_TT.lib
 TOP_SLICE_LIB_FF := $(TOP_SLICE_VIEWS)/wfq_slice_FF.lib
+TOP_SLICE_VIEW_FILES := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_TT) $(TOP_SLICE_LIB_FF)
 
-# approved cells, from the installed libraries; the platform's own bars are
-# repeated because a DONT_USE_CELLS on make's command line replaces them
-ifdef DONT_USE_LIST
-TOP_DONT_USE_LIST := $(DONT_USE_LIST)
-else
-TOP_DONT_USE_LIST := $(TOP_BUILD)/cells/dont_use_cells.txt
-endif
-TOP_DONT_USE = *x1p*_ASAP7* SDF* ICG* $$(tr '\n' ' ' < $(TOP_DONT_USE_LIST))
+# approved cells; the platform's own bars are repeated because a DONT_USE_CELLS
+# on make's command line replaces them
+TOP_DONT_USE = *x1p*_ASAP7* SDF* ICG* $$(tr '\n' ' ' < $(DONT_USE_LIST))
 
-TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(abspath flow/wfq_top/config.mk) \
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_BUILD) \
   NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
@@ -42,28 +40,22 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   TOP_SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) \
   TOP_SLICE_LIB_FF=$(TOP_SLICE_LIB_FF)
 
-.PHONY: slice-views-top synth-top floorplan-top place-top early-top
+# input hashes, one a stage
+$(TOP_BUILD)/views.hash: FORCE
+	$(call hash_inputs,$(TOP_SLICE_ODB) $(TOP_SLICE_SPEF) flow/wfq_top/slice_views.tcl flow/wfq_top/slice_views.sdc,$(TOP_SLICE_VT) $(TOP_SLICE_CLOCK_TREE))
 
-slice-views-top: $(TOP_SLICE_LIB_SS)
+$(TOP_BUILD)/synth.hash: FORCE $(TOP_SLICE_LIB_SS)
+	$(call hash_inputs,$(TOP_RTL) $(TOP_CONFIG) flow/wfq_top/wfq_top.sdc scripts/cell_list.py $(TOP_SLICE_LIB_SS),$(FLOW_HOME))
 
-synth-top: $(TOP_SLICE_LIB_SS) $(TOP_DONT_USE_LIST)
-	$(TOP_ORFS) synth
+$(TOP_BUILD)/floorplan.hash: FORCE $(TOP_SLICE_VIEW_FILES)
+	$(call hash_inputs,$(TOP_CONFIG) $(wildcard flow/wfq_top/floorplan*.tcl) flow/wfq_top/pdn.tcl flow/common/scan_swap.tcl $(TOP_SLICE_VIEW_FILES),floorplan)
 
-floorplan-top: synth-top
-	$(TOP_ORFS) floorplan
+$(TOP_BUILD)/place.hash: FORCE
+	$(call hash_inputs,$(TOP_CONFIG) flow/wfq_top/scan_stitch.tcl,place)
 
-place-top: floorplan-top
-	$(TOP_ORFS) place
-
-# the placed database when there is one, else the netlist
-early-top:
-	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
-	  signoff run signoff/wfq_top.toml --early $(TOP_RESULTS)/3_place.odb; \
-	else \
-	  signoff run signoff/wfq_top.toml --early $(TOP_RESULTS)/1_2_yosys.v; \
-	fi
-
-$(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_TT) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_LEF) &: $(TOP_SLICE_ODB) flow/wfq_top/slice_views.tcl flow/wfq_top/slice_views.sdc
+# stages
+$(TOP_SLICE_VIEW_FILES) &: $(TOP_BUILD)/views.hash
+	@test -n "$(TOP_SLICE_ODB)" || { echo "slice views: no placed slice database in $(TOP_SLICE_RESULTS)"; exit 1; }
 	mkdir -p $(TOP_SLICE_VIEWS)
 	for corner in SS TT FF; do \
 	  SLICE_CORNER=$$corner SLICE_VIEWS_DIR=$(TOP_SLICE_VIEWS) SLICE_ODB=$(TOP_SLICE_ODB) \
@@ -72,8 +64,32 @@ $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_TT) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_LEF) &: 
 	  openroad -exit -no_init -threads $(TOP_CORES) flow/wfq_top/slice_views.tcl \
 	    > $(TOP_SLICE_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
+	touch $(TOP_SLICE_VIEW_FILES)
 
-ifndef DONT_USE_LIST
-$(TOP_DONT_USE_LIST): scripts/cell_list.py
-	$(PYTHON_EXE) scripts/cell_list.py --out-dir $(dir $@)
-endif
+$(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.hash $(DONT_USE_LIST)
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) scripts/audit_cells.py $(TOP_RESULTS)/1_2_yosys.v --top wfq_top --approved $(APPROVED_CELLS) \
+	  --macro wfq_slice | tee $(TOP_BUILD)/synth_audit.txt
+	touch $@
+
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.done $(TOP_BUILD)/floorplan.hash
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done $(TOP_BUILD)/place.hash
+	$(TOP_ORFS) do-place
+	touch $@
+
+.PHONY: slice-views-top synth-top floorplan-top place-top early-top
+slice-views-top: $(TOP_SLICE_VIEW_FILES)
+synth-top: $(TOP_BUILD)/synth.done
+floorplan-top: $(TOP_BUILD)/floorplan.done
+place-top: $(TOP_BUILD)/place.done
+
+# the placed database when there is one, else the netlist
+early-top:
+	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
+	  signoff run signoff/wfq_top.toml --early $(TOP_RESULTS)/3_place.odb; \
+	else \
+	  signoff run signoff/wfq_top.toml --early $(TOP_RESULTS)/1_2_yosys.v; \
+	fi

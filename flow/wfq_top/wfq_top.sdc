@@ -116,13 +116,13 @@ set crossing_bound 1176
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks hclk] -to [get_clocks core_clk]
 # same bound from the core side back to the fabric side
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks hclk]
-set first_stages [get_cells {u_ahb_core.u_sync_request.stage1_q* u_ahb_slave.u_sync_acknowledge.stage1_q* u_ahb_slave.u_sync_core_ready.stage1_q*}]
-# the synchronizers' first stages sample a foreign clock's signal, so no hold relation exists
-set_false_path -hold -to $first_stages
-set held_registers [get_cells {u_ahb_slave.request_addr* u_ahb_slave.request_write* u_ahb_slave.request_wdata* u_ahb_core.reply_error* u_ahb_core.reply_data*}]
-# the address, data and reply registers stay stable while the request or acknowledge is
-# up and are read only after it has passed a synchronizer, so no hold relation exists
-set_false_path -hold -from $held_registers
+# Every path between the two clocks ends on a synchronizer's first stage or leaves a
+# register held stable by the handshake, so none has a hold relation. The exceptions name
+# clocks, not cells, because the scan swap rebuilds every flop and the flow's own copy of
+# the constraints would lose cell lists. Paths within one clock, scan shift included, keep
+# their hold check.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # asynchronous resets
 set reset_inputs [get_ports {rst_n hresetn}]
