@@ -54,7 +54,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOM
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(DONT_USE_LIST))"
 
 $(SLICE_WORK)/synth.hash: FORCE
-	$(call hash_inputs,$(SLICE_RTL) $(SLICE_CONFIG) flow/wfq_slice/wfq_slice.sdc scripts/cell_list.py,$(FLOW_HOME))
+	$(call hash_inputs,$(SLICE_RTL) $(SLICE_CONFIG) designs/wfq_slice.json flow/wfq_slice/wfq_slice.sdc scripts/cell_list.py,$(FLOW_HOME))
 
 $(SLICE_WORK)/floorplan.hash: FORCE
 	$(call hash_inputs,$(SLICE_CONFIG) $(wildcard flow/wfq_slice/*.tcl flow/common/*.tcl),floorplan)
@@ -76,9 +76,25 @@ $(SLICE_WORK)/place.done: $(SLICE_WORK)/floorplan.done $(SLICE_WORK)/place.hash
 	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
-.PHONY: synth-slice floorplan-slice place-slice early-slice check-slice check-test audit-slice
+$(SLICE_WORK)/detail.done: $(SLICE_WORK)/place.done
+	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(SLICE_WORK)/cts.done: $(SLICE_WORK)/detail.done
+	$(SLICE_ORFS) do-cts
+	touch $@
+
+$(SLICE_WORK)/route.done: $(SLICE_WORK)/cts.done
+	$(SLICE_ORFS) do-route
+	touch $@
+
+.PHONY: synth-slice floorplan-slice place-slice detail-slice cts-slice route-slice early-slice check-slice check-test \
+  audit-slice picture-slice
 synth-slice: $(SLICE_WORK)/synth.done
 floorplan-slice: $(SLICE_WORK)/floorplan.done
+detail-slice: $(SLICE_WORK)/detail.done
+cts-slice: $(SLICE_WORK)/cts.done
+route-slice: $(SLICE_WORK)/route.done
 
 place-slice: $(SLICE_WORK)/place.done
 	$(MAKE) --no-print-directory check-slice audit-slice
@@ -99,6 +115,16 @@ check-test: $(SLICE_WORK)/place.done
 	else \
 	  echo "check-test: PASS, the check rejected the perturbed floorplan"; \
 	fi
+
+# layout picture of the newest placed or routed database
+SLICE_PICTURE := $(SLICE_WORK)/wfq_slice.png
+SLICE_PICTURE_ODB = $(lastword $(wildcard $(addprefix $(SLICE_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb 5_route.odb)))
+
+picture-slice: $(SLICE_WORK)/place.done
+	PICTURE_ODB=$(SLICE_PICTURE_ODB) PICTURE_BOXES=$(SLICE_WORK)/picture.txt \
+	  openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > $(SLICE_WORK)/picture.log
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(SLICE_WORK)/picture.txt -rd png=$(SLICE_PICTURE)
+	@ls -l $(SLICE_PICTURE)
 
 early-slice: $(SLICE_WORK)/place.done
 	signoff run signoff/wfq_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb

@@ -69,6 +69,31 @@ foreach net [$block getNets] {{
     puts $out "routed [$net getName]"
   }}
 }}
+# cells that the placer added join the supplies by the stored rules, which the flow applies at its final step
+global_connect
+foreach inst [$block getInsts] {{
+  foreach iterm [$inst getITerms] {{
+    set type [[$iterm getMTerm] getSigType]
+    if {{$type ne "POWER" && $type ne "GROUND"}} {{ continue }}
+    set net [$iterm getNet]
+    if {{$net eq "NULL" || [$net getSigType] ne $type}} {{
+      puts $out "unpowered [$inst getName] [[$iterm getMTerm] getName]"
+    }}
+  }}
+}}
+
+# Cells that the placer has not yet legalised sit off the rails and would read as unconnected, so the grid is
+# judged with the fixed instances alone (macros and taps).
+foreach inst [$block getInsts] {{
+  if {{[$inst getPlacementStatus] ni {{FIRM LOCKED COVER}}}} {{
+    odb::dbInst_destroy $inst
+  }}
+}}
+foreach net [$block getNets] {{
+  if {{[$net getSigType] ni {{POWER GROUND}}}} {{ continue }}
+  set connected [expr {{![catch {{check_power_grid -net [$net getName]}}]}}]
+  puts $out "grid [$net getName] $connected"
+}}
 close $out
 """
 
@@ -110,6 +135,8 @@ class Layout:
         self.ports = defaultdict(list)
         self.supply_layers = set()
         self.routed = 0
+        self.unpowered = []
+        self.grid = {}
         for words in lines:
             kind = words[0]
             if kind == "dbu":
@@ -143,6 +170,10 @@ class Layout:
                 self.supply_layers.add(words[2])
             elif kind == "routed":
                 self.routed += 1
+            elif kind == "unpowered":
+                self.unpowered.append(f"{words[1]}/{words[2]}")
+            elif kind == "grid":
+                self.grid[words[1]] = words[2] == "1"
 
     def um(self, value):
         return value / self.dbu
@@ -357,6 +388,17 @@ def check_layers(layout, settings, failures):
         failures.append("no power grid")
 
 
+def check_supply(layout, failures):
+    for net, connected in sorted(layout.grid.items()):
+        print(f"grid {net}: {'every shape connected' if connected else 'unconnected shapes'}")
+        if not connected:
+            failures.append(f"grid {net}: shapes of the grid or of a fixed instance are unconnected")
+    if set(layout.grid) != {"VDD", "VSS"}:
+        failures.append(f"supply nets {' '.join(sorted(layout.grid)) or 'none'}, not VDD and VSS")
+    if layout.unpowered:
+        failures.append(f"{len(layout.unpowered)} supply pins on no supply net, first {layout.unpowered[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", help="placed OpenROAD database")
@@ -373,6 +415,7 @@ def main():
     check_pins(layout, settings, failures)
     check_scan(layout, settings, failures, args.first_stage)
     check_layers(layout, settings, failures)
+    check_supply(layout, failures)
 
     for line in failures:
         print(f"FAIL {line}")

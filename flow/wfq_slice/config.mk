@@ -6,11 +6,10 @@ export DESIGN_NAME = wfq_slice
 export DESIGN_NICKNAME = wfq_slice
 export PLATFORM = asap7
 
-# sources
-SLICE_MODULES = wfq_slice wfq_enqueue wfq_multiply wfq_scrub wfq_time wfq_append \
-                wfq_bin_level wfq_migrate wfq_dequeue wfq_node_pool wfq_store wfq_write_queue \
-                sram_flow_128x64 sram_bin_64x64 sram_desc_256x64 cell_clock_gate cell_sync2
-export VERILOG_FILES = $(foreach module,$(SLICE_MODULES),$(PROJECT_ROOT)/rtl/$(module).sv)
+# sources, from the design description
+SLICE_DESIGN := $(PROJECT_ROOT)/designs/wfq_slice.json
+SLICE_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(SLICE_FILES))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(SLICE_FLOW)/wfq_slice.sdc
 export FLOW_SDC = $(SDC_FILE)
@@ -44,7 +43,6 @@ export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
-export SLICE_WIDTH = 66.096
 export SLICE_UTILIZATION = 54
 export HOLD_BUFFER_HALO = 4.32
 

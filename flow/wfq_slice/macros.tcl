@@ -92,3 +92,23 @@ set middle [expr {($core_bottom + $core_top) / 2}]
 place_in_column [lindex $bin_tables 0] west [expr {$middle - $height - $stack_gap / 2}]
 place_in_column [lindex $bin_tables 1] east [expr {$middle - $height / 2}]
 place_in_column [lindex $bin_tables 2] west [expr {$middle + $stack_gap / 2}]
+
+# the columns must fit the core height, with the stack gap between neighbours
+set placed [concat $flow_banks $bin_tables $descriptor_banks]
+foreach first $placed {
+  set box [$first getBBox]
+  if {[$box yMin] < [[$block getCoreArea] yMin] || [$box yMax] > [[$block getCoreArea] yMax]} {
+    error "macros: [$first getName] leaves the core, the slice is too short for its macro columns"
+  }
+  foreach second $placed {
+    if {$first eq $second} {
+      continue
+    }
+    set other [$second getBBox]
+    set gap [expr {round($stack_gap * $dbu) - 1}]
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+        [$box yMin] < [$other yMax] + $gap && [$other yMin] < [$box yMax] + $gap} {
+      error "macros: [$first getName] and [$second getName] overlap, the slice is too short for its macro columns"
+    }
+  }
+}
