@@ -130,3 +130,33 @@ early-slice: $(SLICE_WORK)/place.done
 	signoff run signoff/wfq_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
 
 -include flow/wfq_top/top.mk
+
+# project checks outside the flow
+.PHONY: model-test cases xcheck xcheck-fault
+model-test:
+	cd model && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m unittest discover -s . -v
+
+cases:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/generate_cases.py
+
+xcheck:
+	scripts/xcheck/run.sh
+
+xcheck-fault:
+	scripts/xcheck/run.sh --fault
+
+# the test command: sources, bench and mutants beside the slice's flow through global placement
+.PHONY: test test-function test-flow
+test:
+	$(MAKE) --no-print-directory -j2 test-function test-flow
+
+test-function:
+	signoff run signoff/wfq_slice.toml --only lock,design,bench --out build/signoff/test_slice
+	signoff run signoff/wfq_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/test_top
+	$(MAKE) --no-print-directory xcheck xcheck-fault
+
+test-flow:
+	$(MAKE) --no-print-directory cells audit-test
+	$(MAKE) --no-print-directory place-slice
+	$(MAKE) --no-print-directory check-test early-slice
+	$(MAKE) --no-print-directory slice-views-top synth-top early-top
