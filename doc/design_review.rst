@@ -96,9 +96,9 @@ Findings on the plan
      - In a 25 um band about 550 wires cross its middle against about 640 usable M4 and M6 tracks, before any
        local routing.
      - serious
-     - The band height is derived from the track count (at least 30.2 um at half the tracks) and set at 45 um, with
-       the top at 630 x 300 um.
-     - global-route overflow of the top at its first full pass
+     - The band height is derived from the track count (at least 30.2 um at half the tracks). The flow sets it at
+       45.9 um, 33% of the tracks, in a top of 687.3 x 358.0 um.
+     - global-route overflow of the top at its first full pass (none in run R04)
    * - B2
      - At about 2.6 W/mm2, bumps 50 um apart give about 2.1% drop at the top against a 2% share.
      - serious

@@ -652,12 +652,39 @@ Floorplan
 Slice
 -----
 
-The slice is 66 um wide: two columns of the widest macro (16.72 um) with a logic channel between them. Its height
-is set from the synthesised netlist at 54% utilization (cells and macros over the core). The core area is the cell
-area, with every flop counted at the size of the scan flop that replaces it, plus the macros' 4 x 702.24 +
-4 x 280.90 + 3 x 234.08 = 4,634.8 um2, all divided by 0.54. The height is that area over the core width, rounded up
-to an even number of rows. The first estimate, 4,100 um2 of cells and 245 um, was for 24,000 cells and no longer
-holds.
+The slice's outline is derived from its synthesised netlist when the floorplan is made. The core area A is the cell
+area, with every flop counted at the size of the ``SDFHx1`` that replaces it at scan insertion, plus the macros'
+4 x 702.24 + 4 x 280.90 + 3 x 234.08 = 4,634.8 um2, all divided by the utilization of 0.54. The slice's width w is
+chosen so that the top comes out at 2:1. The row of eight slices, with seven 12 um channels and 9 um at each end,
+must be twice the top's height, which is the slice's height A / w plus 55 um for the band and the margins:
+
+   8 w + 7 x 12 + 18 = 2 (A / w + 55), which gives 4 w^2 - 4 w - A = 0 and w = (1 + sqrt(1 + A)) / 2.
+
+The width is rounded up to the 0.054 um site grid and is the die's width, with the core 1.08 um inside each edge.
+The core height is A over the core width, rounded up to an even number of 0.27 um rows so that the rail pairs stay
+whole. The first ``BINS`` = 32 synthesis gives the outline below. The first estimate of 66 x 245 um was for 4,100
+um2 of cells and no longer holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - cells, flops at scan size
+     - 6,840.1 um2
+   * - macros
+     - 4,634.8 um2
+   * - core area A
+     - 21,249.8 um2
+   * - w
+     - 73.39 um, 73.44 um on the site grid
+   * - rows
+     - 1,106
+   * - core
+     - 71.28 x 298.62 um
+   * - die
+     - 73.44 x 300.78 um
 
 .. list-table::
    :header-rows: 1
@@ -677,11 +704,12 @@ holds.
      - bank arbiter, write queues, free bitmaps, dequeue loop, egress port registers
 
 Every macro pin is on M4 along one edge, at x = 0 in the macro's own frame. The east column is placed unmirrored and
-the west column mirrored (MY), so all pins face the channel. The taller column holds 2 x 33.6 + 2 x 28 + 2 x 42 =
-207.2 um of macros, and the rest of the height holds the halos and the north and south strips of port registers. The
-channel is 66 - 2 x 16.72 = 32.56 um wide beside the banks and 66 - 2 x 8.36 = 49.28 um beside the register files. A
-2 um halo on each pin edge leaves room for hold buffers at the SRAM inputs. Beside a flow-state macro it is 2 x 33.6
-= 67 um2, against 146 x 0.073 = 10.6 um2 for a ``BUFx2`` on each of its 146 inputs.
+the west column mirrored (MY), so all pins face the channel. The tallest column (the west one) holds 2 x 33.6 +
+2 x 28 + 2 x 42 = 207.2 um of macros, and the other 91 um of the core's height holds the gaps between them and the
+north and south strips of port registers. The channel is 71.28 - 2 x 16.72 = 37.84 um wide beside the banks and
+71.28 - 2 x 8.36 = 54.56 um beside the register files. A soft blockage 4.32 um wide along each pin edge keeps the
+placer's cells off it and leaves room for hold buffers at the SRAM inputs. Beside a flow-state macro it is
+4.32 x 33.6 = 145 um2, against 146 x 0.073 = 10.7 um2 for a ``BUFx2`` on each of its 146 inputs.
 
 Pins: ``ingress_*``, ``cfg_*``, ``stat_*``, ``clk``, ``rst_n`` and the scan pins on the north edge, and ``egress_*``
 on the south edge. Signals use M1 to M6, and the supply pins are on M6.
@@ -689,35 +717,85 @@ on the south edge. Signals use M1 to M6, and the supply pins are on M6.
 Top
 ---
 
-The eight slices stand in one row in port order, west to east, separated by 12 um plain channels:
-8 x 66 + 7 x 12 = 612 um, and 9 um at each end give 630 um. Each slice's south edge is 2 um from the die's south
-edge, and the band of top logic runs along the north edge. In height, the 2 um margin, the slices, an 8 um strip in
-which the band's wires drop into the slices' north pins and the 45 um band give the die's height, 300 um with the
-first estimate of 245 um for a slice. The die is 630 um wide, and its height follows the slice's synthesised
-height.
+The eight slices stand in one row in port order, west to east, and the band of top logic runs along the north edge.
+The top's outline is derived from the slice's abstract (LEF) when the floorplan is made, so it follows the slice.
+Slice origins sit on a 0.432 um grid, the common multiple of the M5 pitch and the site width, so that the slices'
+north and south pins land on the top's M5 tracks. The pitch is the slice width plus 12 um rounded down to that grid,
+so a channel never exceeds 12 um. The die's height is the 2.16 um south margin, the slice, an 8 um strip in which
+the band's wires drop into the slices' north pins and the band, rounded up to an even number of rows in the core,
+plus the 1.08 um margin above the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Value
+   * - slice
+     - 73.44 x 300.78 um
+   * - pitch
+     - 73.44 + 12 = 85.44 um, 85.104 um on the 0.432 um grid
+   * - channel
+     - 85.104 - 73.44 = 11.664 um
+   * - width
+     - 7 x 85.104 + 73.44 + 2 x 9 = 687.168 um, 687.312 um on the grid
+   * - height
+     - 2.16 + 300.78 + 8 + 45.9 = 356.84 um to the band's top, 1,318 rows to 356.94 um, 358.02 um with the margin
+   * - aspect ratio
+     - 687.312 / 358.02 = 1.92
+
+The first estimate, 630 x 300 um with a 45 um band, was drawn for a 66 x 245 um slice.
 
 Every horizontal top wire runs in the band, because the slices own M1 to M6 and M7 is vertical. Its height is set by
 the wires that cross its middle: the eight ingress buses (8 x 49 = 392 wires), the 32 crosspoint credits that cross
-between the west and east halves, and the configuration, reset and scan wires, about 550 in all. They must stay
-under half of the M4 and M6 tracks. From the technology LEF, M4 has a 0.048 um pitch (20.83 tracks a um) and M6 a
-0.064 um pitch (15.63 tracks a um), 36.46 tracks a um together, so the band needs at least 550 / (0.5 x 36.46) =
-30.2 um. It is set at 45 um, where the crossing wires take 550 / 1,640 = 34% of the tracks and leave the rest to the
-band's local routing. The band's cells, about 18,000 at the slice's 4,100 / 24,000 = 0.17 um2 a cell, fill 11% of
-its 612 x 45 um, so the band is set by wires, not by area.
+between the west and east halves, and the configuration, reset and scan wires, about 550 in all. They run east to
+west on M4 and M6 and get 33% of those tracks, which leaves two thirds to the band's local routing. From the
+technology LEF, M4 has a 0.048 um pitch (20.83 tracks a um) and M6 a 0.064 um pitch (15.63 tracks a um), 36.46
+tracks a um together, so the band needs 550 / (0.33 x 36.46) = 45.7 um, which is 45.9 um on the row grid. The top's
+own cells take about 5,900 um2 after synthesis, a fifth of the band's 685 x 45.9 um, so the band is set by wires,
+not by area.
 
 The band holds, above each slice, that slice's ingress skid buffer, its column of crosspoint buffers and arbiter,
-and its counters. The AHB slave, the crossing and the configuration registers sit at its west end. Ingress pins are
-on the north edge above their columns, egress pins on the south edge below their slices, both in port order 0 to 7,
-AHB pins with ``hclk`` and ``hresetn`` on the west edge, ``clk`` and ``rst_n`` at the middle of the north edge, and
-scan and test pins on the east edge.
+and its counters. The AHB slave, the crossing and the configuration registers sit at its west end. The channels and
+the margins beside the row take only buffers (repair, hold and egress port buffers), so the top's own logic stays in
+the band. Each slice has a 1.08 um halo east and west and 0.54 um north and south, which leaves two rows under it
+for its egress port buffers. Ingress pins are on the north edge above their columns, egress pins on the south edge
+below their slices, both in port order 0 to 7, AHB pins with ``hclk`` and ``hresetn`` on the west edge, ``clk`` and
+``rst_n`` at the middle of the north edge, and scan and test pins on the east edge.
 
 Power grid
 ==========
 
-The slice's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7 straps that
-meet the slices' M6 pins and an M8 and M9 mesh, which carry power only. The chip feeds each rail from bumps on a
-40 um pitch, each modelled as points on the M9 straps under a 16 um pad, about 15 x 7 = 105 bumps a rail over the
-die.
+The slice's grid has M1 and M2 rails along the rows and M5 and M6 straps on a 5.4 um pitch (0.12 and 0.288 um
+wide), with its supply pins on M6. The macros' supply pins are M4 bars across their width. M5 straps on a 2.7 um
+pitch over each macro meet them and carry the supply up to the M6 straps.
+
+The slice's grid is judged with the fixed instances alone (macros and taps), because cells that the placer has not
+yet legalised sit off the rails and read as unconnected. Every supply pin of every instance must then be on VDD or
+VSS. An earlier report of unconnected VDD at the bin tables (PSM-0069) came from their tie cells, checked before they
+were placed, and was not a fault of the grid.
+
+The top repeats the rails and the M5 and M6 straps on a 10.8 um pitch in the band and the channels. Its M7 straps,
+0.544 um wide on a 10.8 um pitch, cross the slices and meet their M6 pins. M8 and M9 form a mesh that carries power
+only, one 1.6 um strap of each rail every 10 um. The via arrays between the upper layers use set cut pitches,
+because pdngen's default arrays break the via spacing rule on V6 and the wire rules on V8, and do not
+finish on V7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30
+
+   * - Layers
+     - Cut pitch (um)
+   * - M6 to M7
+     - 0.078
+   * - M7 to M8
+     - 0.2
+   * - M8 to M9
+     - 0.114
+
+The chip feeds each rail from bumps on a 40 um pitch, each modelled as three points on its M9 strap under a 16 um
+pad, about 17 x 9 bumps a rail over the 687 x 358 um die.
 
 The static IR-drop limit of 3% of the supply is shared between the levels, because their drops add: 0.75% in a slice
 and 2.25% at the top, which carries the current of all eight slices. At the 0.7 V of the typical corner at which
@@ -852,11 +930,44 @@ Size
 
 The requirements estimate about 24,000 cells a slice and 14,000 at the top, 206,000 in all, and the crosspoint
 buffers bring the top nearer 18,000. The planned counts against which the synthesised netlists are judged are 48,000
-cells a slice and 28,000 at the top. The first synthesis, at ``BINS`` = 64, gave about 50,000 cells a slice: 43,000
-in the scheduler core, 7,472 of them flops, and 7,100 in the enqueue unit. ``BINS`` was therefore set to 32, the
-value from 32 to 128 nearest the estimate of 24,000, with no padding or cutting of function. The generic count of
-the core at 32 is about 33,600 cells, and the mapped counts of the slice and the top are those of the synthesis run
-records.
+cells a slice and 28,000 at the top, and a netlist may hold up to 1.5 times its planned count. The first synthesis,
+at ``BINS`` = 64, gave about 50,000 cells a slice: 43,000 in the scheduler core, 7,472 of them flops, and 7,100 in
+the enqueue unit. ``BINS`` was therefore set to 32, the value from 32 to 128 nearest the estimate of 24,000, with no
+padding or cutting of function.
+
+The flow synthesises each level hierarchically with ``-noabc`` and an empty adder map, on RVT and then LVT cells.
+Mapping the slice with ABC and ``ABC_AREA`` = 1 gave 57,821 cells and placed 21 ps worse, so ``-noabc`` is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Synthesised
+     - Estimate
+     - Planned
+     - Limit (1.5 x)
+   * - ``wfq_slice``
+     - 54,292
+     - 24,000
+     - 48,000
+     - 72,000
+   * - ``wfq_top``, own cells
+     - 32,088
+     - 14,000 (18,000)
+     - 28,000
+     - 42,000
+
+Both levels are over the estimates and within their limits. Three structures make them large:
+
+* The node pool's four 256-bit free bitmaps, with their find-first logic, take about 11,700 cells whatever the
+  value of ``BINS``. They replace the free lists, whose traffic could overflow a bank's write queue.
+* The four write queues hold four node writes each, and every bank read compares its node with all of its queue's
+  entries to take the newest matching data.
+* At the top, the 64 crosspoint buffers hold 9,280 of the 13,339 flops, because each needs three entries to cover
+  the credit round trip.
+
+The whole block is therefore about 8 x 54,300 + 32,100 = 466,000 cells against the 206,000 planned.
 
 Figures the testbench confirms
 ==============================
