@@ -230,6 +230,7 @@ module wfq_tb;
   bit gen_enable = 1'b0;
   int offer_permille [SLICES];
   int pull_permille [SLICES];
+  int pull_period [SLICES];
   bit port_random_slice [SLICES];
   int port_slice [SLICES];
   logic [7:0] port_slice_mask [SLICES];
@@ -340,6 +341,7 @@ module wfq_tb;
     for (int s = 0; s < SLICES; s++) begin
       offer_permille[s] = 0;
       pull_permille[s] = 0;
+      pull_period[s] = 0;
       port_random_slice[s] = 1'b0;
       port_slice[s] = s;
       port_slice_mask[s] = 8'hFF;
@@ -583,6 +585,8 @@ module wfq_tb;
         fail($sformatf("egress%0d_desc is %012h while egress%0d_valid is low", e, egress_desc[e], e));
       end
       egress_pull[e] = ($urandom_range(999) < pull_permille[e]);
+      if (pull_period[e] > 0)
+        egress_pull[e] = (cycle % pull_period[e] == 0);
       pull_history[e] = {pull_history[e][2:0], egress_pull[e]};
     end
 
@@ -1116,6 +1120,44 @@ module wfq_tb;
       fail($sformatf("ingress0 moved %0d descriptors into the full slice 3", window_port[0]));
     check_occupancy(2);
     drain_all(4000);
+
+    // every column in turn is held full and pulled once in eight cycles while all eight inputs wait on it. The
+    // fixed period makes the stalls regular, so an arbiter that moves its pointer while stalled serves few inputs.
+    pulls(0);
+    for (int i = 0; i < SLICES; i++)
+      port_fixed(i, i, 0, 64, 64, 1518, 1000);
+    gen_enable = 1'b1;
+    fill_until_blocked(3000);
+    for (int s = 0; s < SLICES; s++) begin
+      int taken;
+      for (int i = 0; i < SLICES; i++)
+        port_fixed(i, s, 0, 64, 64, 1518, 1000);
+
+      // release the descriptors still queued for the previous columns
+      if (s == 0)
+        pulls(1000);
+      else
+        pull_permille[s - 1] = 1000;
+      pull_permille[s] = 0;
+      wait_cycles(80);
+      pulls(0);
+      wait_cycles(120);
+
+      pull_period[s] = 8;
+      wait_cycles(40);
+      measure(960);
+      pull_period[s] = 0;
+      taken = window_enq[s];
+      note($sformatf("slice %0d held full and pulled every 8 cycles: %0d taken, per input%s", s, taken,
+                     list_counts(window_port)));
+      if (taken < 960 / 8 - 4 || taken > 960 / 8 + 4)
+        fail($sformatf("slice %0d took %0d descriptors for %0d pulls while full", s, taken, 960 / 8));
+      for (int i = 0; i < SLICES; i++)
+        if (window_port[i] < taken / SLICES - 6 || window_port[i] > taken / SLICES + 6)
+          fail($sformatf("round robin under back-pressure gave ingress%0d %0d of %0d transfers into slice %0d", i,
+                         window_port[i], taken, s));
+    end
+    drain_all(6000);
   endtask
 
   // coarse bins due while traffic continues, and tags on coarse-bin boundaries
@@ -1765,6 +1807,9 @@ module wfq_tb;
     longint increment [6];
     int start;
     int window_cycles;
+    int edge_weights [13];
+    int edge_first [13];
+    int edge_second [13];
 
     // preloaded drain order, every tag in the fine level of V = 0
     for (int s = 0; s < SLICES; s++)
@@ -1811,6 +1856,72 @@ module wfq_tb;
         fail($sformatf("slice %0d: %0d descriptors of the expected drain order never left", s,
                        expected_order[s].size()));
     note($sformatf("%0d descriptors left in the expected order", order_matched));
+
+    // each flow's second tag lies at most two units below a fine-bin edge or exactly on it, and a filler marks
+    // every bin, so a product that is wrong toward the edge moves the descriptor past a filler
+    ports_off();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    edge_weights = '{4369, 21845, 13107, 255, 85, 3, 5, 65535, 49152, 61440, 63488, 8, 16};
+    edge_first = '{8, 2, 4, 130, 4, 5462, 820, 1, 1, 1, 1, 8193, 4096};
+    edge_second = '{7, 1, 1, 127, 767, 16383, 12287, 1, 3, 15, 31, 16383, 12288};
+    for (int s = 0; s < SLICES; s++) begin
+      longint tag;
+      int h;
+      foreach (edge_weights[n])
+        set_weight(s, 300 + n, 16'(edge_weights[n]));
+      set_weight(s, 290, 16'd4096);
+      foreach (edge_weights[n]) begin
+        h = register_descriptor(s, 300 + n, edge_first[n]);
+        sent_tag[h] = longint'(edge_first[n]) * edge_weights[n];
+        script[s].push_back(sent_desc[h]);
+      end
+      foreach (edge_weights[n]) begin
+        h = register_descriptor(s, 300 + n, edge_second[n]);
+        sent_tag[h] = longint'(edge_first[n] + edge_second[n]) * edge_weights[n];
+        script[s].push_back(sent_desc[h]);
+      end
+      // filler tags in the middle of bins 0 to 31
+      tag = 0;
+      for (int b = 0; b < BINS; b++) begin
+        h = register_descriptor(s, 290, (b == 0) ? 8 : 16);
+        tag += (b == 0) ? 32768 : 65536;
+        sent_tag[h] = tag;
+        script[s].push_back(sent_desc[h]);
+      end
+    end
+    pulls(0);
+    order_capture = 1'b1;
+    script_mode = 1'b1;
+    start = cycle;
+    while (cycle - start < 2000) begin
+      int left;
+      left = busy_ports();
+      for (int s = 0; s < SLICES; s++)
+        left += script[s].size();
+      if (left == 0)
+        break;
+      @(negedge clk);
+    end
+    wait_cycles(40);
+    script_mode = 1'b0;
+    order_capture = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      int index [$];
+      for (int n = 0; n < capture_key[s].size(); n++)
+        index.push_back(n);
+      index.sort() with (capture_key[s][item]);
+      foreach (index[n])
+        expected_order[s].push_back(capture_handle[s][index[n]]);
+    end
+    order_check = 1'b1;
+    order_matched = 0;
+    drain_all(4000);
+    order_check = 1'b0;
+    for (int s = 0; s < SLICES; s++)
+      if (expected_order[s].size() != 0)
+        fail($sformatf("slice %0d: %0d descriptors of the fine-bin edge order never left", s, expected_order[s].size()));
+    note($sformatf("%0d descriptors on fine-bin edges left in the expected order", order_matched));
 
     // shares of backlogged flows, from V = 0 after a core reset
     ports_off();
