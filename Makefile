@@ -132,7 +132,7 @@ early-slice: $(SLICE_WORK)/place.done
 -include flow/wfq_top/top.mk
 
 # project checks outside the flow
-.PHONY: model-test cases xcheck xcheck-fault
+.PHONY: model-test cases xcheck xcheck-fault directed directed-fault
 model-test:
 	cd model && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m unittest discover -s . -v
 
@@ -145,6 +145,13 @@ xcheck:
 xcheck-fault:
 	scripts/xcheck/run.sh --fault
 
+# the append stage against a V move while a tag waits, with the stalls forced on the slice
+directed:
+	tests/directed/run.sh
+
+directed-fault:
+	tests/directed/run.sh --fault
+
 # the test command: sources, bench and mutants beside the slice's flow through global placement
 .PHONY: test test-function test-flow
 test:
@@ -153,7 +160,7 @@ test:
 test-function:
 	signoff run signoff/wfq_slice.toml --only lock,design,bench --out build/signoff/test_slice
 	signoff run signoff/wfq_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/test_top
-	$(MAKE) --no-print-directory xcheck xcheck-fault
+	$(MAKE) --no-print-directory xcheck xcheck-fault directed directed-fault
 
 test-flow:
 	$(MAKE) --no-print-directory cells audit-test

@@ -39,6 +39,7 @@ module wfq_append #(
   output logic [BINS-1:0]         append_select0,
   output logic [BINS-1:0]         append_select1,
   output logic [BINS-1:0]         append_select2,
+  output logic                    request,
   output logic                    push,
   output logic [9:0]              push_node,
   output logic [63:0]             push_data,
@@ -72,6 +73,10 @@ module wfq_append #(
   logic                stage_valid;
   logic [47:0]         stage_desc;
   logic [BIN_BITS-1:0] stage_fine;
+  logic                level0_raise;
+  logic [BIN_BITS-1:0] level0_bin;
+  logic [9:0]          tail_stage0;
+  logic [9:0]          tail_time0;
   logic [BIN_BITS-1:0] stage_level1;
   logic [BIN_BITS-1:0] stage_slot;
   logic                stage_in_due2;
@@ -183,7 +188,14 @@ module wfq_append #(
   // level-1 offset, because V leaves its level-1 bin only by a step. One tail lookup a level is enough.
   assign tail_level2 = pick_tail(tails2, stage_slot);
   assign tail_level1 = pick_tail(tails1, stage_level1);
-  assign tail_level0 = pick_tail(tails0, stage_fine);
+
+  // A level-0 dequeue or a served move can move V's fine bin while a tag waits here. A rule-4 append goes to
+  // V's fine bin when that is later, so it never lands behind V and after an older move of its flow.
+  assign level0_raise = stage_fine < time_fine;
+  assign level0_bin   = level0_raise ? time_fine : stage_fine;
+  assign tail_stage0  = pick_tail(tails0, stage_fine);
+  assign tail_time0   = pick_tail(tails0, time_fine);
+  assign tail_level0  = level0_raise ? tail_time0 : tail_stage0;
 
   always_comb begin
     if (rule4) begin
@@ -217,6 +229,7 @@ module wfq_append #(
   assign fire        = stage_valid && spare_valid && room;
 
   assign take      = fire;
+  assign request   = stage_valid;
   assign push      = fire;
   assign push_node = tail;
   assign push_data = {offset, spare_node, stage_desc};
@@ -225,7 +238,7 @@ module wfq_append #(
     append_lookup0 = '0;
     append_lookup1 = '0;
     append_lookup2 = '0;
-    append_lookup0[stage_fine]   = 1'b1;
+    append_lookup0[level0_bin]   = 1'b1;
     append_lookup1[stage_level1] = 1'b1;
     append_lookup2[stage_slot]   = 1'b1;
   end
@@ -236,7 +249,7 @@ module wfq_append #(
     append_select2 = '0;
     if (fire) begin
       if (rule4)
-        append_select0[stage_fine] = 1'b1;
+        append_select0[level0_bin] = 1'b1;
       else if (rule3 || rule5)
         append_select1[stage_level1] = 1'b1;
       else

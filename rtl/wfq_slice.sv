@@ -93,6 +93,7 @@ module wfq_slice #(
   logic [BINS-1:0] append_select0;
   logic [BINS-1:0] append_select1;
   logic [BINS-1:0] append_select2;
+  logic            append_request;
   logic            append_push;
   logic [9:0]      append_push_node;
   logic [63:0]     append_push_data;
@@ -263,6 +264,7 @@ module wfq_slice #(
     .append_select0    (append_select0),
     .append_select1    (append_select1),
     .append_select2    (append_select2),
+    .request           (append_request),
     .push              (append_push),
     .push_node         (append_push_node),
     .push_data         (append_push_data),
@@ -464,6 +466,7 @@ module wfq_slice #(
     .migrate_push      (migrate_push),
     .migrate_push_node (migrate_push_node),
     .migrate_push_data (migrate_push_data),
+    .append_request    (append_request),
     .append_push       (append_push),
     .append_push_node  (append_push_node),
     .append_push_data  (append_push_data),

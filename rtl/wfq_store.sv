@@ -14,6 +14,7 @@ module wfq_store (
   input  logic        migrate_push,
   input  logic [9:0]  migrate_push_node,
   input  logic [63:0] migrate_push_data,
+  input  logic        append_request,
   input  logic        append_push,
   input  logic [9:0]  append_push_node,
   input  logic [63:0] append_push_data,
@@ -59,21 +60,22 @@ module wfq_store (
     assign addr        = dequeue_use[k] ? dequeue_node[7:0] : (migrate_use[k] ? migrate_node[7:0] : head_addr[k]);
 
     wfq_write_queue u_queue (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .first_push  (migrate_push && (migrate_push_node[9:8] == 2'(k))),
-      .first_addr  (migrate_push_node[7:0]),
-      .first_data  (migrate_push_data),
-      .second_push (append_push && (append_push_node[9:8] == 2'(k))),
-      .second_addr (append_push_node[7:0]),
-      .second_data (append_push_data),
-      .pop         (queue_pop[k]),
-      .count       (count[k]),
-      .head_addr   (head_addr[k]),
-      .head_data   (head_data[k]),
-      .lookup_addr (lookup_addr),
-      .lookup_hit  (lookup_hit[k]),
-      .lookup_data (lookup_data[k])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .first_push     (migrate_push && (migrate_push_node[9:8] == 2'(k))),
+      .first_addr     (migrate_push_node[7:0]),
+      .first_data     (migrate_push_data),
+      .second_request (append_request && (append_push_node[9:8] == 2'(k))),
+      .second_push    (append_push && (append_push_node[9:8] == 2'(k))),
+      .second_addr    (append_push_node[7:0]),
+      .second_data    (append_push_data),
+      .pop            (queue_pop[k]),
+      .count          (count[k]),
+      .head_addr      (head_addr[k]),
+      .head_data      (head_data[k]),
+      .lookup_addr    (lookup_addr),
+      .lookup_hit     (lookup_hit[k]),
+      .lookup_data    (lookup_data[k])
     );
 
     sram_desc_256x64 u_bank (
