@@ -1,0 +1,30 @@
+Runs
+====
+
+``runs.csv`` holds one row a run: the level, the commit of the sources (``+wip`` where the run read a working tree
+ahead of that commit), the last stage reached and its figures. WNS, TNS and hold are at the slow corner for setup
+and the fast corner for hold, with the SDC of the run. Empty cells were not measured in that run.
+
+The records below describe each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+   * - R00
+     - First synthesis and the choice of BINS
+   * - R01
+     - First placement of the slice
+   * - R02
+     - Top placed around a placeholder slice
+   * - R03
+     - First placement at BINS = 32, clock tree without setup repair
+   * - R04
+     - Top placed on the first BINS = 32 slice view
+   * - R05
+     - Slice placed with the served move and the shortened paths
+   * - R06
+     - Top placed on the slice view of run R05
+   * - M01
+     - Mutants at the top

@@ -1,0 +1,8 @@
+run,date,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,die_um,cells,note
+R00,2026-12-22,both,4e5c722+core,synthesis (generic),,,,,,,"slice 46915 core + 6762 enqueue at BINS 64; top 39765"
+R01,2026-12-22,wfq_slice,fe0de27+wip,global placement,-754,-4524,,,,66.1x419.0,78781,"BINS 64, -noabc; gran to write-queue path"
+R02,2026-12-22,wfq_top,2f6392e,global placement,-219,-78.4,-12.9,,,630x300,33522,"placeholder slice view; egress outputs only"
+R03,2026-12-22,wfq_slice,1516107+wip,clock tree (hold repair only),-213.5,-615,+14.0,,,73.44x300.78,56559,"placement -125.9 ps; -noabc kept over ABC_AREA (-385 ps); 149 ps skew"
+R04,2026-12-22,wfq_top,9c881ce+wip,global route,+47.1,0,+21.8,0,,687.3x358.0,32088,"on R03's slice view; band utilisation 19.3%"
+R05,2026-12-22,wfq_slice,0102e00,detailed placement,-274.6,-784.1,,,,73.60x301.32,,"write-queue push path from the append stage's fire"
+R06,2026-12-22,wfq_top,0102e00,global route,+57.5,0,+22.1,0,,687.3x358.0,,"on R05's slice view; band utilisation 19.1%"
