@@ -160,10 +160,18 @@ test:
 test-function:
 	signoff run signoff/wfq_slice.toml --only lock,design,bench --out build/signoff/test_slice
 	signoff run signoff/wfq_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/test_top
-	$(MAKE) --no-print-directory xcheck xcheck-fault directed directed-fault
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck-fault
+	$(MAKE) --no-print-directory directed
+	$(MAKE) --no-print-directory directed-fault
 
+# one target a call, because the jobserver of make test would otherwise run them side by side
 test-flow:
-	$(MAKE) --no-print-directory cells audit-test
+	$(MAKE) --no-print-directory cells
+	$(MAKE) --no-print-directory audit-test
 	$(MAKE) --no-print-directory place-slice
-	$(MAKE) --no-print-directory check-test early-slice
-	$(MAKE) --no-print-directory slice-views-top synth-top early-top
+	$(MAKE) --no-print-directory check-test
+	$(MAKE) --no-print-directory early-slice
+	$(MAKE) --no-print-directory slice-views-top
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory early-top
