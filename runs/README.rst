@@ -26,5 +26,7 @@ The records below describe each run that decided something.
      - Slice placed with the served move and the shortened paths
    * - R06
      - Top placed on the slice view of run R05
+   * - R07
+     - Slice placed with the write-queue ring
    * - M01
      - Mutants at the top
