@@ -250,3 +250,32 @@ specification, so no testbench run applies to them.
      - minor
      - The reply data and error registers have no reset.
      - resets
+
+Review of the served move
+=========================
+
+The served move was given the same review. One fault was shown, by a directed simulation of the slice with two
+stalls forced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A tag waits in the append stage while a served move (or a level-0 dequeue) moves V's fine bin past it. The
+       tag then goes to a level-0 bin behind V by rule 4 and leaves before an older descriptor of its flow that was
+       still a waiting move.
+     - serious
+     - A rule-4 append goes to V's fine bin when that is later than the tag's own.
+     - the directed test of the append stage (``make directed``), which fails without the fix
+   * - 2
+     - The specification said a move's target is clamped with V after the same cycle's dequeue; the RTL uses V at
+       the start of the cycle. Nothing is stranded, because level 0 serves its lowest bin first.
+     - minor
+     - none in the RTL; the clamp is stated as built
+     - draining, per-flow order check

@@ -278,9 +278,14 @@ the target count rises by one.
 
 While the due level-2 bin drains, the engine moves only from it. Otherwise it moves from the due level-1 bin. A move
 into level 0 that still waits for its write can be taken by the dequeue instead (`Dequeue`_). A target behind V is
-replaced by V's bin, so V never decreases. The target is clamped with V as it stands after the V step or dequeue of
-the same cycle, never with an older copy. Otherwise a descriptor read while V steps past its bin (A at offset 10
-moves to level-1 bin 10, V steps to 10 while B at offset 2 is read) lands behind V and is stranded.
+replaced by V's bin, so V never decreases. The target is clamped in the cycle of the move's write with V as it
+stands at the start of that cycle, which includes every earlier V step. A descriptor read while V steps past its
+bin (A at offset 10 moves to level-1 bin 10, V steps to 10 while B at offset 2 is read) therefore still lands in
+V's bin. A level-0 dequeue in the same cycle can leave the target one fine bin behind V, and that bin is served
+first, because level 0 serves its lowest bin.
+
+The append stage holds a tag for a cycle or more. A level-0 dequeue or a served move can move V's fine bin past it
+meanwhile, so a rule-4 append goes to V's fine bin when that is later than the tag's own.
 
 Dequeue
 -------
