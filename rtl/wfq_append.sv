@@ -27,7 +27,6 @@ module wfq_append #(
 
   input  logic [11:0]             queue_count,
   input  logic                    migrate_request,
-  input  logic [1:0]              migrate_bank,
 
   input  logic                    spare_valid,
   input  logic [9:0]              spare_node,
@@ -221,9 +220,11 @@ module wfq_append #(
     return count < 3'd4;
   endfunction
 
-  assign room0 = bank_room(tail_level0[9:8], queue_count, migrate_request, migrate_bank);
-  assign room1 = bank_room(tail_level1[9:8], queue_count, migrate_request, migrate_bank);
-  assign room2 = bank_room(tail_level2[9:8], queue_count, migrate_request, migrate_bank);
+  // While the engine holds a move, room is judged as if its write went to the same bank. The engine's bank
+  // follows its clamp against V, and waiting for it here made the longest path of the slice.
+  assign room0 = bank_room(tail_level0[9:8], queue_count, migrate_request, tail_level0[9:8]);
+  assign room1 = bank_room(tail_level1[9:8], queue_count, migrate_request, tail_level1[9:8]);
+  assign room2 = bank_room(tail_level2[9:8], queue_count, migrate_request, tail_level2[9:8]);
   assign room  = rule4 ? room0 : ((rule3 || rule5) ? room1 : room2);
   // A step is taken only while the stage is empty, so a step never meets an append here.
   assign fire        = stage_valid && spare_valid && room;

@@ -254,7 +254,6 @@ module wfq_slice #(
     .tails2            (tails2),
     .queue_count       (queue_count),
     .migrate_request   (migrate_request),
-    .migrate_bank      (migrate_bank),
     .spare_valid       (spare_valid),
     .spare_node        (spare_node),
     .take              (take),

@@ -28,5 +28,7 @@ The records below describe each run that decided something.
      - Top placed on the slice view of run R05
    * - R07
      - Slice placed with the write-queue ring
+   * - R08
+     - Slice placed with the append stage's room judged without the engine's bank
    * - M01
      - Mutants at the top
