@@ -1,7 +1,7 @@
 Slice placed with the append stage's room judged without the engine's bank
 ===========================================================================
 
-Run R08 placed ``wfq_slice`` (``make place-slice`` in a clean checkout) with one change over run R07: while the
+Run R08 placed ``wfq_slice`` at commit 266a7d3 (``make place-slice`` on a clean checkout) with one change over run R07: while the
 migration engine holds a move, the append stage judges room in a bank queue as if the move's write went to the same
 bank. The engine's bank follows its clamp against V, and waiting for it was the head of R07's worst chain. The
 testbench passes with unchanged figures (steady 1000/1000, migrating 981/973, latency 4).

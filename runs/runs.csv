@@ -7,4 +7,4 @@ R04,2026-12-22,wfq_top,9c881ce+wip,global route,+47.1,0,+21.8,0,,687.3x358.0,320
 R05,2026-12-22,wfq_slice,0102e00,detailed placement,-274.6,-784.1,,,,73.60x301.32,,"write-queue push path from the append stage's fire"
 R06,2026-12-22,wfq_top,0102e00,global route,+57.5,0,+22.1,0,,687.3x358.0,,"on R05's slice view; band utilisation 19.1%"
 R07,2026-12-23,wfq_slice,3301add,global placement,-185.8,-465,,,,74.36x304.56,,"clean checkout, make test; engine clamp to append room to bin counts"
-R08,2026-12-23,wfq_slice,see record,global placement,-120.3,-149,,,,74.25x304.02,,"append room judged as if the engine's write shared the bank; bin table to bypass compare"
+R08,2026-12-23,wfq_slice,266a7d3,global placement,-120.3,-149,,,,74.25x304.02,,"append room judged as if the engine's write shared the bank; bin table to bypass compare"
