@@ -49,7 +49,8 @@ SLICE_WORK := $(BUILD)/wfq_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/wfq_slice/base
 SLICE_LOGS := $(SLICE_WORK)/logs/asap7/wfq_slice/base
 SLICE_RTL := $(shell $(MAKE) --no-print-directory -s -f $(SLICE_CONFIG) -f scripts/print_var.mk print-VERILOG_FILES 2>/dev/null)
-SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
+# The flow's steps are named as goals of one call, which a parallel make would start side by side: keep it serial.
+SLICE_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(DONT_USE_LIST))"
 

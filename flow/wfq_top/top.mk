@@ -31,7 +31,7 @@ TOP_SLICE_VIEW_FILES := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_TT)
 # on make's command line replaces them
 TOP_DONT_USE = *x1p*_ASAP7* SDF* ICG* $$(tr '\n' ' ' < $(DONT_USE_LIST))
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
+TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_BUILD) \
   NUM_CORES=$(TOP_CORES) \
