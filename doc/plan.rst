@@ -254,6 +254,14 @@ queued write takes the data of the newest matching entry. A full queue stalls it
 engine), never the dequeue. The engine's write enters first, so in a cycle in which the engine writes to the same
 bank the append stage counts three entries as full.
 
+Both pushes are decided late in their cycle, since the engine's waits on the step rules and the dequeue's served
+move. A push therefore only counts its entry and records its slot, and the word, registered once for each source in
+the store, is written into the slot in the next cycle. Until then the registered word stands in for the slot, for the
+bank write and for the compare. A read compares its node with the entries of every bank at once and registers the
+choice of entry, and the entry's word is taken in the next cycle beside the bank's read data. A valid entry is never
+written in the cycle after its compare, because a bank that is read is not popped and every push goes to a slot beyond
+the valid entries.
+
 Migration engine
 ----------------
 
@@ -335,11 +343,13 @@ V takes at most one step a cycle, by the first rule that holds.
 
 A move out of a due bin keeps the bin draining until the move's write enters its bank's write queue or the dequeue
 serves the move. A step does not wait for dequeue reads in flight, because the dequeue decrements the count at
-selection. A step is taken only in a cycle in which the append stage holds no tag, and no new tag enters the stage
-in that cycle. Otherwise a tag placed against the old V would be committed against the new one and could overtake an
-older descriptor of its flow. While a step waits, new tags are held back so that the stage empties, which costs one
-to two append cycles a step. The due level-2 bin stops draining once it is empty with no move or append to it in
-flight, and it does not drain again before the next level-2 step.
+selection. Once a step is wanted, a register holds new tags out of the append stage and holds the engine's write from
+the next cycle on, and the step is taken in the first held cycle in which the stage holds no tag. Otherwise a tag
+placed against the old V would be committed against the new one and could overtake an older descriptor of its flow,
+and a level-2 move clamped against the old V could be written behind the new one. Because the hold comes from a
+register, neither the loads nor the engine's write wait on the step rules within a cycle. A step costs one to two
+cycles of appends and engine writes. The due level-2 bin stops draining once it is empty with no move or append to it
+in flight, and it does not drain again before the next level-2 step.
 
 Egress
 ------
@@ -428,6 +438,10 @@ Pipeline hazards
      - late-tag raise at the append stage
    * - V step while the append stage holds a tag
      - the step waits for the stage to empty, and new tags wait for the step
+   * - V step while the engine holds a level-2 move
+     - the announced step holds the engine's write, so the move is clamped against the new V
+   * - push into a write queue decided late in the cycle
+     - the push counts the entry, the word is written a cycle later and stands in for the slot until then
    * - head read of a bin-table row written in the same cycle
      - the new head is forwarded
    * - enqueue and move into one level

@@ -38,7 +38,6 @@ module wfq_append #(
   output logic [BINS-1:0]         append_select0,
   output logic [BINS-1:0]         append_select1,
   output logic [BINS-1:0]         append_select2,
-  output logic                    request,
   output logic                    push,
   output logic [9:0]              push_node,
   output logic [63:0]             push_data,
@@ -230,7 +229,6 @@ module wfq_append #(
   assign fire        = stage_valid && spare_valid && room;
 
   assign take      = fire;
-  assign request   = stage_valid;
   assign push      = fire;
   assign push_node = tail;
   assign push_data = {offset, spare_node, stage_desc};

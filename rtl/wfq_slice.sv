@@ -53,7 +53,7 @@ module wfq_slice #(
   logic                   level2_draining;
   logic                   level1_draining;
   logic                   block_load;
-  logic                   block_commit;
+  logic                   engine_hold;
   logic                   step_level1;
   logic                   step_level2;
   logic [BIN_BITS-1:0]    step_bin;
@@ -93,7 +93,6 @@ module wfq_slice #(
   logic [BINS-1:0] append_select0;
   logic [BINS-1:0] append_select1;
   logic [BINS-1:0] append_select2;
-  logic            append_request;
   logic            append_push;
   logic [9:0]      append_push_node;
   logic [63:0]     append_push_data;
@@ -225,7 +224,7 @@ module wfq_slice #(
     .level2_draining   (level2_draining),
     .level1_draining   (level1_draining),
     .block_load        (block_load),
-    .block_commit      (block_commit),
+    .engine_hold       (engine_hold),
     .step_level1       (step_level1),
     .step_level2       (step_level2),
     .step_bin          (step_bin)
@@ -263,7 +262,6 @@ module wfq_slice #(
     .append_select0    (append_select0),
     .append_select1    (append_select1),
     .append_select2    (append_select2),
-    .request           (append_request),
     .push              (append_push),
     .push_node         (append_push_node),
     .push_data         (append_push_data),
@@ -330,7 +328,7 @@ module wfq_slice #(
   assign pass_ready = level2_draining && occupied1[time_level1] && !level1_active;
 
   // a move taken by the dequeue is not written
-  assign migrate_hold = block_commit || serve_take;
+  assign migrate_hold = engine_hold || serve_take;
 
   wfq_dequeue #(.BINS(BINS)) u_dequeue (
     .clk             (clk),
@@ -465,7 +463,6 @@ module wfq_slice #(
     .migrate_push      (migrate_push),
     .migrate_push_node (migrate_push_node),
     .migrate_push_data (migrate_push_data),
-    .append_request    (append_request),
     .append_push       (append_push),
     .append_push_node  (append_push_node),
     .append_push_data  (append_push_data),

@@ -14,7 +14,6 @@ module wfq_store (
   input  logic        migrate_push,
   input  logic [9:0]  migrate_push_node,
   input  logic [63:0] migrate_push_data,
-  input  logic        append_request,
   input  logic        append_push,
   input  logic [9:0]  append_push_node,
   input  logic [63:0] append_push_data,
@@ -26,18 +25,28 @@ module wfq_store (
   logic [3:0]       migrate_use;
   logic [3:0]       queue_pop;
   logic [3:0][63:0] bank_data;
-  logic [3:0]       lookup_hit;
-  logic [3:0][63:0] lookup_data;
+  logic [15:0]      dequeue_select;
+  logic [15:0]      migrate_select;
+  logic [1023:0]    entry_word;
   logic [3:0][2:0]  count;
   logic [3:0][7:0]  head_addr;
   logic [3:0][63:0] head_data;
 
-  logic [1:0]  dequeue_bank_q;
-  logic        dequeue_hit_q;
-  logic [63:0] dequeue_bypass_q;
-  logic [1:0]  migrate_bank_q;
-  logic        migrate_hit_q;
-  logic [63:0] migrate_bypass_q;
+  logic [1:0]       dequeue_bank_q;
+  logic             dequeue_hit_q;
+  logic [15:0]      dequeue_pick_q;
+  logic [63:0]      dequeue_bypass;
+  logic [1:0]       migrate_bank_q;
+  logic             migrate_hit_q;
+  logic [15:0]      migrate_pick_q;
+  logic [63:0]      migrate_bypass;
+  logic [15:0]      dequeue_pick;
+  logic [15:0]      migrate_pick;
+
+  logic [9:0]       staged_first_node;
+  logic [63:0]      staged_first_data;
+  logic [9:0]       staged_second_node;
+  logic [63:0]      staged_second_data;
 
   // bank arbiter: dequeue read, then migration read, then the oldest queued write
   assign migrate_grant = migrate_read && !(dequeue_read && (dequeue_node[9:8] == migrate_node[9:8]));
@@ -50,32 +59,39 @@ module wfq_store (
     end
   end
 
+  // words pushed into a bank queue, a cycle behind their push
+  always_ff @(posedge clk) begin
+    staged_first_node  <= migrate_push_node;
+    staged_first_data  <= migrate_push_data;
+    staged_second_node <= append_push_node;
+    staged_second_data <= append_push_data;
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_bank
     logic       enable;
     logic [7:0] addr;
-    logic [7:0] lookup_addr;
 
     assign enable      = dequeue_use[k] || migrate_use[k] || queue_pop[k];
-    assign lookup_addr = dequeue_use[k] ? dequeue_node[7:0] : migrate_node[7:0];
     assign addr        = dequeue_use[k] ? dequeue_node[7:0] : (migrate_use[k] ? migrate_node[7:0] : head_addr[k]);
 
     wfq_write_queue u_queue (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .first_push     (migrate_push && (migrate_push_node[9:8] == 2'(k))),
-      .first_addr     (migrate_push_node[7:0]),
-      .first_data     (migrate_push_data),
-      .second_request (append_request && (append_push_node[9:8] == 2'(k))),
-      .second_push    (append_push && (append_push_node[9:8] == 2'(k))),
-      .second_addr    (append_push_node[7:0]),
-      .second_data    (append_push_data),
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .first_push         (migrate_push && (migrate_push_node[9:8] == 2'(k))),
+      .second_push        (append_push && (append_push_node[9:8] == 2'(k))),
+      .staged_first_addr  (staged_first_node[7:0]),
+      .staged_first_data  (staged_first_data),
+      .staged_second_addr (staged_second_node[7:0]),
+      .staged_second_data (staged_second_data),
       .pop            (queue_pop[k]),
       .count          (count[k]),
       .head_addr      (head_addr[k]),
       .head_data      (head_data[k]),
-      .lookup_addr    (lookup_addr),
-      .lookup_hit     (lookup_hit[k]),
-      .lookup_data    (lookup_data[k])
+      .lookup_a_addr   (dequeue_node[7:0]),
+      .lookup_a_select (dequeue_select[k*4 +: 4]),
+      .lookup_b_addr   (migrate_node[7:0]),
+      .lookup_b_select (migrate_select[k*4 +: 4]),
+      .entry_word      (entry_word[k*256 +: 256])
     );
 
     sram_desc_256x64 u_bank (
@@ -90,25 +106,47 @@ module wfq_store (
     assign queue_count[k*3 +: 3] = count[k];
   end
 
-  // read return with write-queue bypass
+  // Read return with write-queue bypass. Each reader compares its node with every bank's entries, so the compare
+  // does not wait for the bank decode, and registers the chosen entry (bank and slot, one-hot). The entry's word
+  // is taken in the next cycle, beside the bank's read.
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 4; i++) begin
+        dequeue_pick[k*4+i] = dequeue_read && (dequeue_node[9:8] == 2'(k)) && dequeue_select[k*4+i];
+        migrate_pick[k*4+i] = migrate_grant && (migrate_node[9:8] == 2'(k)) && migrate_select[k*4+i];
+      end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dequeue_hit_q <= 1'b0;
-      migrate_hit_q <= 1'b0;
+      dequeue_hit_q  <= 1'b0;
+      migrate_hit_q  <= 1'b0;
+      dequeue_pick_q <= '0;
+      migrate_pick_q <= '0;
     end else begin
-      dequeue_hit_q <= dequeue_read && lookup_hit[dequeue_node[9:8]];
-      migrate_hit_q <= migrate_grant && lookup_hit[migrate_node[9:8]];
+      dequeue_hit_q  <= |dequeue_pick;
+      migrate_hit_q  <= |migrate_pick;
+      dequeue_pick_q <= dequeue_pick;
+      migrate_pick_q <= migrate_pick;
     end
   end
 
   always_ff @(posedge clk) begin
-    dequeue_bank_q   <= dequeue_node[9:8];
-    dequeue_bypass_q <= lookup_data[dequeue_node[9:8]];
-    migrate_bank_q   <= migrate_node[9:8];
-    migrate_bypass_q <= lookup_data[migrate_node[9:8]];
+    dequeue_bank_q <= dequeue_node[9:8];
+    migrate_bank_q <= migrate_node[9:8];
   end
 
-  assign dequeue_data = dequeue_hit_q ? dequeue_bypass_q : bank_data[dequeue_bank_q];
-  assign migrate_data = migrate_hit_q ? migrate_bypass_q : bank_data[migrate_bank_q];
+  always_comb begin
+    dequeue_bypass = '0;
+    migrate_bypass = '0;
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 4; i++) begin
+        dequeue_bypass = dequeue_bypass | (entry_word[(k*4+i)*64 +: 64] & {64{dequeue_pick_q[k*4+i]}});
+        migrate_bypass = migrate_bypass | (entry_word[(k*4+i)*64 +: 64] & {64{migrate_pick_q[k*4+i]}});
+      end
+  end
+
+  assign dequeue_data = dequeue_hit_q ? dequeue_bypass : bank_data[dequeue_bank_q];
+  assign migrate_data = migrate_hit_q ? migrate_bypass : bank_data[migrate_bank_q];
 
 endmodule

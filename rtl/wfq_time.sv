@@ -25,7 +25,7 @@ module wfq_time #(
   output logic                    level2_draining,
   output logic                    level1_draining,
   output logic                    block_load,
-  output logic                    block_commit,
+  output logic                    engine_hold,
   output logic                    step_level1,
   output logic                    step_level2,
   output logic [$clog2(BINS)-1:0] step_bin
@@ -38,7 +38,7 @@ module wfq_time #(
 
   logic [47:0] time_q;
   logic        level2_state;
-  logic        prepare_q;
+  logic        announce_q;
   logic        step_wanted;
 
   logic                   empty0;
@@ -141,22 +141,23 @@ module wfq_time #(
   assign step1_wanted = empty0 && !level1_draining && !empty1;
   assign step2_wanted = empty0 && empty1 && !level1_draining && !level2_state && engine_idle && (occupied2 != '0);
 
-  // A step fires only in a cycle with the append stage empty, and no tag enters the stage in that cycle,
-  // so no append is binned against the old windows and committed against the new ones. While the stage
-  // is busy, new tags are held back so that it empties.
+  // Every step is announced a cycle ahead from a register, and fires only in a cycle with the append stage empty.
+  // From the announcement on, no tag enters the stage and the engine writes no move, so no append is binned against
+  // the old windows and committed against the new ones, and no level-2 move clamped against the old V is written.
+  // The loads and the engine are thus held by a register, never by the step rules within the cycle.
   assign step_wanted = enable && (step1_wanted || step2_wanted);
-  assign step1       = step_wanted && !append_busy && step1_wanted;
-  assign step2       = step_wanted && !append_busy && !step1_wanted;
+  assign step1       = step_wanted && announce_q && !append_busy && step1_wanted;
+  assign step2       = step_wanted && announce_q && !append_busy && !step1_wanted;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      prepare_q <= 1'b0;
+      announce_q <= 1'b0;
     else
-      prepare_q <= step_wanted && append_busy;
+      announce_q <= step_wanted && !step1 && !step2;
   end
 
-  assign block_load   = prepare_q || step1 || step2;
-  assign block_commit = step1 || step2;
+  assign block_load  = announce_q;
+  assign engine_hold = announce_q;
   assign step_level1  = step1;
   assign step_level2  = step2;
   assign step_bin     = step1 ? first1 : first2;
