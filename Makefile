@@ -58,10 +58,19 @@ $(SLICE_WORK)/synth.hash: FORCE
 	$(call hash_inputs,$(SLICE_RTL) $(SLICE_CONFIG) designs/wfq_slice.json flow/wfq_slice/wfq_slice.sdc scripts/cell_list.py,$(FLOW_HOME))
 
 $(SLICE_WORK)/floorplan.hash: FORCE
-	$(call hash_inputs,$(SLICE_CONFIG) $(wildcard flow/wfq_slice/*.tcl flow/common/*.tcl),floorplan)
+	$(call hash_inputs,$(SLICE_CONFIG) $(addprefix flow/wfq_slice/,floorplan_size.tcl macros.tcl pdn.tcl) flow/common/scan_swap.tcl,floorplan)
 
 $(SLICE_WORK)/place.hash: FORCE
-	$(call hash_inputs,$(SLICE_CONFIG) $(wildcard flow/wfq_slice/*.tcl flow/common/*.tcl),place)
+	$(call hash_inputs,$(SLICE_CONFIG) flow/wfq_slice/pins.tcl flow/common/scan_stitch.tcl,place)
+
+$(SLICE_WORK)/cts.hash: FORCE
+	$(call hash_inputs,flow/wfq_slice/backend.mk flow/wfq_slice/pre_cts.tcl flow/common/macro_clocks_detach.tcl flow/common/post_cts.tcl,cts)
+
+$(SLICE_WORK)/route.hash: FORCE
+	$(call hash_inputs,flow/wfq_slice/backend.mk $(wildcard flow/wfq_slice/route*.tcl),route)
+
+$(SLICE_WORK)/final.hash: FORCE
+	$(call hash_inputs,flow/wfq_slice/backend.mk $(wildcard flow/wfq_slice/final*.tcl),final)
 
 $(SLICE_WORK)/synth.done: $(SLICE_WORK)/synth.hash $(DONT_USE_LIST)
 	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -81,21 +90,32 @@ $(SLICE_WORK)/detail.done: $(SLICE_WORK)/place.done
 	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-$(SLICE_WORK)/cts.done: $(SLICE_WORK)/detail.done
+$(SLICE_WORK)/cts.done: $(SLICE_WORK)/detail.done $(SLICE_WORK)/cts.hash
 	$(SLICE_ORFS) do-cts
 	touch $@
 
-$(SLICE_WORK)/route.done: $(SLICE_WORK)/cts.done
-	$(SLICE_ORFS) do-route
+$(SLICE_WORK)/grt.done: $(SLICE_WORK)/cts.done $(SLICE_WORK)/route.hash
+	$(SLICE_ORFS) do-5_1_grt
 	touch $@
 
-.PHONY: synth-slice floorplan-slice place-slice detail-slice cts-slice route-slice early-slice check-slice check-test \
+$(SLICE_WORK)/route.done: $(SLICE_WORK)/grt.done
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(SLICE_WORK)/final.done: $(SLICE_WORK)/route.done $(SLICE_WORK)/final.hash
+	$(SLICE_ORFS) do-finish do-gds
+	touch $@
+
+.PHONY: synth-slice floorplan-slice place-slice detail-slice cts-slice grt-slice route-slice final-slice early-slice \
+  check-slice check-test \
   audit-slice picture-slice
 synth-slice: $(SLICE_WORK)/synth.done
 floorplan-slice: $(SLICE_WORK)/floorplan.done
 detail-slice: $(SLICE_WORK)/detail.done
 cts-slice: $(SLICE_WORK)/cts.done
+grt-slice: $(SLICE_WORK)/grt.done
 route-slice: $(SLICE_WORK)/route.done
+final-slice: $(SLICE_WORK)/final.done
 
 place-slice: $(SLICE_WORK)/place.done
 	$(MAKE) --no-print-directory check-slice audit-slice

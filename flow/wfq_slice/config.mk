@@ -55,15 +55,12 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export SCAN_CHAINS = 4
 
-# clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(COMMON_FLOW)/macro_clocks_detach.tcl
-export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+# repair margins and layers, from the floorplan's repair on
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
-
-# routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, routing and finishing
+include $(SLICE_FLOW)/backend.mk
