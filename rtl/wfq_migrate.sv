@@ -69,6 +69,7 @@ module wfq_migrate #(
   logic                source_valid;
   logic                source_level2;
   logic [BIN_BITS-1:0] source_bin;
+  logic [BINS-1:0]     source_select;
   logic                source_occupied;
   logic                loading;
   logic                load;
@@ -119,7 +120,8 @@ module wfq_migrate #(
   endfunction
 
   // source: the due level-2 bin while it drains, otherwise the due level-1 bin
-  assign source_occupied = source_level2 ? occupied2[source_bin] : occupied1[source_bin];
+  // the source bin is also kept one-hot, so its occupancy is an and-or of two levels rather than a wide mux
+  assign source_occupied = |((source_level2 ? occupied2 : occupied1) & source_select);
 
   // a step names the new due bin, so its head is read in the step cycle
   always_comb begin
@@ -164,6 +166,7 @@ module wfq_migrate #(
     if (load) begin
       source_level2 <= load_level2;
       source_bin    <= head_read_bin;
+      source_select <= BINS'(1) << head_read_bin;
     end
   end
 
@@ -203,23 +206,12 @@ module wfq_migrate #(
   end
 
   // removals come only from the source bin, so its one-hot form is ready before the grant
-  always_comb begin
-    remove_lookup = '0;
-    remove_lookup[source_bin] = 1'b1;
-  end
+  assign remove_lookup = source_select;
 
   assign source_level1 = (source_valid || loading) && !source_level2;
 
-  always_comb begin
-    remove_select1 = '0;
-    remove_select2 = '0;
-    if (read_grant) begin
-      if (source_level2)
-        remove_select2[source_bin] = 1'b1;
-      else
-        remove_select1[source_bin] = 1'b1;
-    end
-  end
+  assign remove_select1 = source_select & {BINS{read_grant && !source_level2}};
+  assign remove_select2 = source_select & {BINS{read_grant && source_level2}};
 
   assign head_write1     = write_valid_q && !write_level2_q;
   assign head_write2     = write_valid_q && write_level2_q;
