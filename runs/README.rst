@@ -30,5 +30,7 @@ The records below describe each run that decided something.
      - Slice placed with the write-queue ring
    * - R08
      - Slice placed with the append stage's room judged without the engine's bank
+   * - R09 to R12
+     - Slice placed with the late decisions taken off the wide enables
    * - M01
      - Mutants at the top

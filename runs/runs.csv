@@ -8,3 +8,7 @@ R05,2026-12-22,wfq_slice,0102e00,detailed placement,-274.6,-784.1,,,,73.60x301.3
 R06,2026-12-22,wfq_top,0102e00,global route,+57.5,0,+22.1,0,,687.3x358.0,,"on R05's slice view; band utilisation 19.1%"
 R07,2026-12-23,wfq_slice,3301add,global placement,-185.8,-465,,,,74.36x304.56,,"clean checkout, make test; engine clamp to append room to bin counts"
 R08,2026-12-23,wfq_slice,266a7d3,global placement,-120.3,-149,,,,74.25x304.02,,"append room judged as if the engine's write shared the bank; bin table to bypass compare"
+R09,2026-12-23,wfq_slice,68bb2a5+wip,global placement,-129.0,-151.5,,,,74.30x304.02,,"bypass choice registered; write-queue entries behind the engine's late push"
+R10,2026-12-23,wfq_slice,68bb2a5+wip,global placement,-60.4,-20.9,,,,74.30x304.02,,"pushes staged a cycle; engine held before a level-1 step"
+R11,2026-12-23,wfq_slice,ad36c6d,detailed placement,-137.5,-75.9,,,,74.30x304.02,,"every step announced by a register; global placement -136.9/-72.6; source-bin mux to grant to removal"
+R12,2026-12-23,wfq_slice,23f7005,detailed placement,-37.2,-4.4,,,,74.30x304.02,57160,"one-hot source bin; global placement -45.6/-4.6"
