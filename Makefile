@@ -5,6 +5,8 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 NUM_CORES := 4
+# detailed routing is most of a slice's run; it alone takes eight threads
+ROUTE_CORES := 8
 ROOT := $(CURDIR)
 BUILD := $(ROOT)/build/flow
 
@@ -99,7 +101,7 @@ $(SLICE_WORK)/grt.done: $(SLICE_WORK)/cts.done $(SLICE_WORK)/route.hash
 	touch $@
 
 $(SLICE_WORK)/route.done: $(SLICE_WORK)/grt.done
-	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(SLICE_WORK)/final.done: $(SLICE_WORK)/route.done $(SLICE_WORK)/final.hash
@@ -180,7 +182,7 @@ test:
 
 test-function:
 	signoff run signoff/wfq_slice.toml --only lock,design,bench --out build/signoff/test_slice
-	signoff run signoff/wfq_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/test_top
+	signoff run signoff/wfq_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/test_top
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-fault
 	$(MAKE) --no-print-directory directed
