@@ -153,6 +153,7 @@ early-slice: $(SLICE_WORK)/place.done
 	signoff run signoff/wfq_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
 
 -include flow/wfq_top/top.mk
+include checks.mk
 
 # project checks outside the flow
 .PHONY: model-test cases xcheck xcheck-fault directed directed-fault

@@ -609,6 +609,12 @@ The clocks are asynchronous. Mode ``shift`` runs every clock at 10 ns with ``sca
 level has one clock tree. The SRAM clock pins hang on the register tree, and any useful skew toward them is chosen
 from placed timing. The top balances its own registers against each slice's insertion delay, judged by flat timing.
 
+The slice's tree is built from ``BUFx12f``, ``BUFx8`` and ``BUFx4f`` in RVT, with clock wires estimated on M5 (the
+platform's default estimate is 2.7 times M5's resistance). The SRAM clock pins are taken off the clock net before
+the tree is built, because the tree builder would give them a macro tree of their own that clocks them well ahead
+of the registers, and each is then joined to the nearest leaf of the register tree. Setup and hold are repaired
+after the tree with the port budgets read again against the built tree.
+
 The crossings are the request (fabric to core), the held address and write data (fabric to core), the acknowledge
 and ``core_ready`` (core to fabric) and the reply data and error, held while the acknowledge is high (core to
 fabric). The request, acknowledge and ``core_ready`` pass ``cell_sync2``. The held buses are sampled only after the
@@ -907,7 +913,8 @@ shift period.
 
 The back-to-back dequeue loop has no pipeline stage. Of the 1,176 ps, the bank's clock-to-output with derate takes
 218 x 1.1 = 240 ps, the address setup 50 x 1.1 = 55 ps and the uncertainty 35 ps, which leaves 846 ps for the bank
-mux, the bypass mux and the wires, less the skew between the banks' clock pins. It is placed as one tight group
+mux, the bypass mux and the wires, less the skew between the banks' clock pins. The bypass word itself is chosen in
+the previous cycle, so only its two-way mux with the bank data lies in the loop. It is placed as one tight group
 between the four banks.
 
 Crossings are bounded by ``set_max_delay -ignore_clock_latency`` of at most 1.176 ns with ``set_false_path -hold``.

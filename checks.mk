@@ -1,0 +1,110 @@
+PYTHON ?= python3
+CHECKS := build/checks
+CHECKS_SLICE_RESULTS ?= build/flow/wfq_slice/results/asap7/wfq_slice/base
+CHECKS_TOP_RESULTS ?= build/flow/wfq_top/results/asap7/wfq_top/base
+# reports of the ir check at each level, as written by signoff run (--only ir or a whole run)
+IR_SLICE_REPORT ?= build/signoff/wfq_slice/report.json
+IR_TOP_REPORT ?= build/signoff/wfq_top/report.json
+# timing sessions run side by side, one thread each
+CHECKS_JOBS ?= 4
+
+# 6_final.odb when it exists, else the newest placed database
+newest_odb = $(or $(wildcard $(1)/6_final.odb),$(firstword $(shell ls -t $(wildcard $(1)/3_place.odb $(1)/3_3_place_gp.odb) 2>/dev/null)),$(1)/6_final.odb)
+
+# A failing run passes its test only when the check's output names the fault, so that a check that fails for
+# another reason (a missing file, a crash) is not taken for one that caught the bad input.
+define expect_failure
+	@if $(2) > $(3) 2>&1; then \
+	  cat $(3); echo "$(1): FAIL, the check passed a bad input"; exit 1; \
+	fi
+	@if grep -Eq '$(4)' $(3); then \
+	  grep -E '$(4)' $(3); echo "$(1): PASS, the check rejected the bad input"; \
+	else \
+	  cat $(3); echo "$(1): FAIL, the check failed for another reason"; exit 1; \
+	fi
+endef
+
+.PHONY: checks checks-test scan-shift scan-shift-slice scan-shift-top scan-shift-test flat-sta flat-sta-estimate \
+  flat-sta-test port-skew port-skew-test ir-split ir-split-test check-top check-top-test
+
+# Every check runs, one after another, and a failure shows at the end: the timing sessions already use the threads.
+checks:
+	@status=0; for target in scan-shift flat-sta port-skew ir-split check-top; do \
+	  $(MAKE) --no-print-directory -f checks.mk $$target || status=1; \
+	done; exit $$status
+
+checks-test:
+	@status=0; for target in scan-shift-test flat-sta-test port-skew-test ir-split-test check-top-test; do \
+	  $(MAKE) --no-print-directory -f checks.mk $$target || status=1; \
+	done; exit $$status
+
+# scan shift through every chain of both levels
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice:
+	$(PYTHON) scripts/scan_shift/run.py slice --results $(CHECKS_SLICE_RESULTS) --out $(CHECKS)/scan_shift/slice
+
+# the slices stand in as one register a chain; their own chains are shifted by scan-shift-slice
+scan-shift-top:
+	$(PYTHON) scripts/scan_shift/run.py top --results $(CHECKS_TOP_RESULTS) --out $(CHECKS)/scan_shift/top
+
+# the first SI pin of each level's netlist tied low
+scan-shift-test:
+	@mkdir -p $(CHECKS)/scan_shift_test
+	$(call expect_failure,scan-shift-test slice,$(PYTHON) scripts/scan_shift/run.py slice \
+	  --results $(CHECKS_SLICE_RESULTS) --out $(CHECKS)/scan_shift_test/slice \
+	  --sed tests/cases/scan_shift_broken_chain.sed,$(CHECKS)/scan_shift_test/slice.log,^scan shift: chain [0-9]+ FAIL)
+	$(call expect_failure,scan-shift-test top,$(PYTHON) scripts/scan_shift/run.py top \
+	  --results $(CHECKS_TOP_RESULTS) --out $(CHECKS)/scan_shift_test/top \
+	  --sed tests/cases/scan_shift_broken_chain.sed,$(CHECKS)/scan_shift_test/top.log,^scan shift: chain [0-9]+ FAIL)
+
+# flat timing of the routed levels, with each slice's netlist and SPEF under its instance
+flat-sta:
+	$(PYTHON) scripts/flat_sta/run.py --jobs $(CHECKS_JOBS) --out $(CHECKS)/flat_sta
+
+# the same on levels that are only placed, with parasitics estimated from placement
+flat-sta-estimate:
+	$(PYTHON) scripts/flat_sta/run.py --jobs $(CHECKS_JOBS) --allow-estimate --out $(CHECKS)/flat_sta_estimate
+
+# a setup uncertainty above the core period
+flat-sta-test:
+	@mkdir -p $(CHECKS)/flat_sta_test
+	$(call expect_failure,flat-sta-test,$(PYTHON) scripts/flat_sta/run.py --allow-estimate --modes func \
+	  --corners FF --extra-sdc tests/cases/flat_sta_setup_uncertainty.sdc --out $(CHECKS)/flat_sta_test,\
+	  $(CHECKS)/flat_sta_test/run.log,^failure: func FF: negative setup slack)
+
+# clock insertion at the port registers, from the clock tree or routed databases
+port-skew:
+	$(PYTHON) scripts/port_skew/run.py --jobs $(CHECKS_JOBS) --out $(CHECKS)/port_skew
+
+# a slice database from before the clock tree
+port-skew-test:
+	@mkdir -p $(CHECKS)/port_skew_test
+	$(call expect_failure,port-skew-test,$(PYTHON) scripts/port_skew/run.py --levels slice \
+	  --slice-odb $(CHECKS_SLICE_RESULTS)/3_3_place_gp.odb --out $(CHECKS)/port_skew_test,\
+	  $(CHECKS)/port_skew_test/run.log,no clock tree)
+
+# slice and top IR drop added per rail
+ir-split:
+	$(PYTHON) scripts/ir_split.py --slice-report $(IR_SLICE_REPORT) --top-report $(IR_TOP_REPORT) \
+	  --out $(CHECKS)/ir_split.txt
+
+# reports whose VDD drops add up to 3.05%
+ir-split-test:
+	@mkdir -p $(CHECKS)
+	$(call expect_failure,ir-split-test,$(PYTHON) scripts/ir_split.py \
+	  --slice-report tests/cases/ir_split_slice_report.json --top-report tests/cases/ir_split_top_report.json \
+	  --out $(CHECKS)/ir_split_test.txt,$(CHECKS)/ir_split_test.log,^failure: VDD: slice and top drop)
+
+# outline, channels and pin sides of the top
+check-top:
+	$(PYTHON) scripts/check_top_floorplan.py $(call newest_odb,$(CHECKS_TOP_RESULTS))
+
+# a copy of the placed top with slice 4 moved east and two ingress pins swapped
+check-top-test:
+	@mkdir -p $(CHECKS)/check_top_test
+	PERTURB_INPUT=$(call newest_odb,$(CHECKS_TOP_RESULTS)) PERTURB_OUTPUT=$(CHECKS)/check_top_test/perturbed.odb \
+	  openroad -no_init -no_splash -exit -threads 4 tests/cases/perturb_top_floorplan.tcl \
+	  > $(CHECKS)/check_top_test/perturb.log 2>&1
+	$(call expect_failure,check-top-test,$(PYTHON) scripts/check_top_floorplan.py \
+	  $(CHECKS)/check_top_test/perturbed.odb,$(CHECKS)/check_top_test/run.log,^failure: channel between slices 3 and 4)
