@@ -49,6 +49,7 @@ audit-test: $(APPROVED_CELLS)
 SLICE_CONFIG := $(ROOT)/flow/wfq_slice/config.mk
 SLICE_WORK := $(BUILD)/wfq_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/wfq_slice/base
+SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/wfq_slice/eco
 SLICE_LOGS := $(SLICE_WORK)/logs/asap7/wfq_slice/base
 SLICE_RTL := $(shell $(MAKE) --no-print-directory -s -f $(SLICE_CONFIG) -f scripts/print_var.mk print-VERILOG_FILES 2>/dev/null)
 # The flow's steps are named as goals of one call, which a parallel make would start side by side: keep it serial.
@@ -73,6 +74,9 @@ $(SLICE_WORK)/route.hash: FORCE
 
 $(SLICE_WORK)/final.hash: FORCE
 	$(call hash_inputs,flow/wfq_slice/backend.mk $(wildcard flow/wfq_slice/final*.tcl),final)
+
+$(SLICE_WORK)/eco.hash: FORCE
+	$(call hash_inputs,flow/wfq_slice/backend.mk flow/common/eco.tcl,eco)
 
 $(SLICE_WORK)/synth.done: $(SLICE_WORK)/synth.hash $(DONT_USE_LIST)
 	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -108,7 +112,16 @@ $(SLICE_WORK)/final.done: $(SLICE_WORK)/route.done $(SLICE_WORK)/final.hash
 	$(SLICE_ORFS) do-finish do-gds
 	touch $@
 
-.PHONY: synth-slice floorplan-slice place-slice detail-slice cts-slice grt-slice route-slice final-slice early-slice \
+# The timing ECO repairs the finished layout in a flow variant of its own, which the final report and the GDS
+# merge then finish like the base. Sign-off and the views read the variant.
+$(SLICE_WORK)/eco.done: $(SLICE_WORK)/final.done $(SLICE_WORK)/eco.hash
+	$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco ECO_SOURCE=$(SLICE_RESULTS) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+	touch $@
+
+.PHONY: synth-slice floorplan-slice place-slice detail-slice cts-slice grt-slice route-slice final-slice eco-slice early-slice \
   check-slice check-test \
   audit-slice picture-slice
 synth-slice: $(SLICE_WORK)/synth.done
@@ -118,6 +131,7 @@ cts-slice: $(SLICE_WORK)/cts.done
 grt-slice: $(SLICE_WORK)/grt.done
 route-slice: $(SLICE_WORK)/route.done
 final-slice: $(SLICE_WORK)/final.done
+eco-slice: $(SLICE_WORK)/eco.done
 
 place-slice: $(SLICE_WORK)/place.done
 	$(MAKE) --no-print-directory check-slice audit-slice

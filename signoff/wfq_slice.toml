@@ -56,3 +56,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops after floorplan and stitches the chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer to bypass, and its clock gates open on scan_en; the port keeps the interface that every level shares"

@@ -38,13 +38,21 @@ foreach net [$block getNets] {
   }
 }
 
-# each SRAM clock pin joins the nearest leaf of its own clock's tree
+# Each SRAM gets a buffer of its own beside its clock pins, driven from the net above the nearest leaf of its own
+# clock's tree, so that it sits at a leaf's depth. Hung on a leaf net directly, the pins pushed the leaf's slew past
+# the clock slew limit.
 if {[info exists macro_clock_pins]} {
+  set macros [dict create]
   foreach entry $macro_clock_pins {
     lassign $entry inst_name pin net_name
-    set iterm [[$block findInst $inst_name] findITerm $pin]
+    dict lappend macros $inst_name [list $pin $net_name]
+  }
+  set count 0
+  dict for {inst_name pins} $macros {
+    set inst [$block findInst $inst_name]
+    lassign [lindex $pins 0] first_pin net_name
+    lassign [[$inst findITerm $first_pin] getAvgXY] found x y
     set root [$block findNet $net_name]
-    lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 0
     foreach leaf $leaves {
@@ -60,11 +68,31 @@ if {[info exists macro_clock_pins]} {
       }
     }
     if {$best eq ""} {
-      set best $root
+      foreach entry $pins {
+        lassign $entry pin net_name
+        [$inst findITerm $pin] connect $root
+      }
+      puts "macro clocks: $inst_name on the root net [$root getName]"
+      continue
     }
-    $iterm connect $best
-    puts "macro clocks: $inst_name/$pin on [$best getName]"
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set parent [[$leaf_driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "macro_clock_buffer_$count"]
+    set net [odb::dbNet_create $block "macro_clock_net_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach entry $pins {
+      lassign $entry pin net_name
+      [$inst findITerm $pin] connect $net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts "macro clocks: $inst_name on [$net getName], beside the leaf [$best getName]"
+    incr count
   }
+  global_connect
+  detailed_placement
 }
 
 # port budgets follow the built tree, so the SDC is read again before timing repair
