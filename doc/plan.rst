@@ -612,7 +612,8 @@ from placed timing. The top balances its own registers against each slice's inse
 The slice's tree is built from ``BUFx12f``, ``BUFx8`` and ``BUFx4f`` in RVT, with clock wires estimated on M5 (the
 platform's default estimate is 2.7 times M5's resistance). The SRAM clock pins are taken off the clock net before
 the tree is built, because the tree builder would give them a macro tree of their own that clocks them well ahead
-of the registers, and each is then joined to the nearest leaf of the register tree. Setup and hold are repaired
+of the registers. Each SRAM then gets a clock buffer of its own beside its pins, driven from the net above the
+nearest leaf of the register tree, so that it is clocked at a leaf's depth without loading that leaf. Setup and hold are repaired
 after the tree with the port budgets read again against the built tree.
 
 The crossings are the request (fabric to core), the held address and write data (fabric to core), the acknowledge
