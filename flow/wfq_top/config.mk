@@ -62,3 +62,6 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, routing and finishing
+include $(TOP_FLOW_DIR)/backend.mk

@@ -22,6 +22,11 @@ set_clock_latency -source 0 [all_clocks]
 # clock net would put tens of nanoseconds into every arc.
 if {$::env(SLICE_CLOCK_TREE)} {
   set_propagated_clock [all_clocks]
+} else {
+  # The bare clock net would give the clock pin the load of every register in
+  # the slice (3.3 pF), which the top's tree then drives. The pin drives one
+  # buffer instead, as the root of the slice's own tree will.
+  insert_buffer -net clk -buffer_cell BUFx24_ASAP7_75t_R -buffer_name clock_root
 }
 
 # parasitics
@@ -34,9 +39,55 @@ if {[info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""} {
 
 # One corner a session: with several loaded the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
-write_timing_model -library_name wfq_slice_$corner $views/wfq_slice_$corner.lib
+set view $views/wfq_slice_$corner.lib
+write_timing_model -library_name wfq_slice_$corner $view
+
+# Before its tree the slice has no insertion delay, but the model would count the
+# stand-in root buffer driving every register (about 1 ns), and the top's tree
+# builder would then clock every other sink that much later.
+if {!$::env(SLICE_CLOCK_TREE)} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*} $text {\10.00000} text
+  regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*} $text {\10.00000} text
+  set file [open $view w]
+  puts -nonewline $file $text
+  close $file
+}
 
 # the slice owns M1 to M6 over its whole area
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/wfq_slice.lef
+  set abstract $views/wfq_slice.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+
+  # The bloated M5 obstruction covers the north and south pins, which leaves the
+  # top's router no access point. It is cut back 0.2 um from both edges, so the
+  # pins are reached on M5 from outside while M4 and M6 stay closed.
+  set file [open $abstract]
+  set lines [split [read $file] "\n"]
+  close $file
+  set height 0
+  set in_obstruction 0
+  set layer ""
+  set edited {}
+  foreach line $lines {
+    if {[regexp {^\s*SIZE\s+\S+\s+BY\s+([0-9.]+)} $line -> value]} {
+      set height $value
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$in_obstruction && $layer eq "M5" &&
+              [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2]} {
+      set y1 [expr {max($y1, 0.2)}]
+      set y2 [expr {min($y2, $height - 0.2)}]
+      set line [format "%s%s %.3f %s %.3f ;" $lead $x1 $y1 $x2 $y2]
+    }
+    lappend edited $line
+  }
+  set file [open $abstract w]
+  puts -nonewline $file [join $edited "\n"]
+  close $file
 }

@@ -1,14 +1,21 @@
 TOP_CONFIG := $(abspath flow/wfq_top/config.mk)
 TOP_BUILD := $(abspath build/flow/wfq_top)
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/base
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/eco
+TOP_BACKEND := $(abspath flow/wfq_top/backend.mk)
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_CORES ?= $(NUM_CORES)
 TOP_RTL := $(shell $(MAKE) --no-print-directory -s -f $(TOP_CONFIG) -f scripts/print_var.mk print-VERILOG_FILES 2>/dev/null)
 
-# slice views, written from the slice's newest placed database of any flow variant
+# Slice views come from the slice's newest routed database of any flow variant,
+# with its parasitics and layout, else from its newest placed one.
 TOP_SLICE_RESULTS ?= $(abspath build/flow/wfq_slice/results/asap7/wfq_slice)
-TOP_SLICE_ODB ?= $(firstword $(shell ls -t $(wildcard $(TOP_SLICE_RESULTS)/*/3_place.odb $(TOP_SLICE_RESULTS)/*/3_3_place_gp.odb) 2>/dev/null))
-TOP_SLICE_SPEF ?=
+top_newest = $(firstword $(if $(1),$(shell ls -t $(1))))
+TOP_SLICE_ROUTED := $(call top_newest,$(wildcard $(TOP_SLICE_RESULTS)/*/6_final.odb))
+TOP_SLICE_PLACED := $(call top_newest,$(wildcard $(TOP_SLICE_RESULTS)/*/3_place.odb $(TOP_SLICE_RESULTS)/*/3_3_place_gp.odb))
+TOP_SLICE_ODB ?= $(or $(TOP_SLICE_ROUTED),$(TOP_SLICE_PLACED))
+TOP_SLICE_SPEF ?= $(if $(TOP_SLICE_ROUTED),$(wildcard $(TOP_SLICE_ROUTED:.odb=.spef)))
+TOP_SLICE_GDS ?= $(if $(TOP_SLICE_ROUTED),$(wildcard $(TOP_SLICE_ROUTED:.odb=.gds)))
 TOP_SLICE_CLOCK_TREE ?= $(if $(filter 4_% 5_% 6_%,$(notdir $(TOP_SLICE_ODB))),1,0)
 TOP_SLICE_VIEWS := $(TOP_BUILD)/slice
 TOP_SLICE_VT ?= RVT LVT
@@ -31,6 +38,9 @@ TOP_SLICE_VIEW_FILES := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_TT)
 # on make's command line replaces them
 TOP_DONT_USE = *x1p*_ASAP7* SDF* ICG* $$(tr '\n' ' ' < $(DONT_USE_LIST))
 
+# A placed slice has no layout yet, so its cell is left empty in the top's GDS.
+TOP_GDS_EMPTY = $(if $(TOP_SLICE_GDS),fake.*,(wfq_slice|fake.*))
+
 TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_BUILD) \
@@ -38,20 +48,37 @@ TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile -C $(FLOW_H
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   TOP_SLICE_LEF=$(TOP_SLICE_LEF) \
   TOP_SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) \
-  TOP_SLICE_LIB_FF=$(TOP_SLICE_LIB_FF)
+  TOP_SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) \
+  ADDITIONAL_GDS="$(TOP_SLICE_GDS)" \
+  GDS_ALLOW_EMPTY="$(TOP_GDS_EMPTY)"
 
 # input hashes, one a stage
 $(TOP_BUILD)/views.hash: FORCE
 	$(call hash_inputs,$(TOP_SLICE_ODB) $(TOP_SLICE_SPEF) flow/wfq_top/slice_views.tcl flow/wfq_top/slice_views.sdc,$(TOP_SLICE_VT) $(TOP_SLICE_CLOCK_TREE))
 
 $(TOP_BUILD)/synth.hash: FORCE $(TOP_SLICE_LIB_SS)
-	$(call hash_inputs,$(TOP_RTL) $(TOP_CONFIG) flow/wfq_top/wfq_top.sdc scripts/cell_list.py $(TOP_SLICE_LIB_SS),$(FLOW_HOME))
+	$(call hash_inputs,$(TOP_RTL) $(TOP_CONFIG) flow/wfq_top/wfq_top.sdc scripts/cell_list.py $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LEF),$(FLOW_HOME))
 
 $(TOP_BUILD)/floorplan.hash: FORCE $(TOP_SLICE_VIEW_FILES)
 	$(call hash_inputs,$(TOP_CONFIG) $(wildcard flow/wfq_top/floorplan*.tcl) flow/wfq_top/pdn.tcl flow/common/scan_swap.tcl $(TOP_SLICE_VIEW_FILES),floorplan)
 
 $(TOP_BUILD)/place.hash: FORCE
 	$(call hash_inputs,$(TOP_CONFIG) flow/wfq_top/scan_stitch.tcl,place)
+
+$(TOP_BUILD)/cts.hash: FORCE
+	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/wfq_top.sdc flow/wfq_top/cts_wire.tcl flow/wfq_top/cts_repair.tcl,cts)
+
+$(TOP_BUILD)/grt.hash: FORCE
+	$(call hash_inputs,$(TOP_BACKEND),grt)
+
+$(TOP_BUILD)/route.hash: FORCE
+	$(call hash_inputs,$(TOP_BACKEND),route)
+
+$(TOP_BUILD)/final.hash: FORCE
+	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/final_layers.tcl $(TOP_SLICE_GDS),final)
+
+$(TOP_BUILD)/eco.hash: FORCE
+	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/eco.tcl flow/wfq_top/final_layers.tcl $(TOP_SLICE_GDS),eco)
 
 # stages
 $(TOP_SLICE_VIEW_FILES) &: $(TOP_BUILD)/views.hash
@@ -80,11 +107,42 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done $(TOP_BUILD)/place.hash
 	$(TOP_ORFS) do-place
 	touch $@
 
-.PHONY: slice-views-top synth-top floorplan-top place-top early-top
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done $(TOP_BUILD)/cts.hash
+	$(TOP_ORFS) do-cts
+	touch $@
+
+# global route alone, to be judged before the detailed route
+$(TOP_BUILD)/grt.done: $(TOP_BUILD)/cts.done $(TOP_BUILD)/grt.hash
+	$(TOP_ORFS) do-5_1_grt
+	touch $@
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done $(TOP_BUILD)/route.hash
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(TOP_BUILD)/final.hash
+	$(TOP_ORFS) do-finish do-gds
+	touch $@
+
+# The timing ECO works on the finished layout and writes a flow variant of its
+# own, which the final report and the GDS merge then finish like the base.
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_BUILD)/eco.hash
+	$(TOP_ORFS) FLOW_VARIANT=eco TOP_ECO_SOURCE=$(TOP_RESULTS) \
+	  RUN_SCRIPT=$(abspath flow/wfq_top/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	touch $@
+
+.PHONY: slice-views-top synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top early-top
 slice-views-top: $(TOP_SLICE_VIEW_FILES)
 synth-top: $(TOP_BUILD)/synth.done
 floorplan-top: $(TOP_BUILD)/floorplan.done
 place-top: $(TOP_BUILD)/place.done
+cts-top: $(TOP_BUILD)/cts.done
+grt-top: $(TOP_BUILD)/grt.done
+route-top: $(TOP_BUILD)/route.done
+final-top: $(TOP_BUILD)/final.done
+eco-top: $(TOP_BUILD)/eco.done
 
 # the placed database when there is one, else the netlist
 early-top:

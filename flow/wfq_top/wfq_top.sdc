@@ -109,6 +109,13 @@ set_input_delay {*}$fabric_outside -min 0 -add_delay $fabric_scan_inputs
 set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[36]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[36]}]
 
+# The flow leaves both test controls free, so that shift paths get hold repair.
+# They change only between shift and capture, which run at 10 ns, so there they
+# are bounded to eight core periods from either clock and keep their hold check.
+if {$mode eq "flow"} {
+  set_max_delay -ignore_clock_latency [expr {8 * $core_period}] -from [get_ports {scan_en test_mode}]
+}
+
 # clock crossings
 set crossing_bound 1176
 # core_clk and hclk are asynchronous, so the handshake and the held registers

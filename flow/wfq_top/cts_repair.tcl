@@ -1,0 +1,15 @@
+# port budgets against the built tree
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
