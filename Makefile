@@ -190,6 +190,20 @@ directed:
 directed-fault:
 	tests/directed/run.sh --fault
 
+# Every level from its sources to GDS, then sign-off and the project's own checks. Each level is a call of its own,
+# so that the top reads the views of the slice that the call before it finished. Every step runs, and a failure
+# shows at the end.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory eco-slice
+	$(MAKE) --no-print-directory eco-top
+	@status=0; \
+	signoff run signoff/wfq_slice.toml --out build/signoff/wfq_slice -j 4 --record || status=1; \
+	signoff run signoff/wfq_top.toml --out build/signoff/wfq_top -j 4 --record || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-test || status=1; \
+	exit $$status
+
 # the test command: sources, bench and mutants beside the slice's flow through global placement
 .PHONY: test test-function test-flow
 test:

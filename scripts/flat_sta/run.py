@@ -16,9 +16,16 @@ LIBERTY_DIR = FLOW_HOME / "platforms/asap7/lib/NLDM"
 MACROS = ["fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"]
 PLACED = ["5_route.odb", "4_cts.odb", "3_place.odb", "3_3_place_gp.odb"]
 
+
+def final_results(results):
+    """The ECO's flow variant once it has finished a layout, else the base flow."""
+    eco = results / "eco"
+    return eco if (eco / "6_final.odb").exists() else results / "base"
+
+
 LEVELS = {
-    "slice": ROOT / "build/flow/wfq_slice/results/asap7/wfq_slice/base",
-    "top": ROOT / "build/flow/wfq_top/results/asap7/wfq_top/base",
+    "slice": final_results(ROOT / "build/flow/wfq_slice/results/asap7/wfq_slice"),
+    "top": final_results(ROOT / "build/flow/wfq_top/results/asap7/wfq_top"),
 }
 SIGNOFF = {
     "slice": ROOT / "build/signoff/wfq_slice",

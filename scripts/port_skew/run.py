@@ -16,11 +16,18 @@ LIBERTY_DIR = FLOW_HOME / "platforms/asap7/lib/NLDM"
 MACROS = ["fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64"]
 DATABASES = ["5_route.odb", "4_cts.odb", "3_place.odb", "3_3_place_gp.odb"]
 
+
+def final_results(results):
+    """The ECO's flow variant once it has finished a layout, else the base flow."""
+    eco = results / "eco"
+    return eco if (eco / "6_final.odb").exists() else results / "base"
+
+
 # The requirements and the locked limits give no bar for the insertion spread at port registers, so the figures are
 # reported and judged by nobody here. Only a level without a clock tree or without port registers fails.
 LEVELS = {
     "slice": {
-        "results": ROOT / "build/flow/wfq_slice/results/asap7/wfq_slice/base",
+        "results": final_results(ROOT / "build/flow/wfq_slice/results/asap7/wfq_slice"),
         "sdc": ROOT / "flow/wfq_slice/wfq_slice.sdc",
         "views": None,
         "groups": {
@@ -30,7 +37,7 @@ LEVELS = {
         "empty": [],
     },
     "top": {
-        "results": ROOT / "build/flow/wfq_top/results/asap7/wfq_top/base",
+        "results": final_results(ROOT / "build/flow/wfq_top/results/asap7/wfq_top"),
         "sdc": ROOT / "flow/wfq_top/wfq_top.sdc",
         "views": ROOT / "build/flow/wfq_top/slice",
         "groups": {
