@@ -279,3 +279,45 @@ stalls forced.
      - minor
      - none in the RTL; the clamp is stated as built
      - draining, per-flow order check
+
+Review of the timing changes
+============================
+
+Four changes took late decisions off wide register enables to meet placed timing: the bypass choice registered, the
+pushes staged for a cycle, every V step announced by a register, and a one-hot copy of the engine's source bin. Each
+was reviewed for what can meet on one entry or one cycle. No fault was shown. The cases worked through are listed
+with the argument that closes each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - No.
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 1
+     - A read picks a queue entry and takes its word a cycle later. The entry could be overwritten in between.
+     - none
+     - A bank that is read is not popped in that cycle, and every push goes to a slot beyond the valid entries, so
+       the picked entry keeps its word for the next cycle.
+     - every bench run, per-flow order check
+   * - 2
+     - A push counts its entry at once and writes the word a cycle later. A pop or a read of that slot in the next
+       cycle would see the old word.
+     - none
+     - The staged word stands in for its slot in the pop, the bank write and both compares until it is written.
+     - fill, backlog, one-bank runs
+   * - 3
+     - An announced step holds the loads and the engine's write, but the append stage may hold a tag that cannot
+       fire, so the hold could last.
+     - none
+     - The tag fires once its bank queue pops and a node is free, and both come without the engine or a load, so the
+       stage empties and the step is taken.
+     - draining, backlog and migrating runs; figures unchanged (981 and 973 per mille)
+   * - 4
+     - The engine's one-hot source copy could differ from the source bin index.
+     - none
+     - Both are written only when a source is loaded, from the same value.
+     - every bench run
