@@ -32,5 +32,9 @@ The records below describe each run that decided something.
      - Slice placed with the append stage's room judged without the engine's bank
    * - R09 to R12
      - Slice placed with the late decisions taken off the wide enables
+   * - R12, R13
+     - Slice through clock tree, routing, GDS and full sign-off
+   * - R14
+     - Top through clock tree and routing on the placed slice's views
    * - M01
      - Mutants at the top

@@ -11,4 +11,6 @@ R08,2026-12-23,wfq_slice,266a7d3,global placement,-120.3,-149,,,,74.25x304.02,,"
 R09,2026-12-23,wfq_slice,68bb2a5+wip,global placement,-129.0,-151.5,,,,74.30x304.02,,"bypass choice registered; write-queue entries behind the engine's late push"
 R10,2026-12-23,wfq_slice,68bb2a5+wip,global placement,-60.4,-20.9,,,,74.30x304.02,,"pushes staged a cycle; engine held before a level-1 step"
 R11,2026-12-23,wfq_slice,ad36c6d,detailed placement,-137.5,-75.9,,,,74.30x304.02,,"every step announced by a register; global placement -136.9/-72.6; source-bin mux to grant to removal"
-R12,2026-12-23,wfq_slice,23f7005,detailed placement,-37.2,-4.4,,,,74.30x304.02,57160,"one-hot source bin; global placement -45.6/-4.6"
+R12,2026-12-23,wfq_slice,23f7005,routed (signoff),-5.4,-0.034,+8.0,0,0,74.30x304.02,57160,"placement -45.6/-4.6 (global), -37.2/-4.4 (detailed); SRAM clocks on register leaves: clock slew 102 ps at TT on 133 pins; signal slew 0.341 ns on 18 pins"
+R13,2026-12-23,wfq_slice,925fc29,routed (signoff),-11.5,-0.172,,0,0,74.30x304.02,,"SRAM clock buffers; ECO stopped on DRT-1231; signoff reads the base layout"
+R14,2026-12-23,wfq_top,651f324+wip,global route,+2.0,0,-64.5,0,,694.2x360.2,48016,"on a placed slice's views; gated branches 250-290 ps early; detailed route not finished"
