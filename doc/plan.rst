@@ -975,7 +975,7 @@ Mapping the slice with ABC and ``ABC_AREA`` = 1 gave 57,821 cells and placed 21 
      - Planned
      - Limit (1.5 x)
    * - ``wfq_slice``
-     - 54,292
+     - 55,493
      - 24,000
      - 48,000
      - 72,000
@@ -994,7 +994,8 @@ Both levels are over the estimates and within their limits. Three structures mak
 * At the top, the 64 crosspoint buffers hold 9,280 of the 13,339 flops, because each needs three entries to cover
   the credit round trip.
 
-The whole block is therefore about 8 x 54,300 + 32,100 = 466,000 cells against the 206,000 planned.
+The whole block is therefore about 8 x 55,500 + 32,100 = 476,000 cells against the 206,000 planned. The slice
+count is that of the frozen RTL, which stages the write-queue words and registers the bypass choice for timing.
 
 Figures the testbench confirms
 ==============================
