@@ -14,13 +14,21 @@ eight threads took 29 minutes and ended with no violation.
 
 .. code-block:: text
 
-   signoff 1.6d: wfq_slice, R13 base layout (make final-slice)
+   signoff 1.6d: wfq_slice, R13 base layout (make final-slice), signoff run --record
    PASS  structure    7 of 7      PASS  clocks       10 of 10
    PASS  electrical  13 of 13     PASS  routing       6 of 6
    PASS  lvs          7 of 7      PASS  ir            2 of 2
+   PASS  drc          3 of 3      PASS  gatesim      22 of 22
+   PASS  equiv        6 of 6      PASS  mutants       2 of 2
    FAIL  slack       35 of 36
          fail setup/func/SS: -0.011497 ns (at least 0), rst_n to u_node_pool/g_bank[3].free[80]$_SDFF_PN1_/D;
          30 of 13877 endpoints miss, by 0.172 ns in all
+   figures: setup_slack_ns=-0.011497 hold_slack_ns=0.0088 synth_cells=57160 die_area_um2=22590 power_mw=82.23
+   SIGNOFF FAIL wfq_slice (not signed off): 26 passed; failed: slack
+
+The run recorded its figures in ``runs/signoff.csv``. Its drc check ran the deck on 50 of the die's 248 windows, and
+equivalence left 32 of 20,938 compare points to random simulation, as its notes say. The run began before the setup
+miss was entered in ``signoff/pending``, so its verdict is FAIL rather than OPEN.
 
 .. list-table::
    :header-rows: 1
