@@ -28,7 +28,8 @@ eight threads took 29 minutes and ended with no violation.
 
 The run recorded its figures in ``runs/signoff.csv``. Its drc check ran the deck on 50 of the die's 248 windows, and
 equivalence left 32 of 20,938 compare points to random simulation, as its notes say. The run began before the setup
-miss was entered in ``signoff/pending``, so its verdict is FAIL rather than OPEN.
+miss was entered in ``signoff/pending``, so its verdict is FAIL rather than OPEN. A run of the slack check alone
+after the entry reports the same figures and ``open: slack``.
 
 .. list-table::
    :header-rows: 1
