@@ -191,8 +191,8 @@ directed-fault:
 	tests/directed/run.sh --fault
 
 # Every level from its sources to GDS, then sign-off and the project's own checks. Each level is a call of its own,
-# so that the top reads the views of the slice that the call before it finished. Sign-off reads each level's base
-# layout, because the ECO stage does not yet finish (runs R13). Every step runs, and a failure shows at the end.
+# so that the top reads the views of the slice's ECO layout that the call before it finished. Sign-off reads each
+# level's ECO layout. Every step runs, and a failure shows at the end.
 .PHONY: signoff
 signoff:
 	@status=0; \

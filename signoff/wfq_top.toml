@@ -3,12 +3,12 @@ design = "designs/wfq_top.json"
 patience = 4
 
 [vars]
-top = "build/flow/wfq_top/results/asap7/wfq_top/base"
+top = "build/flow/wfq_top/results/asap7/wfq_top/eco"
 slice = "build/flow/wfq_slice/results/asap7/wfq_slice/eco"
 views = "build/flow/wfq_top/slice"
 
 [files]
-synth = "$top/1_2_yosys.v"
+synth = "build/flow/wfq_top/results/asap7/wfq_top/base/1_2_yosys.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 
@@ -98,6 +98,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops after floorplan and stitches the top's chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+  "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
+  "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+  "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]",
+  "ahb_htrans[0]",
+  "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+  "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+  "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave decodes a 64 KB window (haddr 15:0), serves bursts as single transfers and ignores protection, tells NONSEQ and SEQ from IDLE and BUSY by htrans bit 1, and its registers hold at most 16 written bits"
 
 # Bumps stand on a 40 um pitch for each rail, VDD on the M9 straps at x = 20.28 + 40i and
 # y = 20 + 40j, VSS on those at x = 45.28 + 40i and y = 40 + 40j. Each bump feeds three
