@@ -113,15 +113,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair reads the extracted parasitics, and only the nets that it changes are estimated from the incremental
-# global route. With every net estimated from the global route (run R19's first attempt) setup read 66 ps
-# worse than extracted, and the incremental route then stopped on GRT-0228.
+# Timing repair reads the extracted parasitics. With every net estimated from the global route (run R19's first
+# attempt) setup read 66 ps worse than extracted, and the incremental route then stopped on GRT-0228.
 remove_fillers
 global_route -start_incremental
 puts "eco: [eco_split_clock_leaves $block] clock buffers split wide leaves"
-repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# Slew is repaired last, on wires estimated from the placement with a margin of 20%. With the extracted
+# parasitics alone repair_design saw no wire (EST-0027) and left run R18's long nets as they were: the enables
+# and test enables of slice 7's counter clock gates lie 370 um from their drivers and reached 0.78 ns at SS, and
+# 38 more pins were up to 0.2 ns over the limit of 0.32 ns.
+estimate_parasitics -placement
+set ::env(SLEW_MARGIN) 20
+repair_design_helper
 
 set changed_insts {}
 set changed_names [dict create]
