@@ -1407,6 +1407,35 @@ module wfq_tb;
                        window_port[0], 2000 - most));
     end
     drain_all(4000);
+
+    // Busy flows now fill bank 0 of rows 16-31, 48-63, 80-95 and 112-127, and the bank-0 flows of the other
+    // rows stay idle behind V. Four visits last at most 28 cycles, so a window of 128 x 28 cycles holds at least
+    // 127 whole rows, 63 of them idle, and a visit to an idle row holds the enqueue for its write as well.
+    ports_off();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    for (int n = 0; n < 5600; n++) begin
+      int h;
+      int k;
+      k = n % 64;
+      h = register_descriptor(0, 32 * (k / 16) + 16 + k % 16, 4096);
+      script[0].push_back(sent_desc[h]);
+    end
+    pulls(0);
+    pull_permille[0] = 1000;
+    // V leaves 0 after 16 rounds of the 64 flows
+    wait_cycles(1400);
+    measure(128 * 28);
+    begin
+      int most;
+      most = 128 * 28 - (127 + 63) + 6;
+      note($sformatf("bank 0 busy in half of the rows: ingress0 moved %0d descriptors in %0d cycles, at most %0d expected",
+                     window_port[0], 128 * 28, most));
+      if (window_port[0] > most)
+        fail($sformatf("ingress0 moved %0d descriptors in %0d cycles with idle flows in half of the rows of bank 0, so the scrub held the enqueue fewer than %0d times",
+                       window_port[0], 128 * 28, 128 * 28 - most));
+    end
+    drain_all(4000);
     script_mode = 1'b0;
   endtask
 
