@@ -48,7 +48,38 @@ The setup margin at the slow corner is 1.9 ps. The run's notes say that the drc 
 windows and left 17,746 markers in 15 rules that stock blocks also break, which it does not judge, that equivalence
 was compared with ``scan_en`` low only, and that power and IR drop count the SRAMs only as their Liberty states. The
 mutant check passed its bar with eight survivors in the enqueue scrubber, the node pool, a write queue and the
-migration engine. They are listed in the run's log and stand as open until the testbench catches them.
+migration engine.
+
+Later testbench checks catch four of them (commits 60757b2 and 9fd781b): a full store must answer its earliest tag
+first (22), the scrub must hold a busy bank's enqueue (94, 98), and with idle flows in half of bank 0's rows the
+enqueue must move at most 3,400 descriptors in 3,584 cycles (106). A ``--only mutants`` run on commit 9fd781b
+caught 28 of 30 and 18 of 20. Four survivors remain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Mutant
+     - Why it survives
+   * - 10
+     - The stuck bit of the scrub's wait count acts only during the 128 cycles of initialisation. The first visit
+       after it finds bank 0 free and clears the count long before the 12 cycles that would force a read, so
+       the mutant behaves exactly as the design from any reset. The proof did not settle it, and it is counted as
+       a survivor.
+   * - 30
+     - The newest-match select of bank 1's write queue matters only when two queued writes to the same node meet
+       a migration read of that node. Writes drain in any cycle that the bank is not read, and no port sequence
+       that reaches this state within a bench run was found. That it cannot be reached is not proved.
+   * - 97
+     - The level-1 term of the engine's pass-ready condition is never true while level 2 drains, because a
+       level-2 step starts only with the engine idle and every write in flight then comes from level 2. The
+       mutant is equivalent by this argument, which no tool has checked.
+   * - 101
+     - Delaying the level-2 table's address at a level-1 step costs one cycle of the due bin's head load. Order
+       and content are unchanged, and the migrating rate falls from 981/973 to 976/968 per mille, while the
+       specification asks for at least 750 and gives no cycle count for the load. No check written from the
+       specification catches it.
+
 
 The scan shift simulation (``make scan-shift-slice``) on the ECO's layout found all four chains intact (1,621,
 1,621, 1,621 and 1,618 flops). The top's slice views (``make slice-views-top``) are written from this layout, one
