@@ -2,6 +2,7 @@ TOP_CONFIG := $(abspath flow/wfq_top/config.mk)
 TOP_BUILD := $(abspath build/flow/wfq_top)
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/base
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/eco
+TOP_ECO2_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/eco2
 TOP_BACKEND := $(abspath flow/wfq_top/backend.mk)
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_CORES ?= $(NUM_CORES)
@@ -82,6 +83,9 @@ $(TOP_BUILD)/final.hash: FORCE
 $(TOP_BUILD)/eco.hash: FORCE
 	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/eco.tcl flow/wfq_top/final_layers.tcl $(TOP_SLICE_GDS),eco)
 
+$(TOP_BUILD)/eco2.hash: FORCE
+	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/eco_fix.tcl flow/wfq_top/final_layers.tcl $(TOP_SLICE_GDS),eco2)
+
 # stages
 $(TOP_SLICE_VIEW_FILES) &: $(TOP_BUILD)/views.hash
 	@test -n "$(TOP_SLICE_ODB)" || { echo "slice views: no placed slice database in $(TOP_SLICE_RESULTS)"; exit 1; }
@@ -135,7 +139,15 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_BUILD)/eco.hash
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	touch $@
 
-.PHONY: slice-views-top synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top early-top
+# A second round on the first ECO's extracted layout, with the misses that its sign-off found.
+$(TOP_BUILD)/eco2.done: $(TOP_BUILD)/eco.done $(TOP_BUILD)/eco2.hash
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco2 TOP_ECO_SOURCE=$(TOP_ECO_RESULTS) \
+	  RUN_SCRIPT=$(abspath flow/wfq_top/eco_fix.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+	cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_final.sdc
+	touch $@
+
+.PHONY: slice-views-top synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top eco2-top early-top
 slice-views-top: $(TOP_SLICE_VIEW_FILES)
 synth-top: $(TOP_BUILD)/synth.done
 floorplan-top: $(TOP_BUILD)/floorplan.done
@@ -145,6 +157,7 @@ grt-top: $(TOP_BUILD)/grt.done
 route-top: $(TOP_BUILD)/route.done
 final-top: $(TOP_BUILD)/final.done
 eco-top: $(TOP_BUILD)/eco.done
+eco2-top: $(TOP_BUILD)/eco2.done
 
 # the placed database when there is one, else the netlist
 early-top:
