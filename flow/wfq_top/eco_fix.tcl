@@ -131,10 +131,11 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# Only the nets on the changed cells and on their neighbours lose their wires. With ECO_FIX_REROUTE_ALL = 1 every
-# signal net does, which the router needs when it stops on a pin without access point (DRT-1231).
+# Every signal net loses its wires unless ECO_FIX_REROUTE_ALL = 0, which releases only the nets on the changed
+# cells and on their neighbours. Run R21's first attempt released those 271 nets, and the router stopped on a pin
+# without access point (DRT-1231) on a net that had kept its wires.
 set nets [eco_nets_around $block $changed_insts]
-if {[info exists ::env(ECO_FIX_REROUTE_ALL)] && $::env(ECO_FIX_REROUTE_ALL)} {
+if {![info exists ::env(ECO_FIX_REROUTE_ALL)] || $::env(ECO_FIX_REROUTE_ALL)} {
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       dict set nets [$net getName] $net
