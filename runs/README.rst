@@ -38,5 +38,7 @@ The records below describe each run that decided something.
      - Top through clock tree and routing on the placed slice's views
    * - R15
      - Slice ECO on the routed layout and sign-off
+   * - R16 to R21
+     - Top on the routed slice's views: clock tree, routing, two ECO rounds and sign-off
    * - M01
      - Mutants at the top

@@ -15,3 +15,8 @@ R12,2026-12-23,wfq_slice,23f7005,routed (signoff),-5.4,-0.034,+8.0,0,0,74.30x304
 R13,2026-12-23,wfq_slice,925fc29,routed (signoff),-11.5,-0.172,,0,0,74.30x304.02,,"SRAM clock buffers; ECO stopped on DRT-1231; signoff reads the base layout"
 R14,2026-12-23,wfq_top,651f324+wip,global route,+2.0,0,-64.5,0,,694.2x360.2,48016,"on a placed slice's views; gated branches 250-290 ps early; detailed route not finished"
 R15,2026-12-23,wfq_slice,b9c58f3,routed ECO (signoff),+1.9,0,+11.5,0,0,74.30x304.02,57160,"ECO: 61 cells to faster Vt, 54 hold buffers, every signal net routed again from the guides in 33 min; SIGNOFF PASS"
+R16,2026-12-23,wfq_top,6e3f35e+wip,clock tree (stopped),-387.5,,-177.0,,,694.2x360.2,,"on the routed slice's views; stock tree put the slices and 275 clock gates on one macro tree, registers at about 800 ps; stopped after more than 10,000 hold buffers"
+R17,2026-12-23,wfq_top,6e3f35e+wip,global placement,,,,,,694.2x360.2,,"scan chains grouped by clock gate; clock tree probe sessions only; stopped when the slice's views were written again from its ECO layout"
+R18,2026-12-23,wfq_top,b9c58f3,routed (signoff --only),-0.57,-0.001,-8.4,0,0,694.2x360.2,40064,"slices clocked by chains of their own, top tree delayed at its root; 3,175 hold buffers; detailed route 71 min; slew 0.78 ns at SS on 44 pins, clock slew 98.6 ps at TT on 13 pins"
+R19,2026-12-23,wfq_top,b9c58f3+wip,ECO (stalled),,,,,1647,694.2x360.2,,"377 cells changed, 6,484 nets released; DRT-1231, then a second route in the same session stalled at 1,647 violations"
+R20,2026-12-23,wfq_top,5848d10,routed ECO (signoff),+17.5,0,-8.0,0,0,694.2x360.2,40500,"ECO: 27 clock split buffers, 264 hold and 85 slew buffers, every signal net routed again in 79 min; SIGNOFF FAIL on hold (3 endpoints) and slew (6 pins)"
