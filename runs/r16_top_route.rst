@@ -116,4 +116,23 @@ Run R21 (``make eco2-top``, ``flow/wfq_top/eco_fix.tcl``) reads R20's layout and
 drivers up (INVx3, BUFx6f), repairs hold to 5 ps (13 buffers, hold +3.4 ps estimated), and legalises the 19
 changed cells. Its first attempt released only the 271 nets on and beside them, and the router stopped on a pin
 without access point (DRT-1231) on a net that had kept its wires. The stage now routes every signal net again, as
-round one does. Run R21 had not finished at this commit.
+round one does. It routed with no violation.
+
+A whole ``signoff`` run on R21's layout (sources at commit be7a698 with the pending list of this record) was cut
+off in drc when the machine it ran on was shut down. Every check that had finished by then passed, slack (hold
++2.3 ps at FF) and electrical among them, so the run gave no verdict. The machine's build folder was lost with it,
+so the reports of R21 are not kept, and the figures here are those read while it ran.
+
+The project's own checks on R21 passed the scan shift through every chain, the top's floorplan check and the skew
+at the port registers. Flat timing across the hierarchy (``make flat-sta``) failed hold at FF on 7 paths between
+the top and the slices, from -2.3 to -4.8 ps. The worst runs from ``egress0_pull`` to slice 0's pull register, and
+the others from slice 5's ``stat_enq`` to its counter at the top and from ``cfg_wdata`` to slice 0's configuration
+data register.
+
+Setup in flat timing read +1.8 ps at SS. Sign-off on the slices' views read these paths at +2.3 ps or better, so
+the views are about 7 ps optimistic at the interface. The second round now repairs hold to 12 ps instead of 5
+(``flow/wfq_top/eco_fix.tcl``), and the miss stands in ``signoff/pending`` as ``top_flat_timing`` until a run
+shows it closed.
+
+.. image:: images/wfq_top_r21.png
+   :width: 500

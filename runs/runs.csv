@@ -1,5 +1,5 @@
 run,date,level,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,die_um,cells,note
-R00,2026-12-22,both,4e5c722+core,synthesis (generic),,,,,,,"slice 46915 core + 6762 enqueue at BINS 64; top 39765"
+R00,2026-12-22,both,4e5c722+core,synthesis (generic),,,,,,,,"slice 46915 core + 6762 enqueue at BINS 64; top 39765"
 R01,2026-12-22,wfq_slice,fe0de27+wip,global placement,-754,-4524,,,,66.1x419.0,78781,"BINS 64, -noabc; gran to write-queue path"
 R02,2026-12-22,wfq_top,2f6392e,global placement,-219,-78.4,-12.9,,,630x300,33522,"placeholder slice view; egress outputs only"
 R03,2026-12-22,wfq_slice,1516107+wip,clock tree (hold repair only),-213.5,-615,+14.0,,,73.44x300.78,56559,"placement -125.9 ps; -noabc kept over ABC_AREA (-385 ps); 149 ps skew"
@@ -20,3 +20,4 @@ R17,2026-12-23,wfq_top,6e3f35e+wip,global placement,,,,,,694.2x360.2,,"scan chai
 R18,2026-12-23,wfq_top,b9c58f3,routed (signoff --only),-0.57,-0.001,-8.4,0,0,694.2x360.2,40064,"slices clocked by chains of their own, top tree delayed at its root; 3,175 hold buffers; detailed route 71 min; slew 0.78 ns at SS on 44 pins, clock slew 98.6 ps at TT on 13 pins"
 R19,2026-12-23,wfq_top,b9c58f3+wip,ECO (stalled),,,,,1647,694.2x360.2,,"377 cells changed, 6,484 nets released; DRT-1231, then a second route in the same session stalled at 1,647 violations"
 R20,2026-12-23,wfq_top,5848d10,routed ECO (signoff),+17.5,0,-8.0,0,0,694.2x360.2,40500,"ECO: 27 clock split buffers, 264 hold and 85 slew buffers, every signal net routed again in 79 min; SIGNOFF FAIL on hold (3 endpoints) and slew (6 pins)"
+R21,2026-12-23,wfq_top,be7a698,routed ECO2 (signoff cut off),,,+2.3,0,,694.2x360.2,,"second ECO round: 6 slew drivers sized up, 13 hold buffers, every signal net routed again; sign-off cut off in drc with every finished check passed; flat timing hold -4.8 ps at FF on 7 paths between the top and the slices"

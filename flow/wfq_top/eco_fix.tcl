@@ -102,9 +102,11 @@ remove_fillers
 global_route -start_incremental
 puts "eco: [eco_size_slew_drivers $block] slew drivers sized up"
 
-# Hold is repaired to 5 ps on the extracted wires. Run R20's three misses (-8 ps at FF) sat behind clock
-# leaves split by the first ECO, whose new wires had no parasitics when its hold repair ran.
-set ::env(HOLD_SLACK_MARGIN) 5
+# Hold is repaired to 12 ps on the extracted wires. Run R20's three misses (-8 ps at FF) sat behind clock
+# leaves split by the first ECO, whose new wires had no parasitics when its hold repair ran. After run R21's
+# repair to 5 ps, flat timing read -4.8 ps at FF on 7 paths between the top and the slices, where timing on the
+# slices' views read at least +2.3 ps.
+set ::env(HOLD_SLACK_MARGIN) 12
 repair_timing_helper -hold
 
 set changed_insts {}
