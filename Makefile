@@ -170,7 +170,7 @@ early-slice: $(SLICE_WORK)/place.done
 include checks.mk
 
 # project checks outside the flow
-.PHONY: model-test cases xcheck xcheck-fault directed directed-fault
+.PHONY: model-test cases xcheck xcheck-fault directed directed-fault mutant-proofs
 model-test:
 	cd model && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m unittest discover -s . -v
 
@@ -182,6 +182,10 @@ xcheck:
 
 xcheck-fault:
 	scripts/xcheck/run.sh --fault
+
+# slice mutants 10 and 97 proved equivalent from reset, each beside a control mutation that must fail
+mutant-proofs:
+	tests/proofs/run.sh $(ROOT)/build/proofs
 
 # the append stage against a V move while a tag waits, with the stalls forced on the slice
 directed:
@@ -219,6 +223,7 @@ test-function:
 	$(MAKE) --no-print-directory xcheck-fault
 	$(MAKE) --no-print-directory directed
 	$(MAKE) --no-print-directory directed-fault
+	$(MAKE) --no-print-directory mutant-proofs
 
 # one target a call, because the jobserver of make test would otherwise run them side by side
 test-flow:

@@ -65,7 +65,8 @@ caught 28 of 30 and 18 of 20. Four survivors remain:
      - The stuck bit of the scrub's wait count acts only during the 128 cycles of initialisation. The first visit
        after it finds bank 0 free and clears the count long before the 12 cycles that would force a read, so
        the mutant behaves exactly as the design from any reset. The proof did not settle it, and it is counted as
-       a survivor.
+       a survivor. A later miter of the whole enqueue stage, with the flow-state memories' read words free, proved
+       it equivalent from reset with abc's PDR (``make mutant-proofs``).
    * - 30
      - The newest-match select of bank 1's write queue matters only when two queued writes to the same node meet
        a migration read of that node. Writes drain in any cycle that the bank is not read, and no port sequence
@@ -73,7 +74,9 @@ caught 28 of 30 and 18 of 20. Four survivors remain:
    * - 97
      - The level-1 term of the engine's pass-ready condition is never true while level 2 drains, because a
        level-2 step starts only with the engine idle and every write in flight then comes from level 2. The
-       mutant is equivalent by this argument, which no tool has checked.
+       mutant is equivalent by this argument. A later miter of two engines with free inputs, in which the store
+       grants only a requested read, proved it equivalent from reset with abc's PDR (``make mutant-proofs``). The
+       term is redundant in every state: the read that starts a level-1 write also queues its move.
    * - 101
      - Delaying the level-2 table's address at a level-1 step costs one cycle of the due bin's head load. Order
        and content are unchanged, and the migrating rate falls from 981/973 to 976/968 per mille, while the
