@@ -1347,7 +1347,9 @@ module wfq_tb;
     for (int i = 0; i < SLICES; i++)
       port_fixed(i, i, 7, 3, 64, 16383, 1000);
     gen_enable = 1'b1;
-    for (int round = 0; round < 8; round++) begin
+    // Pull bursts against this backlog fill the bank write queues behind the bank reads, and every queued write
+    // must still reach its own node. Eight rounds left a full queue in some banks no more than a few times.
+    for (int round = 0; round < 12; round++) begin
       pulls((round % 2 == 0) ? 0 : 1000);
       wait_cycles(400);
     end
@@ -2042,6 +2044,56 @@ module wfq_tb;
       if (expected_order[s].size() != 0)
         fail($sformatf("slice %0d: %0d descriptors of the fine-bin edge order never left", s, expected_order[s].size()));
     note($sformatf("%0d descriptors on fine-bin edges left in the expected order", order_matched));
+
+    // V follows the level-0 dequeues. Flow 400 holds one descriptor in each fine bin 1 to 24, a few pulls move V
+    // to the start of the last bin served, and flow 401, idle until then, gets V plus 4.5 fine bins as its tag.
+    ports_off();
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_core_ready();
+    for (int s = 0; s < SLICES; s++) begin
+      set_weight(s, 400, 16'd32);
+      set_weight(s, 401, 16'd32);
+      for (int k = 1; k <= 24; k++) begin
+        int h;
+        h = register_descriptor(s, 400, 2048);
+        script[s].push_back(sent_desc[h]);
+      end
+      departure_log[s].delete();
+    end
+    pulls(0);
+    script_mode = 1'b1;
+    log_departures = 1'b1;
+    wait_cycles(60);
+    pulls(1000);
+    wait_cycles(6);
+    pulls(0);
+    wait_cycles(12);
+    begin
+      int served [SLICES];
+      int late [SLICES];
+      for (int s = 0; s < SLICES; s++) begin
+        served[s] = departure_log[s].size();
+        late[s] = register_descriptor(s, 401, 9216);
+        script[s].push_back(sent_desc[late[s]]);
+      end
+      wait_cycles(30);
+      drain_all(2000);
+      for (int s = 0; s < SLICES; s++) begin
+        int position;
+        position = -1;
+        foreach (departure_log[s][n])
+          if (departure_log[s][n] == late[s])
+            position = n;
+        if (served[s] < 4 || served[s] > 20)
+          fail($sformatf("slice %0d served %0d of flow 400's fine bins for six pulls", s, served[s]));
+        else if (position < served[s] + 3 || position > served[s] + 4)
+          fail($sformatf("slice %0d: flow 401, started with V in fine bin %0d, left as descriptor %0d, not %0d or %0d as its tag in bin %0d gives",
+                         s, served[s], position + 1, served[s] + 4, served[s] + 5, served[s] + 4));
+      end
+      note($sformatf("flow 400 served before flow 401 started, per slice%s", list_counts(served)));
+    end
+    script_mode = 1'b0;
+    log_departures = 1'b0;
 
     // shares of backlogged flows, from V = 0 after a core reset
     ports_off();
