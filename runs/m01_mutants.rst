@@ -27,3 +27,39 @@ and 16 of 20 in control logic, against bars of 26 and 14, in 1,077 s. The surviv
 
 The three caught answers were shown by applying each mutant by hand to a copy of the RTL. The mutant run was not
 repeated on the new bench in this session; CI runs it on every landing.
+
+Second pass
+-----------
+
+``signoff run signoff/wfq_top.toml --only mutants -j 4`` at commit 1b66017 caught 28 of 30 and 17
+of 20, against bars of 26 and 14, with five survivors.
+
+Two of them are caught by testbench checks added since. In the weights run, flow 400 of each slice holds one
+descriptor in each fine bin 1 to 24 and six pulls move V to the start of the last bin served. Flow 401, idle until
+then, must get V plus 4.5 fine bins as its tag and leave after flow 400's descriptors of the bins below its own
+(105). The backlog run's far-future phase has 12 rounds of pull bursts instead of 8, so the bank write queues are
+full behind the bank reads more often, and the scoreboard finds the descriptors that a misplaced queued write
+duplicates or loses (10). A ``--only mutants`` run with these checks (commit 5f2ab2c) caught 29 of 30 and 18 of 20. Three survivors
+remain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Mutant
+     - Why it survives
+   * - 15
+     - With the reset term of the read-data clock gate stuck, a fabric reset no longer clears ``ahb_hrdata``, which
+       keeps the last read's data until the next read. The specification gives ``ahb_hrdata`` a value only in a
+       read data phase that ends OKAY, and every such read loads it before its data phase ends, so no check
+       written from the specification can see the difference.
+   * - 91
+     - The stuck condition loads slice 7's ``cfg_rdata`` from the flow-state bank in every cycle. Every cycle that
+       raises ``cfg_done`` also writes ``cfg_rdata`` later in the same block, and the top samples ``cfg_rdata``
+       only with ``cfg_done`` of its own request, so the mutant is equivalent at the top's ports. The proof did
+       not finish on the whole design.
+   * - 93
+     - The scrub's read is also issued to the three other flow-state banks of slice 2, at the scrub's row, where
+       neither the enqueue nor a configuration read uses the port. Every reader takes a bank's read data only in
+       the cycle after its own read of that bank, so the extra reads reach no output and no decision. This is the
+       class of reads that no output uses, which the tool's analysis did not finish on the whole design.
