@@ -21,3 +21,4 @@ R18,2026-12-23,wfq_top,b9c58f3,routed (signoff --only),-0.57,-0.001,-8.4,0,0,694
 R19,2026-12-23,wfq_top,b9c58f3+wip,ECO (stalled),,,,,1647,694.2x360.2,,"377 cells changed, 6,484 nets released; DRT-1231, then a second route in the same session stalled at 1,647 violations"
 R20,2026-12-23,wfq_top,5848d10,routed ECO (signoff),+17.5,0,-8.0,0,0,694.2x360.2,40500,"ECO: 27 clock split buffers, 264 hold and 85 slew buffers, every signal net routed again in 79 min; SIGNOFF FAIL on hold (3 endpoints) and slew (6 pins)"
 R21,2026-12-23,wfq_top,be7a698,routed ECO2 (signoff cut off),,,+2.3,0,,694.2x360.2,,"second ECO round: 6 slew drivers sized up, 13 hold buffers, every signal net routed again; sign-off cut off in drc with every finished check passed; flat timing hold -4.8 ps at FF on 7 paths between the top and the slices"
+R22,2026-12-23,wfq_slice,5f71095,routed ECO (signoff),+1.9,0,+11.5,0,0,74.30x304.02,57160,"rebuilt from an empty build folder at R15's thread counts; every sign-off figure equals R15's; SIGNOFF PASS"
