@@ -170,7 +170,7 @@ early-slice: $(SLICE_WORK)/place.done
 include checks.mk
 
 # project checks outside the flow
-.PHONY: model-test cases xcheck xcheck-fault directed directed-fault mutant-proofs
+.PHONY: model-test cases xcheck xcheck-fault directed directed-fault mutant-proofs mutant30-proof
 model-test:
 	cd model && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m unittest discover -s . -v
 
@@ -183,9 +183,15 @@ xcheck:
 xcheck-fault:
 	scripts/xcheck/run.sh --fault
 
-# slice mutants 10 and 97 proved equivalent from reset, each beside a control mutation that must fail
+# slice mutants 10 and 97 proved equivalent from reset, and top mutants 91 and 93 proved unseen at the slice's
+# configuration reader, each beside a control mutation that must fail
 mutant-proofs:
 	tests/proofs/run.sh $(ROOT)/build/proofs
+	tests/proofs/top/run.sh $(ROOT)/build/proofs_top
+
+# slice mutant 30 at the store's ports, visible only through two queued writes of one node (about 25 minutes)
+mutant30-proof:
+	tests/proofs/mutant30/run.sh $(ROOT)/build/proofs_mutant30
 
 # the append stage against a V move while a tag waits, with the stalls forced on the slice
 directed:

@@ -39,8 +39,8 @@ descriptor in each fine bin 1 to 24 and six pulls move V to the start of the las
 then, must get V plus 4.5 fine bins as its tag and leave after flow 400's descriptors of the bins below its own
 (105). The backlog run's far-future phase has 12 rounds of pull bursts instead of 8, so the bank write queues are
 full behind the bank reads more often, and the scoreboard finds the descriptors that a misplaced queued write
-duplicates or loses (10). A ``--only mutants`` run with these checks (commit 5f2ab2c) caught 29 of 30 and 18 of 20. Three survivors
-remain:
+duplicates or loses (10). A ``--only mutants`` run with these checks (commit 5f2ab2c) caught 29 of 30 and 18 of
+20. Three survivors remain:
 
 .. list-table::
    :header-rows: 1
@@ -55,11 +55,16 @@ remain:
        written from the specification can see the difference.
    * - 91
      - The stuck condition loads slice 7's ``cfg_rdata`` from the flow-state bank in every cycle. Every cycle that
-       raises ``cfg_done`` also writes ``cfg_rdata`` later in the same block, and the top samples ``cfg_rdata``
-       only with ``cfg_done`` of its own request, so the mutant is equivalent at the top's ports. The proof did
-       not finish on the whole design.
+       raises ``cfg_done`` also writes ``cfg_rdata`` later in the same block. A one-copy proof on the enqueue stage
+       (``make mutant-proofs``, abc's PDR, flow-state read words free) shows the mutant's register equal to the
+       design's whenever ``cfg_done`` is high. At the top, the configuration port also loads ``cfg_rdata`` on a
+       counter request or a snapshot, but the AHB core reads slice 7's answer only after ``cfg_done`` or a counter
+       value from slice 7, which rests on reading the RTL. A two-copy miter of the whole enqueue stage was left
+       undecided after an hour.
    * - 93
-     - The scrub's read is also issued to the three other flow-state banks of slice 2, at the scrub's row, where
-       neither the enqueue nor a configuration read uses the port. Every reader takes a bank's read data only in
-       the cycle after its own read of that bank, so the extra reads reach no output and no decision. This is the
-       class of reads that no output uses, which the tool's analysis did not finish on the whole design.
+     - The scrub's read also enables flow-state bank 1 of slice 2, so that bank's read word may change while no
+       reader of bank 1 asked for it. A one-copy proof (``make mutant-proofs``) shows that no reader takes bank 1's
+       word in that state, given one configuration request at a time, as the top's configuration port sends them.
+       Without that rule the enqueue stage does show the difference at its own ports (a counterexample at step
+       130), so the answer rests on the configuration port, whose one request at a time rests on reading the RTL.
+       A two-copy miter was left undecided after an hour.

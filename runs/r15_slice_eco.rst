@@ -70,7 +70,12 @@ caught 28 of 30 and 18 of 20. Four survivors remain:
    * - 30
      - The newest-match select of bank 1's write queue matters only when two queued writes to the same node meet
        a migration read of that node. Writes drain in any cycle that the bank is not read, and no port sequence
-       that reaches this state within a bench run was found. That it cannot be reached is not proved.
+       that reaches this state within a bench run was found. That it cannot be reached is not proved. A later
+       miter of the store (``make mutant30-proof``) proved the mutant equal to the design whenever a granted
+       migration read of bank 1 finds at most one queued write of its node, and found a difference at step 14
+       without that assumption. A search of about 411 million slice cycles in 3,500 runs, random and aimed at the case
+       (``tests/proofs/mutant30/slice_search.sv``, built with Verilator, its seeds and modes not scripted), saw
+       dequeue reads meet two queued writes of one node many times, but never a migration read.
    * - 97
      - The level-1 term of the engine's pass-ready condition is never true while level 2 drains, because a
        level-2 step starts only with the engine idle and every write in flight then comes from level 2. The
