@@ -40,7 +40,7 @@ The records below describe each run that decided something.
      - Slice ECO on the routed layout and sign-off
    * - R16 to R21
      - Top on the routed slice's views: clock tree, routing, two ECO rounds and sign-off
-   * - R22
-     - Rebuild from an empty build folder
+   * - R22, R23
+     - Rebuild of both levels from an empty build folder
    * - M01
      - Mutants at the top

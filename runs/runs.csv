@@ -22,3 +22,4 @@ R19,2026-12-23,wfq_top,b9c58f3+wip,ECO (stalled),,,,,1647,694.2x360.2,,"377 cell
 R20,2026-12-23,wfq_top,5848d10,routed ECO (signoff),+17.5,0,-8.0,0,0,694.2x360.2,40500,"ECO: 27 clock split buffers, 264 hold and 85 slew buffers, every signal net routed again in 79 min; SIGNOFF FAIL on hold (3 endpoints) and slew (6 pins)"
 R21,2026-12-23,wfq_top,be7a698,routed ECO2 (signoff cut off),,,+2.3,0,,694.2x360.2,,"second ECO round: 6 slew drivers sized up, 13 hold buffers, every signal net routed again; sign-off cut off in drc with every finished check passed; flat timing hold -4.8 ps at FF on 7 paths between the top and the slices"
 R22,2026-12-23,wfq_slice,5f71095,routed ECO (signoff),+1.9,0,+11.5,0,0,74.30x304.02,57160,"rebuilt from an empty build folder at R15's thread counts; every sign-off figure equals R15's; SIGNOFF PASS"
+R23,2026-12-24,wfq_top,1b66017,routed ECO (signoff --only),+17.5,0,-8.0,0,,694.2x360.2,40500,"rebuilt from an empty build folder on R22's views; first ECO round repeats R20 exactly (hold -8.0 ps on 3 endpoints, slew 0.374 ns on 6 pins); drc left out; second round not run"
