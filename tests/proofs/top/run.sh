@@ -41,16 +41,14 @@ run() {
   /usr/bin/time -f "%e" -o ${check}_$task.time sby -f $check.sby $task > ${check}_$task.log 2>&1
 }
 
-# at most four solvers at once
+# one solver at a time: tasks of one .sby file started together have failed on sby's shared status database
 jobs="shadow91:prove:PASS shadow91:control:FAIL stale93:prove:PASS stale93:control:FAIL stale93:open:FAIL"
-run shadow91 prove & run shadow91 control & run stale93 prove & run stale93 control &
-wait
-run stale93 open &
-if [[ $extras == *" reach "* ]]; then
-  jobs="$jobs shadow91:reach:PASS stale93:reach:PASS"
-  run shadow91 reach & run stale93 reach &
-fi
-wait
+[[ $extras == *" reach "* ]] && jobs="$jobs shadow91:reach:PASS stale93:reach:PASS"
+for job in $jobs; do
+  IFS=: read -r check task expected <<< "$job"
+  run $check $task
+done
+
 status=0
 for job in $jobs; do
   IFS=: read -r check task expected <<< "$job"
