@@ -3,6 +3,7 @@ TOP_BUILD := $(abspath build/flow/wfq_top)
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/base
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/eco
 TOP_ECO2_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/eco2
+TOP_ECO3_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/eco3
 TOP_BACKEND := $(abspath flow/wfq_top/backend.mk)
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_CORES ?= $(NUM_CORES)
@@ -86,6 +87,9 @@ $(TOP_BUILD)/eco.hash: FORCE
 $(TOP_BUILD)/eco2.hash: FORCE
 	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/eco_fix.tcl flow/wfq_top/final_layers.tcl $(TOP_SLICE_GDS),eco2)
 
+$(TOP_BUILD)/eco3.hash: FORCE
+	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/eco_mend.tcl flow/wfq_top/final_layers.tcl $(TOP_SLICE_GDS),eco3)
+
 # stages
 $(TOP_SLICE_VIEW_FILES) &: $(TOP_BUILD)/views.hash
 	@test -n "$(TOP_SLICE_ODB)" || { echo "slice views: no placed slice database in $(TOP_SLICE_RESULTS)"; exit 1; }
@@ -147,7 +151,16 @@ $(TOP_BUILD)/eco2.done: $(TOP_BUILD)/eco.done $(TOP_BUILD)/eco2.hash
 	cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_final.sdc
 	touch $@
 
-.PHONY: slice-views-top synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top eco2-top early-top
+# A third round on the second's extracted layout: a delay buffer on each hold endpoint that repair_timing left
+# under the margin.
+$(TOP_BUILD)/eco3.done: $(TOP_BUILD)/eco2.done $(TOP_BUILD)/eco3.hash
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco3 TOP_ECO_SOURCE=$(TOP_ECO2_RESULTS) \
+	  RUN_SCRIPT=$(abspath flow/wfq_top/eco_mend.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP_ORFS) FLOW_VARIANT=eco3 do-6_report do-gds
+	cp $(TOP_ECO3_RESULTS)/6_1_fill.sdc $(TOP_ECO3_RESULTS)/6_final.sdc
+	touch $@
+
+.PHONY: slice-views-top synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top eco2-top eco3-top early-top
 slice-views-top: $(TOP_SLICE_VIEW_FILES)
 synth-top: $(TOP_BUILD)/synth.done
 floorplan-top: $(TOP_BUILD)/floorplan.done
@@ -158,6 +171,7 @@ route-top: $(TOP_BUILD)/route.done
 final-top: $(TOP_BUILD)/final.done
 eco-top: $(TOP_BUILD)/eco.done
 eco2-top: $(TOP_BUILD)/eco2.done
+eco3-top: $(TOP_BUILD)/eco3.done
 
 # the placed database when there is one, else the netlist
 early-top:

@@ -19,7 +19,7 @@ DATABASES = ["5_route.odb", "4_cts.odb", "3_place.odb", "3_3_place_gp.odb"]
 
 def final_results(results):
     """The last ECO round's flow variant that has finished a layout, else the base flow."""
-    for variant in ("eco2", "eco"):
+    for variant in ("eco3", "eco2", "eco"):
         if (results / variant / "6_final.odb").exists():
             return results / variant
     return results / "base"
