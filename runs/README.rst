@@ -42,5 +42,7 @@ The records below describe each run that decided something.
      - Top on the routed slice's views: clock tree, routing, two ECO rounds and sign-off
    * - R22, R23
      - Rebuild of both levels from an empty build folder
+   * - R24, R25
+     - Top: second and third ECO rounds, and its sign-off
    * - M01
      - Mutants at the top

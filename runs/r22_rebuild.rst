@@ -55,3 +55,6 @@ Flat timing across the hierarchy (``make -f checks.mk flat-sta``) on this layout
 setup +1.8 ps at SS, and hold -8.0 ps at FF on 10 endpoints. These are the misses that the second round takes (run
 R21). The top's sign-off therefore rests on running ``make eco2-top`` and a whole ``signoff`` run on its layout,
 about two and a half hours on this machine.
+
+Runs R24 and R25 (``runs/r24_top_signoff.rst``) carry the top on from this layout through its second and third
+ECO rounds to sign-off.
