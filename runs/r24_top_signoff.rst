@@ -114,6 +114,10 @@ The project's own checks on R25 (``make -f checks.mk``):
    shift  SS          292.8          0.0      0       27.2          0.0      0
    shift  FF          698.7          0.0      0       -4.7        -20.0      6
 
+``make -f checks.mk checks-test`` on R25 saw each of the five checks reject its planted fault (a broken scan
+chain at each level, a setup uncertainty above the period, a slice database without a clock tree, IR reports
+that add up to 3.05%, and a top with slice 4 moved east).
+
 Flat timing read both levels from sign-off's own extraction. The third round took the path from
 ``egress0_pull`` (+ about 12 ps), and the six misses left all run from ``g_slice[0].u_config.cfg_wdata`` to
 slice 0's ``u_enqueue/config_data`` registers (-4.7 to -2.3 ps), which the views read at 12 ps or better and which
