@@ -73,3 +73,15 @@ min = 750
 [[goal]]
 figure = "bench_pull_latency_max_cycles"
 max = 5
+
+[[goal]]
+figure = "bench_few_flow_enq_permille"
+min = 750
+
+[[goal]]
+figure = "bench_few_flow_deq_permille"
+min = 750
+
+[[goal]]
+figure = "die_area_um2"
+max = 256000
