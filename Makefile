@@ -168,6 +168,7 @@ early-slice: $(SLICE_WORK)/place.done
 
 -include flow/wfq_top/top.mk
 include checks.mk
+include flow/handoff.mk
 
 # project checks outside the flow
 .PHONY: model-test cases xcheck xcheck-fault directed directed-fault mutant-proofs mutant30-proof
@@ -203,7 +204,7 @@ directed-fault:
 # Every level from its sources to GDS, then sign-off and the project's own checks. Each level is a call of its own,
 # so that the top reads the views of the slice's ECO layout that the call before it finished. Sign-off reads the
 # slice's ECO layout and the top's third ECO round. Every step runs, and a failure shows at the end.
-.PHONY: signoff
+.PHONY: signoff handoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-slice || status=1; \

@@ -27,16 +27,17 @@ define expect_failure
 endef
 
 .PHONY: checks checks-test scan-shift scan-shift-slice scan-shift-top scan-shift-test flat-sta flat-sta-estimate \
-  flat-sta-test port-skew port-skew-test ir-split ir-split-test check-top check-top-test
+  flat-sta-test port-skew port-skew-test ir-split ir-split-test check-top check-top-test \
+  audit-cells audit-final audit-final-slice audit-final-top audit-final-test
 
 # Every check runs, one after another, and a failure shows at the end: the timing sessions already use the threads.
 checks:
-	@status=0; for target in scan-shift flat-sta port-skew ir-split check-top; do \
+	@status=0; for target in scan-shift flat-sta port-skew ir-split check-top audit-final-slice audit-final-top; do \
 	  $(MAKE) --no-print-directory -f checks.mk $$target || status=1; \
 	done; exit $$status
 
 checks-test:
-	@status=0; for target in scan-shift-test flat-sta-test port-skew-test ir-split-test check-top-test; do \
+	@status=0; for target in scan-shift-test flat-sta-test port-skew-test ir-split-test check-top-test audit-final-test; do \
 	  $(MAKE) --no-print-directory -f checks.mk $$target || status=1; \
 	done; exit $$status
 
@@ -110,3 +111,36 @@ check-top-test:
 	  > $(CHECKS)/check_top_test/perturb.log 2>&1
 	$(call expect_failure,check-top-test,$(PYTHON) scripts/check_top_floorplan.py \
 	  $(CHECKS)/check_top_test/perturbed.odb,$(CHECKS)/check_top_test/run.log,^failure: channel between slices 3 and 4)
+
+# approved cells and Vt shares of every instance in the final layouts
+AUDIT ?= build/audit
+AUDIT_APPROVED := $(AUDIT)/cells/approved_cells.txt
+AUDIT_MACROS := --macro fakeram_256x64 --macro fakeregfile_128x64 --macro fakeregfile_64x64
+
+# the list is written afresh from the installed libraries, as the flow writes its own
+audit-cells:
+	@mkdir -p $(AUDIT)
+	$(PYTHON) scripts/cell_list.py --out-dir $(AUDIT)/cells > $(AUDIT)/cells.log
+
+audit-final: audit-final-slice audit-final-top
+
+audit-final-slice: audit-cells
+	$(PYTHON) scripts/audit_cells.py $(CHECKS_SLICE_RESULTS)/6_final.odb --approved $(AUDIT_APPROVED) $(AUDIT_MACROS) \
+	  > $(AUDIT)/wfq_slice.txt; status=$$?; cat $(AUDIT)/wfq_slice.txt; exit $$status
+
+audit-final-top: audit-cells
+	$(PYTHON) scripts/audit_cells.py $(CHECKS_TOP_RESULTS)/6_final.odb --approved $(AUDIT_APPROVED) \
+	  --macro wfq_slice $(AUDIT_MACROS) > $(AUDIT)/wfq_top.txt; status=$$?; cat $(AUDIT)/wfq_top.txt; exit $$status
+
+# small databases, one with a sub-x1 hold buffer and one with 3 SLVT cells among 11 logic cells
+audit-final-test: audit-cells
+	@mkdir -p $(AUDIT)/test
+	for case in barred_cell slvt_share; do \
+	  AUDIT_CASE_NETLIST=tests/cases/audit_$$case.v AUDIT_CASE_TOP=audit_$$case AUDIT_CASE_ODB=$(AUDIT)/test/$$case.odb \
+	  openroad -no_init -no_splash -exit -threads 4 tests/cases/audit_database.tcl > $(AUDIT)/test/$$case.log 2>&1 \
+	  || { cat $(AUDIT)/test/$$case.log; exit 1; }; \
+	done
+	$(call expect_failure,audit-final-test barred cell,$(PYTHON) scripts/audit_cells.py $(AUDIT)/test/barred_cell.odb \
+	  --approved $(AUDIT_APPROVED) $(AUDIT_MACROS),$(AUDIT)/test/barred_cell.txt,^VIOLATION not approved: HB1xp67_ASAP7_75t_R)
+	$(call expect_failure,audit-final-test SLVT share,$(PYTHON) scripts/audit_cells.py $(AUDIT)/test/slvt_share.odb \
+	  --approved $(AUDIT_APPROVED) $(AUDIT_MACROS),$(AUDIT)/test/slvt_share.txt,^VIOLATION SLVT share 27.3% with fill)

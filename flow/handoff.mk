@@ -1,0 +1,36 @@
+HANDOFF := build/handoff
+HANDOFF_SLICE_RESULTS := $(call final_results,build/flow/wfq_slice/results/asap7/wfq_slice)
+HANDOFF_TOP_RESULTS := $(call final_results,build/flow/wfq_top/results/asap7/wfq_top)
+HANDOFF_SLICE_ODB := $(HANDOFF_SLICE_RESULTS)/6_final.odb
+HANDOFF_TOP_ODB := $(HANDOFF_TOP_RESULTS)/6_final.odb
+
+# Views, netlists, parasitics and constraints of both levels from the layouts that sign-off reads. The manifest is
+# written last, so a hand-off without one is incomplete.
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/wfq_slice $(HANDOFF)/wfq_top
+
+# The slice's LEF and Liberty are the views that the top was closed against, so they come from the top's own target,
+# and the top must read them from the slice layout that is handed off. Views that the target would write afresh
+# differ from those the top was closed against, so the hand-off stops before they are rebuilt, and again when they
+# are newer than the top's layout.
+	@test "$(TOP_SLICE_ODB)" = "$(abspath $(HANDOFF_SLICE_ODB))" || \
+	  { echo "handoff: the top's slice views are of $(TOP_SLICE_ODB), not $(HANDOFF_SLICE_ODB)"; exit 1; }
+	$(MAKE) --no-print-directory $(TOP_BUILD)/views.hash
+	@test $(TOP_BUILD)/views.hash -ot $(TOP_SLICE_LIB_SS) || \
+	  { echo "handoff: the slice views' inputs have changed since they were written, and the top must be closed again"; exit 1; }
+	$(MAKE) --no-print-directory slice-views-top
+	@test $(TOP_SLICE_LIB_SS) -ot $(HANDOFF_TOP_ODB) || \
+	  { echo "handoff: the slice views are newer than $(HANDOFF_TOP_ODB)"; exit 1; }
+	cp $(TOP_SLICE_VIEW_FILES) $(HANDOFF)/wfq_slice/
+
+	scripts/handoff/level.sh wfq_slice $(HANDOFF_SLICE_RESULTS) build/signoff/wfq_slice $(HANDOFF)/wfq_slice
+	scripts/handoff/level.sh wfq_top $(HANDOFF_TOP_RESULTS) build/signoff/wfq_top $(HANDOFF)/wfq_top
+
+	$(MAKE) --no-print-directory -f checks.mk audit-final \
+	  CHECKS_SLICE_RESULTS=$(HANDOFF_SLICE_RESULTS) CHECKS_TOP_RESULTS=$(HANDOFF_TOP_RESULTS)
+	cp build/audit/wfq_slice.txt $(HANDOFF)/wfq_slice/wfq_slice_cells.txt
+	cp build/audit/wfq_top.txt $(HANDOFF)/wfq_top/wfq_top_cells.txt
+
+	scripts/handoff/manifest.sh $(HANDOFF) $(HANDOFF_SLICE_ODB) $(HANDOFF_TOP_ODB)
+	@cat $(HANDOFF)/manifest.txt

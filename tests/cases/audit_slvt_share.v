@@ -1,0 +1,31 @@
+module audit_slvt_share (clk, a, b, q);
+  input clk;
+  input a;
+  input b;
+  output q;
+  wire clk_leaf;
+  wire [3:0] stage;
+  wire qn;
+
+  BUFx4_ASAP7_75t_R clkbuf_0_clk (.A(clk), .Y(clk_leaf));
+  NAND2x1_ASAP7_75t_SL u_nand0 (.A(a), .B(b), .Y(stage[0]));
+  NAND2x1_ASAP7_75t_SL u_nand1 (.A(stage[0]), .B(b), .Y(stage[1]));
+  NAND2x1_ASAP7_75t_SL u_nand2 (.A(stage[1]), .B(a), .Y(stage[2]));
+  INVx1_ASAP7_75t_R u_inv0 (.A(stage[2]), .Y(stage[3]));
+  DFFHQNx1_ASAP7_75t_R q_reg (.CLK(clk_leaf), .D(stage[3]), .QN(qn));
+  INVx1_ASAP7_75t_L output1 (.A(qn), .Y(q));
+  BUFx2_ASAP7_75t_R hold1 (.A(a), .Y());
+  BUFx2_ASAP7_75t_R hold2 (.A(b), .Y());
+  BUFx2_ASAP7_75t_L rebuffer1 (.A(b), .Y());
+  BUFx2_ASAP7_75t_L rebuffer2 (.A(a), .Y());
+  TAPCELL_ASAP7_75t_R TAP_0 ();
+  TAPCELL_ASAP7_75t_R TAP_1 ();
+  DECAPx2_ASAP7_75t_R FILLER_0 ();
+  DECAPx2_ASAP7_75t_R FILLER_1 ();
+  FILLER_ASAP7_75t_R FILLER_2 ();
+  FILLER_ASAP7_75t_R FILLER_3 ();
+  FILLER_ASAP7_75t_R FILLER_4 ();
+  FILLER_ASAP7_75t_R FILLER_5 ();
+  FILLERxp5_ASAP7_75t_R FILLER_6 ();
+  FILLERxp5_ASAP7_75t_R FILLER_7 ();
+endmodule
