@@ -155,8 +155,13 @@ it is still in flight.
 Rules 2 and 3 keep the descriptors of one flow in arrival order: while a due bin still holds older descriptors, a
 newer one with a tag in its range joins its tail instead of overtaking it in the level below.
 
-The append stage evaluates the rules with V and the draining state of its own cycle, so V never steps while it
-holds a tag (`Virtual time`_).
+The append stage evaluates the rules with V and the draining state of its own cycle. Its tag's fields and the
+in-window flags are registered when the tag enters the stage, against V of that cycle. V can leave its level-1 bin by
+a level-1 serve while the stage holds the tag (`Dequeue`_), so the stage compares its registered level-1 index with
+l_V in every cycle. A tag in level-2 bin K whose level-1 bin lies below l_V is raised to V there and then, which is
+the late-tag raise applied to the newer V: it counts as in V's level-1 bin, goes to level-0 bin f_V by rule 4, or to
+the due level-1 bin with offset f_V by rule 3. A level-2 step still never meets a tag in the stage (`Virtual
+time`_).
 
 Slice
 =====
@@ -232,7 +237,11 @@ of every bank.
 Enqueue appends and engine moves never target one level in the same cycle. While the due level-2 bin drains, the
 enqueue appends only to level 2 and the engine writes level 1. While only the due level-1 bin drains, the enqueue
 appends only to levels 1 and 2 and the engine writes level 0. Otherwise the engine is idle. Removals from level 0
-are made only by the dequeue, and removals from levels 1 and 2 only from their due bins, one a cycle.
+are made only by the dequeue, and removals from level 2 only from its due bin. Every removal from level 1 is made
+from its earliest non-empty bin, by the engine or by the dequeue, one a cycle. Level-1 bins below V's level-1 bin
+hold nothing, so the due level-1 bin is the earliest non-empty one whenever it holds a descriptor, and every
+level-1 head read (engine load, step and dequeue) addresses the bin table with the lowest set bit of the level-1
+bitmap.
 
 Descriptor store
 ----------------
@@ -301,21 +310,50 @@ Dequeue
 A pull at the pin in cycle 0 is registered at the south edge and selects, in cycle 1:
 
 #. the earliest non-empty level-0 bin (lowest set bit of the level-0 bitmap, the aligned windows need no rotation);
-#. else, when level 0 is empty, the due level-2 bin is draining and the due level-1 bin is not empty, the head of
-   the due level-1 bin (pass-through), served straight from its list;
+#. else the head of the earliest non-empty level-1 bin e (level-1 serve), served straight from its list, when level
+   0 is empty, the engine holds no level-1 source and no move out of level 1 is in flight or waits, and either the
+   due level-2 bin is draining or the due level-1 bin is empty;
 #. else, when level 0 is empty and the engine holds a move from the due level-1 bin still waiting for its level-0
    write, the descriptor of the oldest such move (served move);
 #. else nothing, and the pull is answered empty.
 
 The count is decremented at selection, the bank is read in cycle 2, the data arrives in cycle 3 and is registered in
 the egress port flop, so the answer is at the pin in cycle 4. A dequeue from level 0 sets V to the start of the
-served bin, never lower. A pass-through leaves V.
+served bin, never lower. A served move sets V as given below.
+
+A level-1 serve from the due bin (e = l_V) leaves V. A level-1 serve from a later bin (e > l_V) sets V to the start
+of bin e (f_V = 0, l_V = e), so bin e becomes due, in the same cycle and without a hold, unless one of the
+conditions below holds in cycle 1. V is then left, and the serve is made all the same.
+
+* The append stage holds a tag in level-2 bin K while the due level-2 bin is not draining. That tag is bound for
+  level 0 or level 1 and was placed against V's level-1 bin of cycle 1.
+* The engine's oldest waiting move comes from level 2 and its clamped target (`Migration engine`_) is a level-1
+  bin below e. The move can be written in cycle 1 against l_V of cycle 1.
+
+Every input of the selection and of the V decision is a flop: the pull flop, the three occupancy bitmaps, the due
+level-2 state, the engine's source, loop and move-queue registers, the append stage's valid bit and in-window flag,
+and V's fields. The engine's clamped target is formed from the stored offset of its oldest move and l_V, both
+registered. The level-1 bin e is the lowest set bit of the level-1 bitmap, found in cycle 1 beside the level-0 one,
+and it addresses the level-1 bin table in that cycle, as the level-0 bin addresses the level-0 table. V, f_V and l_V
+take their new values at the end of cycle 1. The level-1 serve adds no register, so reset and initialisation are
+unchanged, and it allocates no node, so the admission limit of 928 stands.
+
+A level-1 serve never meets the announced level-1 step, which is taken only in cycles without a registered pull
+(`Virtual time`_). While the due level-2 bin drains, the engine reads only level 2 and appends to level 1, and the
+serve removes from the head of the same level, as an append and a dequeue meet on one bin. Outside a level-2 drain
+the engine is idle on level 1 whenever a level-1 serve is made.
 
 While the due level-2 bin drains, level 0 receives nothing: every enqueue in its range joins it (rule 2) and the
-engine moves only into level 1. The dequeue then serves the due level-1 bin in list order, so a descriptor moved
+engine moves only into level 1. The dequeue then serves level 1 in bin order and list order, so a descriptor moved
 from level 2 while its bin drains is not moved again before it leaves. Level-1 bins that V has not reached when the
 level-2 bin is empty are moved to level 0 afterwards, so their descriptors move twice. The due level-1 bin's head
 pointer is shared by the engine and the dequeue, with one removal a cycle and the dequeue first.
+
+Per-flow order holds for a level-1 serve. Level 0 and the level-1 bins below e are empty, and no move out of level 1
+waits. A list in level 1 holds each flow's descriptors in arrival order, because moves from the draining level-2 bin
+arrive in list order and rule 2 keeps every enqueue in that bin's range behind them. An older descriptor of the
+served flow can only wait in the draining level-2 bin if it arrived later than the served one, which the list order
+excludes.
 
 A served move takes the descriptor from the engine, which has already read it, and carries it through the same
 stages to the pin in cycle 4. The move's write is dropped, the target bin is left as it is and the source node is
@@ -323,33 +361,44 @@ freed. V moves to the start of the move's target bin if that is later. The serve
 ``stat_mig``. Per-flow order holds, because level 0 is empty and no older move from the due level-1 bin is waiting.
 A later move whose target lies before the served one's is then clamped to V's bin, an error within the bound of a
 level-1 target behind V (`Approximations and their bounds`_). A waiting move out of the due level-1 bin keeps the
-pass-through off, so the two never meet.
+level-1 serve off, so the two never meet.
 
 Back-to-back dequeues from one bin close a loop with no pipeline stage: bank read data, four-bank mux, write-queue
-bypass mux and the next pointer to the bank address. The next bin's head is read from the bin table ahead of need,
-so a change of bin costs no cycle.
+bypass mux and the next pointer to the bank address. A level-1 serve enters this loop exactly as a level-0 dequeue,
+with the match on level and bin taken in cycle 1. The next bin's head is read from the bin table ahead of need, so a
+change of bin costs no cycle.
 
 Virtual time
 ------------
 
 V takes at most one step a cycle, by the first rule that holds.
 
-* Level 0 is empty, the due level-1 bin is not draining and a level-1 bin is not empty: V moves to the start of the
-  earliest non-empty level-1 bin, which becomes due. This step does not wait for the due level-2 bin, which may
-  still be draining.
+* A pull is registered, and the dequeue makes a level-1 serve from a bin e > l_V that sets V (`Dequeue`_): V moves
+  to the start of bin e.
+* No pull is registered, level 0 is empty, the due level-1 bin is not draining and a level-1 bin is not empty: V
+  moves to the start of the earliest non-empty level-1 bin, which becomes due. This step does not wait for the due
+  level-2 bin, which may still be draining.
 * Levels 0 and 1 are empty, the due level-2 bin is not draining, the engine is idle and a level-2 slot is not empty:
   V moves to the start of the earliest non-empty level-2 bin, searching slots K+1 to K+31 in order, which becomes
   due.
 
 A move out of a due bin keeps the bin draining until the move's write enters its bank's write queue or the dequeue
 serves the move. A step does not wait for dequeue reads in flight, because the dequeue decrements the count at
-selection. Once a step is wanted, a register holds new tags out of the append stage and holds the engine's write from
-the next cycle on, and the step is taken in the first held cycle in which the stage holds no tag. Otherwise a tag
-placed against the old V would be committed against the new one and could overtake an older descriptor of its flow,
-and a level-2 move clamped against the old V could be written behind the new one. Because the hold comes from a
-register, neither the loads nor the engine's write wait on the step rules within a cycle. A step costs one to two
-cycles of appends and engine writes. The due level-2 bin stops draining once it is empty with no move or append to it
-in flight, and it does not drain again before the next level-2 step.
+selection.
+
+The last two steps are announced. Once one is wanted, a register holds new tags out of the append stage and holds
+the engine's write from the next cycle on, and the step is taken in the first held cycle in which the stage holds
+no tag. Otherwise a tag placed against the old V would be committed against the new one and could overtake an older
+descriptor of its flow, and a level-2 move clamped against the old V could be written behind the new one. Because
+the hold comes from a register, neither the loads nor the engine's write wait on the step rules within a cycle. An
+announced step costs one to two cycles of appends and engine writes. The due level-2 bin stops draining once it is
+empty with no move or append to it in flight, and it does not drain again before the next level-2 step.
+
+The step made by a level-1 serve is not announced and holds nothing. Its two conditions (`Dequeue`_) cover the
+append and the level-2 move that are placed in its own cycle against the old V. A tag that enters the append stage
+in that cycle was classified against the old V and is raised by the stage's level-1 compare (`Append rules`_). A
+move written later is clamped against the new V. The level-0 window moves with l_V while level 0 is empty, so no
+level-0 entry changes meaning.
 
 Egress
 ------
@@ -375,8 +424,8 @@ In steady state every tag falls in level 0, and a descriptor costs two bank acce
 dequeue read. One enqueue and one dequeue a cycle use two of the four bank accesses, which leaves the write queues
 room to absorb bank conflicts.
 
-A descriptor from level 2 moves once while its level-2 bin drains, because the dequeue serves the due level-1 bin
-straight from its list. It moves again, from level 1 to level 0, when V has not reached its level-1 bin by the time
+A descriptor from level 2 moves once while its level-2 bin drains, because the dequeue serves level 1 straight
+from its lists. It moves again, from level 1 to level 0, when V has not reached its level-1 bin by the time
 the level-2 bin is empty. The reference model gives about 1.02 to 1.13 moves a descriptor for the migrating
 workload. The engine makes one move a cycle, so it bounds a slice at 1 / 1.13 = 0.88 descriptors a cycle or more.
 Had every level-2 descriptor moved twice, the bound would be 0.5.
@@ -392,36 +441,81 @@ Before the served move, 730 to 810 of the 3,000 pulls a slice in the migrating w
 all while a move out of the due level-1 bin was still in flight. Now 2,920 to 2,950 of them are served moves, and
 the 50 to 80 empty answers fall around V's level-1 steps.
 
-The design falls short when only one or two flows are backlogged with increments of one or two level-1 bins. Each
-level-1 bin then holds one descriptor of each such flow, and every V step to the next bin costs an empty pull. The
-reference model, which has no banks and no pipeline, gives the figures below at ``BINS`` = 32 and G = 16. The RTL
-was not measured on this traffic.
+With only one or two flows backlogged and increments of one or two level-1 bins, each level-1 bin holds one or two
+descriptors, and V steps to the next non-empty level-1 bin after nearly every descriptor. Each such step is made by
+the level-1 serve that takes the bin's first descriptor, so it costs no pull and holds no load. Only a level-2 step
+still costs pulls, once for every 16 to 64 descriptors. The reference model, which has no banks and no pipeline,
+gives the figures below over 15,000 cycles after 15,000 cycles of warm-up, with every pull made and one descriptor
+offered a cycle, 64-byte frames at G = 16 and 256-byte and 512-byte frames at G = 18. A figure is the lower of the
+enqueue and dequeue rates. The RTL was not measured on this traffic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 12 40 16 16 16
 
    * - Flows
-     - Increment
-     - Descriptors a cycle (per mille)
+     - Increment (tag units)
+     - G = 16
+     - G = 18
+     - Before
    * - 1
-     - one level-1 bin
+     - one level-1 bin (2^(G+5))
+     - 970
+     - 970
      - 500
    * - 1
-     - two level-1 bins
+     - just under two level-1 bins (64 x 65,535)
+     - 937
+     - n/a
+     - 625
+   * - 1
+     - two level-1 bins (2^(G+6))
+     - 937
+     - 937
      - 625
    * - 2
      - one level-1 bin
+     - 970
+     - 970
      - 660
    * - 2
+     - just under two level-1 bins
+     - 970
+     - n/a
+     - 500
+   * - 2
      - two level-1 bins
+     - 941
+     - 941
      - 653
-   * - 4 or more
-     - one or two level-1 bins
-     - 790 and above
+   * - 1
+     - three level-1 bins
+     - 937
+     - n/a
+     - 697
+   * - 3
+     - just under two level-1 bins
+     - 960
+     - n/a
+     - 593
+   * - 4
+     - just under two level-1 bins
+     - 970
+     - n/a
+     - 660
+   * - 512
+     - just under two level-1 bins (migrating workload)
+     - 999
+     - 1,000
+     - 995
 
-The migrating figure is defined with 512 backlogged flows a slice. A candidate fix, not taken, lets the
-pass-through take the earliest non-empty level-1 bin and set V to its start in the same cycle.
+The lowest figure, 937, is that of one flow whose tags fill 16 level-1 bins of every level-2 bin. The model counts
+one empty pull for each level-2 step. In the RTL the engine's first move after a level-2 step needs a head read, a
+bank read and a write-queue push before the dequeue sees it, about four more empty pulls. With the engine held back
+by four cycles after every level-2 step, the model gives 833 for that flow, 842 for two flows with two-bin
+increments and 865 or more for the rest of the table.
+
+The migrating figure is defined with 512 backlogged flows a slice.
 
 Pipeline hazards
 ================
@@ -436,10 +530,20 @@ Pipeline hazards
      - last-tag bypass from c3, c4 and the pending write
    * - tag formed before V moves on
      - late-tag raise at the append stage
-   * - V step while the append stage holds a tag
+   * - announced V step while the append stage holds a tag
      - the step waits for the stage to empty, and new tags wait for the step
-   * - V step while the engine holds a level-2 move
+   * - announced V step while the engine holds a level-2 move
      - the announced step holds the engine's write, so the move is clamped against the new V
+   * - level-1 serve step in a cycle in which the append stage places a tag in level 0 or 1
+     - V is left when the stage holds a tag in level-2 bin K and the due level-2 bin is not draining
+   * - level-1 serve step in a cycle in which the engine writes a level-2 move
+     - V is left when the engine's oldest move comes from level 2 and targets a level-1 bin below the served one
+   * - tag classified against V before a level-1 serve step
+     - the stage compares its level-1 index with l_V in every cycle and raises a tag that V has passed
+   * - level-1 serve and the announced level-1 step
+     - the announced step is taken only in cycles without a registered pull
+   * - level-1 serve and the engine on level 1
+     - the serve waits while the engine holds a level-1 source or a move out of level 1
    * - push into a write queue decided late in the cycle
      - the push counts the entry, the word is written a cycle later and stands in for the slot until then
    * - head read of a bin-table row written in the same cycle
@@ -450,8 +554,8 @@ Pipeline hazards
      - bypass from the newest matching queue entry
    * - append and dequeue on a bin with one descriptor
      - the append writes the tail node, the dequeue reads the head and takes the tail as the new head
-   * - engine and dequeue on the due level-1 bin
-     - one removal a cycle, dequeue first
+   * - engine and dequeue on the earliest level-1 bin
+     - one removal a cycle, dequeue first, and both read the bin table at the lowest set bit of the level-1 bitmap
    * - served move and the engine's write of the same move
      - the engine holds back the write in the cycle in which the dequeue takes the move, then drops it, so the
        write never enters its queue
@@ -524,6 +628,12 @@ G = 16. Divided by a flow's inverse weight it gives bytes of that flow.
    * - level-0 offset lost on a move from level 2, and FIFO service of the due level-1 bin while level 2 drains
      - below 2^(G+5) (2,097,152)
      - both tags lie in one level-1 bin
+   * - level-1 serve, head of the earliest non-empty level-1 bin in list order
+     - below 2^(G+5) (2,097,152)
+     - level 0 and the lower level-1 bins are empty, so both tags lie in the served bin
+   * - level-1 serve while the draining level-2 bin still holds a tag of a lower level-1 bin
+     - below 2^(G+10) (67,108,864)
+     - both tags lie in the due level-2 bin
    * - move target behind V replaced by V's bin, from level 1, also after a served move
      - below 2^(G+5) (2,097,152)
      - V stays in the draining level-1 bin, so both tags lie in it
@@ -536,6 +646,11 @@ can then be served behind descriptors of V's bin whose tags are larger by less t
 one level-2 bin, at most 2^(G+15) when V steps to the furthest level-2 bin in that cycle. A flow more than W ahead
 of V has its tags held at the window's end, and its later descriptors are served in arrival order behind the other
 tags of that level-2 bin. Neither clamp reorders a flow.
+
+The level-1 serve applies whenever a pull finds level 0 empty and level 1 not, that is mainly with few backlogged
+flows, with pulls faster than arrivals, and while a level-2 bin drains. A level-1 serve that leaves V behind the
+served bin lets a tag formed meanwhile start from the older V, earlier by less than one level-2 bin, 2^(G+10). The
+next level-1 serve that meets neither condition brings V up to the service.
 
 Memories and wrappers
 =====================

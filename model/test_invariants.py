@@ -1,9 +1,10 @@
 import os
 import unittest
+from unittest import mock
 
 from checks import check_trace, read_trace
 from traffic import random_run, wrap_start
-from wfq_model import BINS, NODES, Slice, gran_range
+from wfq_model import BINS, NODES, ModelError, Slice, gran_range
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
 BINS_UNDER_TEST = [int(value) for value in os.environ.get("MODEL_BINS", "32 64").split()]
@@ -44,6 +45,15 @@ class RandomTraffic(unittest.TestCase):
 
 
 class BadInput(unittest.TestCase):
+
+    # a level-1 serve that moved V regardless would change the binning of its cycle's append or level-2 move
+    def test_serve_step_without_its_conditions_is_caught(self):
+        with mock.patch.object(Slice, "_stage_near", lambda self: False):
+            with self.assertRaisesRegex(ModelError, "append binned"):
+                random_run(1, bins=32)
+        with mock.patch.object(Slice, "_level2_target", lambda self: None):
+            with self.assertRaisesRegex(ModelError, "level-2 move clamped"):
+                random_run(0, bins=32)
 
     def test_reordered_flow_is_caught(self):
         events = read_trace(os.path.join(CASES, "model_reordered_flow.trace"))

@@ -55,12 +55,17 @@ class MigrationRate(ReviewCase):
         self.assertLess(figures["moves_per_descriptor"], 1.05)
         self.assertGreater(figures["dequeue_rate"], 0.95)
 
-    # one backlogged flow leaves one descriptor per level-1 bin, and every level-1 step costs a pull (0.50 a cycle)
-    @unittest.expectedFailure
-    def test_single_flow_with_one_level1_bin_per_descriptor(self):
+    # one or two backlogged flows leave one or two descriptors per level-1 bin, and each level-1 step rides on a
+    # level-1 serve, so only the level-2 steps cost a pull
+    def test_few_flows_with_level1_increments(self):
         weight = (1 << Slice(bins=self.bins).shift1) // 64
-        figures = backlogged_rate(flows=1, length=64, weight=weight, bins=self.bins)
-        self.assertGreaterEqual(figures["dequeue_rate"], 0.75)
+        for flows in (1, 2):
+            for length in (64, 128):
+                with self.subTest(flows=flows, length=length):
+                    figures = backlogged_rate(flows=flows, length=length, weight=weight, bins=self.bins)
+                    self.assertGreaterEqual(figures["dequeue_rate"], 0.93)
+                    self.assertGreaterEqual(figures["enqueue_rate"], 0.93)
+                    self.assertEqual(figures["level1_steps"], 0)
 
 
 class FreedNodes(ReviewCase):
@@ -96,13 +101,29 @@ class StrandedLevel1(ReviewCase):
     def test_move_behind_v_is_clamped(self):
         harness = self.harness()
         first, second = self.level2_pair(harness)
-        harness.cycle()
-        harness.cycle()
+        harness.cycle(pull=False)
+        harness.cycle(pull=False)
         self.assertEqual(harness.model.middle_offset(), 10)
         self.assertEqual(len(harness.model.levels[1][10]), 2)
         harness.drain()
         self.assertEqual(harness.failures, [])
         self.assertEqual(harness.served, [first, second])
+
+    # a pull serves the first descriptor from level 1, and V stays because the engine's move targets bin 2
+    def test_level1_serve_keeps_v_below_a_move_target(self):
+        harness = self.harness()
+        first, second = self.level2_pair(harness)
+        harness.cycle(pull=False)
+        harness.cycle()
+        model = harness.model
+        self.assertEqual(harness.served, [first])
+        self.assertEqual(model.middle_offset(), 0)
+        self.assertEqual(len(model.levels[1][2]), 1)
+        harness.cycle()
+        self.assertEqual(harness.served, [first, second])
+        self.assertEqual(model.middle_offset(), 2)
+        harness.drain()
+        self.assertEqual(harness.failures, [])
 
     # a clamp against the V read before a step of the same cycle leaves the descriptor behind V
     def test_clamp_with_stale_v_is_caught(self):
@@ -116,6 +137,41 @@ class StrandedLevel1(ReviewCase):
         model._push(1, target, entry)
         self.assertEqual(target, 2)
         self.assertIn("level-1 bin 2 behind V", harness.checker.check())
+
+
+class Level1Serve(ReviewCase):
+
+    def test_serve_moves_v_to_the_served_bin(self):
+        harness = self.harness()
+        model = harness.model
+        first = make_desc(1, 64, 1)
+        second = make_desc(1, 64, 2)
+        harness.put(first, 3 << model.shift1)
+        harness.put(second, (7 << model.shift1) + (5 << model.gran))
+        harness.cycle()
+        self.assertEqual((harness.served, model.middle_offset(), model.fine_offset()), ([first], 3, 0))
+        harness.cycle()
+        self.assertEqual((harness.served, model.middle_offset(), model.fine_offset()), ([first, second], 7, 0))
+        self.assertEqual(model.stats["serve_step"], 2)
+        self.assertEqual(model.stats["pull_empty"], 0)
+        harness.drain()
+        self.assertEqual(harness.failures, [])
+
+    # the tag in the append stage was binned into level 0 against V's level-1 bin 0, so V stays there
+    def test_append_in_level0_keeps_v(self):
+        harness = self.harness(append_delay=1, step_stall=lambda: True)
+        model = harness.model
+        early = make_desc(1, 64, 1)
+        harness.put(early, 3 << model.shift1)
+        model.write_weight(2, 1)
+        harness.cycle(pull=False, offer=make_desc(2, 64, 2))
+        harness.cycle()
+        self.assertEqual(harness.served[:1], [early])
+        self.assertEqual(model.middle_offset(), 0)
+        self.assertEqual(model.stats["serve_step"], 0)
+        harness.drain()
+        self.assertEqual(harness.failures, [])
+        self.assertEqual(len(harness.served), 2)
 
 
 class FullStore(ReviewCase):
@@ -200,7 +256,7 @@ class LateTag(ReviewCase):
 
 
 for bins in BINS_UNDER_TEST:
-    for case in (MigrationRate, FreedNodes, StrandedLevel1, FullStore, LateTag):
+    for case in (MigrationRate, FreedNodes, StrandedLevel1, Level1Serve, FullStore, LateTag):
         name = "%sBins%d" % (case.__name__, bins)
         globals()[name] = type(name, (case, unittest.TestCase), {"bins": bins})
 

@@ -128,6 +128,7 @@ class Slice:
         self.stats = Counter()
         self.moved_from_due2 = False
         self.removed_from_due1 = False
+        self.binning_time = None
 
     # fields of V
     @property
@@ -208,8 +209,12 @@ class Slice:
         return tag
 
     # append stage
-    def append(self, desc, tag):
+    def append(self, desc, tag, staged=False):
         result = place(tag, self.virtual_time, self.gran, self.due2_draining(), self.due1_draining(), self.bins)
+        if staged and self.binning_time is not None:
+            early = place(tag, self.binning_time, self.gran, self.due2_draining(), self.due1_draining(), self.bins)
+            if (early.level, early.bin) != (result.level, result.bin):
+                raise ModelError("append binned against V before a level-1 serve of its cycle")
         if result.raised:
             self.stats["raised"] += 1
         self.stats["rule%d" % result.rule] += 1
@@ -220,7 +225,7 @@ class Slice:
         return result
 
     # dequeue
-    def _dequeue(self):
+    def _dequeue(self, target=None):
         if self.occupancy[0]:
             index = (self.occupancy[0] & -self.occupancy[0]).bit_length() - 1
             if index < self.fine_offset():
@@ -229,15 +234,38 @@ class Slice:
             start = (self.virtual_time >> self.shift1 << self.shift1) + (index << self.gran)
             self._set_virtual_time(start)
             self.stats["dequeue_level0"] += 1
-        elif self.due2_draining() and self.occupancy[1] >> self.middle_offset() & 1:
-            entry = self._pop(1, self.middle_offset())
-            self.removed_from_due1 = True
-            self.stats["pass_through"] += 1
+        elif self.occupancy[1]:
+            index = (self.occupancy[1] & -self.occupancy[1]).bit_length() - 1
+            if index < self.middle_offset():
+                raise ModelError("level-1 bin %d behind V" % index)
+            draining2 = self.due2_draining()
+            if index == self.middle_offset():
+                if not draining2:
+                    self.stats["pull_empty"] += 1
+                    return None
+                self.removed_from_due1 = True
+                self.stats["pass_through"] += 1
+            elif self._stage_near() or (target is not None and target < index):
+                self.stats["serve_level1"] += 1
+            else:
+                self.binning_time = self.virtual_time
+                self._set_virtual_time((self.coarse_index() << self.shift2) + (index << self.shift1))
+                self.stats["serve_level1"] += 1
+                self.stats["serve_step"] += 1
+            entry = self._pop(1, index)
         else:
             self.stats["pull_empty"] += 1
             return None
         self.held -= 1
         return entry.desc
+
+    # an append in this cycle that was binned against V into level 0 or 1 keeps a level-1 serve from moving V
+    def _stage_near(self):
+        if not self.pipeline or self.pipeline[0][0] > self.cycle:
+            return False
+        result = place(self.pipeline[0][2], self.virtual_time, self.gran, self.due2_draining(), self.due1_draining(),
+                       self.bins)
+        return result.level < 2
 
     # V steps
     def _step(self):
@@ -259,12 +287,23 @@ class Slice:
                 self.stats["step_level2"] += 1
                 return
 
+    # level-1 bin that the engine's level-2 move of this cycle targets, clamped against V at the start of the cycle
+    def _level2_target(self):
+        queue = self.levels[2][self.coarse_index() & self.mask]
+        if not queue:
+            return None
+        return max(queue[0].offset, self.middle_offset())
+
     # migration engine
     def _migrate(self):
         due = self.coarse_index() & self.mask
         if self.occupancy[2] >> due & 1:
             entry = self._pop(2, due)
             target = max(entry.offset, self.middle_offset())
+            if self.binning_time is not None:
+                early = max(entry.offset, (self.binning_time >> self.shift1) & self.mask)
+                if early != target:
+                    raise ModelError("level-2 move clamped against V before a level-1 serve of its cycle")
             entry.offset = 0
             self._push(1, target, entry)
             self.moved_from_due2 = True
@@ -280,14 +319,17 @@ class Slice:
     def step(self, offer=None, pull=False):
         self.moved_from_due2 = False
         self.removed_from_due1 = False
+        self.binning_time = None
         accepted = offer is not None and self.occupancy_total() < self.limit
+        staged = bool(self.pipeline) and self.pipeline[0][0] <= self.cycle
 
-        out = self._dequeue() if pull else None
+        engine = not (self.engine_stall and self.engine_stall())
+        out = self._dequeue(self._level2_target() if engine else None) if pull else None
         if out is None and not (self.step_stall and self.step_stall()):
             self._step()
 
         # a V step above comes first, so the move's target is clamped against the V that holds after it
-        if not (self.engine_stall and self.engine_stall()):
+        if engine:
             self._migrate()
 
         if accepted:
@@ -297,7 +339,7 @@ class Slice:
                 self.trace.append((self.cycle, "enq", offer))
         if self.pipeline and self.pipeline[0][0] <= self.cycle:
             _, desc, tag = self.pipeline.popleft()
-            self.append(desc, tag)
+            self.append(desc, tag, staged)
 
         if out is not None:
             self.stats["dequeue"] += 1
