@@ -1,0 +1,750 @@
+=============================
+Zaniah-WFQ Integration Notes
+=============================
+
+Zaniah-WFQ is handed to the chip as one hard block, ``wfq_top``, which the chip places four times, one for each
+group of eight egress ports. Inside it the hardened partition ``wfq_slice`` is placed eight times in a row along the
+south edge, and the top level's logic (ingress crossbar, AHB-Lite slave with its clock crossing, configuration path and
+counters) runs in a band along the north edge. What is seen at the ports is given in the Zaniah-WFQ Interface
+specification, and the scheduling rules, floorplan and clocking in the Zaniah-WFQ Specification.
+
+Both levels are signed off. The slice gave SIGNOFF PASS in run R15 (flow at commit b9c58f3), and run R22 rebuilt it
+from an empty build folder with the same layout and figures (flow at commit 5f71095, sign-off sources at commit
+2d48374). The top gave SIGNOFF PASS in run R25 after its third ECO round (flow at commit 6d8f420, sign-off sources at
+commit 08357e5), timed on the slice's Liberty views. Flat timing across the hierarchy, which sign-off does not make,
+still misses hold at FF by 4.7 ps on six paths into slice 0 (`Open items`_).
+
+Hand-off views
+==============
+
+``make handoff`` builds the views into ``build/handoff/`` from the layouts that signed off: the slice's ECO layout
+(R15, repeated by R22) and the top's third ECO round (R25). A manifest lists each file with its checksum and the
+commit that it was built from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - View
+     - Level
+     - Made from
+     - Notes
+   * - LEF abstract
+     - ``wfq_slice``
+     - ``write_abstract_lef`` on the ECO layout
+     - M1 to M6 are blocked over the whole outline. The M5 obstruction stops 0.2 um short of the north and south
+       edges, so the pins are reached on M5 from outside.
+   * - Liberty at SS, TT and FF
+     - ``wfq_slice``
+     - ``write_timing_model`` on the ECO layout with the flow's extraction, one corner loaded per session
+     - Written from an SDC that holds the clock and the SRAM derate and sets no driving cell. These are the views
+       that the top's sign-off of R25 read (`Clock pin of the slice`_).
+   * - GDS
+     - both
+     - final layout
+     - The top's GDS contains the slice's. The SRAM macro cells are empty, because the kit's macros have no
+       layout.
+   * - netlist with physical cells
+     - both
+     - final layout
+     - fill, decap and tap cells included, for LVS
+   * - netlist without physical cells
+     - both
+     - final layout
+     - for simulation and timing
+   * - SPEF at SS, TT and FF
+     - both
+     - sign-off extraction
+     - one set of RC rules serves all three corners, so the files carry the same wire parasitics
+   * - SDC, modes ``func`` and ``shift``
+     - both
+     - the level's constraints as sign-off's timer read them back, for each mode and corner
+     - port budgets against the level's mean clock arrival (`Port timing`_)
+   * - cell-list and Vt audit
+     - both
+     - final layout
+     - the instances against the approved list, and the share of each Vt
+   * - manifest
+     - both
+     - ``make handoff``
+     - checksums and commit
+
+No abstract or timing model of ``wfq_top`` is handed off. The chip reads ``wfq_top`` from its netlist and SPEF, with
+the slice's Liberty views or its netlist and SPEF below it.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 12 48
+
+   * - Corner
+     - Cells
+     - Supply
+     - Temperature
+     - Judged there
+   * - SS
+     - slow
+     - 0.63 V
+     - 100 C
+     - setup, slew, capacitance, port budgets
+   * - TT
+     - typical
+     - 0.70 V
+     - 25 C
+     - power, static IR drop, clock slew
+   * - FF
+     - fast
+     - 0.77 V
+     - 0 C
+     - hold
+
+The SRAM macros have one typical view for all corners (clock-to-output 218 ps, setup and hold 50 ps) and carry a
+10% derate against the cells' 5%. Inside the slice's Liberty views the macros get 5% and the top adds the other 5%.
+
+Timing at sign-off
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level and mode
+     - SS (setup / hold)
+     - TT (setup / hold)
+     - FF (setup / hold)
+   * - ``wfq_slice``, ``func`` (R15)
+     - +1.9 / +34.3 ps
+     - +131.6 / +21.5 ps
+     - +183.9 / +11.5 ps
+   * - ``wfq_slice``, ``shift`` (R15)
+     - +6,425 / +34.3 ps
+     - +6,557 / +21.5 ps
+     - +6,630 / +11.5 ps
+   * - ``wfq_top``, ``func`` (R25)
+     - +12.0 / +23.8 ps
+     - +142.1 / +19.7 ps
+     - +193.4 / +12.4 ps
+   * - ``wfq_top``, ``shift`` (R25)
+     - +292.8 / +23.8 ps
+     - +555.2 / +19.7 ps
+     - +698.7 / +12.4 ps
+
+The slice's TT and shift figures beside R15's record are from R22's sign-off, which repeats R15's layout and its
+recorded figures. The top's figures are on the slice's views. Flat timing of R25 reads setup +1.8 ps at SS and hold
+-4.7 ps at FF.
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 20 22
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Signal layers
+     - Supply pins
+   * - ``wfq_slice``
+     - 74.304 x 304.02
+     - 72.144 x 301.86
+     - M2 to M6
+     - M6
+   * - ``wfq_top``
+     - 694.224 x 361.26 (1.92:1)
+     - 692.064 x 359.1
+     - M2 to M7
+     - M9
+
+The core is 1.08 um inside each edge at both levels. M8 and M9 carry power only, so no layer is left for chip
+signals over the block. The slices stand unrotated (R0) at y = 2.16 um and x = 9.072 + 85.968 s um for slice s, with
+11.664 um channels between them (R25, top floorplan check).
+
+Pins of wfq_top
+---------------
+
+Pins are 0.024 x 0.2 um, on M5 on the north and south edges and on M4 on the west and east edges. Positions are in
+the top's frame and come from R25's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports, in order
+     - Place
+   * - north
+     - ``ingress<i>_valid``, ``ingress<i>_ready``, ``ingress<i>_desc[0:47]``, west to east
+     - spread over the column of slice i, x = 10.5 to 81.9 um for port 0, 85.968 um further for each port up to
+       612.3 to 683.7 um for port 7
+   * - north
+     - ``clk``, ``rst_n``
+     - middle of the edge, x = 346.62 and 347.58 um
+   * - south
+     - ``egress<i>_pull``, ``egress<i>_valid``, ``egress<i>_desc[0:47]``, west to east
+     - straight below the pins of slice i, x = 38.7 to 59.9 um for port 0 up to 640.5 to 661.7 um for port 7
+   * - west
+     - ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans[0:1]``, ``ahb_hwrite``, ``ahb_hsize[0:2]``,
+       ``ahb_hburst[0:2]``, ``ahb_hprot[0:3]``, ``ahb_haddr[0:31]``, ``ahb_hwdata[0:31]``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hrdata[0:31]``, south to north
+     - beside the band, y = 306.6 to 359.7 um
+   * - east
+     - ``scan_en``, ``test_mode``, ``scan_in[0:36]``, ``scan_out[0:36]``, south to north
+     - beside the band, y = 306.9 to 359.5 um
+
+Pins of wfq_slice
+-----------------
+
+All signal pins are on M5, on a 0.432 um pitch, so that they land on the top's M5 tracks. Positions are in the
+slice's frame (R15 layout, as abstracted for R25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 36
+
+   * - Edge
+     - Ports, west to east
+     - Place
+   * - north
+     - ``scan_in[0:3]``, ``scan_out[0:3]``, ``scan_en``, ``test_mode``, ``cfg_valid``, ``cfg_write``,
+       ``cfg_addr[0:9]``, ``cfg_wdata[0:15]``, ``cfg_done``, ``cfg_error``, ``cfg_rdata[0:15]``, ``stat_deq``,
+       ``stat_enq``, ``stat_mig``
+     - x = 9.8 to 34.9 um
+   * - north
+     - ``rst_n``, ``clk``
+     - x = 37.452 and 37.884 um
+   * - north
+     - ``ingress_valid``, ``ingress_ready``, ``ingress_desc[0:47]``
+     - x = 50.8 to 72.0 um
+   * - south
+     - ``egress_pull``, ``egress_valid``, ``egress_desc[0:47]``
+     - x = 29.7 to 50.8 um, under the descriptor banks' channel
+
+Port timing
+===========
+
+A budget is the chip's share of the period on the far side of a pin: the input delay is the latest arrival of the
+data at the pin, and the output delay is the time that the chip needs after the pin. Both count from the mean clock
+arrival at the level's own registers at that corner, not from the clock pin. Macros (the SRAMs, and the slices at the
+top) are left out of that mean. The minimum input and output delay is 0 at all ports. The SDC names the clock pin of
+the register nearest the mean as reference pin, so it resolves against the level's netlist and SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``wfq_top``
+     - ``core_clk``
+     - 619.3 ps
+     - 452.4 ps
+     - 356.3 ps
+   * - ``wfq_top``
+     - ``hclk``
+     - 190.2 ps
+     - 133.8 ps
+     - 102.0 ps
+   * - ``wfq_slice``
+     - ``core_clk``
+     - 334.2 ps
+     - 240.2 ps
+     - 186.9 ps
+
+These are the mean arrivals after the clock pin (top R25, slice R22). For the budgets to hold as written, the chip
+clocks ``wfq_top``'s ``clk`` pin ahead of the registers that face its ports by the mean arrival of ``core_clk``, as
+the top does for each slice.
+
+Budgets of wfq_top
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Ports
+     - Clock
+     - Input (``func``)
+     - Output (``func``)
+     - ``shift``
+   * - ``ingress<i>_valid``, ``ingress<i>_desc`` in, ``ingress<i>_ready`` out
+     - ``core_clk``
+     - 530 ps
+     - 530 ps
+     - 3,000 ps
+   * - ``egress<i>_pull`` in, ``egress<i>_valid``, ``egress<i>_desc`` out
+     - ``core_clk``
+     - 765 ps
+     - 765 ps
+     - 3,000 ps
+   * - ``ahb_*``
+     - ``hclk``
+     - 1,250 ps
+     - 1,250 ps
+     - 3,000 ps
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 58.8 ps
+     - 58.8 ps
+     - 3,000 ps
+   * - ``scan_in[36]``, ``scan_out[36]``, ``scan_en``, ``test_mode``
+     - ``hclk``
+     - 125 ps
+     - 125 ps
+     - 3,000 ps
+   * - ``rst_n``, ``hresetn``
+     - none
+     - 1,176 ps
+     -
+     - 1,176 ps
+
+The egress budget is larger than the ingress one because the egress buffer manager launches its read in the same
+cycle as the pull. The scan and test ports carry nothing in ``func``, so they get 5% of the period there. A reset
+pin is bounded by ``set_max_delay -ignore_clock_latency`` of 1,176 ps to its synchroniser and has no hold check. The
+egress ports have no register at the top: each connects through buffers to the port registers at the south edge of
+its slice, which leaves 411 ps between a slice's port register and its south pin.
+
+Budgets of wfq_slice
+--------------------
+
+The top already spends these, and they are given for a chip that reads the slice's netlist below the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Ports
+     - Input (``func``)
+     - Output (``func``)
+     - ``shift``
+   * - ``egress_pull`` in, ``egress_valid``, ``egress_desc`` out
+     - 825 ps
+     - 825 ps
+     - 3,000 ps
+   * - ``rst_n``, ``ingress_valid``, ``ingress_desc``, ``cfg_*`` in, ``ingress_ready``, ``cfg_done``, ``cfg_error``,
+       ``cfg_rdata``, ``stat_*`` out
+     - 588 ps
+     - 588 ps
+     - 3,000 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in`` in, ``scan_out`` out
+     - 588 ps
+     - 588 ps
+     - 3,000 ps
+
+Drivers and loads
+-----------------
+
+The SDC of both levels drives each input, the clock pins included, from a ``BUFx4_ASAP7_75t_R`` and loads each
+output with 10 fF, and the sign-off configuration states the same for each port group. Each port meets a buffer
+before any logic (sign-off, R15 and R25). The slice's Liberty views are the exception, with no driving cell on any
+pin (`Clock pin of the slice`_).
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 14 44
+
+   * - Clock
+     - Pin
+     - ``func`` period
+     - ``shift`` period
+     - Domain
+   * - ``core_clk``
+     - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - slices, crossbar, counters, core half of the AHB crossing
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - AHB slave and the fabric half of the crossing
+
+The two clocks are asynchronous. Each path between them ends on a synchroniser or leaves a register held by the
+handshake, and the block's SDC bounds those paths by 1,176 ps with the clock latencies ignored and cuts their hold
+check, so the chip needs no constraint between the two. Setup uncertainty is 35 ps and hold uncertainty 8 ps in
+both modes. OCV is 5% on cells and nets, early and late.
+
+The slice has one tree from ``clk`` built from ``BUFx12f``, ``BUFx8`` and ``BUFx4f`` in RVT, with its root buffer
+(``clkbuf_0_clk``) beside the pin. Each SRAM has a separate clock buffer beside its pins, fed from the net above
+the nearest register leaf. At the top, the ``core_clk`` tree clocks the band's registers and 275 clock gates and is
+delayed at its root, and each slice's ``clk`` pin is fed by a buffer chain of its own from the ``clk`` port's net,
+run along the strip north of the slices. The chains were sized so that no slice's registers (pin arrival plus the
+view's insertion delay) come more than 15 ps after the top's mean. In the tree stage of R18, which R23 repeats, the
+slice pins arrived at 344.1 to 359.2 ps at SS on estimated wires.
+
+Insertion delay and skew
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``wfq_slice``
+     - ``wfq_top``
+   * - mean register arrival after the clock pin, SS / TT / FF
+     - 334.2 / 240.2 / 186.9 ps
+     - ``core_clk`` 619.3 / 452.4 / 356.3 ps, ``hclk`` 190.2 / 133.8 / 102.0 ps
+   * - clock tree path in the Liberty view, min to max
+     - SS 274.0 to 335.7 ps, TT 202.7 to 247.0 ps, FF 160.2 to 195.0 ps
+     -
+   * - clock skew (sign-off figure)
+     - 40.9 ps
+     - 170.2 ps
+   * - port registers off the mean, SS / TT / FF (at most 58.8 ps, 125 ps on ``hclk``)
+     - 24.9 / 18.3 / 15.0 ps
+     - ``core_clk`` 52.4 / 41.4 / 40.3 ps, ``hclk`` 9.1 / 5.3 / 3.5 ps
+   * - port register insertion at SS
+     - ingress 323.2 to 336.8 ps, egress 321.8 to 342.4 ps
+     - ingress 566.9 to 654.2 ps, AHB 181.1 to 195.1 ps
+   * - port register insertion at FF
+     - ingress 180.5 to 190.1 ps, egress 179.8 to 193.8 ps
+     - ingress 321.3 to 396.6 ps, AHB 98.5 to 105.3 ps
+   * - clock slew at TT (at most 60 ps)
+     - 32.1 ps
+     - 55.2 ps
+
+The slice's figures are from the sign-off of R22, which repeats R15, and its views were written from that layout.
+The top's figures are from R25. The port register insertion at both levels comes from the project's port check run
+on R25 and R22's slice, which gives figures only.
+
+Clock pin of the slice
+----------------------
+
+The clock pin slew that the slice's Liberty views assume is the input transition on ``clk`` that each view is
+written with. Their clock tree paths and their setup and hold arcs are scalars for that edge, so they hold only while
+the top keeps each slice's clock pin within it. The views are written with no driving cell, because
+``write_timing_model`` would add the driver's delay to each arc and the top would then read hold as better. The views
+that R25's sign-off read were written with no input transition either, that is for an ideal edge. The slice's
+sign-off (R15) timed ``clk`` as driven from a ``BUFx4_ASAP7_75t_R``, like the other inputs.
+
+The latest run record, that of runs R24 and R25, measured the input slew at each
+slice's root buffer in flat timing of R24 at FF: about 90 ps on slices 1 to 6, 170 ps on slice 7 and 178 ps on
+slice 0, the two slices at the ends of the row. Slice 0's root buffer fires at 292 ps against 245 to 267 ps on
+slices 1 to 6, so the views of R25 read hold into slices 0 and 7 up to 15 ps better than flat timing does. A chip
+that reads the slice through its views must hold each slice clock pin within the edge that the views assume, or
+check the slice boundary flat.
+
+Resets
+======
+
+Each reset pin feeds only its two-flop synchroniser, which asserts at once and releases at the second edge of
+its clock after the pin rises. Every other flop has a synchronous reset or none. The top drives each slice's
+``rst_n`` from one register per column, so all columns leave reset at the same edge. In ``test_mode`` both
+synchronisers are bypassed and the reset pins reach their flops directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 18 58
+
+   * - Pin
+     - Clock
+     - Minimum length
+     - Effect when asserted alone
+   * - ``rst_n``
+     - ``core_clk``
+     - 2 ``clk`` cycles, both clocks running
+     - Empties the crossbar and the slices (held descriptors are dropped), clears the counters and snapshots and
+       starts each slice's initialisation. The AHB slave keeps running and ends core register accesses with ERROR
+       until STATUS bit 0 is 1.
+   * - ``hresetn``
+     - ``hclk``
+     - 16 ``hclk`` cycles
+     - Resets the AHB slave and the fabric half of the crossing. Traffic, weights, GRAN and the counters are
+       unchanged.
+
+No order between the releases of the two resets is required. After ``rst_n`` rises each slice initialises its
+memories for 128 cycles, and the ingress ports open within 136 ``clk`` cycles. STATUS bit 0 follows within 3
+``hclk`` cycles. After ``hresetn`` rises, address phases at the first and second ``hclk`` edges are ignored, so the
+manager keeps ``ahb_htrans`` IDLE there, and the first transfer is taken at the third edge. An egress answer in the
+first two cycles after ``rst_n`` falls may still carry a descriptor, which then counts as delivered. The derivation
+of both minimum lengths is in Clocks and resets of the Zaniah-WFQ Specification, and what each reset shows at the
+ports is in Resets of the Zaniah-WFQ Interface specification. The testbench applies both resets at these minimum
+lengths, alone and together, in mid-traffic and in each cycle of a crossing transfer (runs ``resets`` and
+``both_resets``, passing in R25's sign-off).
+
+Scan
+====
+
+Every flop is a scan flop (``SDFHx1``) except the four flops of the top's two reset synchronisers. The flow stitches
+the chains by location after global placement. No chain mixes clocks, and no chain starts or ends on the first stage
+of a synchroniser or on a register held by the AHB handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 14 40
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Notes
+   * - ``func``
+     - 0
+     - 0
+     - 1.176 ns, 2.5 ns
+     - reset synchronisers and clock gates in normal use
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns, both
+     - synchronisers bypassed, clock gates open
+
+``test_mode`` is static during test. The slice does not read its ``test_mode`` pin, because it has no reset
+synchroniser and its clock gates open on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 22 16
+
+   * - Top chains
+     - Path
+     - Clock
+     - Flops
+     - Run
+   * - 0 to 31
+     - ``scan_in[4s+c]`` through chain c of slice s to ``scan_out[4s+c]``
+     - ``core_clk``
+     - 1,621 for c = 0, 1, 2 and 1,618 for c = 3
+     - R15, R22
+   * - 32 to 35
+     - the band's ``core_clk`` flops
+     - ``core_clk``
+     - 3,316, 3,316, 3,316, 3,314
+     - R25
+   * - 36
+     - the AHB slave's flops
+     - ``hclk``
+     - 74
+     - R25
+
+The scan shift simulation found the four slice chains intact (R15, R22) and the 37 top chains intact with 13,336
+scan flops at the top level, none inverted (R25).
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 64
+
+   * - Level
+     - Nets
+     - Layer
+     - Supply pins
+   * - ``wfq_slice``
+     - VDD, VSS
+     - M6
+     - 56 horizontal straps of each net, 0.288 um wide on a 5.4 um pitch, across the core (x = 1.08 to 73.224 um)
+   * - ``wfq_top``
+     - VDD, VSS
+     - M9
+     - vertical straps 1.6 um wide over the whole core height, one of each net every 10 um, VSS at
+       x = 5.28 + 10k um and VDD at x = 10.28 + 10k um
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Level
+     - Layers
+     - Straps
+   * - ``wfq_slice``
+     - M1, M2
+     - rails along the rows, 0.018 um
+   * - ``wfq_slice``
+     - M5, M6
+     - 0.12 um and 0.288 um on a 5.4 um pitch, with M5 straps on a 2.7 um pitch over each SRAM to meet its M4
+       supply bars
+   * - ``wfq_top``
+     - M1, M2, M5, M6
+     - rails, and M5 and M6 straps on a 10.8 um pitch in the band and the channels
+   * - ``wfq_top``
+     - M7
+     - 0.544 um on a 10.8 um pitch, crossing the slices and meeting their M6 pins
+   * - ``wfq_top``
+     - M8, M9
+     - 1.6 um, one strap of each net every 10 um
+
+The chip feeds each rail from bumps on a 40 um pitch. In the top's frame the VDD bump sites are at
+x = 20.28 + 40i um, y = 20 + 40j um (17 x 9 sites) and the VSS sites at x = 45.28 + 40i um, y = 40 + 40j um
+(16 x 8 sites). The IR-drop analysis models each bump as three ideal points 6 um apart on its M9 strap, under a
+16 um pad.
+
+The static IR-drop limit of 3% a rail is shared out between the levels because their drops add: 0.75% in a slice
+and 2.25% at the top, 5.25 mV and 15.75 mV at the 0.7 V of the typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 20 24
+
+   * - Rail
+     - ``wfq_slice`` (R15)
+     - ``wfq_top`` (R25)
+     - Sum (R25)
+     - Worst place at the top
+   * - VDD
+     - 0.676% (4.73 mV)
+     - 2.174% (15.2 mV)
+     - 2.850%
+     - over slice 0
+   * - VSS
+     - 0.692% (4.85 mV)
+     - 1.989% (13.9 mV)
+     - 2.681%
+     - over slice 7
+
+The slice draws 82.2 mW at TT on the workload run's activity (R15), and the block 664.7 mW, with each slice counted at
+that figure (R25). The SRAM powers in both are estimates (`Estimates and checks not made`_).
+
+The block leaves the bumps, the package and any distribution of the chip's between the bumps and the supply to the
+chip. The analysis holds the bump points ideal, so none of that drop is in the figures above, and the block's sum
+leaves 0.15% (1.05 mV) of the 3% on VDD.
+
+Configuration
+=============
+
+Two kinds of register set how a slice schedules: GRAN, which sets the fine-bin width 2^G, and the inverse weight of
+each of the 512 flows. Both are reached over AHB-Lite (GRAN[s] at 0x0100 + 16 s, WEIGHT[s][f] at 0x8000 + 0x800 s +
+4 f) and carried to the slice over ``cfg_*``. See Configuration port in the specification and AHB register map in the
+interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Register
+     - Values
+     - Reset
+     - When it may be written
+   * - GRAN[s]
+     - G = 16 to 18
+     - 16
+     - Only while slice s holds no descriptor, its pipeline included. Otherwise the write is refused with ERROR and
+       changes nothing. Ingress traffic to the slice is stopped and the slice drained (OCC[s] = 0) before the write.
+       Values below 16 are stored as 16 and above 18 as 18.
+   * - WEIGHT[s][f]
+     - 0 to 65,535
+     - 1
+     - At any time. Every descriptor taken at an ingress pin after the write's data phase ends uses the new weight.
+       A weight of 0 gives a zero increment.
+
+A core register access ends within 24 ``hclk`` cycles of its address phase, and a weight write takes at most 20
+``clk`` cycles at the slice. A weight write that waits 16 cycles for its flow-state bank takes the port and holds the
+slice's enqueue for one cycle, which can lower ``ingress_ready``.
+
+The increment of a descriptor is its length times its flow's inverse weight, at most 1,073,659,905 tag units. G = 16
+is the smallest width at which one such increment fits in the level-2 window, and G = 18 keeps one value of margin
+below the width at which a stale tag could change sign (Range of G in the specification). A larger G widens all
+bins, and with them the bounds on service order. The bounds below are in tag units, and divided by a flow's inverse
+weight they give bytes of that flow (Approximations and their bounds in the specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Quantity
+     - G = 16
+     - G = 17
+     - G = 18
+   * - fine bin, bound on FIFO service within it
+     - 65,536
+     - 131,072
+     - 262,144
+   * - level-1 bin, bound on moves from level 2 and from level 1 behind V
+     - 2,097,152
+     - 4,194,304
+     - 8,388,608
+   * - level-2 bin, bound on moves from level 2 behind V
+     - 67,108,864
+     - 134,217,728
+     - 268,435,456
+   * - level-2 window W, beyond which a tag is held at its end
+     - 2,080,374,784
+     - 4,160,749,568
+     - 8,321,499,136
+   * - largest error of a tag raised to V
+     - 2,147,483,648
+     - 4,294,967,296
+     - 8,589,934,592
+
+Estimates and checks not made
+=============================
+
+* The SRAM macros have a typical timing view only, with a 10% derate. The slack of each path to or from a macro
+  (the back-to-back dequeue loop, the flow-state read, the bin-table read) and the hold repair at the SRAM inputs
+  are estimates, and so are the macro powers and the power and IR-drop figures that include them.
+* The drc deck ran on a sample of windows: 50 of the slice's 248 (R15) and 518 of the top's 2,590 (R25). It left
+  unjudged the markers of rules that stock blocks also break: 17,746 markers in 15 rules on the slice and 172,048 in
+  18 rules on the top.
+* The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAMs
+  are taken as their LEF pins, and at the top the slices were traced to their pins only.
+* Antenna rules were not judged at either level (reported as not applicable).
+* Equivalence was compared with ``scan_en`` low only, and the ``scan_out`` ports were not compared. At the slice, 32
+  of 20,938 compare points between RTL and netlist rest on 20,000 random cycles instead of a proof.
+* Only ``func`` and ``shift`` are timed modes. Capture (``scan_en`` low with ``test_mode`` high) is not a sign-off
+  mode.
+* The clock-crossing check is structural. Pulse widths and the stability of held data are covered by the testbench,
+  and the ``shift`` mode was not searched for crossings.
+* Power comes from a zero-delay simulation of the workload run, so glitch power is left out.
+* The slow and fast corners share one set of RC rules, so the SPEF files carry the same wire parasitics (the
+  slice's SS and FF extractions of R22 are identical).
+* The top was closed on the slice's Liberty views, which hold scalar arcs for an ideal clock edge. Flat timing is the
+  project's check and does not pass (below).
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Item
+     - Figure
+     - Run
+   * - flat timing across the hierarchy (``top_flat_timing``)
+     - Hold -4.7 ps at FF on 6 paths from ``g_slice[0].u_config.cfg_wdata`` to slice 0's configuration data
+       registers (-4.7 to -2.3 ps), which the views read at 12 ps or better. The cause is the slow edge at the
+       root buffers of slices 0 and 7 (`Clock pin of the slice`_). Setup reads +1.8 ps at SS.
+     - R25
+   * - port reference in flat timing
+     - Flat timing takes the ports' reference from the mean over every register of the flat netlist. With the mean
+       over the top's own registers, as sign-off reads it, ``egress0_pull`` to slice 0's pull register reads
+       -7.2 ps at FF.
+     - R25
+   * - setup margin of the slice
+     - +1.9 ps at SS, from ``u_time`` to a level-0 count register
+     - R15
+   * - few-flow rate (``few_flow_rate``)
+     - The reference model serves 500 to 660 per mille to one or two backlogged flows whose increment is one or two
+       level-1 bins, against 750. The RTL was not measured on this traffic.
+     - model test
+   * - few-flow goals of the top
+     - The top's locked limits now hold goals of 750 per mille each way for that traffic (commit 932f580). R25's
+       sign-off ran before they were added, and the testbench prints no such figure.
+     - after R25
+   * - size (``slice_size``, ``top_size``)
+     - 55,493 synthesised cells a slice against 24,000 planned, and 32,088 at the top against 14,000, within the
+       locked limits of 72,000 and 42,000
+     - R12, R04
+   * - slice mutant survivors
+     - 10, 30, 97 and 101. Survivors 10 and 97 are proved equivalent from reset. Survivor 30 shows only when a
+       migration read meets two queued writes of one node, a state neither reached nor ruled out, and 101 changes
+       only a cycle count that the specification leaves open.
+     - 9fd781b
+   * - top mutant survivors
+     - 15, 91 and 93, none visible at the ports. For 91 and 93 no reader takes the changed value, given the
+       configuration port as its RTL reads. The proofs of the whole enqueue stage were left undecided.
+     - 5f2ab2c, R25
+   * - ECO rounds
+     - Each top ECO round routes every signal net again (75 to 90 minutes), because a route of the changed nets
+       alone stopped on DRT-1231 in R21.
+     - R21 to R25
