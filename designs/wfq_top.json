@@ -67,6 +67,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=few_flow",
       "+test=stream",
       "+test=draining",
       "+test=fill",

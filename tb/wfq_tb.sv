@@ -4,7 +4,7 @@ module wfq_tb;
 
   localparam int SLICES = 8;
   localparam int FLOWS = 512;
-  localparam int MAX_DESC = 1 << 18;
+  localparam int MAX_DESC = 1 << 20;
   localparam int ANSWER_LATENCY = 4;
   localparam int BINS = 32;
   localparam int BIN_BITS = 5;
@@ -238,6 +238,8 @@ module wfq_tb;
   int port_k_count [SLICES];
   int port_len_lo [SLICES];
   int port_len_hi [SLICES];
+  bit port_in_turn [SLICES];
+  int port_turn [SLICES];
   int backlog_cap = 0;
 
   // only where each slice has a single input, so that every flow still has one source
@@ -349,6 +351,8 @@ module wfq_tb;
       port_k_count[s] = 64;
       port_len_lo[s] = 64;
       port_len_hi[s] = 1518;
+      port_in_turn[s] = 1'b0;
+      port_turn[s] = 0;
       port_busy[s] = 1'b0;
       will_transfer[s] = 1'b0;
       pull_history[s] = '0;
@@ -380,7 +384,10 @@ module wfq_tb;
     end
     if (slice_budget[s] == 0)
       return 1'b0;
-    k = port_k_lo[i] + $urandom_range(port_k_count[i] - 1);
+    if (port_in_turn[i])
+      k = port_k_lo[i] + port_turn[i] % port_k_count[i];
+    else
+      k = port_k_lo[i] + $urandom_range(port_k_count[i] - 1);
     f = port_all_flows ? $urandom_range(FLOWS - 1) : port_flow(i, s, k);
     if (f >= FLOWS)
       return 1'b0;
@@ -413,6 +420,7 @@ module wfq_tb;
       flow_budget[sf]--;
     if (slice_budget[s] > 0)
       slice_budget[s]--;
+    port_turn[i]++;
     return 1'b1;
   endfunction
 
@@ -1063,6 +1071,131 @@ module wfq_tb;
       fail($sformatf("migrating rates %0d and %0d per mille, below 750", migrating_enq, migrating_deq));
     if (latency_max > 5)
       fail($sformatf("pull latency %0d cycles, above 5", latency_max));
+  endtask
+
+  function automatic int lowest_held();
+    int lowest;
+    lowest = held[0];
+    for (int s = 1; s < SLICES; s++)
+      if (held[s] < lowest)
+        lowest = held[s];
+    return lowest;
+  endfunction
+
+  // few backlogged flows a slice: 64-byte frames whose increments are one or two level-1 bins at GRAN 16
+  task automatic run_few_flow();
+    int gran [9];
+    int flows [9];
+    int inverse [9];
+    bit counted [9];
+    int shift;
+    int oldest;
+    int enq_lowest;
+    int deq_lowest;
+
+    // 64 x 32,768 is one level-1 bin at GRAN 16. Two bins would need 65,536, one more than the weight field holds,
+    // so 65,535 stands for them and falls 64 tag units short. Four flows and GRAN 18 are measured but not counted.
+    // Each case starts with V behind the last one's descriptors, and a case that moves V more slowly than the one
+    // before takes longer to clear them, so the cases run in order of V's advance per descriptor.
+    gran = '{16, 16, 16, 16, 16, 18, 18, 18, 18};
+    flows = '{4, 2, 1, 2, 1, 2, 1, 2, 1};
+    inverse = '{65535, 32768, 32768, 65535, 65535, 32768, 32768, 65535, 65535};
+    counted = '{0, 1, 1, 1, 1, 0, 0, 0, 0};
+    shift = 5;
+    oldest = 0;
+    enq_lowest = 1000000;
+    deq_lowest = 1000000;
+    foreach (gran[c]) begin
+      int mark;
+      int start;
+      int warm;
+      int enq;
+      int deq;
+      int probe_deq [SLICES];
+      string label;
+      label = $sformatf("GRAN %0d, flows %0d, inverse weight %0d", gran[c], flows[c], inverse[c]);
+
+      if (gran[c] != gran_model[0]) begin
+        drain_all(12000);
+        for (int s = 0; s < SLICES; s++) begin
+          ahb_write(gran_address(s), 32'(gran[c]), 1'b0, $sformatf("GRAN[%0d]", s));
+          gran_model[s] = gran[c];
+          ahb_expect(gran_address(s), 32'(gran[c]), 32'hFFFF_FFFF, $sformatf("GRAN[%0d]", s));
+        end
+      end
+
+      // fresh flows for every case, offered in turn
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 4 * c; k < 4 * c + flows[c]; k++)
+          set_weight(s, port_flow((s + SLICES - shift) % SLICES, s, k), 16'(inverse[c]));
+      for (int i = 0; i < SLICES; i++) begin
+        port_fixed(i, (i + shift) % SLICES, 4 * c, flows[c], 64, 64, 1000);
+        port_in_turn[i] = 1'b1;
+      end
+      gen_enable = 1'b1;
+
+      if (outstanding_total == 0) begin
+        pulls(0);
+        start = cycle;
+        while (lowest_held() < STORE_LIMIT - 64 && cycle - start < 3000)
+          @(negedge clk);
+      end
+      pulls(1000);
+
+      // warm-up lasts until every descriptor taken before the pulls or the switch has left
+      mark = next_handle;
+      start = cycle;
+      while (oldest < mark && cycle - start < 30000) begin
+        while (oldest < mark && sent_state[oldest] != STATE_ACCEPTED && sent_state[oldest] != STATE_OFFERED)
+          oldest++;
+        if (oldest < mark)
+          @(negedge clk);
+      end
+      if (oldest < mark)
+        fail($sformatf("%s: descriptors taken before the case still held after %0d cycles", label, cycle - start));
+      wait_cycles(300);
+      warm = cycle - start;
+
+      if (lowest_held() < STORE_LIMIT - 64)
+        fail($sformatf("%s: store not backlogged at the start of the window, held per slice%s", label,
+                       list_counts(held)));
+      measure(2000);
+      if (lowest_held() < STORE_LIMIT - 64)
+        fail($sformatf("%s: store not backlogged at the end of the window, held per slice%s", label,
+                       list_counts(held)));
+      enq = lowest_permille(window_enq, 2000);
+      deq = lowest_permille(window_deq, 2000);
+      note($sformatf("%s: warm-up %0d cycles, window of 2000 cycles, enqueued per slice%s, dequeued per slice%s",
+                     label, warm, list_counts(window_enq), list_counts(window_deq)));
+      note($sformatf("%s: %0d per mille enqueued, %0d dequeued", label, enq, deq));
+      if (counted[c]) begin
+        if (enq < enq_lowest)
+          enq_lowest = enq;
+        if (deq < deq_lowest)
+          deq_lowest = deq;
+      end
+
+      // spaced pulls against the full store, each answered exactly four cycles later
+      pulls(0);
+      wait_cycles(ANSWER_LATENCY + 1);
+      for (int s = 0; s < SLICES; s++)
+        probe_deq[s] = bench_deq[s];
+      for (int e = 0; e < SLICES; e++)
+        pull_period[e] = 8;
+      wait_cycles(16 * 8);
+      for (int e = 0; e < SLICES; e++)
+        pull_period[e] = 0;
+      wait_cycles(ANSWER_LATENCY + 1);
+      for (int s = 0; s < SLICES; s++)
+        if (bench_deq[s] == probe_deq[s])
+          fail($sformatf("%s: slice %0d answered none of 16 spaced pulls with a descriptor", label, s));
+    end
+
+    drain_all(12000);
+    for (int i = 0; i < SLICES; i++)
+      port_in_turn[i] = 1'b0;
+    $display("FIGURE few_flow_enq_permille %0d", enq_lowest);
+    $display("FIGURE few_flow_deq_permille %0d", deq_lowest);
   endtask
 
   // one input to one slice, every input to one slice, and one slice blocked
@@ -2194,6 +2327,7 @@ module wfq_tb;
     power_up(test_name == "both_resets");
     case (test_name)
       "workload": run_workload();
+      "few_flow": run_few_flow();
       "stream": run_stream();
       "draining": run_draining();
       "fill": run_fill();
