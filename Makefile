@@ -203,7 +203,7 @@ directed-fault:
 
 # Every level from its sources to GDS, then sign-off and the project's own checks. Each level is a call of its own,
 # so that the top reads the views of the slice's ECO layout that the call before it finished. Sign-off reads the
-# slice's ECO layout and the top's third ECO round. Every step runs, and a failure shows at the end.
+# ECO layout of each level. Every step runs, and a failure shows at the end.
 .PHONY: signoff handoff
 signoff:
 	@status=0; \
@@ -211,8 +211,6 @@ signoff:
 	$(MAKE) --no-print-directory eco-slice || status=1; \
 	$(MAKE) --no-print-directory final-top || status=1; \
 	$(MAKE) --no-print-directory eco-top || status=1; \
-	$(MAKE) --no-print-directory eco2-top || status=1; \
-	$(MAKE) --no-print-directory eco3-top || status=1; \
 	signoff run signoff/wfq_slice.toml --out build/signoff/wfq_slice -j 4 --record || status=1; \
 	signoff run signoff/wfq_top.toml --out build/signoff/wfq_top -j 4 --record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

@@ -1,7 +1,7 @@
 PYTHON ?= python3
 CHECKS := build/checks
 # the last ECO round's flow variant that has finished a layout, else the base flow
-final_results = $(firstword $(foreach variant,eco3 eco2 eco,$(if $(wildcard $(1)/$(variant)/6_final.odb),$(1)/$(variant))) $(1)/base)
+final_results = $(firstword $(foreach variant,eco,$(if $(wildcard $(1)/$(variant)/6_final.odb),$(1)/$(variant))) $(1)/base)
 CHECKS_SLICE_RESULTS ?= $(call final_results,build/flow/wfq_slice/results/asap7/wfq_slice)
 CHECKS_TOP_RESULTS ?= $(call final_results,build/flow/wfq_top/results/asap7/wfq_top)
 # reports of the ir check at each level, as written by signoff run (--only ir or a whole run)

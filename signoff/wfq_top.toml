@@ -3,7 +3,7 @@ design = "designs/wfq_top.json"
 patience = 4
 
 [vars]
-top = "build/flow/wfq_top/results/asap7/wfq_top/eco3"
+top = "build/flow/wfq_top/results/asap7/wfq_top/eco"
 slice = "build/flow/wfq_slice/results/asap7/wfq_slice/eco"
 views = "build/flow/wfq_top/slice"
 

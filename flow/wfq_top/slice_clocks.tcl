@@ -2,10 +2,11 @@
 # tree and clocks it early by the slices' insertion delay, and then delays the register tree to match: in run
 # R16 that gave the top 800 ps of latency, almost none of it shared between the gated and the free registers.
 # The slices' clock pins therefore leave the clock net before the tree is built, and each slice then gets a
-# buffer chain of its own from the clock port's net, its buffers at most 60 um apart north of the slices. The top's
-# own tree is then delayed at its root until no slice's registers (the pin's arrival plus the view's insertion
-# delay) come more than 15 ps after the mean arrival at the top's registers, and each slice that comes earlier
-# gets delay buffers beside its pin. A tap inside the tree would move with the tree's delay (run R17's probe).
+# buffer chain of its own from the clock port's net, its buffers at most 60 um apart north of the slices and the
+# last one beside the pin. The top's own tree is then delayed at its root until no slice's registers (the pin's
+# arrival plus the view's insertion delay) come more than 15 ps after the mean arrival at the top's registers, and
+# each slice that comes earlier gets delay buffers beside its pin. The views are written with a given edge at the
+# clock pin (TOP_SLICE_CLOCK_EDGE), and every pin is held within it. A tap inside the tree would move with the tree's delay (run R17's probe).
 # Procedures only; cts_wire.tcl and cts_repair.tcl call them. Sourced inside a procedure, so state is global.
 
 proc slice_clocks_detach {} {
@@ -137,11 +138,13 @@ proc slice_clocks_build {name tap iterm} {
   set vertical [expr {abs($tap_y - $strip_y)}]
   set horizontal [expr {abs($tap_x - $pin_x)}]
   set total [expr {double($vertical + $horizontal) / $dbu}]
-  set stages [expr {max(1, int(ceil($total / 60.0)))}]
-  # stage k stands at a fraction k/stages along the path, the first beside the tap
+  # The first stage stands beside the tap and the last beside the pin, so that the pin sees a sharp edge. In run R25
+  # the last stage of slices 0 and 7 stood 62 um from the pin, and their clock roots saw 175 ps of input slew in flat
+  # timing against 90 ps on the other slices.
+  set stages [expr {max(2, int(ceil($total / 60.0)) + 1)}]
   set locations {}
   for {set k 0} {$k < $stages} {incr k} {
-    set along [expr {$k * ($vertical + $horizontal) / double($stages)}]
+    set along [expr {$k * ($vertical + $horizontal) / double($stages - 1)}]
     if {$along <= $vertical} {
       set x $tap_x
       set y [expr {$tap_y + ($strip_y > $tap_y ? 1 : -1) * $along}]
@@ -287,5 +290,33 @@ proc slice_clocks_attach {} {
     set arrival [slice_clocks_pin_arrival $inst_name/clk]
     puts [format "slice clocks: %s from %s through %d buffers and %d delay buffers, pin %.1f ps, registers %.1f ps against the top's mean %.1f ps" \
       $inst_name [[lindex $tap 0] getName] [llength $insts] $added $arrival [expr {$arrival + $insertion}] $target]
+  }
+}
+
+# The edge at each slice's clock pin, against the edge that the views were written with, at both corners
+proc slice_clocks_check_edges {} {
+  global slice_clock_pins
+  set limits [dict create slow [dict get $::env(TOP_SLICE_CLOCK_EDGE) SS] fast [dict get $::env(TOP_SLICE_CLOCK_EDGE) FF]]
+  set over {}
+  foreach entry $slice_clock_pins {
+    set pin [get_pins [lindex $entry 0]/clk]
+    set line ""
+    dict for {corner limit} $limits {
+      sta::redirect_string_begin
+      report_slews -corner $corner $pin
+      set text [sta::redirect_string_end]
+      if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+        error "slice clocks: no slew at [get_full_name $pin] ($corner)"
+      }
+      set slew [expr {max($rise, $fall)}]
+      append line [format " %s %.1f ps (at most %s)" $corner $slew $limit]
+      if {$slew > $limit} {
+        lappend over [get_full_name $pin]
+      }
+    }
+    puts "slice clocks: [get_full_name $pin] edge$line"
+  }
+  if {[llength $over]} {
+    error "slice clocks: edge over the views' own at [join $over {, }]"
   }
 }

@@ -18,6 +18,11 @@ read_db $::env(SLICE_ODB)
 read_sdc $::env(SLICE_VIEWS_SDC)
 set_clock_latency -source 0 [all_clocks]
 
+# The top drives each slice's clock pin from a buffer beside it and holds the
+# pin's slew within this edge, so the views' insertion delay and setup and hold
+# times are written with it rather than with an ideal edge.
+set_input_transition [dict get $::env(SLICE_CLOCK_EDGE) $corner] [get_ports clk]
+
 # A database from before the clock tree keeps an ideal clock, because its bare
 # clock net would put tens of nanoseconds into every arc.
 if {$::env(SLICE_CLOCK_TREE)} {

@@ -2,8 +2,6 @@ TOP_CONFIG := $(abspath flow/wfq_top/config.mk)
 TOP_BUILD := $(abspath build/flow/wfq_top)
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/base
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/eco
-TOP_ECO2_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/eco2
-TOP_ECO3_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/eco3
 TOP_BACKEND := $(abspath flow/wfq_top/backend.mk)
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_CORES ?= $(NUM_CORES)
@@ -32,6 +30,10 @@ TOP_SLICE_MACRO_LIBS := $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
   $(TOP_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 top_slice_cell_libs = $(foreach vt,$(TOP_SLICE_VT),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
 
+# Edge at each slice's clock pin by corner, in ps. The views are written with it, and the top's clock stage
+# holds every slice clock pin within it.
+TOP_SLICE_CLOCK_EDGE := SS 40 TT 30 FF 25
+
 TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/wfq_slice.lef
 TOP_SLICE_LIB_SS := $(TOP_SLICE_VIEWS)/wfq_slice_SS.lib
 TOP_SLICE_LIB_TT := $(TOP_SLICE_VIEWS)/wfq_slice_TT.lib
@@ -53,12 +55,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile -C $(FLOW_H
   TOP_SLICE_LEF=$(TOP_SLICE_LEF) \
   TOP_SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) \
   TOP_SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) \
+  TOP_SLICE_CLOCK_EDGE="$(TOP_SLICE_CLOCK_EDGE)" \
   ADDITIONAL_GDS="$(TOP_SLICE_GDS)" \
   GDS_ALLOW_EMPTY="$(TOP_GDS_EMPTY)"
 
 # input hashes, one a stage
 $(TOP_BUILD)/views.hash: FORCE
-	$(call hash_inputs,$(TOP_SLICE_ODB) $(TOP_SLICE_SPEF) flow/wfq_top/slice_views.tcl flow/wfq_top/slice_views.sdc,$(TOP_SLICE_VT) $(TOP_SLICE_CLOCK_TREE))
+	$(call hash_inputs,$(TOP_SLICE_ODB) $(TOP_SLICE_SPEF) flow/wfq_top/slice_views.tcl flow/wfq_top/slice_views.sdc,$(TOP_SLICE_VT) $(TOP_SLICE_CLOCK_TREE) $(TOP_SLICE_CLOCK_EDGE))
 
 $(TOP_BUILD)/synth.hash: FORCE $(TOP_SLICE_LIB_SS)
 	$(call hash_inputs,$(TOP_RTL) $(TOP_CONFIG) flow/wfq_top/wfq_top.sdc scripts/cell_list.py $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LEF),$(FLOW_HOME))
@@ -70,10 +73,10 @@ $(TOP_BUILD)/place.hash: FORCE
 	$(call hash_inputs,$(TOP_CONFIG) flow/wfq_top/scan_stitch.tcl,place)
 
 $(TOP_BUILD)/cts.hash: FORCE
-	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/wfq_top.sdc flow/wfq_top/cts_wire.tcl flow/wfq_top/cts_repair.tcl flow/wfq_top/clock_groups.tcl flow/wfq_top/slice_clocks.tcl,cts)
+	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/wfq_top.sdc flow/wfq_top/cts_wire.tcl flow/wfq_top/cts_repair.tcl flow/wfq_top/clock_groups.tcl flow/wfq_top/slice_clocks.tcl flow/common/eco_steps.tcl,cts $(TOP_SLICE_CLOCK_EDGE))
 
 $(TOP_BUILD)/grt.hash: FORCE
-	$(call hash_inputs,$(TOP_BACKEND),grt)
+	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/grt_repair.tcl,grt)
 
 $(TOP_BUILD)/route.hash: FORCE
 	$(call hash_inputs,$(TOP_BACKEND),route)
@@ -82,13 +85,7 @@ $(TOP_BUILD)/final.hash: FORCE
 	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/final_layers.tcl $(TOP_SLICE_GDS),final)
 
 $(TOP_BUILD)/eco.hash: FORCE
-	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/eco.tcl flow/wfq_top/final_layers.tcl $(TOP_SLICE_GDS),eco)
-
-$(TOP_BUILD)/eco2.hash: FORCE
-	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/eco_fix.tcl flow/wfq_top/final_layers.tcl $(TOP_SLICE_GDS),eco2)
-
-$(TOP_BUILD)/eco3.hash: FORCE
-	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/eco_mend.tcl flow/wfq_top/final_layers.tcl $(TOP_SLICE_GDS),eco3)
+	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/eco.tcl flow/common/eco_steps.tcl flow/wfq_top/final_layers.tcl $(TOP_SLICE_GDS),eco)
 
 # stages
 $(TOP_SLICE_VIEW_FILES) &: $(TOP_BUILD)/views.hash
@@ -96,7 +93,7 @@ $(TOP_SLICE_VIEW_FILES) &: $(TOP_BUILD)/views.hash
 	mkdir -p $(TOP_SLICE_VIEWS)
 	for corner in SS TT FF; do \
 	  SLICE_CORNER=$$corner SLICE_VIEWS_DIR=$(TOP_SLICE_VIEWS) SLICE_ODB=$(TOP_SLICE_ODB) \
-	  SLICE_SPEF="$(TOP_SLICE_SPEF)" SLICE_CLOCK_TREE=$(TOP_SLICE_CLOCK_TREE) SLICE_VIEWS_SDC=$(abspath flow/wfq_top/slice_views.sdc) \
+	  SLICE_SPEF="$(TOP_SLICE_SPEF)" SLICE_CLOCK_TREE=$(TOP_SLICE_CLOCK_TREE) SLICE_CLOCK_EDGE="$(TOP_SLICE_CLOCK_EDGE)" SLICE_VIEWS_SDC=$(abspath flow/wfq_top/slice_views.sdc) \
 	  SLICE_LEFS="$(TOP_SLICE_LEFS)" SLICE_LIBS="$(call top_slice_cell_libs,$${corner}) $(TOP_SLICE_MACRO_LIBS)" \
 	  openroad -exit -no_init -threads $(TOP_CORES) flow/wfq_top/slice_views.tcl \
 	    > $(TOP_SLICE_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
@@ -143,24 +140,7 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(TOP_BUILD)/eco.hash
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	touch $@
 
-# A second round on the first ECO's extracted layout, with the misses that its sign-off found.
-$(TOP_BUILD)/eco2.done: $(TOP_BUILD)/eco.done $(TOP_BUILD)/eco2.hash
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco2 TOP_ECO_SOURCE=$(TOP_ECO_RESULTS) \
-	  RUN_SCRIPT=$(abspath flow/wfq_top/eco_fix.tcl) RUN_LOG_NAME_STEM=6_0_eco run
-	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
-	cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_final.sdc
-	touch $@
-
-# A third round on the second's extracted layout: a delay buffer on each hold endpoint that repair_timing left
-# under the margin.
-$(TOP_BUILD)/eco3.done: $(TOP_BUILD)/eco2.done $(TOP_BUILD)/eco3.hash
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco3 TOP_ECO_SOURCE=$(TOP_ECO2_RESULTS) \
-	  RUN_SCRIPT=$(abspath flow/wfq_top/eco_mend.tcl) RUN_LOG_NAME_STEM=6_0_eco run
-	$(TOP_ORFS) FLOW_VARIANT=eco3 do-6_report do-gds
-	cp $(TOP_ECO3_RESULTS)/6_1_fill.sdc $(TOP_ECO3_RESULTS)/6_final.sdc
-	touch $@
-
-.PHONY: slice-views-top synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top eco2-top eco3-top early-top
+.PHONY: slice-views-top synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top early-top
 slice-views-top: $(TOP_SLICE_VIEW_FILES)
 synth-top: $(TOP_BUILD)/synth.done
 floorplan-top: $(TOP_BUILD)/floorplan.done
@@ -170,8 +150,6 @@ grt-top: $(TOP_BUILD)/grt.done
 route-top: $(TOP_BUILD)/route.done
 final-top: $(TOP_BUILD)/final.done
 eco-top: $(TOP_BUILD)/eco.done
-eco2-top: $(TOP_BUILD)/eco2.done
-eco3-top: $(TOP_BUILD)/eco3.done
 
 # the placed database when there is one, else the netlist
 early-top:
@@ -181,9 +159,9 @@ early-top:
 	  signoff run signoff/wfq_top.toml --early $(TOP_RESULTS)/1_2_yosys.v; \
 	fi
 
-# layout picture of the top's newest placed or routed database
+# layout picture of the top's newest placed or routed database, the ECO's once it is finished
 TOP_PICTURE := $(TOP_BUILD)/wfq_top.png
-TOP_PICTURE_ODB = $(lastword $(wildcard $(addprefix $(TOP_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb)))
+TOP_PICTURE_ODB = $(lastword $(wildcard $(addprefix $(TOP_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb) $(TOP_ECO_RESULTS)/6_final.odb))
 
 .PHONY: picture-top
 picture-top:

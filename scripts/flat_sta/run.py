@@ -18,10 +18,9 @@ PLACED = ["5_route.odb", "4_cts.odb", "3_place.odb", "3_3_place_gp.odb"]
 
 
 def final_results(results):
-    """The last ECO round's flow variant that has finished a layout, else the base flow."""
-    for variant in ("eco3", "eco2", "eco"):
-        if (results / variant / "6_final.odb").exists():
-            return results / variant
+    """The ECO's flow variant once it has finished a layout, else the base flow."""
+    if (results / "eco" / "6_final.odb").exists():
+        return results / "eco"
     return results / "base"
 
 
@@ -108,8 +107,19 @@ def main():
     parser.add_argument("--slice-odb", help="placed slice database for the estimate")
     parser.add_argument("--top-odb", help="placed top database for the estimate")
     parser.add_argument("--extra-sdc", help="constraints read after the top's own")
+    parser.add_argument("--slice-results", type=Path, help="folder of the slice's flow variants")
+    parser.add_argument("--top-results", type=Path, help="folder of the top's flow variants")
+    parser.add_argument("--slice-signoff", type=Path, help="sign-off folder of the slice")
+    parser.add_argument("--top-signoff", type=Path, help="sign-off folder of the top")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
+    for level in ("slice", "top"):
+        results = getattr(args, f"{level}_results")
+        if results:
+            LEVELS[level] = final_results(results.resolve())
+        signoff = getattr(args, f"{level}_signoff")
+        if signoff:
+            SIGNOFF[level] = signoff.resolve()
 
     out_dir = Path(args.out).resolve()
     out_dir.mkdir(parents=True, exist_ok=True)

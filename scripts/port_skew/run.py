@@ -18,10 +18,9 @@ DATABASES = ["5_route.odb", "4_cts.odb", "3_place.odb", "3_3_place_gp.odb"]
 
 
 def final_results(results):
-    """The last ECO round's flow variant that has finished a layout, else the base flow."""
-    for variant in ("eco3", "eco2", "eco"):
-        if (results / variant / "6_final.odb").exists():
-            return results / variant
+    """The ECO's flow variant once it has finished a layout, else the base flow."""
+    if (results / "eco" / "6_final.odb").exists():
+        return results / "eco"
     return results / "base"
 
 
@@ -78,9 +77,12 @@ def main():
     parser.add_argument("--levels", nargs="+", default=["slice", "top"], choices=sorted(LEVELS))
     parser.add_argument("--slice-odb", help="slice database in place of the newest one")
     parser.add_argument("--top-odb", help="top database in place of the newest one")
+    parser.add_argument("--top-views", type=Path, help="folder of the slice views that the top database was built on")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
+    if args.top_views:
+        LEVELS["top"]["views"] = args.top_views.resolve()
 
     out_dir = Path(args.out).resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
