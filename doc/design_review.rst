@@ -321,3 +321,105 @@ with the argument that closes each.
      - none
      - Both are written only when a source is loaded, from the same value.
      - every bench run
+
+Review of the level-1 serve
+===========================
+
+The level-1 serve of the specification was reviewed before its RTL by working cases through it cycle by cycle. Per-flow
+order, the late-tag raise, saturation, V's monotony, the store bound of 928, resets, the 4-cycle answer, the bin-table
+reads and the unchanged dequeue loop were found sound. The cycle that chooses the dequeue gains about four to six
+gate levels, which is judged at placement. The faults shown, the points left open in the text and what the RTL
+bench showed once the serve was built are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A level-1 serve of bin 3 holding two descriptors moves V to bin 3 and leaves one. The engine then loads bin 3
+       from the bin table before the serve's new head is written in its fourth cycle, moves the served descriptor a
+       second time, loses the other one and frees one node twice.
+     - serious
+     - The engine's level-1 load waits until no dequeue read of level 1 is chosen or in flight (cycles 1 to 4 of
+       the pull), so it reads the head that the serve wrote.
+     - directed test of the stale head (``make directed``), which fails with the wait reduced to the same cycle;
+       model test of the stale head
+   * - S2
+     - With few backlogged flows every level-2 step costs about 11 empty pulls for 32 descriptors (announcement and
+       hold, engine head read, bank read, move queue, push, level-1 leftovers), and a migrating descriptor costs
+       four bank accesses. The text reaches only 730 to 853 per mille on some traffic.
+     - serious
+     - A level-2 move still waiting for its write is served straight to the pull when levels 0 and 1 are empty
+       (served level-2 move), so it costs two accesses and no push, occupancy update or head read. The step
+       announcement at the last removal and the early level-2 head read were not built, because the bench
+       measures 841 per mille or more without them and both add logic to the step and load paths.
+     - bench run few_flow (841 and 842 per mille), workload migrating figures (981 and 973)
+   * - S3
+     - One flow with two-bin increments and 928 descriptors held spans 1,856 level-1 bins, past the window of 992,
+       so its later tags saturate at the window's end and the figures describe a saturated flow.
+     - moderate
+     - The throughput section states the backlog at which each figure is measured and the backlog below which
+       no tag saturates (496 descriptors a flow at two-bin increments).
+     - bench run few_flow
+   * - S4
+     - Condition (a) held V whenever the append stage held a tag in level-2 bin K. Under steady enqueues V then stayed
+       behind, later level-1 bins were served unsorted, and the migrating run moved only a third of its
+       descriptors.
+     - serious
+     - The level-1 serve is made only while the due level-2 bin drains, when every tag of bin K goes to level 2 by
+       rule 2, so condition (a) cannot arise and is removed. After the drain V steps by the announced level-1 step
+       and the engine sorts each bin into level 0.
+     - workload (every descriptor moved at least once), draining
+   * - S5
+     - The announced level-1 step was wanted in every cycle in which the due level-1 bin was empty, and held the
+       append stage's loads while pulls were moving V by level-1 serves, which cut the enqueue rate.
+     - moderate
+     - The announced level-1 step is wanted only in a cycle without a level-1 serve.
+     - bench run few_flow
+   * - S6
+     - With two to four flows in one flow-state bank the enqueue reads and writes that bank in every cycle, and the
+       scrub's forced accesses hold it in about 7% of cycles. The enqueue then takes 902 to 922 per mille, below
+       the 916 to 979 that the dequeue reaches in those cases, so the store drains below the backlog that the run
+       requires.
+     - serious
+     - none yet. The scrub's forced accesses are specified and checked by the onebank run. The few_flow run fails
+       its backlog checks on three cases, and the figure it prints is that of the counted cases.
+     - bench run few_flow (fails)
+   * - A1
+     - The cycle in which a level-1 serve writes the new head was not stated.
+     - minor
+     - Stated: cycle 4, as for level 0, with the forward for a read of that row in the same cycle.
+     - draining, workload
+   * - A2
+     - Whether rule 5's flag "in V's level-1 bin" is registered or formed again was not stated.
+     - minor
+     - Stated: the stage registers the tag's level-1 index and its in-bin-K flag, and forms the flag in every
+       cycle from them and l_V.
+     - directed test of the append stage
+   * - A3
+     - The text shared the due level-1 bin's head between the engine and the dequeue without saying which waits.
+     - moderate
+     - Stated: one reader at a time. The dequeue reads level 1 while the engine holds no level-1 source, load or
+       move, and the engine's load waits for the dequeue's reads (S1).
+     - directed test of the stale head
+   * - A4
+     - Whether an announced step holds pulls was not stated.
+     - minor
+     - Stated: the hold stops only the append stage's loads and the engine's write. Pulls are never held, and the
+       announced level-1 step is not taken in a cycle with a level-1 serve.
+     - draining
+   * - A5
+     - Whether condition (a) is judged before or after the stage's raise was not stated.
+     - minor
+     - Condition (a) is removed (S4).
+     - none, specification only
+   * - A6
+     - The cycle in which the engine's source register is written was not stated.
+     - minor
+     - Stated: at the end of the load cycle, from the bin whose head is read, together with its one-hot copy.
+     - every bench run
