@@ -155,13 +155,14 @@ it is still in flight.
 Rules 2 and 3 keep the descriptors of one flow in arrival order: while a due bin still holds older descriptors, a
 newer one with a tag in its range joins its tail instead of overtaking it in the level below.
 
-The append stage evaluates the rules with V and the draining state of its own cycle. Its tag's fields and the
-in-window flags are registered when the tag enters the stage, against V of that cycle. V can leave its level-1 bin by
-a level-1 serve while the stage holds the tag (`Dequeue`_), so the stage compares its registered level-1 index with
-l_V in every cycle. A tag in level-2 bin K whose level-1 bin lies below l_V is raised to V there and then, which is
-the late-tag raise applied to the newer V: it counts as in V's level-1 bin, goes to level-0 bin f_V by rule 4, or to
-the due level-1 bin with offset f_V by rule 3. A level-2 step still never meets a tag in the stage (`Virtual
-time`_).
+The append stage evaluates the rules with V and the draining state of its own cycle. When a tag enters the stage,
+its fine, level-1 and slot indices and a flag for level-2 bin K are registered against V of that cycle. A level-1
+serve or a served level-2 move (`Dequeue`_) can move V to a later level-1 bin while the stage holds the tag, so the
+flag "in V's level-1 bin" of rules 3 and 4 is not registered. It is formed in every cycle from the registered flag
+for bin K and the registered level-1 index, as (in bin K) and (index <= l_V). A tag in bin K whose level-1 index is
+below l_V is raised to V there and then, which is the late-tag raise applied to the newer V: it goes to level-0 bin
+f_V by rule 4, or to the due level-1 bin with offset f_V by rule 3. A level-2 step never meets a tag in the stage
+(`Virtual time`_), so the flag for bin K stays valid.
 
 Slice
 =====
@@ -243,6 +244,12 @@ hold nothing, so the due level-1 bin is the earliest non-empty one whenever it h
 level-1 head read (engine load, step and dequeue) addresses the bin table with the lowest set bit of the level-1
 bitmap.
 
+The level-1 bin table has one reader at a time. The dequeue reads it only while the engine holds no level-1 source,
+load or move. The engine loads a level-1 head only in a cycle in which no level-1 serve is chosen and none is in
+flight, that is after the fourth cycle of the last serve, in which the serve writes the bin's new head. A serve
+that leaves a bin with descriptors just as V reaches it would otherwise let the engine read the served node again
+from the table, move it a second time, lose its successor and free its node twice.
+
 Descriptor store
 ----------------
 
@@ -293,13 +300,14 @@ the target count rises by one.
      - level-0 bin max(offset of H, f_V)
      - not used
 
-While the due level-2 bin drains, the engine moves only from it. Otherwise it moves from the due level-1 bin. A move
-into level 0 that still waits for its write can be taken by the dequeue instead (`Dequeue`_). A target behind V is
-replaced by V's bin, so V never decreases. The target is clamped in the cycle of the move's write with V as it
-stands at the start of that cycle, which includes every earlier V step. A descriptor read while V steps past its
-bin (A at offset 10 moves to level-1 bin 10, V steps to 10 while B at offset 2 is read) therefore still lands in
-V's bin. A level-0 dequeue in the same cycle can leave the target one fine bin behind V, and that bin is served
-first, because level 0 serves its lowest bin.
+While the due level-2 bin drains, the engine moves only from it. Otherwise it moves from the due level-1 bin. The
+engine loads a source by reading its head from the bin table, and its source registers (bin, level and the bin's
+one-hot copy) are written at the end of that cycle. A move that still waits for its write can be taken by the
+dequeue instead (served move, `Dequeue`_). A target behind V is replaced by V's bin, so V never decreases. The
+target is clamped in the cycle of the move's write with V as it stands at the start of that cycle, which includes
+every earlier V step. A descriptor read while V steps past its bin (A at offset 10 moves to level-1 bin 10, V steps
+to 10 while B at offset 2 is read) therefore still lands in V's bin. A level-0 dequeue in the same cycle can leave
+the target one fine bin behind V, and that bin is served first, because level 0 serves its lowest bin.
 
 The append stage holds a tag for a cycle or more. A level-0 dequeue or a served move can move V's fine bin past it
 meanwhile, so a rule-4 append goes to V's fine bin when that is later than the tag's own.
@@ -310,44 +318,43 @@ Dequeue
 A pull at the pin in cycle 0 is registered at the south edge and selects, in cycle 1:
 
 #. the earliest non-empty level-0 bin (lowest set bit of the level-0 bitmap, the aligned windows need no rotation);
-#. else the head of the earliest non-empty level-1 bin e (level-1 serve), served straight from its list, when level
-   0 is empty, the engine holds no level-1 source and no move out of level 1 is in flight or waits, and either the
-   due level-2 bin is draining or the due level-1 bin is empty;
-#. else, when level 0 is empty and the engine holds a move from the due level-1 bin still waiting for its level-0
-   write, the descriptor of the oldest such move (served move);
+#. else, while the due level-2 bin drains and the engine holds no level-1 source, load or move, the head of the
+   earliest non-empty level-1 bin e (level-1 serve), served straight from its list;
+#. else the oldest move that still waits for its write (served move), when it comes from the due level-1 bin, or
+   when it comes from the due level-2 bin and level 1 is empty;
 #. else nothing, and the pull is answered empty.
 
 The count is decremented at selection, the bank is read in cycle 2, the data arrives in cycle 3 and is registered in
-the egress port flop, so the answer is at the pin in cycle 4. A dequeue from level 0 sets V to the start of the
-served bin, never lower. A served move sets V as given below.
+the egress port flop, so the answer is at the pin in cycle 4. In cycle 4 the served node's next pointer is written
+into the bin table as the bin's new head, for level 1 as for level 0. A pull of the same bin in cycle 2 or 3 takes
+the head from the bank data or from the registered next pointer, and a head read of that row in cycle 4 takes it
+from the table's forward. A dequeue from level 0 sets V to the start of the served bin, never lower.
 
 A level-1 serve from the due bin (e = l_V) leaves V. A level-1 serve from a later bin (e > l_V) sets V to the start
-of bin e (f_V = 0, l_V = e), so bin e becomes due, in the same cycle and without a hold, unless one of the
-conditions below holds in cycle 1. V is then left, and the serve is made all the same.
-
-* The append stage holds a tag in level-2 bin K while the due level-2 bin is not draining. That tag is bound for
-  level 0 or level 1 and was placed against V's level-1 bin of cycle 1.
-* The engine's oldest waiting move comes from level 2 and its clamped target (`Migration engine`_) is a level-1
-  bin below e. The move can be written in cycle 1 against l_V of cycle 1.
+of bin e (f_V = 0, l_V = e), so bin e becomes due, in the same cycle and without a hold, unless the engine's oldest
+waiting move comes from level 2 and its clamped target (`Migration engine`_) is a level-1 bin below e. That move
+can be written in cycle 1 against l_V of cycle 1, so V is then left, and the serve is made all the same. The test
+needs no compare with e: the target lies below e exactly when no level-1 bin up to the target is occupied. The
+append stage needs no such condition, because while the due level-2 bin drains every tag in bin K goes to level 2 by
+rule 2.
 
 Every input of the selection and of the V decision is a flop: the pull flop, the three occupancy bitmaps, the due
-level-2 state, the engine's source, loop and move-queue registers, the append stage's valid bit and in-window flag,
-and V's fields. The engine's clamped target is formed from the stored offset of its oldest move and l_V, both
-registered. The level-1 bin e is the lowest set bit of the level-1 bitmap, found in cycle 1 beside the level-0 one,
-and it addresses the level-1 bin table in that cycle, as the level-0 bin addresses the level-0 table. V, f_V and l_V
-take their new values at the end of cycle 1. The level-1 serve adds no register, so reset and initialisation are
-unchanged, and it allocates no node, so the admission limit of 928 stands.
+level-2 state, the engine's source, loop and move-queue registers and V's fields. The engine's clamped target is
+formed from the stored offset of its oldest move and l_V, both registered. The level-1 bin e is the lowest set bit of
+the level-1 bitmap, found in cycle 1 beside the level-0 one, and it addresses the level-1 bin table in that cycle, as
+the level-0 bin addresses the level-0 table. V, f_V and l_V take their new values at the end of cycle 1. The
+level-1 serve adds no register, so reset and initialisation are unchanged, and it allocates no node, so the admission
+limit of 928 stands.
 
-A level-1 serve never meets the announced level-1 step, which is taken only in cycles without a registered pull
+A level-1 serve never meets the announced level-1 step, which is not wanted in a cycle with a level-1 serve
 (`Virtual time`_). While the due level-2 bin drains, the engine reads only level 2 and appends to level 1, and the
-serve removes from the head of the same level, as an append and a dequeue meet on one bin. Outside a level-2 drain
-the engine is idle on level 1 whenever a level-1 serve is made.
+serve removes from the head of the same level, as an append and a dequeue meet on one bin.
 
 While the due level-2 bin drains, level 0 receives nothing: every enqueue in its range joins it (rule 2) and the
 engine moves only into level 1. The dequeue then serves level 1 in bin order and list order, so a descriptor moved
 from level 2 while its bin drains is not moved again before it leaves. Level-1 bins that V has not reached when the
-level-2 bin is empty are moved to level 0 afterwards, so their descriptors move twice. The due level-1 bin's head
-pointer is shared by the engine and the dequeue, with one removal a cycle and the dequeue first.
+level-2 bin is empty are reached by the announced level-1 step and moved to level 0, so their descriptors move
+twice. The level-1 table's single reader (`Bin manager`_) keeps the engine's load behind the serves in flight.
 
 Per-flow order holds for a level-1 serve. Level 0 and the level-1 bins below e are empty, and no move out of level 1
 waits. A list in level 1 holds each flow's descriptors in arrival order, because moves from the draining level-2 bin
@@ -357,11 +364,14 @@ excludes.
 
 A served move takes the descriptor from the engine, which has already read it, and carries it through the same
 stages to the pin in cycle 4. The move's write is dropped, the target bin is left as it is and the source node is
-freed. V moves to the start of the move's target bin if that is later. The served move counts as one move on
-``stat_mig``. Per-flow order holds, because level 0 is empty and no older move from the due level-1 bin is waiting.
-A later move whose target lies before the served one's is then clamped to V's bin, an error within the bound of a
-level-1 target behind V (`Approximations and their bounds`_). A waiting move out of the due level-1 bin keeps the
-level-1 serve off, so the two never meet.
+freed. A served level-1 move sets V to the start of its target level-0 bin, and a served level-2 move sets V to the
+start of its target level-1 bin (f_V = 0), each only if that is later. The served move counts as one move on
+``stat_mig``. Per-flow order holds. A served level-1 move leaves with level 0 empty and no older move from the due
+level-1 bin waiting. A served level-2 move leaves with levels 0 and 1 empty and is the oldest move out of the due
+level-2 bin, whose list holds each flow in arrival order. A later move whose target lies before the served one's is
+then clamped to V's bin, an error within the bound of a target behind V (`Approximations and their bounds`_). A
+waiting move out of the due level-1 bin keeps the level-1 serve off, so the two never meet, and a level-2 move is
+served only with level 1 empty, when no level-1 serve can be made.
 
 Back-to-back dequeues from one bin close a loop with no pipeline stage: bank read data, four-bank mux, write-queue
 bypass mux and the next pointer to the bank address. A level-1 serve enters this loop exactly as a level-0 dequeue,
@@ -373,9 +383,9 @@ Virtual time
 
 V takes at most one step a cycle, by the first rule that holds.
 
-* A pull is registered, and the dequeue makes a level-1 serve from a bin e > l_V that sets V (`Dequeue`_): V moves
-  to the start of bin e.
-* No pull is registered, level 0 is empty, the due level-1 bin is not draining and a level-1 bin is not empty: V
+* The dequeue makes a level-1 serve from a bin e > l_V that sets V, or serves a level-2 move whose target lies
+  beyond l_V (`Dequeue`_): V moves to the start of that level-1 bin.
+* No level-1 serve is made, level 0 is empty, the due level-1 bin is not draining and a level-1 bin is not empty: V
   moves to the start of the earliest non-empty level-1 bin, which becomes due. This step does not wait for the due
   level-2 bin, which may still be draining.
 * Levels 0 and 1 are empty, the due level-2 bin is not draining, the engine is idle and a level-2 slot is not empty:
@@ -391,13 +401,16 @@ the engine's write from the next cycle on, and the step is taken in the first he
 no tag. Otherwise a tag placed against the old V would be committed against the new one and could overtake an older
 descriptor of its flow, and a level-2 move clamped against the old V could be written behind the new one. Because
 the hold comes from a register, neither the loads nor the engine's write wait on the step rules within a cycle. An
-announced step costs one to two cycles of appends and engine writes. The due level-2 bin stops draining once it is
-empty with no move or append to it in flight, and it does not drain again before the next level-2 step.
+announced step costs one to two cycles of appends and engine writes. Pulls are never held: a pull made while a step
+is announced is served as usual, and a level-1 serve in that cycle takes the place of the level-1 step. The due
+level-2 bin stops draining once it is empty with no move or append to it in flight, and it does not drain again
+before the next level-2 step.
 
-The step made by a level-1 serve is not announced and holds nothing. Its two conditions (`Dequeue`_) cover the
-append and the level-2 move that are placed in its own cycle against the old V. A tag that enters the append stage
-in that cycle was classified against the old V and is raised by the stage's level-1 compare (`Append rules`_). A
-move written later is clamped against the new V. The level-0 window moves with l_V while level 0 is empty, so no
+The step made by a level-1 serve or a served level-2 move is not announced and holds nothing. Both are made only
+while the due level-2 bin drains, when an append in bin K goes to level 2, and the level-1 serve's condition
+(`Dequeue`_) covers the level-2 move that is written in its own cycle against the old V. A tag that enters the append
+stage in that cycle was classified against the old V and is raised by the stage's level-1 compare (`Append rules`_).
+A move written later is clamped against the new V. The level-0 window moves with l_V while level 0 is empty, so no
 level-0 entry changes meaning.
 
 Egress
@@ -442,12 +455,15 @@ all while a move out of the due level-1 bin was still in flight. Now 2,920 to 2,
 the 50 to 80 empty answers fall around V's level-1 steps.
 
 With only one or two flows backlogged and increments of one or two level-1 bins, each level-1 bin holds one or two
-descriptors, and V steps to the next non-empty level-1 bin after nearly every descriptor. Each such step is made by
-the level-1 serve that takes the bin's first descriptor, so it costs no pull and holds no load. Only a level-2 step
-still costs pulls, once for every 16 to 64 descriptors. The reference model, which has no banks and no pipeline,
+descriptors, and V steps to the next level-1 bin after nearly every descriptor. While the due level-2 bin drains, the
+engine reads one of its descriptors a cycle and the pull takes it as a served level-2 move, which moves V to its
+level-1 bin with no pull lost, no write, and two bank accesses a descriptor. A move that finds no pull is written into
+level 1 and leaves by a level-1 serve. Only a level-2 step still costs pulls, once for every 16 to 64 descriptors:
+the announcement and the wait for the append stage to empty, the engine's head read, its bank read and the move
+queue, about six pulls in all. The reference model, which has no banks and no pipeline,
 gives the figures below over 15,000 cycles after 15,000 cycles of warm-up, with every pull made and one descriptor
 offered a cycle, 64-byte frames at G = 16 and 256-byte and 512-byte frames at G = 18. A figure is the lower of the
-enqueue and dequeue rates. The RTL was not measured on this traffic.
+enqueue and dequeue rates.
 
 .. list-table::
    :header-rows: 1
@@ -509,11 +525,97 @@ enqueue and dequeue rates. The RTL was not measured on this traffic.
      - 1,000
      - 995
 
-The lowest figure, 937, is that of one flow whose tags fill 16 level-1 bins of every level-2 bin. The model counts
-one empty pull for each level-2 step. In the RTL the engine's first move after a level-2 step needs a head read, a
-bank read and a write-queue push before the dequeue sees it, about four more empty pulls. With the engine held back
-by four cycles after every level-2 step, the model gives 833 for that flow, 842 for two flows with two-bin
-increments and 865 or more for the rest of the table.
+The lowest model figure, 937, is that of one flow whose tags fill 16 level-1 bins of every level-2 bin. The model
+counts one empty pull for each level-2 step and has no pipeline, so it is an upper bound for the RTL.
+
+The testbench's few_flow run measures the RTL on the lowest slice, over a window of 2,000 cycles. Each case sets
+GRAN on every slice, gives fresh flows of 64-byte frames the inverse weight 32,768 (one level-1 bin at G = 16) or
+65,535 (64 tag units short of two), fills the store to at least 864 descriptors a slice with egress paused, and then
+pulls in every cycle. The warm-up lasts until every descriptor taken before the pulls has left, plus 300 cycles, and
+the store must hold at least 864 descriptors at the start and at the end of the window. The printed figures
+(``few_flow_enq_permille``, ``few_flow_deq_permille``) are the lowest of the four counted cases at G = 16. The cases
+at G = 18 and with four flows are measured and not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 18 18 30
+
+   * - G
+     - Flows
+     - Inverse weight
+     - Enqueued (per mille)
+     - Dequeued (per mille)
+     - Note
+   * - 16
+     - 1
+     - 32,768
+     - 841
+     - 842
+     - counted
+   * - 16
+     - 1
+     - 65,535
+     - 844
+     - 842
+     - counted, tags saturate
+   * - 16
+     - 2
+     - 32,768
+     - 902
+     - 916
+     - counted, store drains below 864
+   * - 16
+     - 2
+     - 65,535
+     - 841
+     - 842
+     - counted
+   * - 16
+     - 4
+     - 65,535
+     - 914
+     - 913
+     - not counted
+   * - 18
+     - 1
+     - 32,768
+     - 955
+     - 955
+     - not counted
+   * - 18
+     - 1
+     - 65,535
+     - 913
+     - 913
+     - not counted
+   * - 18
+     - 2
+     - 32,768
+     - 922
+     - 979
+     - not counted, store drains below 864
+   * - 18
+     - 2
+     - 65,535
+     - 917
+     - 955
+     - not counted, store drains below 864
+
+The weakest traffic is one flow, or two flows whose tags share level-1 bins, at G = 16 (841 and 842 per mille): 32
+descriptors a level-2 bin against about six lost pulls a level-2 step. At G = 18 the increments are an eighth and a
+quarter of a level-1 bin, so a level-2 bin holds four to eight times as many descriptors and the steps cost less.
+Before the level-1 serve and the served level-2 move the RTL gave 219 and 218 per mille on this run.
+
+The figures hold with the store backlogged and no tag saturated. A flow's tags stay inside the window W of 992
+level-1 bins while its backlog times its increment is below W: 992 descriptors a flow at one-bin increments and 496
+at two. With one flow at two-bin increments the bench's backlog of 864 to 928 spans about 1,800 level-1 bins, so the
+later tags of the flow are held at the window's end and pile into the last level-1 bin of the last level-2 bin. That
+case is measured saturated, which puts about 30 descriptors into each level-2 bin instead of 16.
+
+With two to four flows in one flow-state bank, the enqueue reads and writes that bank in every cycle, and the scrub's
+forced accesses (`Flow-state scrub`_) hold it in about 7% of the cycles. The enqueue then falls short of the dequeue
+in three cases of the run, and the store drains below the backlog of 864 that the run requires, so the run fails its
+backlog checks there.
 
 The migrating figure is defined with 512 backlogged flows a slice.
 
@@ -534,16 +636,20 @@ Pipeline hazards
      - the step waits for the stage to empty, and new tags wait for the step
    * - announced V step while the engine holds a level-2 move
      - the announced step holds the engine's write, so the move is clamped against the new V
-   * - level-1 serve step in a cycle in which the append stage places a tag in level 0 or 1
-     - V is left when the stage holds a tag in level-2 bin K and the due level-2 bin is not draining
+   * - level-1 serve step in a cycle in which the append stage places a tag
+     - cannot meet, a level-1 serve is made only while the due level-2 bin drains and rule 2 takes every tag of bin K
    * - level-1 serve step in a cycle in which the engine writes a level-2 move
      - V is left when the engine's oldest move comes from level 2 and targets a level-1 bin below the served one
    * - tag classified against V before a level-1 serve step
      - the stage compares its level-1 index with l_V in every cycle and raises a tag that V has passed
    * - level-1 serve and the announced level-1 step
-     - the announced step is taken only in cycles without a registered pull
+     - the announced step is not wanted in a cycle with a level-1 serve
    * - level-1 serve and the engine on level 1
-     - the serve waits while the engine holds a level-1 source or a move out of level 1
+     - the serve waits while the engine holds a level-1 source, load or move out of level 1
+   * - engine's level-1 load after a serve that left the bin with descriptors
+     - the load waits until no level-1 serve is chosen or in flight, so it reads the head written in the serve's cycle 4
+   * - served level-2 move and the level-1 serve
+     - a level-2 move is served only with level 1 empty, when no level-1 serve can be made
    * - push into a write queue decided late in the cycle
      - the push counts the entry, the word is written a cycle later and stands in for the slot until then
    * - head read of a bin-table row written in the same cycle
@@ -647,10 +753,10 @@ one level-2 bin, at most 2^(G+15) when V steps to the furthest level-2 bin in th
 of V has its tags held at the window's end, and its later descriptors are served in arrival order behind the other
 tags of that level-2 bin. Neither clamp reorders a flow.
 
-The level-1 serve applies whenever a pull finds level 0 empty and level 1 not, that is mainly with few backlogged
-flows, with pulls faster than arrivals, and while a level-2 bin drains. A level-1 serve that leaves V behind the
+The level-1 serve and the served level-2 move apply while a level-2 bin drains and a pull finds level 0 empty, that
+is mainly with few backlogged flows and with pulls faster than arrivals. A level-1 serve that leaves V behind the
 served bin lets a tag formed meanwhile start from the older V, earlier by less than one level-2 bin, 2^(G+10). The
-next level-1 serve that meets neither condition brings V up to the service.
+next level-1 serve or served level-2 move that sets V brings it up to the service.
 
 Memories and wrappers
 =====================
@@ -1115,7 +1221,7 @@ count is that of the frozen RTL, which stages the write-queue words and register
 Figures the testbench confirms
 ==============================
 
-The workload run of the top testbench prints each figure as ``FIGURE <name> <value>``.
+The workload and few_flow runs of the top testbench print each figure as ``FIGURE <name> <value>``.
 
 .. list-table::
    :header-rows: 1
@@ -1134,6 +1240,10 @@ The workload run of the top testbench prints each figure as ``FIGURE <name> <val
      - as above, with 512 backlogged flows a slice, GRAN 16, 64-byte frames and inverse weight 65,535, so that
        each increment is 4,194,240 tag units, just under two level-1 bins, and every descriptor is migrated at
        least once
+   * - ``few_flow_enq_permille``, ``few_flow_deq_permille``
+     - at least 750
+     - 1,000 x descriptors taken (returned) by the lowest slice / cycles of the window, lowest of the four counted
+       cases of the few_flow run (`Throughput`_)
    * - ``pull_latency_max_cycles``
      - at most 5
      - largest number of cycles from a pull to its answer at the pins, over the whole run (4 by design)
@@ -1148,6 +1258,8 @@ Other runs check the rest of the specification.
      - Checks
    * - workload
      - the figures above, per-flow order and every descriptor once, activity for power
+   * - few_flow
+     - the few-flow figures, one to four backlogged flows at one- and two-bin increments (`Throughput`_)
    * - stream
      - one input streaming to one slice at one descriptor a cycle
    * - draining
