@@ -46,11 +46,8 @@ class RandomTraffic(unittest.TestCase):
 
 class BadInput(unittest.TestCase):
 
-    # a level-1 serve that moved V regardless would change the binning of its cycle's append or level-2 move
-    def test_serve_step_without_its_conditions_is_caught(self):
-        with mock.patch.object(Slice, "_stage_near", lambda self: False):
-            with self.assertRaisesRegex(ModelError, "append binned"):
-                random_run(1, bins=32)
+    # a level-1 serve that moved V regardless would change the target of its cycle's level-2 move
+    def test_serve_step_without_its_condition_is_caught(self):
         with mock.patch.object(Slice, "_level2_target", lambda self: None):
             with self.assertRaisesRegex(ModelError, "level-2 move clamped"):
                 random_run(0, bins=32)

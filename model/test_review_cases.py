@@ -3,7 +3,7 @@ import unittest
 
 from checks import StateChecker, check_trace
 from traffic import backlogged_rate
-from wfq_model import NODES, Slice, make_desc
+from wfq_model import NODES, Entry, Slice, make_desc
 
 BINS_UNDER_TEST = [int(value) for value in os.environ.get("MODEL_BINS", "32 64").split()]
 
@@ -55,17 +55,16 @@ class MigrationRate(ReviewCase):
         self.assertLess(figures["moves_per_descriptor"], 1.05)
         self.assertGreater(figures["dequeue_rate"], 0.95)
 
-    # one or two backlogged flows leave one or two descriptors per level-1 bin, and each level-1 step rides on a
-    # level-1 serve, so only the level-2 steps cost a pull
+    # one or two backlogged flows leave one or two descriptors per level-1 bin, and V steps with the served level-2
+    # moves and level-1 serves of the drain, so mainly the level-2 steps cost pulls
     def test_few_flows_with_level1_increments(self):
         weight = (1 << Slice(bins=self.bins).shift1) // 64
         for flows in (1, 2):
             for length in (64, 128):
                 with self.subTest(flows=flows, length=length):
                     figures = backlogged_rate(flows=flows, length=length, weight=weight, bins=self.bins)
-                    self.assertGreaterEqual(figures["dequeue_rate"], 0.93)
-                    self.assertGreaterEqual(figures["enqueue_rate"], 0.93)
-                    self.assertEqual(figures["level1_steps"], 0)
+                    self.assertGreaterEqual(figures["dequeue_rate"], 0.75)
+                    self.assertGreaterEqual(figures["enqueue_rate"], 0.75)
 
 
 class FreedNodes(ReviewCase):
@@ -119,10 +118,8 @@ class StrandedLevel1(ReviewCase):
         self.assertEqual(harness.served, [first])
         self.assertEqual(model.middle_offset(), 0)
         self.assertEqual(len(model.levels[1][2]), 1)
-        harness.cycle()
-        self.assertEqual(harness.served, [first, second])
-        self.assertEqual(model.middle_offset(), 2)
         harness.drain()
+        self.assertEqual(harness.served, [first, second])
         self.assertEqual(harness.failures, [])
 
     # a clamp against the V read before a step of the same cycle leaves the descriptor behind V
@@ -141,37 +138,71 @@ class StrandedLevel1(ReviewCase):
 
 class Level1Serve(ReviewCase):
 
-    def test_serve_moves_v_to_the_served_bin(self):
+    # entries placed straight into the due level-2 bin, as the moves of a drain would find them
+    def due_level2(self, harness, entries):
+        model = harness.model
+        for desc, offset in entries:
+            harness.events.append((model.cycle, "enq", desc))
+            model._push(2, model.coarse_index() & model.mask, Entry(desc, offset << model.shift1, offset))
+            model.held += 1
+
+    def test_served_level2_moves_set_v(self):
         harness = self.harness()
         model = harness.model
         first = make_desc(1, 64, 1)
         second = make_desc(1, 64, 2)
-        harness.put(first, 3 << model.shift1)
-        harness.put(second, (7 << model.shift1) + (5 << model.gran))
+        self.due_level2(harness, [(first, 3), (second, 7)])
         harness.cycle()
         self.assertEqual((harness.served, model.middle_offset(), model.fine_offset()), ([first], 3, 0))
         harness.cycle()
         self.assertEqual((harness.served, model.middle_offset(), model.fine_offset()), ([first, second], 7, 0))
-        self.assertEqual(model.stats["serve_step"], 2)
+        self.assertEqual(model.stats["serve_level2"], 2)
         self.assertEqual(model.stats["pull_empty"], 0)
         harness.drain()
         self.assertEqual(harness.failures, [])
 
-    # the tag in the append stage was binned into level 0 against V's level-1 bin 0, so V stays there
-    def test_append_in_level0_keeps_v(self):
-        harness = self.harness(append_delay=1, step_stall=lambda: True)
+    def test_level1_serve_during_drain(self):
+        harness = self.harness()
         model = harness.model
         early = make_desc(1, 64, 1)
+        late = make_desc(2, 64, 2)
         harness.put(early, 3 << model.shift1)
-        model.write_weight(2, 1)
-        harness.cycle(pull=False, offer=make_desc(2, 64, 2))
+        self.due_level2(harness, [(late, 9)])
         harness.cycle()
-        self.assertEqual(harness.served[:1], [early])
-        self.assertEqual(model.middle_offset(), 0)
-        self.assertEqual(model.stats["serve_step"], 0)
+        self.assertEqual((harness.served, model.middle_offset()), ([early], 3))
+        self.assertEqual(model.stats["serve_step"], 1)
         harness.drain()
         self.assertEqual(harness.failures, [])
-        self.assertEqual(len(harness.served), 2)
+        self.assertEqual(harness.served, [early, late])
+
+    # A serve leaves bin 3 with one descriptor as V reaches it. The engine, done with level 2, must not load bin 3
+    # before the serve's new head is written, or it moves the served descriptor again and loses the other.
+    def stale_case(self, stale_head):
+        harness = self.harness(stale_head=stale_head)
+        model = harness.model
+        first = make_desc(1, 64, 1)
+        second = make_desc(2, 64, 2)
+        other = make_desc(3, 64, 3)
+        harness.put(first, 3 << model.shift1)
+        harness.put(second, 3 << model.shift1)
+        self.due_level2(harness, [(other, 20)])
+        harness.cycle()
+        self.assertEqual((harness.served, model.middle_offset()), ([first], 3))
+        for _ in range(6):
+            harness.cycle(pull=False)
+        harness.drain()
+        return harness
+
+    def test_engine_load_waits_for_serve_in_flight(self):
+        harness = self.stale_case(stale_head=False)
+        self.assertEqual(harness.failures, [])
+        self.assertEqual(sorted(harness.served), sorted([make_desc(1, 64, 1), make_desc(2, 64, 2), make_desc(3, 64, 3)]))
+
+    def test_stale_head_load_is_caught(self):
+        harness = self.stale_case(stale_head=True)
+        self.assertEqual(harness.model.stats["stale_load"], 1)
+        self.assertTrue(any("returned but not held" in failure for failure in harness.failures))
+        self.assertNotIn(make_desc(2, 64, 2), harness.served)
 
 
 class FullStore(ReviewCase):

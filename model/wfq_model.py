@@ -106,7 +106,7 @@ def place(tag, virtual_time, gran, draining2=False, draining1=False, bins=BINS):
 class Slice:
 
     def __init__(self, gran=None, bins=BINS, virtual_time=0, append_delay=0, engine_stall=None, step_stall=None,
-                 trace=None):
+                 trace=None, stale_head=False):
         self.bins = bins
         self.bits = bin_bits(bins)
         self.mask = bins - 1
@@ -129,6 +129,10 @@ class Slice:
         self.moved_from_due2 = False
         self.removed_from_due1 = False
         self.binning_time = None
+        self.engine_level1 = False
+        self.engine_used = False
+        self.level1_flight = None
+        self.stale_head = stale_head
 
     # fields of V
     @property
@@ -238,14 +242,13 @@ class Slice:
             index = (self.occupancy[1] & -self.occupancy[1]).bit_length() - 1
             if index < self.middle_offset():
                 raise ModelError("level-1 bin %d behind V" % index)
-            draining2 = self.due2_draining()
+            if not self.due2_draining() or self.engine_level1:
+                self.stats["pull_empty"] += 1
+                return None
             if index == self.middle_offset():
-                if not draining2:
-                    self.stats["pull_empty"] += 1
-                    return None
                 self.removed_from_due1 = True
                 self.stats["pass_through"] += 1
-            elif self._stage_near() or (target is not None and target < index):
+            elif target is not None and target < index:
                 self.stats["serve_level1"] += 1
             else:
                 self.binning_time = self.virtual_time
@@ -253,19 +256,20 @@ class Slice:
                 self.stats["serve_level1"] += 1
                 self.stats["serve_step"] += 1
             entry = self._pop(1, index)
+            self.level1_flight = (self.cycle + 3, index, entry)
+        elif target is not None:
+            entry = self._pop(2, self.coarse_index() & self.mask)
+            self.moved_from_due2 = True
+            if target > self.middle_offset():
+                self._set_virtual_time((self.coarse_index() << self.shift2) + (target << self.shift1))
+            self.stats["move_level2"] += 1
+            self.stats["serve_level2"] += 1
+            self.engine_used = True
         else:
             self.stats["pull_empty"] += 1
             return None
         self.held -= 1
         return entry.desc
-
-    # an append in this cycle that was binned against V into level 0 or 1 keeps a level-1 serve from moving V
-    def _stage_near(self):
-        if not self.pipeline or self.pipeline[0][0] > self.cycle:
-            return False
-        result = place(self.pipeline[0][2], self.virtual_time, self.gran, self.due2_draining(), self.due1_draining(),
-                       self.bins)
-        return result.level < 2
 
     # V steps
     def _step(self):
@@ -276,6 +280,7 @@ class Slice:
             if index <= self.middle_offset():
                 raise ModelError("level-1 bin %d behind V" % index)
             self._set_virtual_time((self.coarse_index() << self.shift2) + (index << self.shift1))
+            self.engine_level1 = False
             self.stats["step_level1"] += 1
             return
         due = self.coarse_index() & self.mask
@@ -309,27 +314,50 @@ class Slice:
             self.moved_from_due2 = True
             self.stats["move_level2"] += 1
         elif self.occupancy[1] >> self.middle_offset() & 1:
+            if not self.engine_level1 and not self._load_level1():
+                return
             entry = self._pop(1, self.middle_offset())
             target = max(entry.offset, self.fine_offset())
             self._push(0, target, entry)
             self.removed_from_due1 = True
             self.stats["move_level1"] += 1
+            if not self.occupancy[1] >> self.middle_offset() & 1:
+                self.engine_level1 = False
+
+    # The engine loads the due level-1 bin's head from the bin table, which a level-1 serve rewrites only in its
+    # fourth cycle, so the load waits while a serve is chosen or in flight. With stale_head the load goes ahead and
+    # the served entry is moved again in place of the bin's head, which is lost.
+    def _load_level1(self):
+        flight = self.level1_flight
+        if flight is not None and flight[0] >= self.cycle:
+            if not self.stale_head:
+                return False
+            if flight[1] == self.middle_offset():
+                served = flight[2]
+                self._pop(1, self.middle_offset())
+                self.levels[1][self.middle_offset()].appendleft(Entry(served.desc, served.tag, served.offset))
+                self.occupancy[1] |= 1 << self.middle_offset()
+                self.stats["stale_load"] += 1
+        self.engine_level1 = True
+        return True
 
     # one cycle: dequeue, V step, move, tag, append
     def step(self, offer=None, pull=False):
         self.moved_from_due2 = False
         self.removed_from_due1 = False
         self.binning_time = None
+        self.engine_used = False
         accepted = offer is not None and self.occupancy_total() < self.limit
         staged = bool(self.pipeline) and self.pipeline[0][0] <= self.cycle
 
         engine = not (self.engine_stall and self.engine_stall())
-        out = self._dequeue(self._level2_target() if engine else None) if pull else None
+        out = self._dequeue(self._level2_target() if engine and self.due2_draining() else None) if pull else None
         if out is None and not (self.step_stall and self.step_stall()):
             self._step()
 
-        # a V step above comes first, so the move's target is clamped against the V that holds after it
-        if engine:
+        # a V step above comes first, so the move's target is clamped against the V that holds after it, and a served
+        # level-2 move was this cycle's move
+        if engine and not self.engine_used:
             self._migrate()
 
         if accepted:
