@@ -194,7 +194,8 @@ mutant-proofs:
 mutant30-proof:
 	tests/proofs/mutant30/run.sh $(ROOT)/build/proofs_mutant30
 
-# the append stage against a V move while a tag waits, with the stalls forced on the slice
+# the append stage against a V move while a tag waits, and the engine's level-1 load against a serve in flight,
+# each with stalls or states forced on the slice and each seen to fail on its planted fault
 directed:
 	tests/directed/run.sh
 

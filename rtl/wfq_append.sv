@@ -19,6 +19,7 @@ module wfq_append #(
   input  logic [16+$clog2(BINS):0] time_coarse,
   input  logic                    level2_draining,
   input  logic                    level1_draining,
+  input  logic                    level1_moved,
   input  logic                    block_load,
 
   input  logic [BINS*10-1:0]      tails0,
@@ -79,6 +80,12 @@ module wfq_append #(
   logic [BIN_BITS-1:0] stage_slot;
   logic                stage_in_due2;
   logic                stage_in_due1;
+  logic                stage_passed;
+  logic                level1_moved_q;
+  logic                settle;
+  logic [9:0]          tail_stage1;
+  logic [9:0]          tail_time1;
+  logic [BIN_BITS-1:0] fine_level1;
 
   logic       rule2;
   logic       rule3;
@@ -172,9 +179,32 @@ module wfq_append #(
       stage_level1  <= late ? time_level1 : tag_level1;
       stage_slot    <= late ? time_slot : BIN_BITS'(tag_coarse);
       stage_in_due2 <= same_coarse;
-      stage_in_due1 <= same_level1;
     end
   end
+
+  // A level-1 serve or a served level-2 move can move V to a later level-1 bin while the tag waits here. The tag's
+  // level-1 index is compared with V's in every cycle, and a tag that V has passed is raised to V's bin. The
+  // compares are registered to keep them off the fire path, so they lag V by a cycle. V moves this way only while
+  // the due level-2 bin drains, when rule 2 needs neither compare, so the stage waits one cycle after such a move
+  // only once the drain is over.
+  always_ff @(posedge clk) begin
+    if (skid_pop) begin
+      stage_passed  <= 1'b0;
+      stage_in_due1 <= same_level1;
+    end else begin
+      stage_passed  <= stage_in_due2 && (stage_level1 < time_level1);
+      stage_in_due1 <= stage_in_due2 && (stage_level1 <= time_level1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      level1_moved_q <= 1'b0;
+    else
+      level1_moved_q <= level1_moved;
+  end
+
+  assign settle = level1_moved_q && !level2_draining;
 
   // level and bin from the draining state of this cycle
   assign rule2 = stage_in_due2 && level2_draining;
@@ -182,14 +212,17 @@ module wfq_append #(
   assign rule4 = !rule2 && !rule3 && stage_in_due1;
   assign rule5 = !rule2 && !rule3 && !rule4 && stage_in_due2;
 
-  // A tag in the due level-2 bin has the due slot as its slot, and one in the due level-1 bin has V's
-  // level-1 offset, because V leaves its level-1 bin only by a step. One tail lookup a level is enough.
+  // A tag in the due level-2 bin has the due slot as its slot, because V leaves its level-2 bin only by a step
+  // that waits for this stage to empty.
   assign tail_level2 = pick_tail(tails2, stage_slot);
-  assign tail_level1 = pick_tail(tails1, stage_level1);
+  assign tail_stage1 = pick_tail(tails1, stage_level1);
+  assign tail_time1  = pick_tail(tails1, time_level1);
+  assign tail_level1 = stage_in_due1 ? tail_time1 : tail_stage1;
+  assign fine_level1 = stage_passed ? time_fine : stage_fine;
 
   // A level-0 dequeue or a served move can move V's fine bin while a tag waits here. A rule-4 append goes to
   // V's fine bin when that is later, so it never lands behind V and after an older move of its flow.
-  assign level0_raise = stage_fine < time_fine;
+  assign level0_raise = stage_passed || (stage_fine < time_fine);
   assign level0_bin   = level0_raise ? time_fine : stage_fine;
   assign tail_stage0  = pick_tail(tails0, stage_fine);
   assign tail_time0   = pick_tail(tails0, time_fine);
@@ -201,7 +234,7 @@ module wfq_append #(
       offset = '0;
     end else if (rule3 || rule5) begin
       tail   = tail_level1;
-      offset = pack_offset(stage_fine);
+      offset = pack_offset(fine_level1);
     end else begin
       tail   = tail_level2;
       offset = pack_offset(stage_level1);
@@ -226,7 +259,7 @@ module wfq_append #(
   assign room2 = bank_room(tail_level2[9:8], queue_count, migrate_request, tail_level2[9:8]);
   assign room  = rule4 ? room0 : ((rule3 || rule5) ? room1 : room2);
   // A step is taken only while the stage is empty, so a step never meets an append here.
-  assign fire        = stage_valid && spare_valid && room;
+  assign fire        = stage_valid && spare_valid && room && !settle;
 
   assign take      = fire;
   assign push      = fire;
@@ -238,7 +271,7 @@ module wfq_append #(
     append_lookup1 = '0;
     append_lookup2 = '0;
     append_lookup0[level0_bin]   = 1'b1;
-    append_lookup1[stage_level1] = 1'b1;
+    append_lookup1[stage_in_due1 ? time_level1 : stage_level1] = 1'b1;
     append_lookup2[stage_slot]   = 1'b1;
   end
 
@@ -249,7 +282,9 @@ module wfq_append #(
     if (fire) begin
       if (rule4)
         append_select0[level0_bin] = 1'b1;
-      else if (rule3 || rule5)
+      else if (rule3)
+        append_select1[time_level1] = 1'b1;
+      else if (rule5)
         append_select1[stage_level1] = 1'b1;
       else
         append_select2[stage_slot] = 1'b1;

@@ -11,16 +11,23 @@ module wfq_dequeue #(
   output logic                    delivered,
 
   input  logic [BINS-1:0]         occupied0,
-  input  logic                    pass_ready,
+  input  logic [BINS-1:0]         occupied1,
+  input  logic                    level2_draining,
+  input  logic                    level1_ready,
+  input  logic                    keep_time,
   input  logic                    serve_ready,
+  input  logic                    serve_level2,
   input  logic [47:0]             serve_desc,
   input  logic [9:0]              serve_node,
   input  logic [$clog2(BINS)-1:0] serve_bin,
+  input  logic [$clog2(BINS)-1:0] serve_bin1,
   output logic                    serve_take,
   input  logic [$clog2(BINS)-1:0] time_fine,
   input  logic [$clog2(BINS)-1:0] time_level1,
   output logic                    time_update,
   output logic [$clog2(BINS)-1:0] time_update_bin,
+  output logic                    level1_update,
+  output logic [$clog2(BINS)-1:0] level1_bin,
 
   output logic                    head_read0,
   output logic                    head_read1,
@@ -34,6 +41,7 @@ module wfq_dequeue #(
   output logic [BINS-1:0]         remove_select0,
   output logic [BINS-1:0]         remove_select1,
   output logic [BINS-1:0]         remove_lookup0,
+  output logic [BINS-1:0]         remove_lookup1,
 
   output logic                    read,
   output logic [9:0]              read_node,
@@ -41,6 +49,8 @@ module wfq_dequeue #(
 
   output logic                    release_valid,
   output logic [9:0]              release_node,
+  output logic                    serve1,
+  output logic                    level1_take,
   output logic                    level1_busy
 );
 
@@ -51,7 +61,11 @@ module wfq_dequeue #(
   logic                any0;
   logic [BINS-1:0]     lowest;
   logic [BIN_BITS-1:0] lowest_bin;
+  logic                any1;
+  logic [BINS-1:0]     lowest1;
+  logic [BIN_BITS-1:0] lowest1_bin;
   logic                pass;
+  logic                serve1_ready;
   logic                take;
   logic [BIN_BITS-1:0] bin;
   logic                match_read;
@@ -99,22 +113,31 @@ module wfq_dequeue #(
       pull_q <= egress_pull;
   end
 
-  // cycle 1: bin choice, earliest level-0 bin or pass-through from the due level-1 bin
-  assign go     = pull_q && enable;
-  assign any0   = |occupied0;
-  assign lowest = lowest_set(occupied0);
+  // cycle 1: bin choice, earliest level-0 bin, else the head of the earliest level-1 bin
+  assign go      = pull_q && enable;
+  assign any0    = |occupied0;
+  assign lowest  = lowest_set(occupied0);
+  assign any1    = |occupied1;
+  assign lowest1 = lowest_set(occupied1);
 
   always_comb begin
-    lowest_bin = '0;
-    for (int i = 0; i < BINS; i++)
-      lowest_bin = lowest_bin | (BIN_BITS'(i) & {BIN_BITS{lowest[i]}});
+    lowest_bin  = '0;
+    lowest1_bin = '0;
+    for (int i = 0; i < BINS; i++) begin
+      lowest_bin  = lowest_bin | (BIN_BITS'(i) & {BIN_BITS{lowest[i]}});
+      lowest1_bin = lowest1_bin | (BIN_BITS'(i) & {BIN_BITS{lowest1[i]}});
+    end
   end
 
-  assign pass = !any0 && pass_ready;
+  // While the due level-2 bin drains, the engine moves only out of level 2, and the dequeue serves level 1 straight
+  // from its lists. Afterwards V steps and the engine sorts each level-1 bin into level 0.
+  assign serve1_ready = !any0 && any1 && level1_ready && level2_draining;
+  assign pass         = serve1_ready;
   assign take = go && (any0 || pass);
-  assign bin  = pass ? time_level1 : lowest_bin;
+  assign bin  = pass ? lowest1_bin : lowest_bin;
 
   assign remove_lookup0 = lowest;
+  assign remove_lookup1 = lowest1;
 
   always_comb begin
     remove_select0 = '0;
@@ -122,19 +145,27 @@ module wfq_dequeue #(
     if (take && !pass)
       remove_select0 = lowest;
     if (take && pass)
-      remove_select1[time_level1] = 1'b1;
+      remove_select1 = lowest1;
   end
 
-  // With level 0 empty, the move at the head of the engine's queue is served at once. This saves its write
-  // and the dequeue's read, and gives the same order as writing it into level 0 and serving it there. A waiting
-  // move comes from the due level-1 bin, which keeps the pass-through off, so the two never meet.
-  assign serve_take = go && !any0 && serve_ready;
+  // The oldest move still waiting for its write is served at once when nothing it could pass is in the bins, which
+  // saves its write and a read. A level-1 move needs only level 0 empty, because the engine's level-1 source keeps
+  // the level-1 serve off. A level-2 move needs level 1 empty as well.
+  assign serve_take = go && !any0 && serve_ready && !(serve_level2 && any1);
 
   assign head_read0      = take && !pass;
   assign head_read1      = take && pass;
   assign head_read_bin   = bin;
-  assign time_update     = (take && !pass && (lowest_bin > time_fine)) || (serve_take && (serve_bin > time_fine));
+  assign time_update     = (take && !pass && (lowest_bin > time_fine)) || (serve_take && !serve_level2 && (serve_bin > time_fine));
   assign time_update_bin = any0 ? lowest_bin : serve_bin;
+
+  // A level-1 serve from a later bin takes V to that bin's start, unless the engine's oldest move, clamped against
+  // the old V, could be written below it in this cycle. A served level-2 move takes V to its target bin.
+  assign level1_update = (take && pass && (lowest1_bin > time_level1) && !keep_time)
+                      || (serve_take && serve_level2 && (serve_bin1 > time_level1));
+  assign level1_bin    = any1 ? lowest1_bin : serve_bin1;
+  assign level1_take   = take && pass;
+  assign serve1        = go && serve1_ready;
 
   // heads still on their way to the bin table are taken from the pipeline
   assign match_read = read_valid_q && (read_level1_q == pass) && (read_bin_q == bin);

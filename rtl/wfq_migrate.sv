@@ -10,6 +10,7 @@ module wfq_migrate #(
   input  logic [$clog2(BINS)-1:0] time_slot,
   input  logic [BINS-1:0]         occupied1,
   input  logic [BINS-1:0]         occupied2,
+  input  logic                    dequeue_level1_take,
   input  logic                    dequeue_level1_busy,
   input  logic                    block_push,
   input  logic                    step_level1,
@@ -51,10 +52,13 @@ module wfq_migrate #(
   output logic [9:0]              append_tail,
 
   output logic                    serve_ready,
+  output logic                    serve_level2,
   output logic [47:0]             serve_desc,
   output logic [9:0]              serve_node,
   output logic [$clog2(BINS)-1:0] serve_bin,
+  output logic [$clog2(BINS)-1:0] serve_bin1,
   input  logic                    serve_take,
+  output logic                    keep_time,
 
   output logic                    level2_moving,
   output logic                    level1_moving,
@@ -73,6 +77,7 @@ module wfq_migrate #(
   logic                source_occupied;
   logic                loading;
   logic                load;
+  logic                level1_free;
   logic                load_level2;
   logic [9:0]          head_q;
   logic [9:0]          load_node;
@@ -108,6 +113,7 @@ module wfq_migrate #(
   logic [9:0]          offset_tail0;
   logic [9:0]          time_tail1;
   logic [9:0]          time_tail0;
+  logic [BINS-1:0]     below_target;
   logic [3:0]          bank_room;
   logic                room;
 
@@ -123,7 +129,11 @@ module wfq_migrate #(
   // the source bin is also kept one-hot, so its occupancy is an and-or of two levels rather than a wide mux
   assign source_occupied = |((source_level2 ? occupied2 : occupied1) & source_select);
 
-  // a step names the new due bin, so its head is read in the step cycle
+  // A step names the new due bin, so its head is read in the step cycle. A level-1 head is read only when no
+  // dequeue read of level 1 is chosen or in flight, because a serve writes the bin's new head only in its fourth
+  // cycle and the table would still hold the node it took.
+  assign level1_free = !dequeue_level1_take && !dequeue_level1_busy;
+
   always_comb begin
     load          = 1'b0;
     load_level2   = 1'b0;
@@ -137,10 +147,10 @@ module wfq_migrate #(
         load          = 1'b1;
         load_level2   = 1'b1;
         head_read_bin = time_slot;
-      end else if (!level2_draining && step_level1) begin
+      end else if (!level2_draining && step_level1 && level1_free) begin
         load          = 1'b1;
         head_read_bin = step_bin;
-      end else if (!level2_draining && !step_level1 && occupied1[time_level1] && !dequeue_level1_busy) begin
+      end else if (!level2_draining && !step_level1 && occupied1[time_level1] && level1_free) begin
         load = 1'b1;
       end
     end
@@ -281,11 +291,22 @@ module wfq_migrate #(
 
   assign request_level2 = move_level2[0];
 
-  // a move into level 0 can be handed to the dequeue instead of being written
-  assign serve_ready = request && !move_level2[0];
-  assign serve_desc  = move_desc[0];
-  assign serve_node  = move_node[0];
-  assign serve_bin   = target_bin0;
+  // a waiting move can be handed to the dequeue instead of being written
+  assign serve_ready  = request;
+  assign serve_level2 = move_level2[0];
+  assign serve_desc   = move_desc[0];
+  assign serve_node   = move_node[0];
+  assign serve_bin    = target_bin0;
+  assign serve_bin1   = target_bin1;
+
+  // The oldest level-2 move may be written in this cycle, clamped against the present V. A level-1 serve then leaves
+  // V when the move's target lies below the served bin, which is the case when no level-1 bin up to it is occupied.
+  always_comb begin
+    for (int i = 0; i < BINS; i++)
+      below_target[i] = (BIN_BITS'(i) <= target_bin1);
+  end
+
+  assign keep_time = request && move_level2[0] && !(|(occupied1 & below_target));
 
   always_comb begin
     append_lookup0 = '0;

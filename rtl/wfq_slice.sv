@@ -131,16 +131,23 @@ module wfq_slice #(
   logic                level1_active;
   logic                engine_idle;
   logic                serve_ready;
+  logic                serve_level2;
   logic [47:0]         serve_desc;
   logic [9:0]          serve_node;
   logic [BIN_BITS-1:0] serve_bin;
+  logic [BIN_BITS-1:0] serve_bin1;
   logic                serve_take;
   logic                migrate_hold;
 
   // dequeue
-  logic                pass_ready;
+  logic                level1_ready;
+  logic                keep_time;
   logic                time_update;
   logic [BIN_BITS-1:0] time_update_bin;
+  logic                level1_update;
+  logic [BIN_BITS-1:0] level1_update_bin;
+  logic                dequeue_level1_take;
+  logic                dequeue_serve1;
   logic                dequeue_head_read0;
   logic                dequeue_head_read1;
   logic [BIN_BITS-1:0] dequeue_head_read_bin;
@@ -151,7 +158,7 @@ module wfq_slice #(
   logic [BINS-1:0]     dequeue_remove0;
   logic [BINS-1:0]     dequeue_remove1;
   logic [BINS-1:0]     dequeue_lookup0;
-  logic [BINS-1:0]     time_lookup1;
+  logic [BINS-1:0]     dequeue_lookup1;
   logic [BINS-1:0]     level_remove_lookup1;
   logic                dequeue_read;
   logic [9:0]          dequeue_node;
@@ -216,6 +223,9 @@ module wfq_slice #(
     .commit_due_level2 (commit_due_level2),
     .dequeue_update    (time_update),
     .dequeue_bin       (time_update_bin),
+    .serve1            (dequeue_serve1),
+    .serve_update      (level1_update),
+    .serve_bin         (level1_update_bin),
     .virtual_time      (virtual_time),
     .time_fine         (time_fine),
     .time_level1       (time_level1),
@@ -247,6 +257,7 @@ module wfq_slice #(
     .time_coarse       (time_coarse),
     .level2_draining   (level2_draining),
     .level1_draining   (level1_draining),
+    .level1_moved      (level1_update),
     .block_load        (block_load),
     .tails0            (tails0),
     .tails1            (tails1),
@@ -278,6 +289,7 @@ module wfq_slice #(
     .time_slot           (time_slot),
     .occupied1           (occupied1),
     .occupied2           (occupied2),
+    .dequeue_level1_take (dequeue_level1_take),
     .dequeue_level1_busy (dequeue_level1_busy),
     .block_push          (migrate_hold),
     .step_level1         (step_level1),
@@ -315,17 +327,21 @@ module wfq_slice #(
     .append_select1      (migrate_append1),
     .append_tail         (migrate_tail),
     .serve_ready         (serve_ready),
+    .serve_level2        (serve_level2),
     .serve_desc          (serve_desc),
     .serve_node          (serve_node),
     .serve_bin           (serve_bin),
+    .serve_bin1          (serve_bin1),
     .serve_take          (serve_take),
+    .keep_time           (keep_time),
     .level2_moving       (level2_moving),
     .level1_moving       (level1_moving),
     .level1_active       (level1_active),
     .idle                (engine_idle)
   );
 
-  assign pass_ready = level2_draining && occupied1[time_level1] && !level1_active;
+  // the dequeue serves level 1 while the engine holds no level-1 source or move
+  assign level1_ready = !level1_active;
 
   // a move taken by the dequeue is not written
   assign migrate_hold = engine_hold || serve_take;
@@ -339,16 +355,23 @@ module wfq_slice #(
     .egress_desc     (egress_desc),
     .delivered       (delivered),
     .occupied0       (occupied0),
-    .pass_ready      (pass_ready),
+    .occupied1       (occupied1),
+    .level2_draining (level2_draining),
+    .level1_ready    (level1_ready),
+    .keep_time       (keep_time),
     .serve_ready     (serve_ready),
+    .serve_level2    (serve_level2),
     .serve_desc      (serve_desc),
     .serve_node      (serve_node),
     .serve_bin       (serve_bin),
+    .serve_bin1      (serve_bin1),
     .serve_take      (serve_take),
     .time_fine       (time_fine),
     .time_level1     (time_level1),
     .time_update     (time_update),
     .time_update_bin (time_update_bin),
+    .level1_update   (level1_update),
+    .level1_bin      (level1_update_bin),
     .head_read0      (dequeue_head_read0),
     .head_read1      (dequeue_head_read1),
     .head_read_bin   (dequeue_head_read_bin),
@@ -361,11 +384,14 @@ module wfq_slice #(
     .remove_select0  (dequeue_remove0),
     .remove_select1  (dequeue_remove1),
     .remove_lookup0  (dequeue_lookup0),
+    .remove_lookup1  (dequeue_lookup1),
     .read            (dequeue_read),
     .read_node       (dequeue_node),
     .read_data       (dequeue_data),
     .release_valid   (release_valid),
     .release_node    (release_node),
+    .serve1          (dequeue_serve1),
+    .level1_take     (dequeue_level1_take),
     .level1_busy     (dequeue_level1_busy)
   );
 
@@ -380,13 +406,7 @@ module wfq_slice #(
   assign level_tail1       = (migrate_request && migrate_request_level2) ? migrate_tail : spare_node;
   assign level_remove1     = dequeue_remove1 | migrate_remove1;
 
-  // the dequeue passes through the due level-1 bin only while the engine has no level-1 source
-  always_comb begin
-    time_lookup1 = '0;
-    time_lookup1[time_level1] = 1'b1;
-  end
-
-  assign level_remove_lookup1 = migrate_source_level1 ? migrate_remove_lookup : time_lookup1;
+  assign level_remove_lookup1 = migrate_source_level1 ? migrate_remove_lookup : dequeue_lookup1;
   assign level_read1       = dequeue_head_read1 || migrate_head_read1;
   assign level_read_bin1   = dequeue_head_read1 ? dequeue_head_read_bin : migrate_head_read_bin;
   assign level_write1      = dequeue_head_write1 || migrate_head_write1;

@@ -16,6 +16,9 @@ module wfq_time #(
   input  logic                    commit_due_level2,
   input  logic                    dequeue_update,
   input  logic [$clog2(BINS)-1:0] dequeue_bin,
+  input  logic                    serve1,
+  input  logic                    serve_update,
+  input  logic [$clog2(BINS)-1:0] serve_bin,
 
   output logic [47:0]             virtual_time,
   output logic [$clog2(BINS)-1:0] time_fine,
@@ -49,6 +52,8 @@ module wfq_time #(
   logic                   step2;
   logic [BINS-1:0]        lowest1;
   logic [BIN_BITS-1:0]    first1;
+  logic                   move1;
+  logic [BIN_BITS-1:0]    level1_next;
   logic [BINS-1:0]        later2;
   logic [BINS-1:0]        search2;
   logic [BINS-1:0]        lowest2;
@@ -98,9 +103,9 @@ module wfq_time #(
       fine_q   <= '0;
       level1_q <= '0;
       coarse_q <= '0;
-    end else if (step1) begin
+    end else if (move1) begin
       fine_q   <= '0;
-      level1_q <= first1;
+      level1_q <= level1_next;
     end else if (step2) begin
       fine_q   <= '0;
       level1_q <= '0;
@@ -138,7 +143,8 @@ module wfq_time #(
   // step rules
   assign empty0       = (occupied0 == '0);
   assign empty1       = (occupied1 == '0);
-  assign step1_wanted = empty0 && !level1_draining && !empty1;
+  // a pull that makes a level-1 serve moves V itself, so the announced level-1 step waits for a cycle without one
+  assign step1_wanted = empty0 && !level1_draining && !empty1 && !serve1;
   assign step2_wanted = empty0 && empty1 && !level1_draining && !level2_state && engine_idle && (occupied2 != '0);
 
   // Every step is announced a cycle ahead from a register, and fires only in a cycle with the append stage empty.
@@ -158,6 +164,11 @@ module wfq_time #(
 
   assign block_load  = announce_q;
   assign engine_hold = announce_q;
+  // A level-1 serve moves V without an announcement. When it meets the announced level-1 step, both go to the
+  // earliest non-empty level-1 bin. A served level-2 move goes to its target, with level 1 empty.
+  assign move1       = step1 || serve_update;
+  assign level1_next = serve_update ? serve_bin : first1;
+
   assign step_level1  = step1;
   assign step_level2  = step2;
   assign step_bin     = step1 ? first1 : first2;
@@ -195,7 +206,7 @@ module wfq_time #(
                       | ((((time_q >> (GRAN_MIN + g + BIN_BITS)) << (GRAN_MIN + g + BIN_BITS)) | (48'(dequeue_bin) << (GRAN_MIN + g)))
                          & {48{gran_select[g]}});
       time_level1_set = time_level1_set
-                      | ((((time_q >> (GRAN_MIN + g + 2 * BIN_BITS)) << (GRAN_MIN + g + 2 * BIN_BITS)) | (48'(first1) << (GRAN_MIN + g + BIN_BITS)))
+                      | ((((time_q >> (GRAN_MIN + g + 2 * BIN_BITS)) << (GRAN_MIN + g + 2 * BIN_BITS)) | (48'(level1_next) << (GRAN_MIN + g + BIN_BITS)))
                          & {48{gran_select[g]}});
       time_coarse_set = time_coarse_set | ((48'(coarse_next) << (GRAN_MIN + g + 2 * BIN_BITS)) & {48{gran_select[g]}});
     end
@@ -204,7 +215,7 @@ module wfq_time #(
   always_ff @(posedge clk) begin
     if (!rst_n)
       time_q <= '0;
-    else if (step1)
+    else if (move1)
       time_q <= time_level1_set;
     else if (step2)
       time_q <= time_coarse_set;

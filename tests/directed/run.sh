@@ -4,23 +4,41 @@ cd "$(dirname "$0")/../.."
 
 out=build/directed
 mkdir -p "$out"
-rtl=rtl
+fault=0
 if [ "${1:-}" = "--fault" ]; then
-  # the append stage's rule-4 bin taken from the stage alone, as before the fix
-  rtl="$out/fault_rtl"
+  fault=1
+fi
+
+# plant: test, file, line as built, line as planted
+plant() {
+  local rtl="$out/fault_$1"
   rm -rf "$rtl"
   cp -r rtl "$rtl"
-  sed -i 's/assign level0_raise = stage_fine < time_fine;/assign level0_raise = 1'"'"'b0;/' "$rtl/wfq_append.sv"
-  grep -q "assign level0_raise = 1'b0;" "$rtl/wfq_append.sv"
+  sed -i "s/$3/$4/" "$rtl/$2"
+  grep -qF "$(echo "$4" | sed 's/\\//g')" "$rtl/$2"
+  echo "$rtl"
+}
+
+# run: test, top module, pass and fail words, rtl folder
+run() {
+  iverilog -g2012 -o "$out/$1.vvp" -s "$2" "tests/directed/$1_tb.sv" \
+    "$4"/*.sv tb/macros/*.v scripts/xcheck/ICGx1_ASAP7_75t_R.v 2> "$out/$1_compile.log" || { cat "$out/$1_compile.log"; exit 1; }
+  vvp -n "$out/$1.vvp" | tee "$out/$1.log"
+  grep -q "$3 PASS" "$out/$1.log"
+}
+
+status=0
+if [ $fault = 0 ]; then
+  run late_fine late_fine_tb "LATE FINE" rtl || status=1
+  run stale_head stale_head_tb "STALE HEAD" rtl || status=1
+  exit $status
 fi
 
-iverilog -g2012 -o "$out/late_fine.vvp" -s late_fine_tb tests/directed/late_fine_tb.sv \
-  "$rtl"/*.sv tb/macros/*.v scripts/xcheck/ICGx1_ASAP7_75t_R.v 2> "$out/compile.log" || { cat "$out/compile.log"; exit 1; }
-vvp -n "$out/late_fine.vvp" | tee "$out/late_fine.log"
+# the append stage's rule-4 bin taken from the stage alone, as before the fix
+rtl=$(plant late_fine wfq_append.sv "assign level0_raise = stage_passed || (stage_fine < time_fine);" "assign level0_raise = 1'b0;")
+if run late_fine late_fine_tb "LATE FINE" "$rtl"; then echo "late_fine: fault missed"; status=1; else echo "late_fine: fault caught"; fi
 
-if [ "${1:-}" = "--fault" ]; then
-  grep -q "LATE FINE FAIL: answers" "$out/late_fine.log" && echo "fault caught" && exit 0
-  echo "fault missed"
-  exit 1
-fi
-grep -q "LATE FINE PASS" "$out/late_fine.log"
+# the engine's level-1 load waits only for a serve chosen in the same cycle, not for one in flight
+rtl=$(plant stale_head wfq_migrate.sv "assign level1_free = !dequeue_level1_take \&\& !dequeue_level1_busy;" "assign level1_free = !dequeue_level1_take;")
+if run stale_head stale_head_tb "STALE HEAD" "$rtl"; then echo "stale_head: fault missed"; status=1; else echo "stale_head: fault caught"; fi
+exit $status
