@@ -398,8 +398,9 @@ bench showed once the serve was built are listed below.
    * - A2
      - Whether rule 5's flag "in V's level-1 bin" is registered or formed again was not stated.
      - minor
-     - Stated: the stage registers the tag's level-1 index and its in-bin-K flag, and forms the flag in every
-       cycle from them and l_V.
+     - Stated: the stage registers the tag's level-1 index and its in-bin-K flag, and forms the flag again in
+       every cycle from them and l_V. The compare is registered, and the stage waits one cycle after a V move that
+       the drain's end leaves to rules 3 to 5.
      - directed test of the append stage
    * - A3
      - The text shared the due level-1 bin's head between the engine and the dequeue without saying which waits.

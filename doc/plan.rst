@@ -158,11 +158,14 @@ newer one with a tag in its range joins its tail instead of overtaking it in the
 The append stage evaluates the rules with V and the draining state of its own cycle. When a tag enters the stage,
 its fine, level-1 and slot indices and a flag for level-2 bin K are registered against V of that cycle. A level-1
 serve or a served level-2 move (`Dequeue`_) can move V to a later level-1 bin while the stage holds the tag, so the
-flag "in V's level-1 bin" of rules 3 and 4 is not registered. It is formed in every cycle from the registered flag
-for bin K and the registered level-1 index, as (in bin K) and (index <= l_V). A tag in bin K whose level-1 index is
-below l_V is raised to V there and then, which is the late-tag raise applied to the newer V: it goes to level-0 bin
-f_V by rule 4, or to the due level-1 bin with offset f_V by rule 3. A level-2 step never meets a tag in the stage
-(`Virtual time`_), so the flag for bin K stays valid.
+flag "in V's level-1 bin" of rules 3 and 4 is not fixed at entry. It is formed again in every cycle from the
+registered flag for bin K and the registered level-1 index, as (in bin K) and (index <= l_V), together with the flag
+(in bin K) and (index < l_V) for a tag that V has passed. Such a tag is raised to V there and then, which is the
+late-tag raise applied to the newer V: it goes to level-0 bin f_V by rule 4, or to the due level-1 bin with offset
+f_V by rule 3. Both compares are registered to keep them off the stage's fire decision, so they lag V by one cycle.
+V moves this way only while the due level-2 bin drains, when rule 2 uses neither flag, so the stage fires in the cycle
+after such a move only if the due level-2 bin still drains. A level-2 step never meets a tag in the stage (`Virtual
+time`_), so the flag for bin K stays valid.
 
 Slice
 =====
@@ -476,57 +479,58 @@ enqueue and dequeue rates.
      - Before
    * - 1
      - one level-1 bin (2^(G+5))
-     - 970
-     - 970
+     - 865
+     - 865
      - 500
    * - 1
      - just under two level-1 bins (64 x 65,535)
-     - 937
+     - 857
      - n/a
      - 625
    * - 1
      - two level-1 bins (2^(G+6))
-     - 937
-     - 937
+     - 857
+     - 857
      - 625
    * - 2
      - one level-1 bin
-     - 970
-     - 970
+     - 928
+     - 928
      - 660
    * - 2
      - just under two level-1 bins
-     - 970
+     - 865
      - n/a
      - 500
    * - 2
      - two level-1 bins
-     - 941
-     - 941
+     - 865
+     - 865
      - 653
    * - 1
      - three level-1 bins
-     - 937
+     - 857
      - n/a
      - 697
    * - 3
      - just under two level-1 bins
-     - 960
+     - 906
      - n/a
      - 593
    * - 4
      - just under two level-1 bins
-     - 970
+     - 928
      - n/a
      - 660
    * - 512
      - just under two level-1 bins (migrating workload)
-     - 999
-     - 1,000
+     - 998
+     - n/a
      - 995
 
-The lowest model figure, 937, is that of one flow whose tags fill 16 level-1 bins of every level-2 bin. The model
-counts one empty pull for each level-2 step and has no pipeline, so it is an upper bound for the RTL.
+The lowest model figure, 857, is that of one flow whose tags fill 16 level-1 bins of every level-2 bin. The model
+has no pipeline, so it counts fewer pulls for each level-2 step and for each level-1 bin that the drain leaves to the
+engine than the RTL.
 
 The testbench's few_flow run measures the RTL on the lowest slice, over a window of 2,000 cycles. Each case sets
 GRAN on every slice, gives fresh flows of 64-byte frames the inverse weight 32,768 (one level-1 bin at G = 16) or
@@ -641,7 +645,8 @@ Pipeline hazards
    * - level-1 serve step in a cycle in which the engine writes a level-2 move
      - V is left when the engine's oldest move comes from level 2 and targets a level-1 bin below the served one
    * - tag classified against V before a level-1 serve step
-     - the stage compares its level-1 index with l_V in every cycle and raises a tag that V has passed
+     - the stage compares its level-1 index with l_V in every cycle, registered, raises a tag that V has passed, and
+       waits a cycle after the move once the drain is over
    * - level-1 serve and the announced level-1 step
      - the announced step is not wanted in a cycle with a level-1 serve
    * - level-1 serve and the engine on level 1
