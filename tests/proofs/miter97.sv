@@ -7,6 +7,7 @@ module miter97 (
   input  logic [4:0]   time_slot,
   input  logic [31:0]  occupied1,
   input  logic [31:0]  occupied2,
+  input  logic         dequeue_level1_take,
   input  logic         dequeue_level1_busy,
   input  logic         block_push,
   input  logic         step_level1,
@@ -29,26 +30,26 @@ module miter97 (
 
   wfq_migrate #(.BINS(32)) u_design (
     .clk, .rst_n, .level2_draining, .time_fine, .time_level1, .time_slot, .occupied1, .occupied2,
-    .dequeue_level1_busy, .block_push, .step_level1, .step_level2, .step_bin,
+    .dequeue_level1_take, .dequeue_level1_busy, .block_push, .step_level1, .step_level2, .step_bin,
     .head_node1, .head_node2, .read_grant, .read_data, .tails0, .tails1, .queue_count, .serve_take,
     .head_read1 (), .head_read2 (), .head_read_bin (), .head_write1 (), .head_write2 (), .head_write_bin (),
     .head_write_node (), .remove_select1 (), .remove_select2 (), .remove_lookup (), .source_level1 (),
     .read (), .read_node (), .request (), .request_bank (), .push (), .push_node (), .push_data (),
     .request_level2 (), .append_lookup0 (), .append_lookup1 (), .append_select0 (), .append_select1 (),
-    .append_tail (), .serve_ready (), .serve_desc (), .serve_node (), .serve_bin (),
-    .level2_moving (), .level1_moving (), .level1_active (), .idle ()
+    .append_tail (), .serve_ready (), .serve_level2 (), .serve_desc (), .serve_node (), .serve_bin (),
+    .serve_bin1 (), .keep_time (), .level2_moving (), .level1_moving (), .level1_active (), .idle ()
   );
 
   wfq_migrate_m97 #(.BINS(32)) u_mutant (
     .clk, .rst_n, .level2_draining, .time_fine, .time_level1, .time_slot, .occupied1, .occupied2,
-    .dequeue_level1_busy, .block_push, .step_level1, .step_level2, .step_bin,
+    .dequeue_level1_take, .dequeue_level1_busy, .block_push, .step_level1, .step_level2, .step_bin,
     .head_node1, .head_node2, .read_grant, .read_data, .tails0, .tails1, .queue_count, .serve_take,
     .head_read1 (), .head_read2 (), .head_read_bin (), .head_write1 (), .head_write2 (), .head_write_bin (),
     .head_write_node (), .remove_select1 (), .remove_select2 (), .remove_lookup (), .source_level1 (),
     .read (), .read_node (), .request (), .request_bank (), .push (), .push_node (), .push_data (),
     .request_level2 (), .append_lookup0 (), .append_lookup1 (), .append_select0 (), .append_select1 (),
-    .append_tail (), .serve_ready (), .serve_desc (), .serve_node (), .serve_bin (),
-    .level2_moving (), .level1_moving (), .level1_active (), .idle ()
+    .append_tail (), .serve_ready (), .serve_level2 (), .serve_desc (), .serve_node (), .serve_bin (),
+    .serve_bin1 (), .keep_time (), .level2_moving (), .level1_moving (), .level1_active (), .idle ()
   );
 
   // one power-up state for both copies, then reset
@@ -114,6 +115,9 @@ module miter97 (
       assert (u_mutant.serve_desc == u_design.serve_desc);
       assert (u_mutant.serve_node == u_design.serve_node);
       assert (u_mutant.serve_bin == u_design.serve_bin);
+      assert (u_mutant.serve_level2 == u_design.serve_level2);
+      assert (u_mutant.serve_bin1 == u_design.serve_bin1);
+      assert (u_mutant.keep_time == u_design.keep_time);
       assert (u_mutant.level2_moving == u_design.level2_moving);
       assert (u_mutant.level1_moving == u_design.level1_moving);
       assert (u_mutant.idle == u_design.idle);
