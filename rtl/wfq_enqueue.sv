@@ -122,6 +122,7 @@ module wfq_enqueue #(
   logic [47:0] stage1_desc;
   logic        stage1_fresh;
   logic        stage1_chain;
+  logic        stage1_chain2;
   logic        stage1_forward;
   logic [47:0] stage1_forward_tag;
   logic [15:0] stage1_hold_weight;
@@ -129,6 +130,7 @@ module wfq_enqueue #(
   logic        stage2_valid;
   logic [47:0] stage2_desc;
   logic [15:0] stage2_weight;
+  logic [15:0] stage3_weight;
   logic [47:0] stage2_last;
   logic        stage3_valid;
   logic [47:0] stage3_desc;
@@ -163,8 +165,9 @@ module wfq_enqueue #(
     end
   end
 
-  // flow match of the next port entry with its older neighbour, registered to keep the compare off the stall
+  // flow match of the next port entry with its two older neighbours, registered to keep the compares off the stall
   logic [8:0] port_load_flow;
+  logic       port_follows2;
 
   assign port_load_flow = spare_valid ? spare_desc[44:36] : ingress_desc[44:36];
 
@@ -173,8 +176,10 @@ module wfq_enqueue #(
       port_desc <= spare_valid ? spare_desc : ingress_desc;
       if (advance) begin
         port_follows <= port_load_flow == port_desc[44:36];
+        port_follows2 <= port_load_flow == stage1_desc[44:36];
       end else begin
         port_follows <= port_load_flow == stage1_desc[44:36];
+        port_follows2 <= port_load_flow == stage2_desc[44:36];
       end
     end
     if (transfer && ((port_valid && !port_pop) || spare_valid)) begin
@@ -195,16 +200,21 @@ module wfq_enqueue #(
   // read skipped when the next older descriptor has the same flow
   logic chain_blocked;
   logic port_chain;
+  logic port_chain2;
   logic port_read;
   logic stage3_write;
 
+  // Two flows in turn on one flow-state bank would otherwise read and write it in every cycle and leave the scrub
+  // only its forced accesses, so a descriptor two behind one of its flow skips the read as well.
   assign port_chain = stage1_valid && port_follows && !chain_blocked;
-  assign port_read = port_valid && !port_chain;
+  assign port_chain2 = stage2_valid && port_follows2 && !port_chain && !chain_blocked;
+  assign port_read = port_valid && !port_chain && !port_chain2;
 
-  // tag write skipped when the next younger descriptor of the flow writes a newer tag
+  // tag write skipped when one of the two next younger descriptors of the flow writes a newer tag
   logic stage2_follows;
+  logic stage1_follows2;
 
-  assign stage3_write = stage3_valid && !stage2_follows;
+  assign stage3_write = stage3_valid && !stage2_follows && !stage1_follows2;
 
   // stage 1: flow-state data, multiply stage 1
   logic [63:0] stage1_word;
@@ -212,7 +222,8 @@ module wfq_enqueue #(
   logic [47:0] stage1_last;
 
   assign stage1_word = bank_read_data[stage1_flow[8:7]];
-  assign stage1_weight = stage1_chain ? stage2_weight : (stage1_fresh ? stage1_word[63:48] : stage1_hold_weight);
+  assign stage1_weight = stage1_chain ? stage2_weight
+    : (stage1_chain2 ? stage3_weight : (stage1_fresh ? stage1_word[63:48] : stage1_hold_weight));
   assign stage1_last = stage1_forward ? stage1_forward_tag : (stage1_fresh ? stage1_word[47:0] : stage1_hold_tag);
 
   wfq_multiply u_multiply (
@@ -230,11 +241,13 @@ module wfq_enqueue #(
       stage1_valid <= 1'b0;
       stage1_fresh <= 1'b0;
       stage1_chain <= 1'b0;
+      stage1_chain2 <= 1'b0;
       stage1_forward <= 1'b0;
     end else if (advance) begin
       stage1_valid <= port_valid;
       stage1_fresh <= port_read;
       stage1_chain <= port_chain;
+      stage1_chain2 <= port_chain2;
       stage1_forward <= stage3_valid && (stage3_flow == port_flow);
     end else begin
       stage1_fresh <= 1'b0;
@@ -261,6 +274,7 @@ module wfq_enqueue #(
     if (advance) begin
       stage2_desc <= stage1_desc;
       stage2_weight <= stage1_weight;
+      stage3_weight <= stage2_weight;
       if (stage3_valid && (stage3_flow == stage1_flow)) begin
         stage2_last <= tag_next;
       end else begin
@@ -274,9 +288,11 @@ module wfq_enqueue #(
     if (!rst_n) begin
       stage3_valid <= 1'b0;
       stage2_follows <= 1'b0;
+      stage1_follows2 <= 1'b0;
     end else if (advance) begin
       stage3_valid <= stage2_valid;
       stage2_follows <= stage1_valid && stage2_valid && (stage1_flow == stage2_flow);
+      stage1_follows2 <= port_valid && stage2_valid && (port_flow == stage2_flow);
     end
   end
 
