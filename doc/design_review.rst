@@ -382,14 +382,15 @@ bench showed once the serve was built are listed below.
      - The announced level-1 step is wanted only in a cycle without a level-1 serve.
      - bench run few_flow
    * - S6
-     - With two to four flows in one flow-state bank the enqueue reads and writes that bank in every cycle, and the
+     - With two flows in turn on one flow-state bank the enqueue reads and writes that bank in every cycle, and the
        scrub's forced accesses hold it in about 7% of cycles. The enqueue then takes 902 to 922 per mille, below
        the 916 to 979 that the dequeue reaches in those cases, so the store drains below the backlog that the run
        requires.
      - serious
-     - none yet. The scrub's forced accesses are specified and checked by the onebank run. The few_flow run fails
-       its backlog checks on three cases, and the figure it prints is that of the counted cases.
-     - bench run few_flow (fails)
+     - A descriptor two behind one of its flow takes that descriptor's weight and skips the flow-state read, and
+       the older descriptor's tag write is skipped. Two flows in turn then leave the scrub free ports, and the
+       enqueue takes 916 to 983 per mille in those cases.
+     - bench run few_flow (backlog checks), onebank (scrub holds with eight flows in turn)
    * - A1
      - The cycle in which a level-1 serve writes the new head was not stated.
      - minor

@@ -198,9 +198,10 @@ A later enqueue to the same flow takes the newest tag from a bypass while the ol
 or its write is pending, so the recurrence max(V, F) + increment closes in one cycle. The multiply is written as
 partial products summed over two stages, because the approved list has no adder cells.
 
-A descriptor directly behind one of the same flow skips the flow-state read and takes the older descriptor's
-weight along with the bypassed tag. A tag write is skipped when the next descriptor of the same flow writes a newer
-tag. After a weight write the next descriptor always reads its word, so the new weight is used by every descriptor
+A descriptor one or two places behind one of the same flow skips the flow-state read and takes the older
+descriptor's weight along with the bypassed tag. A tag write is skipped when one of the next two descriptors is of
+the same flow and writes a newer tag. Two flows in turn on one flow-state bank therefore leave its ports free for the
+scrub, which would otherwise take them by force in about 7% of the cycles. After a weight write the next descriptor always reads its word, so the new weight is used by every descriptor
 that reaches the read after the write. Up to three descriptors of the flow already past the read (c1 to c3) keep
 the old weight.
 
@@ -565,9 +566,9 @@ at G = 18 and with four flows are measured and not counted.
    * - 16
      - 2
      - 32,768
-     - 902
      - 916
-     - counted, store drains below 864
+     - 916
+     - counted
    * - 16
      - 2
      - 65,535
@@ -589,25 +590,25 @@ at G = 18 and with four flows are measured and not counted.
    * - 18
      - 1
      - 65,535
-     - 913
-     - 913
+     - 916
+     - 916
      - not counted
    * - 18
      - 2
      - 32,768
-     - 922
+     - 983
      - 979
-     - not counted, store drains below 864
+     - not counted
    * - 18
      - 2
      - 65,535
-     - 917
      - 955
-     - not counted, store drains below 864
+     - 955
+     - not counted
 
 The weakest traffic is one flow, or two flows whose tags share level-1 bins, at G = 16 (841 and 842 per mille): 32
-descriptors a level-2 bin against about six lost pulls a level-2 step. At G = 18 the increments are an eighth and a
-quarter of a level-1 bin, so a level-2 bin holds four to eight times as many descriptors and the steps cost less.
+descriptors a level-2 bin against about six lost pulls a level-2 step. At G = 18 the increments are a quarter and a
+half of a level-1 bin, so a level-2 bin holds 64 to 128 descriptors of one flow and the steps cost less.
 Before the level-1 serve and the served level-2 move the RTL gave 219 and 218 per mille on this run.
 
 The figures hold with the store backlogged and no tag saturated. A flow's tags stay inside the window W of 992
@@ -616,10 +617,11 @@ at two. With one flow at two-bin increments the bench's backlog of 864 to 928 sp
 later tags of the flow are held at the window's end and pile into the last level-1 bin of the last level-2 bin. That
 case is measured saturated, which puts about 30 descriptors into each level-2 bin instead of 16.
 
-With two to four flows in one flow-state bank, the enqueue reads and writes that bank in every cycle, and the scrub's
-forced accesses (`Flow-state scrub`_) hold it in about 7% of the cycles. The enqueue then falls short of the dequeue
-in three cases of the run, and the store drains below the backlog of 864 that the run requires, so the run fails its
-backlog checks there.
+With two flows in turn on one flow-state bank, an enqueue that read and wrote the bank for every descriptor left the
+scrub only its forced accesses (`Flow-state scrub`_), which held the enqueue in about 7% of the cycles. The enqueue
+then took 902 to 922 per mille, fell short of the dequeue in three cases, and the store drained below the run's
+backlog of 864. The read and the write skipped for a descriptor two behind one of its flow (`Enqueue pipeline`_)
+remove those holds.
 
 The migrating figure is defined with 512 backlogged flows a slice.
 
