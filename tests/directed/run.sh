@@ -31,6 +31,7 @@ status=0
 if [ $fault = 0 ]; then
   run late_fine late_fine_tb "LATE FINE" rtl || status=1
   run stale_head stale_head_tb "STALE HEAD" rtl || status=1
+  run stage_compare stage_compare_tb "STAGE COMPARE" rtl || status=1
   exit $status
 fi
 
@@ -41,4 +42,8 @@ if run late_fine late_fine_tb "LATE FINE" "$rtl"; then echo "late_fine: fault mi
 # the engine's level-1 load waits only for a serve chosen in the same cycle, not for one in flight
 rtl=$(plant stale_head wfq_migrate.sv "assign level1_free = !dequeue_level1_take \&\& !dequeue_level1_busy;" "assign level1_free = !dequeue_level1_take;")
 if run stale_head stale_head_tb "STALE HEAD" "$rtl"; then echo "stale_head: fault missed"; status=1; else echo "stale_head: fault caught"; fi
+
+# the waiting tag's flag for V's level-1 bin inverted, as top mutant 106
+rtl=$(plant stage_compare wfq_append.sv "stage_in_due1 <= stage_in_due2 \&\& (stage_level1 <= time_level1);" "stage_in_due1 <= stage_in_due2 \&\& !(stage_level1 <= time_level1);")
+if run stage_compare stage_compare_tb "STAGE COMPARE" "$rtl"; then echo "stage_compare: fault missed"; status=1; else echo "stage_compare: fault caught"; fi
 exit $status
