@@ -121,19 +121,18 @@ module wfq_bin_level #(
     end
   end
 
-  // a read of the row written in the same cycle returns the old word, so the new head is forwarded
+  // A read of the row written in the same cycle returns the old word, so the new head is forwarded. The forward
+  // is registered in every cycle, not only with a read, to keep the late read decisions off its enable. Every
+  // reader takes the head only in the cycle after its read.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       forward_hit <= 1'b0;
-    end else if (head_read_enable) begin
+    else
       forward_hit <= table_write && (table_write_bin == head_read_bin);
-    end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_read_enable)
-      forward_node <= table_write_node;
-  end
+  always_ff @(posedge clk)
+    forward_node <= table_write_node;
 
   assign head_read_node = forward_hit ? forward_node : table_node;
 
