@@ -391,6 +391,16 @@ bench showed once the serve was built are listed below.
        the older descriptor's tag write is skipped. Two flows in turn then leave the scrub free ports, and the
        enqueue takes 916 to 983 per mille in those cases.
      - bench run few_flow (backlog checks), onebank (scrub holds with eight flows in turn)
+   * - T1
+     - The cycle that chooses the dequeue gains four to six gate levels, and the new V step, the served level-2 move
+       and the append stage's per-cycle compares reach the late enables of the counts, the write queues and the
+       stage.
+     - moderate
+     - Every new input of the choice is a flop. The append stage's compares are registered, and the bin tables'
+       forward is registered in every cycle. At global placement the slice reads -35.6 ps and -2.86 ns on register
+       paths, against -45.5 ps and -4.30 ns before the level-1 serve, and the dequeue loop +168.6 ps against
+       +168.9 ps. The scan enable's tree reads up to -38.3 ps at that stage.
+     - placement of the slice (``make place-slice``)
    * - A1
      - The cycle in which a level-1 serve writes the new head was not stated.
      - minor
