@@ -201,13 +201,16 @@ directed:
 directed-fault:
 	tests/directed/run.sh --fault
 
-# a migration read of bank 1 meeting two queued writes of one node, driven through the slice's ports (slice mutant 30)
+# a migration read of bank 1 meeting two queued writes of one node (slice mutant 30), by the directed test and by
+# the port-only replay of its recorded inputs (tests/directed/migrate_pair.sh --record writes them)
 .PHONY: mutant30-directed mutant30-directed-fault
 mutant30-directed:
 	tests/directed/migrate_pair.sh
+	tests/directed/migrate_pair.sh --replay
 
 mutant30-directed-fault:
 	tests/directed/migrate_pair.sh --fault
+	tests/directed/migrate_pair.sh --replay --fault
 
 # Every level from its sources to GDS, then sign-off and the project's own checks. Each level is a call of its own,
 # so that the top reads the views of the slice's ECO layout that the call before it finished. Sign-off reads the

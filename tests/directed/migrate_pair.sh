@@ -1,11 +1,24 @@
 #!/usr/bin/env bash
+# usage: migrate_pair.sh [--fault] [--replay] | --record
 set -euo pipefail
 cd "$(dirname "$0")/../.."
+
+fault=0
+replay=0
+record=0
+for arg in "$@"; do
+  case $arg in
+    --fault) fault=1 ;;
+    --replay) replay=1 ;;
+    --record) record=1 ;;
+    *) echo "unknown option $arg"; exit 2 ;;
+  esac
+done
 
 out=build/directed_pair
 mkdir -p "$out"
 rtl=rtl
-if [ "${1:-}" = "--fault" ]; then
+if [ $fault = 1 ]; then
   # bank 1's migration lookup with the newer-hit term of entries 0 and 1 stuck at 0 for entry 3
   rtl="$out/fault_rtl"
   rm -rf "$rtl"
@@ -28,13 +41,28 @@ edit(store, "    wfq_write_queue u_queue (", "    wfq_write_queue #(.MUTATED(k =
 PY
 fi
 
-iverilog -g2012 -o "$out/migrate_pair.vvp" -s migrate_pair_tb tests/directed/migrate_pair_tb.sv \
-  "$rtl"/*.sv tb/macros/*.v scripts/xcheck/ICGx1_ASAP7_75t_R.v 2> "$out/compile.log" || { cat "$out/compile.log"; exit 1; }
-vvp -n "$out/migrate_pair.vvp" | tee "$out/migrate_pair.log"
+# The replay bench drives only the slice's ports, from the events that the directed test records.
+if [ $replay = 1 ]; then
+  top=migrate_pair_replay_tb
+  pass="BENCH PASS"
+  miss="BENCH FAIL"
+else
+  top=migrate_pair_tb
+  pass="MIGRATE PAIR PASS"
+  miss="MIGRATE PAIR FAIL: answers"
+fi
+args=()
+if [ $record = 1 ]; then
+  args=(+record=tests/cases/migrate_pair_events.hex)
+fi
 
-if [ "${1:-}" = "--fault" ]; then
-  grep -q "MIGRATE PAIR FAIL: answers" "$out/migrate_pair.log" && echo "fault caught" && exit 0
+iverilog -g2012 -o "$out/$top.vvp" -s $top tests/directed/$top.sv \
+  "$rtl"/*.sv tb/macros/*.v scripts/xcheck/ICGx1_ASAP7_75t_R.v 2> "$out/compile.log" || { cat "$out/compile.log"; exit 1; }
+vvp -n "$out/$top.vvp" "${args[@]}" | tee "$out/$top.log"
+
+if [ $fault = 1 ]; then
+  grep -q "$miss" "$out/$top.log" && echo "fault caught" && exit 0
   echo "fault missed"
   exit 1
 fi
-grep -q "MIGRATE PAIR PASS" "$out/migrate_pair.log"
+grep -q "$pass" "$out/$top.log"

@@ -76,8 +76,30 @@ module migrate_pair_tb;
     return {3'd0, 9'(flow), 14'(length), 22'(id)};
   endfunction
 
+  // +record=FILE keeps every input event with its cycle, for the replay bench
+  int record = 0;
+  logic egress_pull_seen = 1'b0;
+
+  task automatic note(int kind, logic [47:0] payload);
+    if (record != 0)
+      $fdisplay(record, "%h", {4'(kind), 28'(cycle), payload});
+  endtask
+
+  task automatic push(logic [47:0] value);
+    note(1, value);
+    send_queue.push_back(value);
+  endtask
+
+  always @(negedge clk) begin
+    #0.2;
+    if (egress_pull != egress_pull_seen)
+      note(2, 48'(egress_pull));
+    egress_pull_seen = egress_pull;
+  end
+
   task automatic write_weight(int flow, int weight);
     step();
+    note(3, {22'd0, 10'(flow), 16'(weight)});
     cfg_valid = 1'b1;
     cfg_write = 1'b1;
     cfg_addr  = 10'(flow);
@@ -140,7 +162,7 @@ module migrate_pair_tb;
   endtask
 
   task automatic send(logic [47:0] value);
-    send_queue.push_back(value);
+    push(value);
     settle();
   endtask
 
@@ -180,6 +202,12 @@ module migrate_pair_tb;
   end
 
   initial begin
+    string path;
+    if ($value$plusargs("record=%s", path)) begin
+      record = $fopen(path, "w");
+      $fdisplay(record, "// input events of tests/directed/migrate_pair_tb.sv, written by tests/directed/migrate_pair.sh --record");
+      $fdisplay(record, "// kind (1 ingress descriptor, 2 pull level, 3 weight write), cycle, payload");
+    end
     repeat (4) step();
     rst_n = 1'b1;
     wait (dut.slice_ready && dut.u_enqueue.init_done);
@@ -200,7 +228,7 @@ module migrate_pair_tb;
       int bank;
       bank = spare_bank();
       for (int i = 0; i < 16; i++)
-        send_queue.push_back(((bank + i) % 4 == 1) ? far() : early());
+        push(((bank + i) % 4 == 1) ? far() : early());
       settle();
       drain_early();
     end
@@ -247,7 +275,7 @@ module migrate_pair_tb;
     wait (stepped);
     repeat (WINDOW_LAG) step();
     for (int i = 0; i < WINDOW_RUN; i++)
-      send_queue.push_back(descriptor(WINDOW, 1, handle++));
+      push(descriptor(WINDOW, 1, handle++));
     wait (pulls_done);
 
     // every descriptor leaves once, unchanged and in its flow's order
@@ -259,6 +287,8 @@ module migrate_pair_tb;
     egress_pull <= 1'b0;
     repeat (10) step();
     check();
+    if (record != 0)
+      $fclose(record);
     $finish;
   end
 
