@@ -240,6 +240,8 @@ test-function:
 	$(MAKE) --no-print-directory xcheck-fault
 	$(MAKE) --no-print-directory directed
 	$(MAKE) --no-print-directory directed-fault
+	$(MAKE) --no-print-directory mutant30-directed
+	$(MAKE) --no-print-directory mutant30-directed-fault
 	$(MAKE) --no-print-directory mutant-proofs
 
 # one target a call, because the jobserver of make test would otherwise run them side by side
