@@ -153,9 +153,9 @@ check-test: $(SLICE_WORK)/place.done
 	  echo "check-test: PASS, the check rejected the perturbed floorplan"; \
 	fi
 
-# layout picture of the newest placed or routed database
+# layout picture of the newest placed or routed database, the ECO's once it is finished
 SLICE_PICTURE := $(SLICE_WORK)/wfq_slice.png
-SLICE_PICTURE_ODB = $(lastword $(wildcard $(addprefix $(SLICE_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb 5_route.odb)))
+SLICE_PICTURE_ODB = $(lastword $(wildcard $(addprefix $(SLICE_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb 5_route.odb) $(SLICE_ECO_RESULTS)/6_final.odb))
 
 picture-slice: $(SLICE_WORK)/place.done
 	PICTURE_ODB=$(SLICE_PICTURE_ODB) PICTURE_BOXES=$(SLICE_WORK)/picture.txt \
