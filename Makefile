@@ -153,9 +153,9 @@ check-test: $(SLICE_WORK)/place.done
 	  echo "check-test: PASS, the check rejected the perturbed floorplan"; \
 	fi
 
-# layout picture of the newest placed or routed database
+# layout picture of the newest placed or routed database, the ECO's once it is finished
 SLICE_PICTURE := $(SLICE_WORK)/wfq_slice.png
-SLICE_PICTURE_ODB = $(lastword $(wildcard $(addprefix $(SLICE_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb 5_route.odb)))
+SLICE_PICTURE_ODB = $(lastword $(wildcard $(addprefix $(SLICE_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb 5_route.odb) $(SLICE_ECO_RESULTS)/6_final.odb))
 
 picture-slice: $(SLICE_WORK)/place.done
 	PICTURE_ODB=$(SLICE_PICTURE_ODB) PICTURE_BOXES=$(SLICE_WORK)/picture.txt \
@@ -203,6 +203,17 @@ directed:
 directed-fault:
 	tests/directed/run.sh --fault
 
+# a migration read of bank 1 meeting two queued writes of one node (slice mutant 30), by the directed test and by
+# the port-only replay of its recorded inputs (tests/directed/migrate_pair.sh --record writes them)
+.PHONY: mutant30-directed mutant30-directed-fault
+mutant30-directed:
+	tests/directed/migrate_pair.sh
+	tests/directed/migrate_pair.sh --replay
+
+mutant30-directed-fault:
+	tests/directed/migrate_pair.sh --fault
+	tests/directed/migrate_pair.sh --replay --fault
+
 # Every level from its sources to GDS, then sign-off and the project's own checks. Each level is a call of its own,
 # so that the top reads the views of the slice's ECO layout that the call before it finished. Sign-off reads the
 # ECO layout of each level. Every step runs, and a failure shows at the end.
@@ -231,6 +242,8 @@ test-function:
 	$(MAKE) --no-print-directory xcheck-fault
 	$(MAKE) --no-print-directory directed
 	$(MAKE) --no-print-directory directed-fault
+	$(MAKE) --no-print-directory mutant30-directed
+	$(MAKE) --no-print-directory mutant30-directed-fault
 	$(MAKE) --no-print-directory mutant-proofs
 
 # one target a call, because the jobserver of make test would otherwise run them side by side
