@@ -8,17 +8,17 @@ south edge, and the top level's logic (ingress crossbar, AHB-Lite slave with its
 counters) runs in a band along the north edge. What is seen at the ports is given in the Zaniah-WFQ Interface
 specification, and the scheduling rules, floorplan and clocking in the Zaniah-WFQ Specification.
 
-Both levels are signed off. The slice gave SIGNOFF PASS in run R15 (flow at commit b9c58f3), and run R22 rebuilt it
-from an empty build folder with the same layout and figures (flow at commit 5f71095, sign-off sources at commit
-2d48374). The top gave SIGNOFF PASS in run R25 after its third ECO round (flow at commit 6d8f420, sign-off sources at
-commit 08357e5), timed on the slice's Liberty views. Flat timing across the hierarchy, which sign-off does not make,
-still misses hold at FF by 4.7 ps on six paths into slice 0 (`Open items`_).
+The slice (run R26) and the top (run R27) were rebuilt from an empty build folder at commit e6c006c. The slice
+gave SIGNOFF PASS, and the top has no verdict yet: the first sign-off run of R27 was ended by the machine's out-of-memory killer, and its second run has not finished. Both were timed at the top on the slice's Liberty views. Flat timing across the hierarchy, which
+sign-off does not make, passes hold and misses setup at SS on five scan input paths (`Open items`_). The RTL at the
+head of the repository adds the level-1 serve, which has not yet been laid out, so these notes describe the layouts
+of e6c006c's RTL. Its ports, pins, clocks and power are unchanged by the level-1 serve.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the views into ``build/handoff/`` from the layouts that signed off: the slice's ECO layout
-(R15, repeated by R22) and the top's third ECO round (R25). A manifest lists each file with its checksum and the
+(R26) and the top's ECO layout (R27). A manifest lists each file with its checksum and the
 commit that it was built from.
 
 .. list-table::
@@ -114,26 +114,25 @@ Timing at sign-off
      - SS (setup / hold)
      - TT (setup / hold)
      - FF (setup / hold)
-   * - ``wfq_slice``, ``func`` (R15)
-     - +1.9 / +34.3 ps
-     - +131.6 / +21.5 ps
-     - +183.9 / +11.5 ps
-   * - ``wfq_slice``, ``shift`` (R15)
-     - +6,425 / +34.3 ps
-     - +6,557 / +21.5 ps
-     - +6,630 / +11.5 ps
-   * - ``wfq_top``, ``func`` (R25)
-     - +12.0 / +23.8 ps
-     - +142.1 / +19.7 ps
-     - +193.4 / +12.4 ps
-   * - ``wfq_top``, ``shift`` (R25)
-     - +292.8 / +23.8 ps
-     - +555.2 / +19.7 ps
-     - +698.7 / +12.4 ps
+   * - ``wfq_slice``, ``func`` (R26)
+     - +4.9 / +35.8 ps
+     - +152.5 / +23.7 ps
+     - +194.3 / +17.5 ps
+   * - ``wfq_slice``, ``shift`` (R26)
+     - +6,436 / +35.8 ps
+     - +6,566 / +23.7 ps
+     - +6,632 / +17.5 ps
+   * - ``wfq_top``, ``func`` (R27)
+     - not yet read
+     -
+     -
+   * - ``wfq_top``, ``shift`` (R27)
+     - not yet read
+     -
+     -
 
-The slice's TT and shift figures beside R15's record are from R22's sign-off, which repeats R15's layout and its
-recorded figures. The top's figures are on the slice's views. Flat timing of R25 reads setup +1.8 ps at SS and hold
--4.7 ps at FF.
+The top's figures are on the slice's views. Flat timing of R27 passes hold at SS and FF in both modes (+0.6 ps at
+FF) and misses setup at SS in function mode by 95.9 ps on five scan input paths (`Open items`_).
 
 Outline and pins
 ================
@@ -419,19 +418,17 @@ on R25 and R22's slice, which gives figures only.
 Clock pin of the slice
 ----------------------
 
-The clock pin slew that the slice's Liberty views assume is the input transition on ``clk`` that each view is
-written with. Their clock tree paths and their setup and hold arcs are scalars for that edge, so they hold only while
-the top keeps each slice's clock pin within it. The views are written with no driving cell, because
-``write_timing_model`` would add the driver's delay to each arc and the top would then read hold as better. The views
-that R25's sign-off read were written with no input transition either, that is for an ideal edge. The slice's
-sign-off (R15) timed ``clk`` as driven from a ``BUFx4_ASAP7_75t_R``, like the other inputs.
+The slice's Liberty views are written with an input transition on ``clk`` of 40 ps at SS, 30 ps at TT and 25 ps at
+FF. Their clock tree paths and their setup and hold arcs are scalars for that edge, so they hold only while the
+clock pin's slew stays within it. The top drives each slice's clock pin from a buffer beside the pin and checks the
+edge there after its clock tree and after repair. On the routed top of R27 the eight pins read 28.8 to 34.7 ps at
+SS and 16.6 to 20.0 ps at FF. The views are written with no driving cell, because ``write_timing_model`` would add
+the driver's delay to each arc and the top would then read hold as better. The slice's own sign-off (R26) times
+``clk`` as driven from a ``BUFx4_ASAP7_75t_R``, like the other inputs.
 
-The latest run record, that of runs R24 and R25, measured the input slew at each
-slice's root buffer in flat timing of R24 at FF: about 90 ps on slices 1 to 6, 170 ps on slice 7 and 178 ps on
-slice 0, the two slices at the ends of the row. Slice 0's root buffer fires at 292 ps against 245 to 267 ps on
-slices 1 to 6, so the views of R25 read hold into slices 0 and 7 up to 15 ps better than flat timing does. A chip
-that reads the slice through its views must hold each slice clock pin within the edge that the views assume, or
-check the slice boundary flat.
+A chip that reads the slice through its views must hold each slice clock pin within that edge, or check the slice
+boundary flat. With the slow edges of run R25 (about 175 ps at the roots of slices 0 and 7) the views read hold into
+those slices up to 15 ps better than flat timing did.
 
 Resets
 ======
@@ -711,40 +708,32 @@ Open items
      - Figure
      - Run
    * - flat timing across the hierarchy (``top_flat_timing``)
-     - Hold -4.7 ps at FF on 6 paths from ``g_slice[0].u_config.cfg_wdata`` to slice 0's configuration data
-       registers (-4.7 to -2.3 ps), which the views read at 12 ps or better. The cause is the slow edge at the
-       root buffers of slices 0 and 7 (`Clock pin of the slice`_). Setup reads +1.8 ps at SS.
-     - R25
-   * - port reference in flat timing
-     - Flat timing takes the ports' reference from the mean over every register of the flat netlist. With the mean
-       over the top's own registers, as sign-off reads it, ``egress0_pull`` to slice 0's pull register reads
-       -7.2 ps at FF.
-     - R25
-   * - setup margin of the slice
-     - +1.9 ps at SS, from ``u_time`` to a level-0 count register
-     - R15
-   * - few-flow rate (``few_flow_rate``)
-     - The reference model serves 500 to 660 per mille to one or two backlogged flows whose increment is one or two
-       level-1 bins, against 750. The RTL was not measured on this traffic.
-     - model test
-   * - few-flow goals of the top
-     - The top's locked limits now hold goals of 750 per mille each way for that traffic (commit 932f580). R25's
-       sign-off ran before they were added, and the testbench prints no such figure.
-     - after R25
+     - Setup -95.9 ps at SS in function mode on 5 paths from scan input ports to scan input pins of registers in
+       slices 2 and 3, whose first buffer inside the slice takes 613 to 789 ps flat. Sign-off on the views passes
+       them. Hold passes flat in both modes at SS and FF (+0.6 ps at FF), with the ports referenced from the mean
+       over the top's own registers, as sign-off references them.
+     - R27
+   * - RTL at the head (``head_rtl_layout``)
+     - The level-1 serve raises the few-flow rate from 219 to 841 per mille (testbench), and its slice has been
+       placed (-35.6 ps on register paths at SS with ideal clocks), but neither level has been routed or signed
+       off with it. These notes describe the layouts of R26 and R27.
+     - 5361579
    * - size (``slice_size``, ``top_size``)
      - 55,493 synthesised cells a slice against 24,000 planned, and 32,088 at the top against 14,000, within the
        locked limits of 72,000 and 42,000
      - R12, R04
    * - slice mutant survivors
-     - 10, 30, 97 and 101. Survivors 10 and 97 are proved equivalent from reset. Survivor 30 shows only when a
-       migration read meets two queued writes of one node, a state neither reached nor ruled out, and 101 changes
-       only a cycle count that the specification leaves open.
-     - 9fd781b
+     - 10, 30, 97 and 101 in sign-off's mutant check. Survivors 10 and 97 are proved equivalent from reset, 101
+       changes only a cycle count that the specification leaves open, and 30 is caught by the directed test
+       ``migrate_pair``, which reaches a migration read meeting two queued writes of one node.
+     - R26
    * - top mutant survivors
-     - 15, 91 and 93, none visible at the ports. For 91 and 93 no reader takes the changed value, given the
-       configuration port as its RTL reads. The proofs of the whole enqueue stage were left undecided.
-     - 5f2ab2c, R25
-   * - ECO rounds
-     - Each top ECO round routes every signal net again (75 to 90 minutes), because a route of the changed nets
-       alone stopped on DRT-1231 in R21.
-     - R21 to R25
+     - 16 (numbered 15 before the level-1 serve), 91 and 93, none visible at the ports, each with its reason in
+       the mutant record (for 91 and 93 no reader takes the changed value, given the configuration port as its RTL
+       reads; the proofs of the whole enqueue stage were left undecided), and 106 at the head, caught by the
+       directed test ``stage_compare``.
+     - 5361579
+   * - ECO stage
+     - The top's ECO routes every signal net again (about 90 minutes), because a route of the changed nets alone
+       stopped on DRT-1231 in R21.
+     - R27

@@ -61,3 +61,112 @@ list, RVT 82.2%, LVT 17.8% and no SLVT. The mutant check leaves survivors 10, 30
 
 .. image:: images/wfq_slice_r26.png
    :width: 200
+
+Top (R27)
+---------
+
+``make eco-top`` on R26's views took 11 minutes from the views to the clock tree, 4 for global routing, 70 for detailed routing (14,142 violations after the first pass, none at the end), 6 to finish and 97 for
+the ECO stage, of which about 90 were its detailed route of every signal net.
+
+The clock stage drives each slice's clock pin from a buffer beside it, and checks the edge there against the edge
+that the views are written with (40 ps at SS, 30 at TT, 25 at FF). After the tree's repair it read 29.0 to 34.9 ps
+at SS and 16.7 to 20.0 ps at FF on the eight pins, where R25 left about 175 ps at the clock roots of slices 0 and 7.
+On the routed ECO layout, with the flow's extraction and the slices' views, the pins read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - SS, rise / fall (ps)
+     - 29.2 / 26.2
+     - 33.0 / 28.0
+     - 34.7 / 29.8
+     - 33.7 / 28.8
+     - 33.6 / 28.7
+     - 33.4 / 28.4
+     - 33.7 / 28.7
+     - 28.8 / 25.9
+   * - FF, rise / fall (ps)
+     - 17.2 / 16.5
+     - 18.1 / 16.7
+     - 20.0 / 18.7
+     - 18.9 / 17.6
+     - 18.9 / 17.5
+     - 18.5 / 17.1
+     - 18.9 / 17.5
+     - 16.6 / 15.8
+
+These were read with the views, not in flat timing, whose report gives no slews. After the tree the top read setup
++0.7 ps and hold +14.6 ps on placement estimates. Global routing with the slew repair on its wires (81 slew
+misses, 109 buffers) read setup -26.5 ps and hold -19.1 ps on the global route's estimate. On the extracted routed
+layout the ECO read setup +11.5 ps and hold -27.9 ps, sized up 10 slew drivers (nine INVx1 to INVx3 and an input
+BUFx2 to BUFx6f) that the global route's estimate had passed, and brought 219 hold endpoints to the 12 ps margin.
+No endpoint was left for the delay-buffer mend:
+
+.. code-block:: text
+
+   eco: 10 slew drivers sized up
+   [INFO RSZ-0046] Found 219 endpoints with hold violations.
+   hold mend: pass 1: 0 hold endpoints under 12 ps, 0 mended
+   eco: 193 cells changed, 40173 nets to route again
+
+One ECO round now takes the top to a layout that sign-off reads, where R20 to R25 needed three.
+
+The first whole ``signoff`` run on R27's layout (``-j 12``, from a checkout of commit bb60260) passed its first 12
+checks, slack and electrical among them, and was then ended by the machine's out-of-memory killer, because flat
+timing, the audit and the scan shift simulation ran beside it. A second run, alone, was started.
+
+
+Project checks on R27 (sources at commit bb60260): the top floorplan check passes (694.2 x 361.3 um, 1.92:1,
+channels of 11.664 um), the scan shift simulation finds all 37 chains intact, the port check reports the
+insertion at the port registers (figures only), and the cell and Vt audit finds every one of 285,981 instances on
+the approved list, RVT 98.0%, LVT 2.0% and no SLVT.
+
+Flat timing across the hierarchy
+--------------------------------
+
+Flat timing (``make -f checks.mk flat-sta``) now takes the ports' reference from the mean clock arrival over the
+top's own registers (637.5 ps at SS for ``core_clk``, against 640.7 ps over every register). Hold passes in both
+modes at both corners, where R25 missed by 4.7 ps: the sharp edge at each slice's clock pin and the slice's 21 ps
+hold margin closed it. Setup fails at SS in function mode on five paths:
+
+.. code-block:: text
+
+   mode   corner  setup WNS    setup TNS   ends   hold WNS     hold TNS   ends
+   func   SS          -95.9       -125.2      5       30.4          0.0      0
+   func   FF          192.7          0.0      0        0.6          0.0      0
+   shift  SS          289.6          0.0      0       30.4          0.0      0
+   shift  FF          721.1          0.0      0        0.6          0.0      0
+
+Each of the five runs from a scan input port (``scan_in[15]``, ``scan_in[9]`` and three more) to a scan input pin
+(SI) of a register in slice 2 or 3. The first stage inside the slice, a hold buffer that the slice's ECO put on
+the port's net, takes 613 to 789 ps in flat timing, against a few tens of picoseconds on every later stage:
+
+.. code-block:: text
+
+   58.8  750.0 ^ input external delay
+   31.7  787.3 ^ wire4342/Y (BUFx16f_ASAP7_75t_R)
+   72.7  860.1 ^ place10775/Y (BUFx3_ASAP7_75t_R)
+  789.3 1649.4 ^ g_slice[3].u_slice/hold11901/Y (BUFx2_ASAP7_75t_R)
+   43.9 1693.3 ^ g_slice[3].u_slice/hold11756/Y (BUFx2_ASAP7_75t_R)
+    1.5 1789.8 ^ g_slice[3].u_slice/u_enqueue/stage1_forward_tag[32]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
+  -95.9   slack (VIOLATED)
+
+The slice's sign-off (R26) and the top's, on the views, pass these paths. The views are written with no driving
+cell, so their arc from the scan input to the register holds the slice's own net from the pin to its first buffer
+as driven by a sharp edge, while in flat timing the top's buffer drives that net. The cause was not read further
+in this run: the length of that net inside slices 2 and 3 and the slew at its buffer are the next things to read.
+In function mode ``scan_en`` is held at 0, so the SI pins carry no data, but the check times them, and this stays a
+miss in ``signoff/pending`` (``top_flat_timing``). Shift mode passes setup at SS by +289.6 ps on its worst path;
+why these paths read differently there was not read.
+
+.. image:: images/wfq_top_r27.png
+   :width: 400
