@@ -9,7 +9,7 @@ counters) runs in a band along the north edge. What is seen at the ports is give
 specification, and the scheduling rules, floorplan and clocking in the Zaniah-WFQ Specification.
 
 The slice (run R26) and the top (run R27) were rebuilt from an empty build folder at commit e6c006c. The slice
-gave SIGNOFF PASS, and the top has no verdict yet: the first sign-off run of R27 was ended by the machine's out-of-memory killer, and its second run has not finished. Both were timed at the top on the slice's Liberty views. Flat timing across the hierarchy, which
+gave SIGNOFF PASS, and the top gives SIGNOFF FAIL on one item: port skew at SS, where 2 of 806 port registers of slice 4's ingress come 63.4 ps after the mean against a limit of 58.8 ps; the few-flow goals are open, as listed, on this RTL. The top is timed on the slice's Liberty views. Flat timing across the hierarchy, which
 sign-off does not make, passes hold and misses setup at SS on five scan input paths (`Open items`_). The RTL at the
 head of the repository adds the level-1 serve, which has not yet been laid out, so these notes describe the layouts
 of e6c006c's RTL. Its ports, pins, clocks and power are unchanged by the level-1 serve.
@@ -123,13 +123,13 @@ Timing at sign-off
      - +6,566 / +23.7 ps
      - +6,632 / +17.5 ps
    * - ``wfq_top``, ``func`` (R27)
-     - not yet read
-     -
-     -
+     - +2.1 / +30.4 ps
+     - +131.1 / +18.0 ps
+     - +190.7 / +6.2 ps
    * - ``wfq_top``, ``shift`` (R27)
-     - not yet read
-     -
-     -
+     - +289.6 / +30.4 ps
+     - +568.9 / +18.0 ps
+     - +721.1 / +6.2 ps
 
 The top's figures are on the slice's views. Flat timing of R27 passes hold at SS and FF in both modes (+0.6 ps at
 FF) and misses setup at SS in function mode by 95.9 ps on five scan input paths (`Open items`_).
@@ -712,6 +712,9 @@ Open items
        slices 2 and 3, whose first buffer inside the slice takes 613 to 789 ps flat. Sign-off on the views passes
        them. Hold passes flat in both modes at SS and FF (+0.6 ps at FF), with the ports referenced from the mean
        over the top's own registers, as sign-off references them.
+     - R27
+   * - port skew at the top (``wfq_top:clocks``)
+     - 63.4 ps at SS against at most 58.8 ps, on 2 of 806 port registers (slice 4's ingress); TT and FF pass
      - R27
    * - RTL at the head (``head_rtl_layout``)
      - The level-1 serve raises the few-flow rate from 219 to 841 per mille (testbench), and its slice has been

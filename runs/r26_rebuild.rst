@@ -121,8 +121,27 @@ No endpoint was left for the delay-buffer mend:
 One ECO round now takes the top to a layout that sign-off reads, where R20 to R25 needed three.
 
 The first whole ``signoff`` run on R27's layout (``-j 12``, from a checkout of commit bb60260) passed its first 12
-checks, slack and electrical among them, and was then ended by the machine's out-of-memory killer, because flat
-timing, the audit and the scan shift simulation ran beside it. A second run, alone, was started.
+checks and was then ended by the machine's out-of-memory killer, because flat timing, the audit and the scan shift
+simulation ran beside it. The second run, alone, took 50 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed      PASS  electrical   13 of 13 items passed
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.063412 ns (at most 0.0588), g_slice[4].u_ingress.count[1]$_SDFF_PN0_/CLK
+         at 0.7009, mean 0.6375; 2 of 806 port registers over
+   PASS  drc          3 of 3 items passed      PASS  lvs          7 of 7 items passed
+   SIGNOFF FAIL wfq_top (not signed off): 27 passed; failed: clocks; open: goals
+   figures: setup_slack_ns=0.002127 hold_slack_ns=0.006197 power_mw=664.75 ir_drop_pct=2.174
+            clock_slew_ps=46.435 port_skew_ns=0.063412 placed_cells=40275 router_violations=0
+
+Setup at SS is +2.1 ps (R25: +12.0 ps) and hold at FF +6.2 ps (R25: +12.4 ps). The goals are open because this RTL
+reads 219 and 218 per mille on the few-flow run. Two ingress port registers of slice 4 are clocked 63.4 ps after
+the mean at SS, 4.6 ps over the limit; they pass at TT (57.4 ps) and FF (51.5 ps). The top's port check shows the
+same spread (587.5 to 700.9 ps at SS over the 800 ingress registers). The leaf split that now runs after the tree
+(27 clock buffers) is the likely cause, since it adds a buffer stage to the far groups of a wide leaf, but the
+clock path of these two registers was not read in this run. The miss stands in ``signoff/pending``
+(``wfq_top:clocks``).
 
 
 Project checks on R27 (sources at commit bb60260): the top floorplan check passes (694.2 x 361.3 um, 1.92:1,
