@@ -38,7 +38,7 @@ commit that it was built from.
      - ``wfq_slice``
      - ``write_timing_model`` on the ECO layout with the flow's extraction, one corner loaded per session
      - Written from an SDC that holds the clock and the SRAM derate and sets no driving cell. These are the views
-       that the top's sign-off of R25 read (`Clock pin of the slice`_).
+       that the top's sign-off of R27 read (`Clock pin of the slice`_).
    * - GDS
      - both
      - final layout
