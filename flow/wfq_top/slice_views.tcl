@@ -61,6 +61,24 @@ if {!$::env(SLICE_CLOCK_TREE)} {
   close $file
 }
 
+# The model's setup and hold times are scalars, taken with a sharp edge at each data pin. A weak driver at the
+# end of a long top wire gives no slew limit there, and the slow edge then slows the slice's first cell: in run
+# R27 a top BUFx3 drove 71 fF and 9.8 kohm into a scan input of slice 3, whose first buffer then took 789 ps in
+# flat timing (-95.9 ps of setup), while the top alone read +2.1 ps. Each data input gets a slew limit, so that
+# the top's repair and sign-off's electrical check hold the edge there near the one the model was taken with.
+set limit [dict get $::env(SLICE_DATA_SLEW) $corner]
+set file [open $view]
+set text [read $file]
+close $file
+set count [regsub -all {(\n(\s*)(?:pin|bus)\("(?!clk")[^"]*"\) \{\n\s*direction : input;)} $text "\\1\n\\2  max_transition : $limit;" text]
+if {$count == 0} {
+  error "slice views: no data input found in $view"
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
+puts "slice views: $count data inputs limited to $limit ps of slew"
+
 # the slice owns M1 to M6 over its whole area
 if {$corner eq "SS"} {
   set abstract $views/wfq_slice.lef

@@ -5,8 +5,8 @@ TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/eco
 TOP_BACKEND := $(abspath flow/wfq_top/backend.mk)
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_CORES ?= $(NUM_CORES)
-# detailed routing and the ECO's route take the slice's route thread count
-TOP_ROUTE_CORES ?= $(ROUTE_CORES)
+# detailed routing and the ECO's route: 12 threads, pinned, since the top routes every signal net twice (route and ECO)
+TOP_ROUTE_CORES ?= 12
 TOP_RTL := $(shell $(MAKE) --no-print-directory -s -f $(TOP_CONFIG) -f scripts/print_var.mk print-VERILOG_FILES 2>/dev/null)
 
 # Slice views come from the slice's newest routed database of any flow variant,
@@ -33,6 +33,8 @@ top_slice_cell_libs = $(foreach vt,$(TOP_SLICE_VT),$(foreach group,AO_$(vt)_$(1)
 # Edge at each slice's clock pin by corner, in ps. The views are written with it, and the top's clock stage
 # holds every slice clock pin within it.
 TOP_SLICE_CLOCK_EDGE := SS 40 TT 30 FF 25
+# Slew limit at each slice data input by corner, in ps, written into the views (slice_views.tcl).
+TOP_SLICE_DATA_SLEW := SS 60 TT 45 FF 35
 
 TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/wfq_slice.lef
 TOP_SLICE_LIB_SS := $(TOP_SLICE_VIEWS)/wfq_slice_SS.lib
@@ -61,7 +63,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile -C $(FLOW_H
 
 # input hashes, one a stage
 $(TOP_BUILD)/views.hash: FORCE
-	$(call hash_inputs,$(TOP_SLICE_ODB) $(TOP_SLICE_SPEF) flow/wfq_top/slice_views.tcl flow/wfq_top/slice_views.sdc,$(TOP_SLICE_VT) $(TOP_SLICE_CLOCK_TREE) $(TOP_SLICE_CLOCK_EDGE))
+	$(call hash_inputs,$(TOP_SLICE_ODB) $(TOP_SLICE_SPEF) flow/wfq_top/slice_views.tcl flow/wfq_top/slice_views.sdc,$(TOP_SLICE_VT) $(TOP_SLICE_CLOCK_TREE) $(TOP_SLICE_CLOCK_EDGE) $(TOP_SLICE_DATA_SLEW))
 
 $(TOP_BUILD)/synth.hash: FORCE $(TOP_SLICE_LIB_SS)
 	$(call hash_inputs,$(TOP_RTL) $(TOP_CONFIG) flow/wfq_top/wfq_top.sdc scripts/cell_list.py $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LEF),$(FLOW_HOME))
@@ -73,7 +75,7 @@ $(TOP_BUILD)/place.hash: FORCE
 	$(call hash_inputs,$(TOP_CONFIG) flow/wfq_top/scan_stitch.tcl,place)
 
 $(TOP_BUILD)/cts.hash: FORCE
-	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/wfq_top.sdc flow/wfq_top/cts_wire.tcl flow/wfq_top/cts_repair.tcl flow/wfq_top/clock_groups.tcl flow/wfq_top/slice_clocks.tcl flow/common/eco_steps.tcl,cts $(TOP_SLICE_CLOCK_EDGE))
+	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/wfq_top.sdc flow/wfq_top/cts_wire.tcl flow/wfq_top/cts_repair.tcl flow/wfq_top/clock_groups.tcl flow/wfq_top/slice_clocks.tcl flow/wfq_top/port_skew.tcl flow/common/eco_steps.tcl,cts $(TOP_SLICE_CLOCK_EDGE))
 
 $(TOP_BUILD)/grt.hash: FORCE
 	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/grt_repair.tcl,grt)
@@ -93,7 +95,7 @@ $(TOP_SLICE_VIEW_FILES) &: $(TOP_BUILD)/views.hash
 	mkdir -p $(TOP_SLICE_VIEWS)
 	for corner in SS TT FF; do \
 	  SLICE_CORNER=$$corner SLICE_VIEWS_DIR=$(TOP_SLICE_VIEWS) SLICE_ODB=$(TOP_SLICE_ODB) \
-	  SLICE_SPEF="$(TOP_SLICE_SPEF)" SLICE_CLOCK_TREE=$(TOP_SLICE_CLOCK_TREE) SLICE_CLOCK_EDGE="$(TOP_SLICE_CLOCK_EDGE)" SLICE_VIEWS_SDC=$(abspath flow/wfq_top/slice_views.sdc) \
+	  SLICE_SPEF="$(TOP_SLICE_SPEF)" SLICE_CLOCK_TREE=$(TOP_SLICE_CLOCK_TREE) SLICE_CLOCK_EDGE="$(TOP_SLICE_CLOCK_EDGE)" SLICE_DATA_SLEW="$(TOP_SLICE_DATA_SLEW)" SLICE_VIEWS_SDC=$(abspath flow/wfq_top/slice_views.sdc) \
 	  SLICE_LEFS="$(TOP_SLICE_LEFS)" SLICE_LIBS="$(call top_slice_cell_libs,$${corner}) $(TOP_SLICE_MACRO_LIBS)" \
 	  openroad -exit -no_init -threads $(TOP_CORES) flow/wfq_top/slice_views.tcl \
 	    > $(TOP_SLICE_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
