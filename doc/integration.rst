@@ -426,8 +426,14 @@ SS and 16.6 to 20.0 ps at FF. The views are written with no driving cell, becaus
 the driver's delay to each arc and the top would then read hold as better. The slice's own sign-off (R26) times
 ``clk`` as driven from a ``BUFx4_ASAP7_75t_R``, like the other inputs.
 
-A chip that reads the slice through its views must hold each slice clock pin within that edge, or check the slice
-boundary flat. With the slow edges of run R25 (about 175 ps at the roots of slices 0 and 7) the views read hold into
+The setup and hold times at the data inputs are scalars too, taken with a sharp edge at the pin. Each data input
+of the views therefore carries a ``max_transition`` of 60 ps at SS, 45 ps at TT and 35 ps at FF, which the top's
+repair and sign-off's electrical check hold. In run R27, before the limit, a ``BUFx3`` at the top drove 71 fF and
+9.8 kohm into a scan input of slice 3; the slice's first buffer then took 789 ps in flat timing (-95.9 ps of setup),
+while timing on the views read +2.1 ps.
+
+A chip that reads the slice through its views must hold each slice clock pin within that edge and each data input
+within its slew limit, or check the slice boundary flat. With the slow edges of run R25 (about 175 ps at the roots of slices 0 and 7) the views read hold into
 those slices up to 15 ps better than flat timing did.
 
 Resets
