@@ -49,6 +49,10 @@ export TOP_BAND_TRACK_SHARE = 0.33
 # The band's cells fill about a fifth of it. A low target density spreads them over
 # the whole band, so each column stays above the slice it feeds.
 export PLACE_DENSITY = 0.30
+# Port buffers are named, since buffer_ports on its own took the delay cell HB3xp67, which is off the approved list,
+# and with the slices' slew limit the timing-driven placement then stopped on RSZ-2008 (no wire step meets the
+# limit) at the one driving slice 7's egress_pull.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4f_ASAP7_75t_R
 
 # the top's own chains, stitched once the cells have a location
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
