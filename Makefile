@@ -78,6 +78,9 @@ $(SLICE_WORK)/final.hash: FORCE
 $(SLICE_WORK)/eco.hash: FORCE
 	$(call hash_inputs,flow/wfq_slice/backend.mk flow/common/eco.tcl,eco)
 
+$(SLICE_WORK)/eco_vt.hash: FORCE
+	$(call hash_inputs,flow/common/eco_vt.tcl flow/common/eco_steps.tcl,eco_vt)
+
 $(SLICE_WORK)/synth.done: $(SLICE_WORK)/synth.hash $(DONT_USE_LIST)
 	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON) scripts/audit_cells.py $(SLICE_RESULTS)/1_2_yosys.v --top wfq_slice --approved $(APPROVED_CELLS) \
@@ -121,6 +124,14 @@ $(SLICE_WORK)/eco.done: $(SLICE_WORK)/final.done $(SLICE_WORK)/eco.hash
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
 	touch $@
 
+# Setup that the ECO's reroute leaves is repaired by Vt swap on the routed ECO layout, which changes no wire
+# (flow/common/eco_vt.tcl); the variant is then reported and merged again.
+$(SLICE_WORK)/eco_vt.done: $(SLICE_WORK)/eco.done $(SLICE_WORK)/eco_vt.hash
+	$(SLICE_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run
+	$(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+	touch $@
+
 .PHONY: synth-slice floorplan-slice place-slice detail-slice cts-slice grt-slice route-slice final-slice eco-slice early-slice \
   check-slice check-test \
   audit-slice picture-slice
@@ -131,7 +142,7 @@ cts-slice: $(SLICE_WORK)/cts.done
 grt-slice: $(SLICE_WORK)/grt.done
 route-slice: $(SLICE_WORK)/route.done
 final-slice: $(SLICE_WORK)/final.done
-eco-slice: $(SLICE_WORK)/eco.done
+eco-slice: $(SLICE_WORK)/eco_vt.done
 
 place-slice: $(SLICE_WORK)/place.done
 	$(MAKE) --no-print-directory check-slice audit-slice

@@ -50,7 +50,6 @@ foreach net [$block getNets] {
   }
   lappend groups $group
   lassign [$driver getAvgXY] found driver_x driver_y
-  set parent [[[$driver getInst] findITerm A] getNet]
   set nearest ""
   set nearest_distance 0
   foreach group $groups {
@@ -81,13 +80,6 @@ foreach net [$block getNets] {
     incr split
     insert_buffer -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name clock_split_$split \
       -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
-    # The split buffer hangs from the leaf buffer's own input, so that its group sees as many clock stages as the
-    # rest of the leaf. Hung from the leaf net (run R27), it put a stage more in front of its registers, and two
-    # of slice 4's port registers then read 63.4 ps after the port registers' mean at SS, against 58.8.
-    set split_buffer [[[lindex $group 0 2] getNet] getFirstOutput]
-    set split_input [[$split_buffer getInst] findITerm A]
-    $split_input disconnect
-    $split_input connect $parent
   }
   puts [format "clock leaves: %s spread over %.0f um, %d groups" [$net getName] [expr {double($high - $low) / $dbu}] [llength $groups]]
 }
@@ -102,11 +94,14 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# Port registers far from their mean arrival move to a nearby leaf of their own branch (port_skew.tcl).
+# Port registers far from their mean arrival move to a nearby leaf of their own branch (port_skew.tcl). In run R27
+# two port registers behind a split buffer read 63.4 ps after the mean at SS, against 58.8. Hanging the split
+# buffers from the leaf buffer's input instead loaded the tree's upper nets, which put the free registers 56 ps
+# later on average and took setup at global route from -26.5 to -56.7 ps (run R29's first attempt).
 source [file dirname [file normalize [info script]]]/port_skew.tcl
 set port_registers [port_skew_registers clk]
 port_skew_report "after the tree" $port_registers
-puts "port skew: [port_skew_mend $port_registers 30 25 10] port registers moved"
+puts "port skew: [port_skew_mend $port_registers 30 40 10] port registers moved"
 estimate_parasitics -placement
 port_skew_report "after the mend" $port_registers
 
