@@ -126,8 +126,9 @@ $(SLICE_WORK)/eco.done: $(SLICE_WORK)/final.done $(SLICE_WORK)/eco.hash
 
 # Setup that the ECO's reroute leaves is repaired by Vt swap on the routed ECO layout, which changes no wire
 # (flow/common/eco_vt.tcl); the variant is then reported and merged again.
-$(SLICE_WORK)/eco_vt.done: $(SLICE_WORK)/eco.done $(SLICE_WORK)/eco_vt.hash
-	$(SLICE_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run
+$(SLICE_WORK)/eco_vt.done: $(SLICE_WORK)/eco.done $(SLICE_WORK)/eco_vt.hash $(APPROVED_CELLS)
+	$(SLICE_ORFS) FLOW_VARIANT=eco ECO_VT_APPROVED=$(abspath $(APPROVED_CELLS)) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt run
 	$(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
 	touch $@

@@ -28,7 +28,7 @@ endef
 
 .PHONY: checks checks-test scan-shift scan-shift-slice scan-shift-top scan-shift-test flat-sta flat-sta-estimate \
   flat-sta-test port-skew port-skew-test ir-split ir-split-test check-top check-top-test \
-  audit-cells audit-final audit-final-slice audit-final-top audit-final-test
+  audit-cells audit-final audit-final-slice audit-final-top audit-final-test views-compare-test
 
 # Every check runs, one after another, and a failure shows at the end: the timing sessions already use the threads.
 checks:
@@ -37,7 +37,8 @@ checks:
 	done; exit $$status
 
 checks-test:
-	@status=0; for target in scan-shift-test flat-sta-test port-skew-test ir-split-test check-top-test audit-final-test; do \
+	@status=0; for target in scan-shift-test flat-sta-test port-skew-test ir-split-test check-top-test audit-final-test \
+	    views-compare-test; do \
 	  $(MAKE) --no-print-directory -f checks.mk $$target || status=1; \
 	done; exit $$status
 
@@ -144,3 +145,14 @@ audit-final-test: audit-cells
 	  --approved $(AUDIT_APPROVED) $(AUDIT_MACROS),$(AUDIT)/test/barred_cell.txt,^VIOLATION not approved: HB1xp67_ASAP7_75t_R)
 	$(call expect_failure,audit-final-test SLVT share,$(PYTHON) scripts/audit_cells.py $(AUDIT)/test/slvt_share.odb \
 	  --approved $(AUDIT_APPROVED) $(AUDIT_MACROS),$(AUDIT)/test/slvt_share.txt,^VIOLATION SLVT share 27.3% with fill)
+
+# The hand-off's comparison of the slice views must pass a fresh view whose setup time fell, and fail one whose hold
+# time rose or whose delay changed.
+views-compare-test:
+	mkdir -p $(CHECKS)/views_compare
+	printf 'pin("a") {\n  timing() {\n    timing_type : setup_rising;\n    values("10.0");\n  }\n  timing() {\n    timing_type : hold_rising;\n    values("5.0");\n  }\n}\n' > $(CHECKS)/views_compare/closed.lib
+	sed 's/"10.0"/"8.0"/' $(CHECKS)/views_compare/closed.lib > $(CHECKS)/views_compare/setup_lower.lib
+	sed 's/"5.0"/"6.0"/' $(CHECKS)/views_compare/closed.lib > $(CHECKS)/views_compare/hold_higher.lib
+	$(PYTHON) scripts/handoff/views_dominate.py $(CHECKS)/views_compare/closed.lib $(CHECKS)/views_compare/setup_lower.lib
+	! $(PYTHON) scripts/handoff/views_dominate.py $(CHECKS)/views_compare/closed.lib $(CHECKS)/views_compare/hold_higher.lib
+	@echo "views-compare-test: a lower setup time passes and a higher hold time fails"

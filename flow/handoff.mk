@@ -10,16 +10,22 @@ handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/wfq_slice $(HANDOFF)/wfq_top
 
-# The slice's LEF and Liberty are the views that the top was closed against, so they come from the top's own target,
-# and the top must read them from the slice layout that is handed off. Views that the target would write afresh
-# differ from those the top was closed against, so the hand-off stops before they are rebuilt, and again when they
-# are newer than the top's layout.
+# The slice's LEF and Liberty are the views that the top was closed against, so they come from the top's own
+# folder, and the top must have read them from the slice layout that is handed off. The views are then written
+# afresh from that layout into build/handoff/views_fresh: the LEF must be the same, and in each Liberty view every
+# value must be the same except setup and hold times, which may be lower (the Vt swap of the slice's last ECO step
+# can only speed its cells up; scripts/handoff/views_dominate.py). Anything else stops the hand-off.
 	@test "$(TOP_SLICE_ODB)" = "$(abspath $(HANDOFF_SLICE_ODB))" || \
 	  { echo "handoff: the top's slice views are of $(TOP_SLICE_ODB), not $(HANDOFF_SLICE_ODB)"; exit 1; }
-	$(MAKE) --no-print-directory $(TOP_BUILD)/views.hash
-	@test $(TOP_BUILD)/views.hash -ot $(TOP_SLICE_LIB_SS) || \
-	  { echo "handoff: the slice views' inputs have changed since they were written, and the top must be closed again"; exit 1; }
-	$(MAKE) --no-print-directory slice-views-top
+	@test -f $(TOP_SLICE_LIB_SS) || { echo "handoff: the top has no slice views"; exit 1; }
+	$(MAKE) --no-print-directory slice-views-fresh SLICE_VIEWS_FRESH=$(abspath $(HANDOFF))/views_fresh
+	cmp $(TOP_SLICE_LEF) $(HANDOFF)/views_fresh/wfq_slice.lef
+	for corner in SS TT FF; do \
+	  $(PYTHON) scripts/handoff/views_dominate.py $(TOP_SLICE_VIEWS)/wfq_slice_$$corner.lib \
+	    $(HANDOFF)/views_fresh/wfq_slice_$$corner.lib > $(HANDOFF)/views_fresh/compare_$$corner.txt || \
+	    { cat $(HANDOFF)/views_fresh/compare_$$corner.txt; exit 1; }; \
+	  tail -1 $(HANDOFF)/views_fresh/compare_$$corner.txt; \
+	done
 	@test $(TOP_SLICE_LIB_SS) -ot $(HANDOFF_TOP_ODB) || \
 	  { echo "handoff: the slice views are newer than $(HANDOFF_TOP_ODB)"; exit 1; }
 	cp $(TOP_SLICE_VIEW_FILES) $(HANDOFF)/wfq_slice/

@@ -104,6 +104,20 @@ $(TOP_SLICE_VIEW_FILES) &: $(TOP_BUILD)/views.hash
 	done
 	touch $(TOP_SLICE_VIEW_FILES)
 
+# The views written afresh into a folder of their own, from the same slice layout, for the hand-off's comparison.
+.PHONY: slice-views-fresh
+slice-views-fresh:
+	@test -n "$(TOP_SLICE_ODB)" && test -n "$(SLICE_VIEWS_FRESH)" || { echo "slice views: no database or folder"; exit 1; }
+	rm -rf $(SLICE_VIEWS_FRESH)
+	mkdir -p $(SLICE_VIEWS_FRESH)
+	for corner in SS TT FF; do \
+	  SLICE_CORNER=$$corner SLICE_VIEWS_DIR=$(SLICE_VIEWS_FRESH) SLICE_ODB=$(TOP_SLICE_ODB) \
+	  SLICE_SPEF="$(TOP_SLICE_SPEF)" SLICE_CLOCK_TREE=$(TOP_SLICE_CLOCK_TREE) SLICE_CLOCK_EDGE="$(TOP_SLICE_CLOCK_EDGE)" SLICE_DATA_SLEW="$(TOP_SLICE_DATA_SLEW)" SLICE_VIEWS_SDC=$(abspath flow/wfq_top/slice_views.sdc) \
+	  SLICE_LEFS="$(TOP_SLICE_LEFS)" SLICE_LIBS="$(call top_slice_cell_libs,$${corner}) $(TOP_SLICE_MACRO_LIBS)" \
+	  openroad -exit -no_init -threads $(TOP_CORES) flow/wfq_top/slice_views.tcl \
+	    > $(SLICE_VIEWS_FRESH)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
 $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.hash $(DONT_USE_LIST)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON) scripts/audit_cells.py $(TOP_RESULTS)/1_2_yosys.v --top wfq_top --approved $(APPROVED_CELLS) \
