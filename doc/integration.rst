@@ -427,8 +427,8 @@ the driver's delay to each arc and the top would then read hold as better. The s
 ``clk`` as driven from a ``BUFx4_ASAP7_75t_R``, like the other inputs.
 
 The setup and hold times at the data inputs are scalars too, taken with a sharp edge at the pin. Each data input
-of the views therefore carries a ``max_transition`` of 60 ps at SS, 45 ps at TT and 35 ps at FF, which the top's
-repair and sign-off's electrical check hold. In run R27, before the limit, a ``BUFx3`` at the top drove 71 fF and
+of the views therefore carries a ``max_transition`` of 80 ps at every corner (the slow corner's is the one that
+binds), which the top's repair and sign-off's electrical check hold. In run R27, before the limit, a ``BUFx3`` at the top drove 71 fF and
 9.8 kohm into a scan input of slice 3; the slice's first buffer then took 789 ps in flat timing (-95.9 ps of setup),
 while timing on the views read +2.1 ps.
 
