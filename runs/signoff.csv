@@ -4,18 +4,18 @@ wfq_slice,bench_migrating_enq_permille,981
 wfq_slice,bench_pull_latency_max_cycles,4
 wfq_slice,bench_steady_deq_permille,1000
 wfq_slice,bench_steady_enq_permille,1000
-wfq_slice,cell_area_um2,7318.01
-wfq_slice,core_area_um2,21777.4
-wfq_slice,die_area_um2,22589.9
+wfq_slice,cell_area_um2,7367.89
+wfq_slice,core_area_um2,21832.7
+wfq_slice,die_area_um2,22646.5
 wfq_slice,excepted_endpoints,0
 wfq_slice,exceptions,4
-wfq_slice,hold_slack_ns,0.01748
+wfq_slice,hold_slack_ns,0.018428
 wfq_slice,period_ns,1.176
-wfq_slice,power_mw,82.2348
-wfq_slice,setup_slack_ns,0.004868
-wfq_slice,synth_cells,57160
-wfq_slice,timed_endpoints,27904
-wfq_slice,wire_length_um,369237
+wfq_slice,power_mw,82.2614
+wfq_slice,setup_slack_ns,0.005874
+wfq_slice,synth_cells,57203
+wfq_slice,timed_endpoints,27988
+wfq_slice,wire_length_um,377899
 wfq_top,bench_few_flow_deq_permille,218
 wfq_top,bench_few_flow_enq_permille,219
 wfq_top,bench_migrating_deq_permille,973
