@@ -32,6 +32,7 @@ if [ $fault = 0 ]; then
   run late_fine late_fine_tb "LATE FINE" rtl || status=1
   run stale_head stale_head_tb "STALE HEAD" rtl || status=1
   run stage_compare stage_compare_tb "STAGE COMPARE" rtl || status=1
+  run level1_serve level1_serve_tb "LEVEL1 SERVE" rtl || status=1
   exit $status
 fi
 
@@ -46,4 +47,16 @@ if run stale_head stale_head_tb "STALE HEAD" "$rtl"; then echo "stale_head: faul
 # the waiting tag's flag for V's level-1 bin inverted, as top mutant 106
 rtl=$(plant stage_compare wfq_append.sv "stage_in_due1 <= stage_in_due2 \&\& (stage_level1 <= time_level1);" "stage_in_due1 <= stage_in_due2 \&\& !(stage_level1 <= time_level1);")
 if run stage_compare stage_compare_tb "STAGE COMPARE" "$rtl"; then echo "stage_compare: fault missed"; status=1; else echo "stage_compare: fault caught"; fi
+
+# the dequeue never sees the engine free of level 1, as slice mutant 9
+rtl=$(plant level1_serve wfq_slice.sv "assign level1_ready = !level1_active;" "assign level1_ready = !1'b1;")
+if run level1_serve level1_serve_tb "LEVEL1 SERVE" "$rtl"; then echo "level1_serve ready: fault missed"; status=1; else echo "level1_serve ready: fault caught"; fi
+
+# bit 0 of the level-1 bin that a serve gives V inverted, as slice mutant 31
+rtl=$(plant level1_serve wfq_dequeue.sv "assign level1_bin    = any1 ? lowest1_bin : serve_bin1;" "assign level1_bin    = (any1 ? lowest1_bin : serve_bin1) ^ BIN_BITS'(1);")
+if run level1_serve level1_serve_tb "LEVEL1 SERVE" "$rtl"; then echo "level1_serve bin: fault missed"; status=1; else echo "level1_serve bin: fault caught"; fi
+
+# a level-1 serve from a later bin leaves V, as slice mutant 103
+rtl=$(plant level1_serve wfq_dequeue.sv "assign level1_update = (take \&\& pass \&\& (lowest1_bin > time_level1) \&\& !keep_time)" "assign level1_update = (1'b0 \&\& !keep_time)")
+if run level1_serve level1_serve_tb "LEVEL1 SERVE" "$rtl"; then echo "level1_serve update: fault missed"; status=1; else echo "level1_serve update: fault caught"; fi
 exit $status
