@@ -98,7 +98,9 @@ module level1_serve_tb;
   // serve, and the next twelve serve bin 3 and set V to its start. X, a fresh flow whose increment is 29 level-1
   // bins, reaches the tag stage meanwhile, so its tag is the start of level-2 bin 2 and X must leave after W.
   initial begin
+    // release at the falling edge, so that every register leaves reset at the same rising edge
     repeat (5) @(posedge clk);
+    @(negedge clk);
     rst_n = 1'b1;
     repeat (200) @(posedge clk);
     write_weight(1, 8192);

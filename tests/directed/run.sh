@@ -33,6 +33,7 @@ if [ $fault = 0 ]; then
   run stale_head stale_head_tb "STALE HEAD" rtl || status=1
   run stage_compare stage_compare_tb "STAGE COMPARE" rtl || status=1
   run level1_serve level1_serve_tb "LEVEL1 SERVE" rtl || status=1
+  run bank_pair bank_pair_tb "BANK PAIR" rtl || status=1
   exit $status
 fi
 
@@ -59,4 +60,8 @@ if run level1_serve level1_serve_tb "LEVEL1 SERVE" "$rtl"; then echo "level1_ser
 # a level-1 serve from a later bin leaves V, as slice mutant 103
 rtl=$(plant level1_serve wfq_dequeue.sv "assign level1_update = (take \&\& pass \&\& (lowest1_bin > time_level1) \&\& !keep_time)" "assign level1_update = (1'b0 \&\& !keep_time)")
 if run level1_serve level1_serve_tb "LEVEL1 SERVE" "$rtl"; then echo "level1_serve update: fault missed"; status=1; else echo "level1_serve update: fault caught"; fi
+
+# a descriptor two behind one of its flow reads the flow state, as slice mutant 98
+rtl=$(plant bank_pair wfq_enqueue.sv "port_follows2 <= port_load_flow == stage1_desc\[44:36\];" "port_follows2 <= 1'b0;")
+if run bank_pair bank_pair_tb "BANK PAIR" "$rtl"; then echo "bank_pair: fault missed"; status=1; else echo "bank_pair: fault caught"; fi
 exit $status
