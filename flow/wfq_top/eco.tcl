@@ -39,12 +39,11 @@ foreach name [dict keys $drivers] {
 }
 puts "eco: [dict size $drivers] slew drivers sized up"
 
-# Setup is repaired to 5 ps, because sign-off's extraction read the routed top of run R18 0.6 ps worse than the
-# flow's. Hold is repaired to 12 ps: after a repair to 5 ps (run R21), flat timing read -4.8 ps at FF on 7 paths
-# between the top and the slices, where timing on the slices' views read at least +2.3 ps.
-set ::env(SETUP_SLACK_MARGIN) 5
+# Hold is repaired to 12 ps: after a repair to 5 ps (run R21), flat timing read -4.8 ps at FF on 7 paths between
+# the top and the slices, where timing on the slices' views read at least +2.3 ps. Setup is left to the Vt-swap step
+# after the reroute (eco_vt.tcl), since repair_timing -setup here stopped on RSZ-0074 in run R29 (no tree from the
+# incremental global route for an existing net of slice 7's arbiter).
 set ::env(HOLD_SLACK_MARGIN) 12
-repair_timing_helper -setup
 repair_timing_helper -hold
 puts "eco: [eco_mend_hold 12 BUFx2_ASAP7_75t_R 30 hold_mend 0] delay buffers mend hold"
 
