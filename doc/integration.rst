@@ -8,18 +8,30 @@ south edge, and the top level's logic (ingress crossbar, AHB-Lite slave with its
 counters) runs in a band along the north edge. What is seen at the ports is given in the Zaniah-WFQ Interface
 specification, and the scheduling rules, floorplan and clocking in the Zaniah-WFQ Specification.
 
-The slice (run R26) and the top (run R27) were rebuilt from an empty build folder at commit e6c006c. The slice
-gave SIGNOFF PASS, and the top gives SIGNOFF FAIL on one item: port skew at SS, where 2 of 806 port registers of slice 4's ingress come 63.4 ps after the mean against a limit of 58.8 ps; the few-flow goals are open, as listed, on this RTL. The top is timed on the slice's Liberty views. Flat timing across the hierarchy, which
-sign-off does not make, passes hold and misses setup at SS on five scan input paths (`Open items`_). The RTL at the
-head of the repository adds the level-1 serve, which has not yet been laid out, so these notes describe the layouts
-of e6c006c's RTL. Its ports, pins, clocks and power are unchanged by the level-1 serve.
+The slice's figures come from run R28, which rebuilt it at the RTL of the level-1 serve and gave SIGNOFF PASS after
+its Vt-swap step. The few that R28's reports do not give are from older layouts, and each names its run. The top's
+figures come from runs R25 and R27, at commit e6c006c's RTL, and were made on the views of older slice layouts (R27
+read those of R26). R27 gives SIGNOFF FAIL on one item, port skew at SS, where 2 of 806 port registers of slice 4's
+ingress come 63.4 ps after the mean against a limit of 58.8 ps, and the few-flow goals are open on that RTL
+(`Open items`_). The top is timed on the slice's Liberty views. Flat timing across the hierarchy, which sign-off
+does not make, passes hold and misses setup at SS on five scan input paths in R27. The level-1 serve changes no port
+or clock of either level, but R28's slice outline differs slightly from the older one (`Outline and pins`_).
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views into ``build/handoff/`` from the layouts that signed off: the slice's ECO layout
-(R26) and the top's ECO layout (R27). A manifest lists each file with its checksum and the
+``make handoff`` builds the views into ``build/handoff/`` from each level's final layout, which for the slice is
+the ECO layout after its Vt swap (R28) and for the top the ECO layout. The slice's LEF and Liberty views are copied
+from the top's own build, because they are the views that the top was closed against, and the hand-off stops unless
+the top read them from the slice layout that is handed off. A manifest lists each file with its checksum and the
 commit that it was built from.
+
+The slice's last ECO step swaps cells of failing setup paths from RVT to LVT on the routed layout without changing a
+wire, and leaves alone the cells on each input's fastest path and on the outputs' paths, so the views' hold times
+and output delays do not move. Views written after the swap can therefore differ from those that the top read only
+by lower setup or hold times, which the hand-off checks by writing the views afresh into
+``build/handoff/views_fresh`` and comparing them with the top's. In R28 the swap took 55 cells and lowered the setup
+times of two inputs (``rst_n`` by up to 8.3 ps at SS, ``egress_pull`` by under 0.01 ps).
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +49,8 @@ commit that it was built from.
    * - Liberty at SS, TT and FF
      - ``wfq_slice``
      - ``write_timing_model`` on the ECO layout with the flow's extraction, one corner loaded per session
-     - Written from an SDC that holds the clock and the SRAM derate and sets no driving cell. These are the views
-       that the top's sign-off of R27 read (`Clock pin of the slice`_).
+     - Written from an SDC that holds the clock and the SRAM derate and sets no driving cell (`Clock pin of the
+       slice`_). The top's sign-off of R27 read the views of R26's slice layout.
    * - GDS
      - both
      - final layout
@@ -63,7 +75,8 @@ commit that it was built from.
    * - cell-list and Vt audit
      - both
      - final layout
-     - the instances against the approved list, and the share of each Vt
+     - the instances against the approved list, and the share of each Vt (slice R28: 142,166 instances, RVT
+       81.5%, LVT 18.5%, no SLVT)
    * - manifest
      - both
      - ``make handoff``
@@ -114,14 +127,14 @@ Timing at sign-off
      - SS (setup / hold)
      - TT (setup / hold)
      - FF (setup / hold)
-   * - ``wfq_slice``, ``func`` (R26)
-     - +4.9 / +35.8 ps
-     - +152.5 / +23.7 ps
-     - +194.3 / +17.5 ps
-   * - ``wfq_slice``, ``shift`` (R26)
-     - +6,436 / +35.8 ps
-     - +6,566 / +23.7 ps
-     - +6,632 / +17.5 ps
+   * - ``wfq_slice``, ``func`` (R28)
+     - +5.9 / +40.0 ps
+     - +137.2 / +28.3 ps
+     - +183.8 / +18.4 ps
+   * - ``wfq_slice``, ``shift`` (R28)
+     - +6,425 / +40.0 ps
+     - +6,549 / +28.3 ps
+     - +6,613 / +18.4 ps
    * - ``wfq_top``, ``func`` (R27)
      - +2.1 / +30.4 ps
      - +131.1 / +18.0 ps
@@ -131,8 +144,9 @@ Timing at sign-off
      - +568.9 / +18.0 ps
      - +721.1 / +6.2 ps
 
-The top's figures are on the slice's views. Flat timing of R27 passes hold at SS and FF in both modes (+0.6 ps at
-FF) and misses setup at SS in function mode by 95.9 ps on five scan input paths (`Open items`_).
+The top's figures are on the views of older slice layouts (R26's for R27). Flat timing of R27 passes hold at SS and
+FF in both modes (+0.6 ps at FF) and misses setup at SS in function mode by 95.9 ps on five scan input paths
+(`Open items`_).
 
 Outline and pins
 ================
@@ -146,12 +160,12 @@ Outline and pins
      - Core (um)
      - Signal layers
      - Supply pins
-   * - ``wfq_slice``
-     - 74.304 x 304.02
-     - 72.144 x 301.86
+   * - ``wfq_slice`` (R28)
+     - 74.358 x 304.56
+     - 72.198 x 302.4
      - M2 to M6
      - M6
-   * - ``wfq_top``
+   * - ``wfq_top`` (R25)
      - 694.224 x 361.26 (1.92:1)
      - 692.064 x 359.1
      - M2 to M7
@@ -159,7 +173,8 @@ Outline and pins
 
 The core is 1.08 um inside each edge at both levels. M8 and M9 carry power only, so no layer is left for chip
 signals over the block. The slices stand unrotated (R0) at y = 2.16 um and x = 9.072 + 85.968 s um for slice s, with
-11.664 um channels between them (R25, top floorplan check).
+11.664 um channels between them (R25, top floorplan check). That placement was made for the older slice outline of
+R15 (74.304 x 304.02 um), which is 0.054 um narrower and 0.54 um shorter than R28's.
 
 Pins of wfq_top
 ---------------
@@ -197,7 +212,8 @@ Pins of wfq_slice
 -----------------
 
 All signal pins are on M5, on a 0.432 um pitch, so that they land on the top's M5 tracks. Positions are in the
-slice's frame (R15 layout, as abstracted for R25).
+slice's frame and come from the older layout of R15, as abstracted for R25, because R28's reports give no pin
+positions.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +271,7 @@ the register nearest the mean as reference pin, so it resolves against the level
      - 240.2 ps
      - 186.9 ps
 
-These are the mean arrivals after the clock pin (top R25, slice R22). For the budgets to hold as written, the chip
+These are the mean arrivals after the clock pin (top R25, slice R28). For the budgets to hold as written, the chip
 clocks ``wfq_top``'s ``clk`` pin ahead of the registers that face its ports by the mean arrival of ``core_clk``, as
 the top does for each slice.
 
@@ -340,7 +356,7 @@ Drivers and loads
 
 The SDC of both levels drives each input, the clock pins included, from a ``BUFx4_ASAP7_75t_R`` and loads each
 output with 10 fF, and the sign-off configuration states the same for each port group. Each port meets a buffer
-before any logic (sign-off, R15 and R25). The slice's Liberty views are the exception, with no driving cell on any
+before any logic (sign-off, R28 and R25). The slice's Liberty views are the exception, with no driving cell on any
 pin (`Clock pin of the slice`_).
 
 Clocks
@@ -390,16 +406,16 @@ Insertion delay and skew
      - ``wfq_slice``
      - ``wfq_top``
    * - mean register arrival after the clock pin, SS / TT / FF
-     - 334.2 / 240.2 / 186.9 ps
+     - 342.7 / 245.6 / 190.5 ps
      - ``core_clk`` 619.3 / 452.4 / 356.3 ps, ``hclk`` 190.2 / 133.8 / 102.0 ps
    * - clock tree path in the Liberty view, min to max
      - SS 274.0 to 335.7 ps, TT 202.7 to 247.0 ps, FF 160.2 to 195.0 ps
      -
    * - clock skew (sign-off figure)
-     - 40.9 ps
+     - 42.2 ps
      - 170.2 ps
    * - port registers off the mean, SS / TT / FF (at most 58.8 ps, 125 ps on ``hclk``)
-     - 24.9 / 18.3 / 15.0 ps
+     - 25.6 / 19.7 / 16.3 ps
      - ``core_clk`` 52.4 / 41.4 / 40.3 ps, ``hclk`` 9.1 / 5.3 / 3.5 ps
    * - port register insertion at SS
      - ingress 323.2 to 336.8 ps, egress 321.8 to 342.4 ps
@@ -408,12 +424,13 @@ Insertion delay and skew
      - ingress 180.5 to 190.1 ps, egress 179.8 to 193.8 ps
      - ingress 321.3 to 396.6 ps, AHB 98.5 to 105.3 ps
    * - clock slew at TT (at most 60 ps)
-     - 32.1 ps
+     - 35.9 ps
      - 55.2 ps
 
-The slice's figures are from the sign-off of R22, which repeats R15, and its views were written from that layout.
-The top's figures are from R25. The port register insertion at both levels comes from the project's port check run
-on R25 and R22's slice, which gives figures only.
+The slice's figures are from the sign-off of R28, except two rows that R28's reports do not give. The clock tree
+path is from the Liberty views of R22, which repeats R15, and the port register insertion at both levels comes from
+the project's port check, which gives figures only and was run on R25 with R22's slice but not on R28. Both rows
+therefore describe the older slice layout. The top's figures are from R25.
 
 Clock pin of the slice
 ----------------------
@@ -423,7 +440,7 @@ FF. Their clock tree paths and their setup and hold arcs are scalars for that ed
 clock pin's slew stays within it. The top drives each slice's clock pin from a buffer beside the pin and checks the
 edge there after its clock tree and after repair. On the routed top of R27 the eight pins read 28.8 to 34.7 ps at
 SS and 16.6 to 20.0 ps at FF. The views are written with no driving cell, because ``write_timing_model`` would add
-the driver's delay to each arc and the top would then read hold as better. The slice's own sign-off (R26) times
+the driver's delay to each arc and the top would then read hold as better. The slice's own sign-off (R28) times
 ``clk`` as driven from a ``BUFx4_ASAP7_75t_R``, like the other inputs.
 
 The setup and hold times at the data inputs are scalars too, taken with a sharp edge at the pin. Each data input
@@ -516,8 +533,8 @@ synchroniser and its clock gates open on ``scan_en``.
    * - 0 to 31
      - ``scan_in[4s+c]`` through chain c of slice s to ``scan_out[4s+c]``
      - ``core_clk``
-     - 1,621 for c = 0, 1, 2 and 1,618 for c = 3
-     - R15, R22
+     - 1,626 for c = 0, 1, 2 and 1,624 for c = 3
+     - R28
    * - 32 to 35
      - the band's ``core_clk`` flops
      - ``core_clk``
@@ -529,8 +546,9 @@ synchroniser and its clock gates open on ``scan_en``.
      - 74
      - R25
 
-The scan shift simulation found the four slice chains intact (R15, R22) and the 37 top chains intact with 13,336
-scan flops at the top level, none inverted (R25).
+The scan shift simulation found the four slice chains intact with all 6,502 scan flops of R28's layout. It found
+the 37 top chains intact with 13,336 scan flops at the top level, none inverted, in R25, whose slices had the older
+chains of R22 (1,621 flops for c = 0, 1, 2 and 1,618 for c = 3).
 
 Power
 =====
@@ -546,7 +564,8 @@ Power
    * - ``wfq_slice``
      - VDD, VSS
      - M6
-     - 56 horizontal straps of each net, 0.288 um wide on a 5.4 um pitch, across the core (x = 1.08 to 73.224 um)
+     - 56 horizontal straps of each net, 0.288 um wide on a 5.4 um pitch, across the core (x = 1.08 to 73.224 um
+       in the older layout of R15, whose core is 0.054 um narrower than R28's)
    * - ``wfq_top``
      - VDD, VSS
      - M9
@@ -590,27 +609,30 @@ and 2.25% at the top, 5.25 mV and 15.75 mV at the 0.7 V of the typical corner.
    :widths: 16 20 20 20 24
 
    * - Rail
-     - ``wfq_slice`` (R15)
+     - ``wfq_slice`` (R28)
      - ``wfq_top`` (R25)
-     - Sum (R25)
+     - Sum (R25 with R15's slice)
      - Worst place at the top
    * - VDD
-     - 0.676% (4.73 mV)
+     - 0.679% (4.76 mV)
      - 2.174% (15.2 mV)
      - 2.850%
      - over slice 0
    * - VSS
-     - 0.692% (4.85 mV)
+     - 0.677% (4.74 mV)
      - 1.989% (13.9 mV)
      - 2.681%
      - over slice 7
 
-The slice draws 82.2 mW at TT on the workload run's activity (R15), and the block 664.7 mW, with each slice counted at
-that figure (R25). The SRAM powers in both are estimates (`Estimates and checks not made`_).
+The sums were taken in R25 with the slice's older figures of R15 (0.676% on VDD and 0.692% on VSS). With R28's
+slice figures in their place they would be 2.853% and 2.666%.
+
+The slice draws 82.3 mW at TT on the workload run's activity (R28). The block draws 664.7 mW in R25, with each slice
+counted at R15's 82.2 mW. The SRAM powers in both are estimates (`Estimates and checks not made`_).
 
 The block leaves the bumps, the package and any distribution of the chip's between the bumps and the supply to the
 chip. The analysis holds the bump points ideal, so none of that drop is in the figures above, and the block's sum
-leaves 0.15% (1.05 mV) of the 3% on VDD.
+of R25 leaves 0.15% (1.05 mV) of the 3% on VDD.
 
 Configuration
 =============
@@ -685,21 +707,21 @@ Estimates and checks not made
 * The SRAM macros have a typical timing view only, with a 10% derate. The slack of each path to or from a macro
   (the back-to-back dequeue loop, the flow-state read, the bin-table read) and the hold repair at the SRAM inputs
   are estimates, and so are the macro powers and the power and IR-drop figures that include them.
-* The drc deck ran on a sample of windows: 50 of the slice's 248 (R15) and 518 of the top's 2,590 (R25). It left
-  unjudged the markers of rules that stock blocks also break: 17,746 markers in 15 rules on the slice and 172,048 in
-  18 rules on the top.
+* The drc deck ran on a sample of windows: 50 of the slice's 248 (R28) and 518 of the top's 2,590 (R25). It left
+  unjudged the markers of rules that stock blocks also break: 17,880 markers in 15 rules on the slice (R28) and
+  172,048 in 18 rules on the top (R25).
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAMs
   are taken as their LEF pins, and at the top the slices were traced to their pins only.
 * Antenna rules were not judged at either level (reported as not applicable).
-* Equivalence was compared with ``scan_en`` low only, and the ``scan_out`` ports were not compared. At the slice, 32
-  of 20,938 compare points between RTL and netlist rest on 20,000 random cycles instead of a proof.
+* Equivalence was compared with ``scan_en`` low only, and the ``scan_out`` ports were not compared. At the slice
+  (R28), 32 of 21,001 compare points between RTL and netlist rest on 20,000 random cycles instead of a proof.
 * Only ``func`` and ``shift`` are timed modes. Capture (``scan_en`` low with ``test_mode`` high) is not a sign-off
   mode.
 * The clock-crossing check is structural. Pulse widths and the stability of held data are covered by the testbench,
   and the ``shift`` mode was not searched for crossings.
 * Power comes from a zero-delay simulation of the workload run, so glitch power is left out.
 * The slow and fast corners share one set of RC rules, so the SPEF files carry the same wire parasitics (the
-  slice's SS and FF extractions of R22 are identical).
+  slice's SS and FF extractions of R28 both hold 66.54 pF of wire capacitance).
 * The top was closed on the slice's Liberty views, which hold scalar arcs for an ideal clock edge. Flat timing is the
   project's check and does not pass (below).
 
@@ -723,19 +745,21 @@ Open items
      - 63.4 ps at SS against at most 58.8 ps, on 2 of 806 port registers (slice 4's ingress); TT and FF pass
      - R27
    * - RTL at the head (``head_rtl_layout``)
-     - The level-1 serve raises the few-flow rate from 219 to 841 per mille (testbench), and its slice has been
-       placed (-35.6 ps on register paths at SS with ideal clocks), but neither level has been routed or signed
-       off with it. These notes describe the layouts of R26 and R27.
-     - 5361579
+     - The level-1 serve raises the few-flow rate from 219 to 841 per mille (testbench). The slice has been
+       rebuilt and signed off with it (R28), but the top's figures in these notes are of layouts at commit
+       e6c006c's RTL (R25, R27).
+     - 5361579, R28
    * - size (``slice_size``, ``top_size``)
-     - 55,493 synthesised cells a slice against 24,000 planned, and 32,088 at the top against 14,000, within the
-       locked limits of 72,000 and 42,000
-     - R12, R04
+     - 57,203 synthesised cells a slice against 24,000 planned (50,712 without buffers and ties, as sign-off
+       counts them), and 32,088 at the top against 14,000, within the locked limits of 72,000 and 42,000
+     - R28, R04
    * - slice mutant survivors
-     - 10, 30, 97 and 101 in sign-off's mutant check. Survivors 10 and 97 are proved equivalent from reset, 101
-       changes only a cycle count that the specification leaves open, and 30 is caught by the directed test
-       ``migrate_pair``, which reaches a migration read meeting two queued writes of one node.
-     - R26
+     - 9, 10, 30, 31, 97, 98, 102 and 103 in sign-off's mutant check. Survivors 10 and 97 are answered by
+       proofs from reset and 30 by the directed test ``migrate_pair``. The directed test ``level1_serve`` catches
+       9, 31 and 103, and ``bank_pair`` catches 98. Mutant 102 is argued, not tested or proved, to add only an
+       empty answer after a level-1 step, which the specification leaves open, and the few-flow run was not made
+       on it. The mutant check has not been run again with the new tests.
+     - R28
    * - top mutant survivors
      - 16 (numbered 15 before the level-1 serve), 91 and 93, none visible at the ports, each with its reason in
        the mutant record (for 91 and 93 no reader takes the changed value, given the configuration port as its RTL
