@@ -44,5 +44,11 @@ The records below describe each run that decided something.
      - Rebuild of both levels from an empty build folder
    * - R24, R25
      - Top: second and third ECO rounds, and its sign-off
+   * - R26, R27
+     - Rebuild with one ECO round a level (``r26_rebuild.rst``)
+   * - R28, R29
+     - Rebuild at the level-1 serve RTL, Vt-swap step, both levels signed off (``r28_head_rebuild.rst``)
    * - M01
      - Mutants at the top
+   * - M02
+     - Mutants of the slice at the level-1 serve (``m02_slice_mutants.rst``)

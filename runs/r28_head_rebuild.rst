@@ -101,3 +101,111 @@ the hand-off checks exactly this (``scripts/handoff/views_dominate.py``).
 
 .. image:: images/wfq_slice_r28.png
    :width: 200
+
+Top (R29)
+---------
+
+The top was built on R28's slice views written before the slice's Vt swap (commits 5955747 to 901ecd9 for the
+views to the detailed route, 0cf8881 for the ECO and the Vt swap; the RTL is that of 748c0a5). The views, synthesis
+and placement took 9 minutes, the clock stage 18, global routing 5, detailed routing 65 on twelve threads (19,109
+violations after the first pass, none at the end) and the final report 8.
+
+The clock stage split 19 wide leaves and then moved 10 port registers:
+
+.. code-block:: text
+
+   port skew (after the tree): 806 port registers, arrival 704.8 to 778.0 ps, mean 727.8, furthest
+     g_slice\[3\].u_ingress.count\[0\]$_SDFF_PN0_ at +50.2 ps
+   port skew: 10 port registers moved
+   port skew (after repair): 806 port registers, arrival 707.3 to 762.7 ps, mean 730.2, furthest
+     g_slice\[0\].u_ingress.g_entry\[0\].value\[13\]$_DFF_P_ at +32.5 ps
+
+The slice clock pins read 29.0 to 35.1 ps at SS and 16.7 to 20.2 ps at FF after repair, within the views' edge.
+After the tree the top read setup +7.6 ps and hold +14.2 ps on placement estimates, and on the global route's
+estimate, after slew repair (91 nets, 137 buffers), setup -40.0 ps and hold -4.5 ps (R27: -26.5 and -19.1 ps).
+
+On the extracted routed layout the ECO read setup -8.5 ps on 4 endpoints and hold -4.7 ps. Its first attempt
+stopped in ``repair_timing -setup`` on RSZ-0074 (no tree from the incremental global route for net ``_01204_`` of
+slice 7's arbiter, 1 of 9 pins reached). The ECO now repairs hold only and leaves setup to the Vt-swap step after
+the reroute. The second attempt brought 109 hold endpoints to the 12 ps margin with 105 buffers, repaired 15 slew
+misses with 19 buffers, and routed 40,871 nets again in 66 minutes. The routed ECO layout read setup -9.2 ps and hold
++9.9 ps, and the Vt swap took five cells to LVT (two inverters or AO cells and three buffers), for +6.4 ps:
+
+.. code-block:: text
+
+   eco vt: 4336 cells on the inputs' fastest paths and the outputs' paths are left alone
+   eco vt: round 1: 4 endpoints under 5 ps, worst -9.22 ps
+   eco vt: round 2: 1 endpoints under 5 ps, worst 2.31 ps
+   eco vt: 5 cells swapped to a faster Vt
+   worst slack max 6.41
+
+.. image:: images/wfq_top_r29.png
+   :width: 400
+
+A first whole ``signoff`` run on this layout stopped in its clocks check only because the pending row for R27's
+port skew no longer covered a miss (``nothing fails under the pending row wfq_top:clocks: remove the row``); it was
+ended, the row removed, and the run repeated (``--record``, twelve jobs, 47 minutes):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed      PASS  drc          3 of 3 items passed
+   PASS  clocks       17 of 17 items passed      PASS  lvs          7 of 7 items passed
+         port_skew/func/SS/core_clk 0.039732 ns (at most 0.0588), g_slice[7].u_ingress.count[0]$_SDFF_PN0_/CLK
+         at 0.6945, mean 0.6548; 0 of 806 port registers over
+         slew/func/TT 57.526 ps (at most 60), g_slice[7].u_config.cfg_valid$_SDFF_PN0_/CLK
+   SIGNOFF PASS wfq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: bench_few_flow_enq_permille=841 bench_few_flow_deq_permille=842 setup_slack_ns=0.006414
+            hold_slack_ns=0.007631 power_mw=665.05 die_area_um2=2.5117e+05 placed_cells=40840
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R27
+     - R29
+   * - setup slack at SS
+     - +2.1 ps
+     - +6.4 ps
+   * - hold slack at FF
+     - +6.2 ps
+     - +7.6 ps
+   * - port skew at SS (at most 58.8 ps)
+     - 63.4 ps
+     - 39.7 ps
+   * - clock slew at TT (at most 60 ps)
+     - 46.4 ps
+     - 57.5 ps
+   * - few-flow rate, enqueue / dequeue
+     - 219 / 218
+     - 841 / 842
+   * - IR drop, VDD, top / with the slice
+     - 2.17% / 2.85%
+     - 2.18% / 2.86%
+
+The clock slew at TT rose from 46.4 to 57.5 ps, near the limit, on a register of slice 7's configuration; the
+cause was not read. The project's checks on R29: the top floorplan check passes (694.2 x 361.8 um, 1.92:1,
+channels of 11.610 um), the IR split passes (VDD 0.679% + 2.175% = 2.855%, VSS 2.650%), and the cell and Vt audit
+finds every one of 297,117 instances on the approved list, RVT 98.1%, LVT 1.9% and no SLVT. The slice's scan shift
+simulation finds its four chains intact and the slice audit passes (142,166 instances) on R28's final layout.
+
+Flat timing across the hierarchy
+--------------------------------
+
+Flat timing (``make -f checks.mk flat-sta``, one job, run beside the top's sign-off, since four jobs beside it
+filled the machine's memory and were stopped) reads:
+
+.. code-block:: text
+
+   mode   corner  setup WNS    setup TNS   ends   hold WNS     hold TNS   ends
+   func   SS            5.9          0.0      0       13.1          0.0      0
+   func   FF          197.1          0.0      0       -0.3         -0.3      1
+   shift  SS          335.5          0.0      0       13.1          0.0      0
+   shift  FF          722.4          0.0      0       -0.3         -0.3      1
+
+The setup misses of R27 on the scan inputs are gone: with the views' slew limit the top now buffers those nets.
+Hold misses by 0.3 ps at FF on one path in both modes, from the port ``egress6_pull`` through its port buffer
+(``input81``, BUFx4f) and ``place12093`` into ``u_dequeue/pull_q`` of slice 6. In R27 the flow's port buffer was
+the slower delay cell HB3xp67; timing on the views passes the path. The fix, a delay buffer at the top on that
+net, needs another ECO round and was not made; the miss stands in ``signoff/pending`` (``top_flat_timing``). The
+summary names sign-off's extraction for the top; the first of the four sessions started while the top's sign-off
+was writing its parasitics, and which extraction it read was not recorded.
