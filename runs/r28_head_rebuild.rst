@@ -209,3 +209,15 @@ the slower delay cell HB3xp67; timing on the views passes the path. The fix, a d
 net, needs another ECO round and was not made; the miss stands in ``signoff/pending`` (``top_flat_timing``). The
 summary names sign-off's extraction for the top; the first of the four sessions started while the top's sign-off
 was writing its parasitics, and which extraction it read was not recorded.
+
+Hand-off
+--------
+
+``make handoff`` on R28 and R29 (commit 006218a, clean tree) passed. The slice views written afresh from the swapped
+slice have the same LEF, and each Liberty view is covered by the one the top was closed against:
+
+.. code-block:: text
+
+   views: .../views_fresh/wfq_slice_SS.lib is covered by .../wfq_slice_SS.lib: 3 setup or hold times lower, every other value equal
+   views: .../views_fresh/wfq_slice_TT.lib is covered by .../wfq_slice_TT.lib: 4 setup or hold times lower, every other value equal
+   views: .../views_fresh/wfq_slice_FF.lib is covered by .../wfq_slice_FF.lib: 2 setup or hold times lower, every other value equal
