@@ -185,8 +185,10 @@ ended, the row removed, and the run repeated (``--record``, twelve jobs, 47 minu
 The clock slew at TT rose from 46.4 to 57.5 ps, near the limit, on a register of slice 7's configuration; the
 cause was not read. The project's checks on R29: the top floorplan check passes (694.2 x 361.8 um, 1.92:1,
 channels of 11.610 um), the IR split passes (VDD 0.679% + 2.175% = 2.855%, VSS 2.650%), and the cell and Vt audit
-finds every one of 297,117 instances on the approved list, RVT 98.1%, LVT 1.9% and no SLVT. The slice's scan shift
-simulation finds its four chains intact and the slice audit passes (142,166 instances) on R28's final layout.
+finds every one of 297,117 instances on the approved list, RVT 98.1%, LVT 1.9% and no SLVT. The scan shift
+simulation finds all 37 chains of the top intact and the slice's four chains intact on R28's final layout, and the
+slice audit passes (142,166 instances). The project's port check (insertion at the port registers) was not run on
+R28 or R29.
 
 Flat timing across the hierarchy
 --------------------------------
