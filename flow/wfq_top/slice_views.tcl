@@ -47,6 +47,86 @@ if {[info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""} {
 set view $views/wfq_slice_$corner.lib
 write_timing_model -library_name wfq_slice_$corner $view
 
+# The top's 5% cell derate reaches the model's delay arcs but not its setup and hold times, which are checks, and
+# write_timing_model leaves the derates out of them too: in run R29 the top read hold at slice 6's egress_pull with
+# the plain hold time of 135.5 ps at FF, while flat timing, with the derate on the slice's own clock tree (late)
+# and input path (early), read that path 9.5 ps worse (+9.2 ps on the views, -0.3 ps flat). Each data input's
+# setup and hold times therefore grow by what the slice's own derates (5% on cells and nets, 10% on the macros,
+# which have a typical view only) take from the worst slack of the paths that start at it, for each edge. Every
+# delay arc stays as written, without them, since the top derates those.
+set data_inputs [get_ports -filter "direction == input && name != clk"]
+set_input_delay 0 -clock core_clk $data_inputs
+
+# worst setup (max) and hold (min) slack of the paths from each data input, for a rising and a falling edge at
+# it; none where no path starts
+proc view_input_slacks {ports} {
+  set slacks [dict create]
+  foreach port $ports {
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set slack [get_property $port slack_${side}_$edge]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+          dict set slacks [get_full_name $port] $edge $side $slack
+        }
+      }
+    }
+  }
+  return $slacks
+}
+
+set plain_slacks [view_input_slacks $data_inputs]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+foreach name {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+  set masters [get_lib_cells -quiet */$name]
+  if {[llength $masters]} {
+    set_timing_derate -early 0.90 -cell_delay $masters
+    set_timing_derate -late 1.10 -cell_delay $masters
+  }
+}
+set derated_slacks [view_input_slacks $data_inputs]
+
+set file [open $view]
+set lines [split [read $file] "\n"]
+close $file
+set edited {}
+set pin ""
+set check ""
+set added 0
+set worst 0.0
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> kind]} {
+    set check [expr {$kind eq "setup" ? "max" : "min"}]
+  } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+    set constraint_edge $edge
+  } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);.*)$} $line -> lead value tail]} {
+    if {![dict exists $plain_slacks $pin $constraint_edge $check] || ![dict exists $derated_slacks $pin $constraint_edge $check]} {
+      error "slice views: $pin has a $check check for a $constraint_edge edge but no path from it"
+    }
+    set grow [expr {[dict get $plain_slacks $pin $constraint_edge $check] - [dict get $derated_slacks $pin $constraint_edge $check]}]
+    if {$grow < 0} {
+      error "slice views: the derates made $pin's $check slack for a $constraint_edge edge better by [expr {-$grow}] ps"
+    }
+    set line [format "%s%.5f%s" $lead [expr {$value + $grow}] $tail]
+    incr added
+    set worst [expr {max($worst, $grow)}]
+  } elseif {[regexp {timing_type : } $line]} {
+    set check ""
+  }
+  lappend edited $line
+}
+if {$added == 0} {
+  error "slice views: no setup or hold time found in $view"
+}
+set file [open $view w]
+puts -nonewline $file [join $edited "\n"]
+close $file
+puts [format "slice views: %d setup and hold times grown by the slice's derates, at most %.1f ps" $added $worst]
+
 # Before its tree the slice has no insertion delay, but the model would count the
 # stand-in root buffer driving every register (about 1 ns), and the top's tree
 # builder would then clock every other sink that much later.
