@@ -230,26 +230,39 @@ mutant30-directed-fault:
 # so that the top reads the views of the slice's ECO layout that the call before it finished. Sign-off reads the
 # ECO layout of each level; the slice's runs beside the top's flow, which needs only the slice's views, and its
 # output is printed once the top's flow ends. Every step runs, and a failure shows at the end.
-# The release run is 'make signoff SIGNOFF_FLAGS=--release', which holds both sign-off runs to the release bars.
+# Each run records its figures in runs/signoff.csv. A release run compares its figures with that record and may not
+# write it, so it is a run of its own afterwards: 'make release' on the layouts that 'make signoff' built.
 # The top's sign-off takes about 47 minutes on twelve jobs and 20 to 25 GB; the slice's about 36 on four.
 SIGNOFF_SLICE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 12
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff handoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-slice || status=1; \
 	$(MAKE) --no-print-directory eco-slice || status=1; \
 	mkdir -p build/signoff; \
-	signoff run signoff/wfq_slice.toml --out build/signoff/wfq_slice -j $(SIGNOFF_SLICE_JOBS) --record $(SIGNOFF_FLAGS) \
+	signoff run signoff/wfq_slice.toml --out build/signoff/wfq_slice -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) \
 	  > build/signoff/wfq_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) --no-print-directory final-top || status=1; \
 	$(MAKE) --no-print-directory eco-top || status=1; \
 	wait $$slice || status=1; \
 	cat build/signoff/wfq_slice.log; \
-	signoff run signoff/wfq_top.toml --out build/signoff/wfq_top -j $(SIGNOFF_TOP_JOBS) --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/wfq_top.toml --out build/signoff/wfq_top -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-test || status=1; \
+	exit $$status
+
+# The release bars on both levels' layouts as they stand, side by side (about 35 GB at these job counts). Nothing may
+# be open, and the figures must lie within 2% of runs/signoff.csv.
+.PHONY: release
+release:
+	@status=0; mkdir -p build/signoff; \
+	signoff run signoff/wfq_slice.toml --out build/signoff/release_slice -j $(SIGNOFF_SLICE_JOBS) --release \
+	  > build/signoff/release_slice.log 2>&1 & slice=$$!; \
+	signoff run signoff/wfq_top.toml --out build/signoff/release_top -j $(SIGNOFF_TOP_JOBS) --release || status=1; \
+	wait $$slice || status=1; \
+	cat build/signoff/release_slice.log; \
 	exit $$status
 
 # the test command: sources, bench and mutants beside the slice's flow through global placement
