@@ -438,20 +438,28 @@ Clock pin of the slice
 The slice's Liberty views are written with an input transition on ``clk`` of 40 ps at SS, 30 ps at TT and 25 ps at
 FF. Their clock tree paths and their setup and hold arcs are scalars for that edge, so they hold only while the
 clock pin's slew stays within it. The top drives each slice's clock pin from a buffer beside the pin and checks the
-edge there after its clock tree and after repair. On the routed top of R27 the eight pins read 28.8 to 34.7 ps at
-SS and 16.6 to 20.0 ps at FF. The views are written with no driving cell, because ``write_timing_model`` would add
-the driver's delay to each arc and the top would then read hold as better. The slice's own sign-off (R28) times
-``clk`` as driven from a ``BUFx4_ASAP7_75t_R``, like the other inputs.
+edge there after its clock tree and after repair. On the routed top of R29 the eight pins read 29.0 to 35.1 ps at
+SS and 16.7 to 20.2 ps at FF. The views are written with no driving cell, because ``write_timing_model`` would add
+the driver's delay to each arc and the top would then read hold as better. The slice's own sign-off times ``clk`` as
+driven from a ``BUFx4_ASAP7_75t_R``, like the other inputs.
 
 The setup and hold times at the data inputs are scalars too, taken with a sharp edge at the pin. Each data input
 of the views therefore carries a ``max_transition`` of 80 ps at every corner (the slow corner's is the one that
-binds), which the top's repair and sign-off's electrical check hold. In run R27, before the limit, a ``BUFx3`` at the top drove 71 fF and
-9.8 kohm into a scan input of slice 3; the slice's first buffer then took 789 ps in flat timing (-95.9 ps of setup),
-while timing on the views read +2.1 ps.
+binds), which the top's repair and sign-off's electrical check hold. In run R27, before the limit, a ``BUFx3`` at
+the top drove 71 fF and 9.8 kohm into a scan input of slice 3, and the slice's first buffer then took 789 ps in flat
+timing (-95.9 ps of setup) while timing on the views read +2.1 ps.
+
+The views' setup and hold times also carry the slice's own 5% derate (10% on the SRAMs). The derate that the top
+sets on its cells reaches a view's delay arcs but not its timing checks, and ``write_timing_model`` leaves the
+derates out of them, so a plain view reads each check without the derate on the slice's clock tree and input paths.
+In R29 the top read hold into slice 6 at FF 9.5 ps better than flat timing did (+9.2 against -0.3 ps). The flow
+writes each view, then times every data input inside the slice with and without the derates and adds the
+difference in worst slack to that input's setup and hold times. In R30 the largest growth was 35.6 ps at SS,
+26.9 ps at TT and 23.5 ps at FF, and the hold time of ``egress_pull`` at FF rose from 135.5 to 147.5 ps. The delay
+arcs stay plain, because the chip's own derate applies to them.
 
 A chip that reads the slice through its views must hold each slice clock pin within that edge and each data input
-within its slew limit, or check the slice boundary flat. With the slow edges of run R25 (about 175 ps at the roots of slices 0 and 7) the views read hold into
-those slices up to 15 ps better than flat timing did.
+within its slew limit, and derate the slice's delay arcs as its own cells, or check the slice boundary flat.
 
 Resets
 ======

@@ -108,8 +108,37 @@ step then costs six pulls instead of five, with the same handles in the same ord
 after its pull. The specification fixes the order, the answer latency and the throughput bounds, not the number of
 empty answers around a step, so no check written from it can tell the two apart in a directed test.
 
-The mutant could still lower the few_flow figures, whose bound is 750 per mille against 841 measured. The few_flow
-run of the top testbench was not made on this mutant, so that margin is not shown.
+The mutant could still lower the few_flow figures, whose bound is 750 per mille against 841 measured. The top
+testbench was therefore run on it (commit 5a914c8, sign-off's bench check alone, ``signoff run signoff/wfq_top.toml
+--only bench``, once on the RTL and once with ``step_level1`` replaced by 0 in the load condition on line 150 of
+``rtl/wfq_migrate.sv``, which the eight slices share). All twelve runs pass both ways. The mutant lowers two of the
+nine few_flow cases and the migrating figure, and leaves the lowest few_flow cases, which give the figure, as they
+were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (per mille, enqueue / dequeue)
+     - RTL
+     - mutant 102
+   * - few_flow (lowest case)
+     - 841 / 842
+     - 841 / 842
+   * - few_flow, G = 16, four flows, inverse weight 65,535
+     - 914 / 913
+     - 907 / 913
+   * - few_flow, G = 18, two flows, inverse weight 32,768
+     - 983 / 979
+     - 979 / 979
+   * - migrating
+     - 981 / 973
+     - 976 / 968
+   * - pull to answer (cycles)
+     - 4
+     - 4
+
+The source edit disables the condition at every use on that line. Sign-off's mutant names the read address of the
+level-2 table as the logic it reaches, and whether its mutation is narrower than this edit was not checked.
 
 Notes
 -----
