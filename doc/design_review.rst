@@ -391,6 +391,15 @@ bench showed once the serve was built are listed below.
        the older descriptor's tag write is skipped. Two flows in turn then leave the scrub free ports, and the
        enqueue takes 916 to 983 per mille in those cases.
      - bench run few_flow (backlog checks), onebank (scrub holds with eight flows in turn)
+   * - S7
+     - Flows 1 and 2 of one flow-state bank alternate one descriptor a cycle, and WEIGHT[1] is written while a flow-1
+       descriptor reads its word in c0. The next descriptor of flow 2 reads and lifts the block, and each later
+       flow-1 descriptor takes the weight of the one two places ahead, so the old weight stays in use for as long
+       as the two flows alternate.
+     - serious
+     - A granted weight write keeps both reuse paths away from the descriptors then in c0 to c2. The RTL fix
+       comes after the layouts of release 1.0.
+     - directed test of the weight write (``make directed``), a listed miss until the RTL fix
    * - T1
      - The cycle that chooses the dequeue gains four to six gate levels, and the new V step, the served level-2 move
        and the append stage's per-cycle compares reach the late enables of the counts, the write queues and the

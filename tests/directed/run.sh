@@ -27,13 +27,34 @@ run() {
   grep -q "$3 PASS" "$out/$1.log"
 }
 
+# A test listed in tests/directed/misses (name, then the reason) is known to fail on this RTL. It still runs, and its
+# failure is reported without failing the command, but a pass fails it until the row is removed.
+listed() {
+  awk -v name="$1" '$1 == name { sub(/^[^ \t]+[ \t]+/, ""); print; found = 1 } END { exit !found }' tests/directed/misses
+}
+
+# check: test, top module, pass and fail words
+check() {
+  local reason
+  if reason=$(listed "$1"); then
+    if run "$1" "$2" "$3" rtl; then
+      echo "$1: passes but is listed in tests/directed/misses, remove its row"
+      return 1
+    fi
+    echo "$1: listed miss ($reason)"
+    return 0
+  fi
+  run "$1" "$2" "$3" rtl
+}
+
 status=0
 if [ $fault = 0 ]; then
-  run late_fine late_fine_tb "LATE FINE" rtl || status=1
-  run stale_head stale_head_tb "STALE HEAD" rtl || status=1
-  run stage_compare stage_compare_tb "STAGE COMPARE" rtl || status=1
-  run level1_serve level1_serve_tb "LEVEL1 SERVE" rtl || status=1
-  run bank_pair bank_pair_tb "BANK PAIR" rtl || status=1
+  check late_fine late_fine_tb "LATE FINE" || status=1
+  check stale_head stale_head_tb "STALE HEAD" || status=1
+  check stage_compare stage_compare_tb "STAGE COMPARE" || status=1
+  check level1_serve level1_serve_tb "LEVEL1 SERVE" || status=1
+  check bank_pair bank_pair_tb "BANK PAIR" || status=1
+  check weight_write weight_write_tb "WEIGHT WRITE" || status=1
   exit $status
 fi
 
