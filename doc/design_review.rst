@@ -391,15 +391,6 @@ bench showed once the serve was built are listed below.
        the older descriptor's tag write is skipped. Two flows in turn then leave the scrub free ports, and the
        enqueue takes 916 to 983 per mille in those cases.
      - bench run few_flow (backlog checks), onebank (scrub holds with eight flows in turn)
-   * - S7
-     - Flows 1 and 2 of one flow-state bank alternate one descriptor a cycle, and WEIGHT[1] is written while a flow-1
-       descriptor reads its word in c0. The next descriptor of flow 2 reads and lifts the block, and each later
-       flow-1 descriptor takes the weight of the one two places ahead, so the old weight stays in use for as long
-       as the two flows alternate.
-     - serious
-     - A granted weight write keeps both reuse paths away from the descriptors then in c0 to c2. The RTL fix
-       comes after the layouts of release 1.0.
-     - directed test of the weight write (``make directed``), a listed miss until the RTL fix
    * - T1
      - The cycle that chooses the dequeue gains four to six gate levels, and the new V step, the served level-2 move
        and the append stage's per-cycle compares reach the late enables of the counts, the write queues and the
@@ -444,3 +435,47 @@ bench showed once the serve was built are listed below.
      - minor
      - Stated: at the end of the load cycle, from the bin whose head is read, together with its one-hot copy.
      - every bench run
+
+Review of the served level-2 move and the weight reuse
+======================================================
+
+The served level-2 move and the enqueue's weight reuse (S2 and S6) were added after the review above and were
+reviewed afterwards, from the requirements and the specification, by working cases through them cycle by cycle
+and by random runs of the slice's RTL (1 to 8 flows on one flow-state bank, four seeds of about 45,000 cycles,
+18,000 to 27,000 served level-2 moves each). The served level-2 move was found sound: it never meets a level-1
+serve or the announced level-1 step in one cycle, keeps order within a flow and V's monotony, answers in four
+cycles and allocates nothing. The weight reuse keeps tags in order within a flow, but not the rule for weight
+writes. Weight writes during random traffic and resets from a random state were not part of the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S7
+     - Flows 1 and 2 of one flow-state bank alternate one descriptor a cycle, and WEIGHT[1] is written while a flow-1
+       descriptor reads its word in c0. The next descriptor of flow 2 reads and lifts the block, and each later
+       flow-1 descriptor takes the weight of the one two places ahead, so the old weight stays in use for as long
+       as the two flows alternate.
+     - serious
+     - A granted weight write keeps both reuse paths away from the descriptors then in c0 to c2. The RTL fix
+       comes after the layouts of release 1.0.
+     - directed test of the weight write (``make directed``), a listed miss until the RTL fix
+   * - S8
+     - A descriptor taken at the port three cycles before ``cfg_valid`` of a weight write, and held ahead of the
+       flow-state read by the store's back-pressure until the write is granted, reads the new weight. The interface
+       specification promised the old weight to every descriptor taken before ``cfg_valid``.
+     - minor
+     - The interface specification now excepts a descriptor held ahead of the read at the grant. The requirements
+       fix only the descriptors taken after the write, and a descriptor held at the grant has no tag yet.
+     - none in the repository; seen in a scratch bench of the enqueue alone on the RTL before and after the S7 fix
+   * - A7
+     - The interface specification gave the outcome of a pull against a waiting move only for a move out of the
+       due level-1 bin, not for the served level-2 move, which also shows at the ports.
+     - minor
+     - Stated in the interface specification (Where requests meet).
+     - bench runs few_flow and workload (every descriptor leaves once, in order within its flow)

@@ -502,14 +502,16 @@ free.
        selection is not seen by that pull.
    * - a dequeue and a migration on one descriptor
      - When level 0 is empty and a move out of the due level-1 bin still waits for its write, a pull returns that
-       descriptor and the write is dropped. The descriptor leaves once, four cycles after the pull and after every
-       older descriptor of its flow. The move counts once in MIG.
+       descriptor and the write is dropped. The same holds for a move out of the due level-2 bin when levels 0 and
+       1 are both empty. The descriptor leaves once, four cycles after the pull and after every older descriptor of
+       its flow. The move counts once in MIG.
    * - a read of a queued write
      - The read returns the data of the newest queued write to that node, never the older bank content.
    * - a configuration write against an enqueue
      - A weight write changes only the weight bits, an enqueue's tag write only the tag bits, so neither is lost. A
-       descriptor taken at the slice's port after ``cfg_done`` of the weight write uses the new weight, one taken
-       before ``cfg_valid`` uses the old one, and one taken in between uses either. At the top, every descriptor
+       descriptor taken at the slice's port after ``cfg_done`` of the weight write uses the new weight, and one
+       taken before ``cfg_valid`` uses the old one unless the store's back-pressure still holds it ahead of the
+       flow-state read when the write is granted. Any other descriptor of the flow uses either. At the top, every descriptor
        taken at an ingress pin after the write's data phase ends uses the new weight. A GRAN write is refused while
        any descriptor is in the slice. A descriptor taken at the slice's port in the cycle of an accepted GRAN write
        is binned with the old or the new G (free), and leaves normally.
