@@ -91,6 +91,9 @@ $(TOP_BUILD)/final.hash: FORCE
 $(TOP_BUILD)/eco_vt.hash: FORCE
 	$(call hash_inputs,flow/common/eco_vt.tcl flow/common/eco_steps.tcl,eco_vt)
 
+$(TOP_BUILD)/eco_ports.hash: FORCE
+	$(call hash_inputs,flow/wfq_top/eco_ports.tcl flow/common/eco_steps.tcl,eco_ports)
+
 $(TOP_BUILD)/eco.hash: FORCE
 	$(call hash_inputs,$(TOP_BACKEND) flow/wfq_top/eco.tcl flow/common/eco_steps.tcl flow/wfq_top/final_layers.tcl $(TOP_SLICE_GDS),eco)
 
@@ -169,6 +172,14 @@ $(TOP_BUILD)/eco_vt.done: $(TOP_BUILD)/eco.done $(TOP_BUILD)/eco_vt.hash $(APPRO
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	touch $@
 
+# setup on the ports' paths, which the common Vt step leaves alone for the slice's views, with hold kept
+$(TOP_BUILD)/eco_ports.done: $(TOP_BUILD)/eco_vt.done $(TOP_BUILD)/eco_ports.hash $(APPROVED_CELLS)
+	$(TOP_ORFS) FLOW_VARIANT=eco ECO_PORTS_APPROVED=$(abspath $(APPROVED_CELLS)) \
+	  RUN_SCRIPT=$(abspath flow/wfq_top/eco_ports.tcl) RUN_LOG_NAME_STEM=6_0_eco_ports run
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	touch $@
+
 .PHONY: slice-views-top synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top early-top
 slice-views-top: $(TOP_SLICE_VIEW_FILES)
 synth-top: $(TOP_BUILD)/synth.done
@@ -178,7 +189,7 @@ cts-top: $(TOP_BUILD)/cts.done
 grt-top: $(TOP_BUILD)/grt.done
 route-top: $(TOP_BUILD)/route.done
 final-top: $(TOP_BUILD)/final.done
-eco-top: $(TOP_BUILD)/eco_vt.done
+eco-top: $(TOP_BUILD)/eco_ports.done
 
 # the placed database when there is one, else the netlist
 early-top:

@@ -1,0 +1,94 @@
+# Last setup step of the top, on the routed layout after its Vt swap. The common Vt step leaves the cells of the
+# ports' paths alone, because the slice's views are written from them. The top hands off no views, so here the
+# cells of any failing path may move from RVT to LVT, each swap kept only if the worst hold slack stays at or above
+# the floor. In run R30 the ECO's hold mend on slice 0's egress_pull (a BUFx2 and a wire buffer after it) left
+# -23.6 ps of setup on a path whose every cell belonged to the port egress0_pull, with 36.5 ps of hold at FF.
+#
+# ECO_PORTS_APPROVED: the approved cell list. Setup margin 5 ps, hold floor 5 ps (or the hold before the step, if
+# lower), at most 50 swaps.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(TOP_COMMON_DIR)/eco_steps.tcl
+
+eco_load $::env(RESULTS_DIR)
+set block [ord::get_db_block]
+set margin 5.0
+set hold_floor [expr {min(5.0, [worst_slack -min])}]
+set max_swaps 50
+
+set approved [dict create]
+set file [open $::env(ECO_PORTS_APPROVED)]
+foreach line [split [read $file] "\n"] {
+  if {[string trim $line] ne ""} {
+    dict set approved [string trim $line] 1
+  }
+}
+close $file
+
+# failing paths, worst first, one cell a round: the RVT cell of the worst path whose swap keeps hold
+set swaps {}
+set refused [dict create]
+for {set round 1} {$round <= $max_swaps} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set names {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell ne "" && [lsearch -exact $names [get_full_name $cell]] < 0} {
+      lappend names [get_full_name $cell]
+    }
+  }
+
+  set done 0
+  foreach name $names {
+    if {[dict exists $refused $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
+      continue
+    }
+    set target ${base}_ASAP7_75t_L
+    if {![dict exists $approved $target] || [get_lib_cells -quiet */$target] eq ""} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    replace_cell $name $target
+    set hold [worst_slack -min]
+    if {$hold < $hold_floor} {
+      replace_cell $name $master
+      dict set refused $name 1
+      puts [format "eco ports: %s to %s would leave hold at %.2f ps; kept" $name $target $hold]
+      continue
+    }
+    lappend swaps "$name $master -> $target"
+    puts [format "eco ports: round %d: worst setup %.2f ps, %s %s -> %s, hold %.2f ps" $round $slack $name $master \
+      $target $hold]
+    set done 1
+    break
+  }
+  if {!$done} {
+    puts [format "eco ports: no cell left to swap on the worst path (%.2f ps)" $slack]
+    break
+  }
+}
+puts "eco ports: [llength $swaps] cells swapped to LVT"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+# the swap keeps every footprint, so no wire changes
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    error "eco ports: [$inst getName] has no placement"
+  }
+}
+check_placement
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
