@@ -75,8 +75,10 @@ foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
     continue
   }
-  set pin [get_pins $pin_name]
-  if {[get_property $pin direction] ne "output"} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $pin_name]] -filter "direction==output"]
+  } elseif {[get_property $pin direction] ne "output"} {
     set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
   }
   if {[llength $pin] == 1} {
