@@ -77,7 +77,7 @@ foreach line [split $report "\n"] {
   }
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} {
-    set pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $pin_name]] -filter "direction==output"]
+    set pin [get_pins -quiet -of_objects [get_nets -quiet $pin_name] -filter "direction==output"]
   } elseif {[get_property $pin direction] ne "output"} {
     set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
   }
