@@ -37,30 +37,32 @@ close $file
 # RVT to LVT when hold stays at the floor; true if kept
 set swaps {}
 set refused [dict create]
-proc eco_ports_swap {name why} {
-  global block approved hold_floor swaps refused
+proc eco_ports_swap {cell why} {
+  global approved hold_floor swaps refused
+  set name [get_full_name $cell]
   if {[dict exists $refused $name]} {
     return 0
   }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {![regexp {^(.*)_ASAP7_75t_R$} [$master getName] -> base]} {
     return 0
   }
   set target ${base}_ASAP7_75t_L
-  if {![dict exists $approved $target] || [get_lib_cells -quiet */$target] eq ""} {
+  set faster [[ord::get_db] findMaster $target]
+  if {![dict exists $approved $target] || $faster eq "NULL"} {
     return 0
   }
-  set master [[$inst getMaster] getName]
-  replace_cell $name $target
+  $inst swapMaster $faster
   set hold [worst_slack -min]
   if {$hold < $hold_floor} {
-    replace_cell $name $master
+    $inst swapMaster $master
     dict set refused $name 1
     puts [format "eco ports: %s to %s would leave hold at %.2f ps; kept" $name $target $hold]
     return 0
   }
-  lappend swaps "$name $master -> $target"
-  puts [format "eco ports: %s: %s %s -> %s, hold %.2f ps" $why $name $master $target $hold]
+  lappend swaps "$name [$master getName] -> $target"
+  puts [format "eco ports: %s: %s %s -> %s, hold %.2f ps" $why $name [$master getName] $target $hold]
   return 1
 }
 
@@ -82,7 +84,7 @@ foreach line [split $report "\n"] {
     set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
   }
   if {[llength $pin] == 1} {
-    eco_ports_swap [get_full_name [get_cells -of_objects $pin]] "slew at $pin_name"
+    eco_ports_swap [get_cells -of_objects $pin] "slew at $pin_name"
   }
 }
 
@@ -98,17 +100,17 @@ for {set round 1} {$round <= $max_swaps} {incr round} {
   }
   set path [lindex $paths 0]
   set slack [get_property $path slack]
-  set names {}
+  set cells {}
   foreach point [get_property $path points] {
     set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell ne "" && [lsearch -exact $names [get_full_name $cell]] < 0} {
-      lappend names [get_full_name $cell]
+    if {$cell ne ""} {
+      lappend cells $cell
     }
   }
 
   set done 0
-  foreach name $names {
-    if {[eco_ports_swap $name [format "round %d: worst setup %.2f ps" $round $slack]]} {
+  foreach cell $cells {
+    if {[eco_ports_swap $cell [format "round %d: worst setup %.2f ps" $round $slack]]} {
       set done 1
       break
     }
