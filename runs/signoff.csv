@@ -23,16 +23,16 @@ wfq_top,bench_migrating_enq_permille,981
 wfq_top,bench_pull_latency_max_cycles,4
 wfq_top,bench_steady_deq_permille,1000
 wfq_top,bench_steady_enq_permille,1000
-wfq_top,cell_area_um2,8296.47
+wfq_top,cell_area_um2,8272.4
 wfq_top,core_area_um2,248894
 wfq_top,die_area_um2,251170
 wfq_top,excepted_endpoints,858
 wfq_top,exceptions,10
-wfq_top,hold_slack_ns,0.007631
+wfq_top,hold_slack_ns,0.008099
 wfq_top,max_delays_ns,1.176
 wfq_top,period_ns,1.176
-wfq_top,power_mw,665.049
-wfq_top,setup_slack_ns,0.006414
+wfq_top,power_mw,665.118
+wfq_top,setup_slack_ns,0.013327
 wfq_top,synth_cells,32088
 wfq_top,timed_endpoints,56136
-wfq_top,wire_length_um,579413
+wfq_top,wire_length_um,577749
