@@ -8,30 +8,28 @@ south edge, and the top level's logic (ingress crossbar, AHB-Lite slave with its
 counters) runs in a band along the north edge. What is seen at the ports is given in the Zaniah-WFQ Interface
 specification, and the scheduling rules, floorplan and clocking in the Zaniah-WFQ Specification.
 
-The slice's figures come from run R28, which rebuilt it at the RTL of the level-1 serve and gave SIGNOFF PASS after
-its Vt-swap step. The few that R28's reports do not give are from older layouts, and each names its run. The top's
-figures come from runs R25 and R27, at commit e6c006c's RTL, and were made on the views of older slice layouts (R27
-read those of R26). R27 gives SIGNOFF FAIL on one item, port skew at SS, where 2 of 806 port registers of slice 4's
-ingress come 63.4 ps after the mean against a limit of 58.8 ps, and the few-flow goals are open on that RTL
-(`Open items`_). The top is timed on the slice's Liberty views. Flat timing across the hierarchy, which sign-off
-does not make, passes hold and misses setup at SS on five scan input paths in R27. The level-1 serve changes no port
-or clock of either level, but R28's slice outline differs slightly from the older one (`Outline and pins`_).
+Release 1.0 is described here. The slice's layout comes from run R28, which rebuilt it at the RTL of the level-1
+serve, and was signed off again in run R30. The top's layout comes from R30, which closed it against the views of
+that slice layout, and both levels give SIGNOFF PASS and pass the release bars. The figures come from R28 and R30,
+and the few that their reports do not give name the older run they come from. Flat timing across the hierarchy,
+which sign-off does not make, is the project's own check (`Timing at sign-off`_). One serious fault of the slice's
+enqueue, found after the layouts, is in release 1.0 (`Open items`_).
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the views into ``build/handoff/`` from each level's final layout, which for the slice is
-the ECO layout after its Vt swap (R28) and for the top the ECO layout. The slice's LEF and Liberty views are copied
-from the top's own build, because they are the views that the top was closed against, and the hand-off stops unless
-the top read them from the slice layout that is handed off. A manifest lists each file with its checksum and the
-commit that it was built from.
+the ECO layout after its Vt swap (R28) and for the top the ECO layout after its two Vt steps (R30). The slice's LEF
+and Liberty views are copied from the top's own build, because they are the views that the top was closed against,
+and the hand-off stops unless the top read them from the slice layout that is handed off. It also writes the views
+afresh into ``build/handoff/views_fresh`` and compares them with the top's: the LEF must be equal, and a Liberty
+view may differ only by lower setup or hold times. A manifest lists each file with its checksum and the commit that
+it was built from.
 
 The slice's last ECO step swaps cells of failing setup paths from RVT to LVT on the routed layout without changing a
 wire, and leaves alone the cells on each input's fastest path and on the outputs' paths, so the views' hold times
-and output delays do not move. Views written after the swap can therefore differ from those that the top read only
-by lower setup or hold times, which the hand-off checks by writing the views afresh into
-``build/handoff/views_fresh`` and comparing them with the top's. In R28 the swap took 55 cells and lowered the setup
-times of two inputs (``rst_n`` by up to 8.3 ps at SS, ``egress_pull`` by under 0.01 ps).
+and output delays do not move. In R28 the swap took 55 cells. The top of R30 was closed against views written after
+that swap, and the hand-off of R30 wrote them again with every value equal.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +47,8 @@ times of two inputs (``rst_n`` by up to 8.3 ps at SS, ``egress_pull`` by under 0
    * - Liberty at SS, TT and FF
      - ``wfq_slice``
      - ``write_timing_model`` on the ECO layout with the flow's extraction, one corner loaded per session
-     - Written from an SDC that holds the clock and the SRAM derate and sets no driving cell (`Clock pin of the
-       slice`_). The top's sign-off of R27 read the views of R26's slice layout.
+     - Written from an SDC that holds the clock and the SRAM derate and sets no driving cell, with the slice's
+       own derates added to the setup and hold times (`Clock pin of the slice`_).
    * - GDS
      - both
      - final layout
@@ -135,18 +133,27 @@ Timing at sign-off
      - +6,425 / +40.0 ps
      - +6,549 / +28.3 ps
      - +6,613 / +18.4 ps
-   * - ``wfq_top``, ``func`` (R27)
-     - +2.1 / +30.4 ps
-     - +131.1 / +18.0 ps
-     - +190.7 / +6.2 ps
-   * - ``wfq_top``, ``shift`` (R27)
-     - +289.6 / +30.4 ps
-     - +568.9 / +18.0 ps
-     - +721.1 / +6.2 ps
+   * - ``wfq_top``, ``func`` (R30)
+     - +13.3 / +15.7 ps
+     - +129.2 / +16.3 ps
+     - +185.4 / +8.1 ps
+   * - ``wfq_top``, ``shift`` (R30)
+     - +399.5 / +15.7 ps
+     - +630.3 / +16.3 ps
+     - +750.9 / +8.1 ps
+   * - flat, ``func`` (R30)
+     - +5.9 / +24.7 ps
+     -
+     - +183.6 / +8.1 ps
+   * - flat, ``shift`` (R30)
+     - +399.5 / +24.7 ps
+     -
+     - +750.9 / +8.1 ps
 
-The top's figures are on the views of older slice layouts (R26's for R27). Flat timing of R27 passes hold at SS and
-FF in both modes (+0.6 ps at FF) and misses setup at SS in function mode by 95.9 ps on five scan input paths
-(`Open items`_).
+The top's rows are timed on the slice's Liberty views. The flat rows come from the project's check of both netlists
+with their sign-off extractions (``make -f checks.mk flat-sta``), which references the top's ports from the mean
+clock arrival at the top's own registers, as sign-off does when the slices are blocks. Its worst setup path at SS
+lies inside a slice.
 
 Outline and pins
 ================
@@ -165,22 +172,22 @@ Outline and pins
      - 72.198 x 302.4
      - M2 to M6
      - M6
-   * - ``wfq_top`` (R25)
-     - 694.224 x 361.26 (1.92:1)
-     - 692.064 x 359.1
+   * - ``wfq_top`` (R30)
+     - 694.224 x 361.8 (1.92:1)
+     - 692.064 x 359.64
      - M2 to M7
      - M9
 
 The core is 1.08 um inside each edge at both levels. M8 and M9 carry power only, so no layer is left for chip
 signals over the block. The slices stand unrotated (R0) at y = 2.16 um and x = 9.072 + 85.968 s um for slice s, with
-11.664 um channels between them (R25, top floorplan check). That placement was made for the older slice outline of
-R15 (74.304 x 304.02 um), which is 0.054 um narrower and 0.54 um shorter than R28's.
+11.610 um channels between them (R30, top floorplan check).
 
 Pins of wfq_top
 ---------------
 
 Pins are 0.024 x 0.2 um, on M5 on the north and south edges and on M4 on the west and east edges. Positions are in
-the top's frame and come from R25's layout.
+the top's frame and come from R25's layout, whose die was 0.54 um lower. R30's floorplan check reads the same
+ranges for the ingress and egress pins, and the west and east pins were not read back.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +219,7 @@ Pins of wfq_slice
 -----------------
 
 All signal pins are on M5, on a 0.432 um pitch, so that they land on the top's M5 tracks. Positions are in the
-slice's frame and come from the older layout of R15, as abstracted for R25, because R28's reports give no pin
-positions.
+slice's frame and come from the slice's LEF view as written for R30.
 
 .. list-table::
    :header-rows: 1
@@ -257,9 +263,9 @@ the register nearest the mean as reference pin, so it resolves against the level
      - FF
    * - ``wfq_top``
      - ``core_clk``
-     - 619.3 ps
-     - 452.4 ps
-     - 356.3 ps
+     - 663.6 ps
+     - 484.5 ps
+     - 381.2 ps
    * - ``wfq_top``
      - ``hclk``
      - 190.2 ps
@@ -271,7 +277,7 @@ the register nearest the mean as reference pin, so it resolves against the level
      - 240.2 ps
      - 186.9 ps
 
-These are the mean arrivals after the clock pin (top R25, slice R28). For the budgets to hold as written, the chip
+These are the mean arrivals after the clock pin (top R30, slice R28). For the budgets to hold as written, the chip
 clocks ``wfq_top``'s ``clk`` pin ahead of the registers that face its ports by the mean arrival of ``core_clk``, as
 the top does for each slice.
 
@@ -356,7 +362,7 @@ Drivers and loads
 
 The SDC of both levels drives each input, the clock pins included, from a ``BUFx4_ASAP7_75t_R`` and loads each
 output with 10 fF, and the sign-off configuration states the same for each port group. Each port meets a buffer
-before any logic (sign-off, R28 and R25). The slice's Liberty views are the exception, with no driving cell on any
+before any logic (sign-off, R28 and R30). The slice's Liberty views are the exception, with no driving cell on any
 pin (`Clock pin of the slice`_).
 
 Clocks
@@ -407,30 +413,30 @@ Insertion delay and skew
      - ``wfq_top``
    * - mean register arrival after the clock pin, SS / TT / FF
      - 342.7 / 245.6 / 190.5 ps
-     - ``core_clk`` 619.3 / 452.4 / 356.3 ps, ``hclk`` 190.2 / 133.8 / 102.0 ps
+     - ``core_clk`` 663.6 / 484.5 / 381.2 ps, ``hclk`` 190.2 / 133.8 / 102.0 ps
    * - clock tree path in the Liberty view, min to max
-     - SS 274.0 to 335.7 ps, TT 202.7 to 247.0 ps, FF 160.2 to 195.0 ps
+     - SS 280.6 to 358.0 ps, TT 205.1 to 260.8 ps, FF 160.4 to 204.0 ps
      -
    * - clock skew (sign-off figure)
      - 42.2 ps
-     - 170.2 ps
+     - 121.0 ps
    * - port registers off the mean, SS / TT / FF (at most 58.8 ps, 125 ps on ``hclk``)
      - 25.6 / 19.7 / 16.3 ps
-     - ``core_clk`` 52.4 / 41.4 / 40.3 ps, ``hclk`` 9.1 / 5.3 / 3.5 ps
+     - ``core_clk`` 31.2 / 22.5 / 18.1 ps (808 registers), ``hclk`` 12.3 / 8.3 / 6.4 ps (68)
    * - port register insertion at SS
-     - ingress 323.2 to 336.8 ps, egress 321.8 to 342.4 ps
-     - ingress 566.9 to 654.2 ps, AHB 181.1 to 195.1 ps
+     - ingress 327.4 to 345.0 ps, egress 322.9 to 351.1 ps
+     - ingress 632.5 to 676.8 ps, AHB 177.9 to 196.3 ps
    * - port register insertion at FF
-     - ingress 180.5 to 190.1 ps, egress 179.8 to 193.8 ps
-     - ingress 321.3 to 396.6 ps, AHB 98.5 to 105.3 ps
+     - ingress 181.5 to 194.9 ps, egress 177.4 to 196.1 ps
+     - ingress 363.2 to 394.5 ps, AHB 95.5 to 106.3 ps
    * - clock slew at TT (at most 60 ps)
      - 35.9 ps
-     - 55.2 ps
+     - 50.8 ps
 
-The slice's figures are from the sign-off of R28, except two rows that R28's reports do not give. The clock tree
-path is from the Liberty views of R22, which repeats R15, and the port register insertion at both levels comes from
-the project's port check, which gives figures only and was run on R25 with R22's slice but not on R28. Both rows
-therefore describe the older slice layout. The top's figures are from R25.
+The slice's figures are from the sign-off of R28, the clock tree path from the views written from R28's layout for
+R30, and the port register insertion at both levels from the project's port check on R28 and R30, which gives
+figures only (it counts 800 ingress registers at the top, where sign-off counts 808 port registers). The top's
+other figures are from R30's sign-off.
 
 Clock pin of the slice
 ----------------------
@@ -497,7 +503,7 @@ first two cycles after ``rst_n`` falls may still carry a descriptor, which then 
 of both minimum lengths is in Clocks and resets of the Zaniah-WFQ Specification, and what each reset shows at the
 ports is in Resets of the Zaniah-WFQ Interface specification. The testbench applies both resets at these minimum
 lengths, alone and together, in mid-traffic and in each cycle of a crossing transfer (runs ``resets`` and
-``both_resets``, passing in R25's sign-off).
+``both_resets``, passing in R30's sign-off).
 
 Scan
 ====
@@ -542,21 +548,20 @@ synchroniser and its clock gates open on ``scan_en``.
      - ``scan_in[4s+c]`` through chain c of slice s to ``scan_out[4s+c]``
      - ``core_clk``
      - 1,626 for c = 0, 1, 2 and 1,624 for c = 3
-     - R28
+     - R28, R30
    * - 32 to 35
      - the band's ``core_clk`` flops
      - ``core_clk``
      - 3,316, 3,316, 3,316, 3,314
-     - R25
+     - R30
    * - 36
      - the AHB slave's flops
      - ``hclk``
      - 74
-     - R25
+     - R30
 
-The scan shift simulation found the four slice chains intact with all 6,502 scan flops of R28's layout. It found
-the 37 top chains intact with 13,336 scan flops at the top level, none inverted, in R25, whose slices had the older
-chains of R22 (1,621 flops for c = 0, 1, 2 and 1,618 for c = 3).
+The scan shift simulation found the four slice chains intact with all 6,502 scan flops of R28's layout, and the 37
+top chains intact on R30's layout, none inverted, with the slices' chains inside the first 32.
 
 Power
 =====
@@ -618,29 +623,26 @@ and 2.25% at the top, 5.25 mV and 15.75 mV at the 0.7 V of the typical corner.
 
    * - Rail
      - ``wfq_slice`` (R28)
-     - ``wfq_top`` (R25)
-     - Sum (R25 with R15's slice)
+     - ``wfq_top`` (R30)
+     - Sum (IR-split check, R30)
      - Worst place at the top
    * - VDD
      - 0.679% (4.76 mV)
-     - 2.174% (15.2 mV)
-     - 2.850%
+     - 2.175% (15.2 mV)
+     - 2.855%
      - over slice 0
    * - VSS
      - 0.677% (4.74 mV)
-     - 1.989% (13.9 mV)
-     - 2.681%
+     - 1.973% (13.8 mV)
+     - 2.650%
      - over slice 7
 
-The sums were taken in R25 with the slice's older figures of R15 (0.676% on VDD and 0.692% on VSS). With R28's
-slice figures in their place they would be 2.853% and 2.666%.
-
-The slice draws 82.3 mW at TT on the workload run's activity (R28). The block draws 664.7 mW in R25, with each slice
-counted at R15's 82.2 mW. The SRAM powers in both are estimates (`Estimates and checks not made`_).
+The slice draws 82.3 mW at TT on the workload run's activity (R28). The block draws 665.1 mW in R30, with each slice
+counted at that figure. The SRAM powers in both are estimates (`Estimates and checks not made`_).
 
 The block leaves the bumps, the package and any distribution of the chip's between the bumps and the supply to the
 chip. The analysis holds the bump points ideal, so none of that drop is in the figures above, and the block's sum
-of R25 leaves 0.15% (1.05 mV) of the 3% on VDD.
+of R30 leaves 0.145% (1.0 mV) of the 3% on VDD.
 
 Configuration
 =============
@@ -715,9 +717,9 @@ Estimates and checks not made
 * The SRAM macros have a typical timing view only, with a 10% derate. The slack of each path to or from a macro
   (the back-to-back dequeue loop, the flow-state read, the bin-table read) and the hold repair at the SRAM inputs
   are estimates, and so are the macro powers and the power and IR-drop figures that include them.
-* The drc deck ran on a sample of windows: 50 of the slice's 248 (R28) and 518 of the top's 2,590 (R25). It left
+* The drc deck ran on a sample of windows: 50 of the slice's 248 (R28) and 518 of the top's 2,590 (R30). It left
   unjudged the markers of rules that stock blocks also break: 17,880 markers in 15 rules on the slice (R28) and
-  172,048 in 18 rules on the top (R25).
+  175,041 in 18 rules on the top (R30).
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells' pins and extracted no device. The SRAMs
   are taken as their LEF pins, and at the top the slices were traced to their pins only.
 * Antenna rules were not judged at either level (reported as not applicable).
@@ -730,8 +732,8 @@ Estimates and checks not made
 * Power comes from a zero-delay simulation of the workload run, so glitch power is left out.
 * The slow and fast corners share one set of RC rules, so the SPEF files carry the same wire parasitics (the
   slice's SS and FF extractions of R28 both hold 66.54 pF of wire capacitance).
-* The top was closed on the slice's Liberty views, which hold scalar arcs for an ideal clock edge. Flat timing is the
-  project's check and does not pass (below).
+* The top was closed on the slice's Liberty views, whose arcs are scalars for the edge that they were written with.
+  Flat timing, the project's own check, passes in R30 in both modes at SS and FF.
 
 Open items
 ==========
@@ -743,20 +745,21 @@ Open items
    * - Item
      - Figure
      - Run
-   * - flat timing across the hierarchy (``top_flat_timing``)
-     - Setup -95.9 ps at SS in function mode on 5 paths from scan input ports to scan input pins of registers in
-       slices 2 and 3, whose first buffer inside the slice takes 613 to 789 ps flat. Sign-off on the views passes
-       them. Hold passes flat in both modes at SS and FF (+0.6 ps at FF), with the ports referenced from the mean
-       over the top's own registers, as sign-off references them.
-     - R27
-   * - port skew at the top (``wfq_top:clocks``)
-     - 63.4 ps at SS against at most 58.8 ps, on 2 of 806 port registers (slice 4's ingress); TT and FF pass
-     - R27
-   * - RTL at the head (``head_rtl_layout``)
-     - The level-1 serve raises the few-flow rate from 219 to 841 per mille (testbench). The slice has been
-       rebuilt and signed off with it (R28), but the top's figures in these notes are of layouts at commit
-       e6c006c's RTL (R25, R27).
-     - 5361579, R28
+   * - weight write against the weight reuse (design review S7)
+     - With two flows in turn on one flow-state bank, descriptors of the written flow keep its old weight after a
+       weight write for as long as the two alternate (directed test ``weight_write``, a listed miss on the released
+       RTL, which breaks the rule of the interface specification for weight writes). The RTL fix is at the head of
+       ``main`` and has not been laid out.
+     - after R30
+   * - the ECO's hold mend on slice pins
+     - The ECO's delay cell (a ``BUFx2``) drives a slice pin of 16 fF under an 80 ps slew limit, and the slew repair
+       after it adds a wire buffer. On ``egress0_pull`` into slice 0 this left -23.6 ps of setup, which the top's
+       last Vt step recovered (12 cells to LVT in all). The mend itself was not changed.
+     - R30
+   * - the top's last Vt step
+     - It was corrected twice during R30 and each time ran on its own output, so its 12 swaps came from three runs.
+       A clean ``make signoff`` runs it once, and that it then picks the same cells was not shown.
+     - R30
    * - size (``slice_size``, ``top_size``)
      - 57,203 synthesised cells a slice against 24,000 planned (50,712 without buffers and ties, as sign-off
        counts them), and 32,088 at the top against 14,000, within the locked limits of 72,000 and 42,000
@@ -765,16 +768,16 @@ Open items
      - 9, 10, 30, 31, 97, 98, 102 and 103 in sign-off's mutant check. Survivors 10 and 97 are answered by
        proofs from reset and 30 by the directed test ``migrate_pair``. The directed test ``level1_serve`` catches
        9, 31 and 103, and ``bank_pair`` catches 98. Mutant 102 is argued, not tested or proved, to add only an
-       empty answer after a level-1 step, which the specification leaves open, and the few-flow run was not made
-       on it. The mutant check has not been run again with the new tests.
-     - R28
+       empty answer after a level-1 step. On the top testbench it leaves the few-flow figure at 841 and 842 per
+       mille and every run passing. The mutant check has not been run again with the new tests.
+     - R28, R30
    * - top mutant survivors
-     - 16 (numbered 15 before the level-1 serve), 91 and 93, none visible at the ports, each with its reason in
-       the mutant record (for 91 and 93 no reader takes the changed value, given the configuration port as its RTL
-       reads; the proofs of the whole enqueue stage were left undecided), and 106 at the head, caught by the
-       directed test ``stage_compare``.
-     - 5361579
+     - 16, 91 and 93, none visible at the ports, each with its reason in the mutant record (for 91 and 93 no reader
+       takes the changed value, given the configuration port as its RTL reads; the proofs of the whole enqueue
+       stage were left undecided), and 106, caught by the directed test ``stage_compare``. With the head's RTL the
+       last is numbered 107.
+     - R30
    * - ECO stage
-     - The top's ECO routes every signal net again (about 90 minutes), because a route of the changed nets alone
+     - The top's ECO routes every signal net again (73 minutes in R30), because a route of the changed nets alone
        stopped on DRT-1231 in R21.
-     - R27
+     - R30

@@ -48,6 +48,9 @@ The records below describe each run that decided something.
      - Rebuild with one ECO round a level (``r26_rebuild.rst``)
    * - R28, R29
      - Rebuild at the level-1 serve RTL, Vt-swap step, both levels signed off (``r28_head_rebuild.rst``)
+   * - R30
+     - Release run of 1.0: views with the slice's derates, the top rebuilt and signed off, flat timing met, release
+       bars on both levels (``r30_release.rst``)
    * - M01
      - Mutants at the top
    * - M02
