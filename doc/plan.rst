@@ -201,9 +201,13 @@ partial products summed over two stages, because the approved list has no adder 
 A descriptor one or two places behind one of the same flow skips the flow-state read and takes the older
 descriptor's weight along with the bypassed tag. A tag write is skipped when one of the next two descriptors is of
 the same flow and writes a newer tag. Two flows in turn on one flow-state bank therefore leave its ports free for the
-scrub, which would otherwise take them by force in about 7% of the cycles. After a weight write the next descriptor always reads its word, so the new weight is used by every descriptor
-that reaches the read after the write. Up to three descriptors of the flow already past the read (c1 to c3) keep
-the old weight.
+scrub, which would otherwise take them by force in about 7% of the cycles.
+
+A weight write keeps both kinds of reuse away from the descriptors in c0 to c2 in the cycle of its grant, because
+they carry the old weight. The next descriptor to leave c0 reads its word, and the one after it may take a weight
+only from the descriptor one place ahead. Every descriptor that leaves c0 after the grant cycle therefore uses the
+new weight. At most four descriptors of the flow keep the old one, those in c0 to c3 in the grant cycle, since a
+read in the write's cycle returns the old word.
 
 ``ingress_ready`` is a flop. It is high when the slice is out of reset and initialised, the port's one-entry skid
 buffer is empty, and the descriptors held plus those in the pipeline plus 2 are fewer than 928. The skid entry
