@@ -669,7 +669,8 @@ interface specification.
    * - WEIGHT[s][f]
      - 0 to 65,535
      - 1
-     - At any time. Every descriptor taken at an ingress pin after the write's data phase ends uses the new weight.
+     - At any time. Every descriptor taken at an ingress pin after the write's data phase ends uses the new weight,
+       except in release 1.0 while two flows alternate on one flow-state bank (design review S7, `Open items`_).
        A weight of 0 gives a zero increment.
 
 A core register access ends within 24 ``hclk`` cycles of its address phase, and a weight write takes at most 20
