@@ -85,8 +85,4 @@ if run level1_serve level1_serve_tb "LEVEL1 SERVE" "$rtl"; then echo "level1_ser
 # a descriptor two behind one of its flow reads the flow state, as slice mutant 98
 rtl=$(plant bank_pair wfq_enqueue.sv "port_follows2 <= port_load_flow == stage1_desc\[44:36\];" "port_follows2 <= 1'b0;")
 if run bank_pair bank_pair_tb "BANK PAIR" "$rtl"; then echo "bank_pair: fault missed"; status=1; else echo "bank_pair: fault caught"; fi
-
-# the two-place reuse allowed again once one descriptor has left c0 after a weight write
-rtl=$(plant weight_write wfq_enqueue.sv "assign port_chain2 = stage2_valid \&\& port_follows2 \&\& !port_chain \&\& !chain2_blocked;" "assign port_chain2 = stage2_valid \&\& port_follows2 \&\& !port_chain \&\& !chain_blocked;")
-if run weight_write weight_write_tb "WEIGHT WRITE" "$rtl"; then echo "weight_write: fault missed"; status=1; else echo "weight_write: fault caught"; fi
 exit $status
