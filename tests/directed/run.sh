@@ -55,6 +55,7 @@ if [ $fault = 0 ]; then
   check level1_serve level1_serve_tb "LEVEL1 SERVE" || status=1
   check bank_pair bank_pair_tb "BANK PAIR" || status=1
   check weight_write weight_write_tb "WEIGHT WRITE" || status=1
+  check weight_hold weight_hold_tb "WEIGHT HOLD" || status=1
   exit $status
 fi
 
@@ -85,4 +86,8 @@ if run level1_serve level1_serve_tb "LEVEL1 SERVE" "$rtl"; then echo "level1_ser
 # a descriptor two behind one of its flow reads the flow state, as slice mutant 98
 rtl=$(plant bank_pair wfq_enqueue.sv "port_follows2 <= port_load_flow == stage1_desc\[44:36\];" "port_follows2 <= 1'b0;")
 if run bank_pair bank_pair_tb "BANK PAIR" "$rtl"; then echo "bank_pair: fault missed"; status=1; else echo "bank_pair: fault caught"; fi
+
+# a weight write's block on reuse ends while the next descriptor still waits in c0, so a held one reuses the old weight
+rtl=$(plant weight_hold wfq_enqueue.sv "end else if (port_valid \&\& advance) begin" "end else if (port_valid) begin")
+if run weight_hold weight_hold_tb "WEIGHT HOLD" "$rtl"; then echo "weight_hold: fault missed"; status=1; else echo "weight_hold: fault caught"; fi
 exit $status
