@@ -64,7 +64,9 @@ module late_fine_tb;
   // The stalls stand for full bank write queues: the engine's target queue first, then the append stage's.
   // A pull then serves flow 1's waiting move and moves V's fine bin past flow 2's waiting tag.
   initial begin
+    // release at the falling edge, so that every register leaves reset at the same rising edge
     repeat (5) @(posedge clk);
+    @(negedge clk);
     rst_n = 1'b1;
     repeat (200) @(posedge clk);
     write_weight(1, 256);

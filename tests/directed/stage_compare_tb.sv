@@ -67,7 +67,9 @@ module stage_compare_tb;
   // A tag in V's level-1 bin waits in the append stage for three cycles, held by a forced full queue. The stage forms
   // its level-1 flags again while it waits, and the tag must still go straight to level 0, with no move.
   initial begin
+    // release at the falling edge, so that every register leaves reset at the same rising edge
     repeat (5) @(posedge clk);
+    @(negedge clk);
     rst_n = 1'b1;
     repeat (200) @(posedge clk);
     force dut.u_append.room = 1'b0;

@@ -66,7 +66,9 @@ module stale_head_tb;
   // The serve moves V to bin 3 and leaves one descriptor in the newly due bin while its next pointer is still on
   // its way to the bin table, and the engine, which sees no drain, wants to load that bin.
   initial begin
+    // release at the falling edge, so that every register leaves reset at the same rising edge
     repeat (5) @(posedge clk);
+    @(negedge clk);
     rst_n = 1'b1;
     repeat (200) @(posedge clk);
     write_weight(1, 512);
