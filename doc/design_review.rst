@@ -473,7 +473,7 @@ writes. Weight writes during random traffic and resets from a random state were 
      - minor
      - The interface specification now excepts a descriptor held ahead of the read at the grant. The requirements
        fix only the descriptors taken after the write, and a descriptor held at the grant has no tag yet.
-     - none in the repository; seen in a scratch bench of the enqueue alone on the RTL before and after the S7 fix
+     - directed test of the weight hold (``make directed``)
    * - A7
      - The interface specification gave the outcome of a pull against a waiting move only for a move out of the
        due level-1 bin, not for the served level-2 move, which also shows at the ports.
