@@ -133,6 +133,8 @@ $(SLICE_WORK)/eco_vt.done: $(SLICE_WORK)/eco.done $(SLICE_WORK)/eco_vt.hash $(AP
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
 	touch $@
 
+include flow/wfq_slice/patch.mk
+
 .PHONY: synth-slice floorplan-slice place-slice detail-slice cts-slice grt-slice route-slice final-slice eco-slice early-slice \
   check-slice check-test \
   audit-slice picture-slice

@@ -1,0 +1,49 @@
+# Functional ECO of the finished slice. The patched RTL (make eco-rtl) is synthesised with release 1.0's settings,
+# eco_patch.py compares it with the finished layout and writes the edits, and eco_apply.tcl makes them on the layout
+# in the flow variant "patch", which the final report and the GDS merge then finish like the others.
+SLICE_PATCH_CONFIG := $(ROOT)/flow/wfq_slice/patch_config.mk
+SLICE_PATCH_WORK := $(BUILD)/wfq_slice_patch
+SLICE_PATCH_SYNTH := $(SLICE_PATCH_WORK)/results/asap7/wfq_slice/base
+SLICE_PATCH_RESULTS := $(SLICE_WORK)/results/asap7/wfq_slice/patch
+SLICE_PATCH_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_RVT_TT_*.lib* \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_LVT_TT_*.lib* $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SLVT_TT_*.lib*
+SLICE_PATCH_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(SLICE_PATCH_CONFIG) WORK_HOME=$(SLICE_PATCH_WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$$(tr '\n' ' ' < $(DONT_USE_LIST))"
+
+$(SLICE_PATCH_WORK)/synth.hash: FORCE
+	$(call hash_inputs,build/eco/rtl.hash $(SLICE_PATCH_CONFIG) $(SLICE_CONFIG) designs/wfq_slice.json \
+	  flow/wfq_slice/wfq_slice.sdc scripts/cell_list.py,$(FLOW_HOME))
+
+$(SLICE_PATCH_WORK)/synth.done: build/eco/rtl.done $(SLICE_PATCH_WORK)/synth.hash $(DONT_USE_LIST)
+	rm -rf $(SLICE_PATCH_WORK)/results $(SLICE_PATCH_WORK)/logs $(SLICE_PATCH_WORK)/objects
+	$(SLICE_PATCH_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) scripts/audit_cells.py $(SLICE_PATCH_SYNTH)/1_2_yosys.v --top wfq_slice --approved $(APPROVED_CELLS) \
+	  --macro fakeram_256x64 --macro fakeregfile_128x64 --macro fakeregfile_64x64 | tee $(SLICE_PATCH_WORK)/synth_audit.txt
+	touch $@
+
+$(SLICE_WORK)/patch.hash: FORCE
+	$(call hash_inputs,flow/wfq_slice/eco_patch.py flow/wfq_slice/eco_apply.tcl flow/common/eco_steps.tcl eco/twins,patch)
+
+# The edits are computed from release 1.0's finished layout (after the Vt step) and the patched synthesis; the
+# script stops unless the patched netlist equals the synthesis at every register, macro pin and output on fresh
+# random values. eco/twins names, for each new register, the old one whose value it holds wherever the patch
+# changes nothing.
+$(SLICE_WORK)/patch.done: $(SLICE_WORK)/eco_vt.done $(SLICE_PATCH_WORK)/synth.done $(SLICE_WORK)/patch.hash
+	mkdir -p $(SLICE_WORK)/patch
+	openroad -python -exit flow/wfq_slice/eco_patch.py --layout $(SLICE_ECO_RESULTS)/6_final.odb \
+	  --synth $(SLICE_PATCH_SYNTH)/1_synth.odb --liberty $(SLICE_PATCH_LIBERTY) \
+	  $$(awk '!/^#/ && NF == 2 { printf " --twin %s=%s", $$1, $$2 }' eco/twins) \
+	  --hold scan_en=0 --ignore 'port:scan_out*' --prefix eco_s7 \
+	  --tcl $(SLICE_WORK)/patch/patch.tcl --report $(SLICE_WORK)/patch/patch.txt
+	rm -rf $(SLICE_PATCH_RESULTS)
+	$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=patch ECO_SOURCE=$(SLICE_ECO_RESULTS) \
+	  ECO_PATCH_TCL=$(SLICE_WORK)/patch/patch.tcl \
+	  RUN_SCRIPT=$(ROOT)/flow/wfq_slice/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_patch run
+	$(SLICE_ORFS) FLOW_VARIANT=patch do-6_report do-gds
+	cp $(SLICE_PATCH_RESULTS)/6_1_fill.sdc $(SLICE_PATCH_RESULTS)/6_final.sdc
+	touch $@
+
+.PHONY: synth-slice-patch patch-slice
+synth-slice-patch: $(SLICE_PATCH_WORK)/synth.done
+patch-slice: $(SLICE_WORK)/patch.done
