@@ -26,7 +26,7 @@ define expect_failure
 	fi
 endef
 
-.PHONY: checks checks-test scan-shift scan-shift-slice scan-shift-top scan-shift-test flat-sta flat-sta-estimate \
+.PHONY: checks checks-patch checks-test scan-shift scan-shift-slice scan-shift-top scan-shift-test flat-sta flat-sta-estimate \
   flat-sta-test port-skew port-skew-test ir-split ir-split-test check-top check-top-test \
   audit-cells audit-final audit-final-slice audit-final-top audit-final-test views-compare-test
 
@@ -35,6 +35,18 @@ checks:
 	@status=0; for target in scan-shift flat-sta port-skew ir-split check-top audit-final-slice audit-final-top; do \
 	  $(MAKE) --no-print-directory -f checks.mk $$target || status=1; \
 	done; exit $$status
+
+# the same checks on the functional ECO's layouts (flow variant patch) and sign-off folders, in folders of their own
+PATCH_SLICE_RESULTS := build/flow/wfq_slice/results/asap7/wfq_slice/patch
+PATCH_TOP_RESULTS := build/flow/wfq_top/results/asap7/wfq_top/patch
+checks-patch:
+	$(MAKE) --no-print-directory -f checks.mk checks CHECKS=build/checks_patch AUDIT=build/audit_patch \
+	  CHECKS_SLICE_RESULTS=$(PATCH_SLICE_RESULTS) CHECKS_TOP_RESULTS=$(PATCH_TOP_RESULTS) \
+	  IR_SLICE_REPORT=build/signoff/wfq_slice_eco/report.json IR_TOP_REPORT=build/signoff/wfq_top_eco/report.json \
+	  FLAT_STA_ARGS="--slice-results $(PATCH_SLICE_RESULTS) --top-results $(PATCH_TOP_RESULTS) \
+	    --slice-signoff build/signoff/wfq_slice_eco --top-signoff build/signoff/wfq_top_eco" \
+	  PORT_SKEW_ARGS="--slice-odb $(PATCH_SLICE_RESULTS)/6_final.odb --top-odb $(PATCH_TOP_RESULTS)/6_final.odb \
+	    --top-views build/flow/wfq_top/slice_patch"
 
 checks-test:
 	@status=0; for target in scan-shift-test flat-sta-test port-skew-test ir-split-test check-top-test audit-final-test \
@@ -64,7 +76,7 @@ scan-shift-test:
 
 # flat timing of the routed levels, with each slice's netlist and SPEF under its instance
 flat-sta:
-	$(PYTHON) scripts/flat_sta/run.py --jobs $(CHECKS_JOBS) --out $(CHECKS)/flat_sta
+	$(PYTHON) scripts/flat_sta/run.py --jobs $(CHECKS_JOBS) $(FLAT_STA_ARGS) --out $(CHECKS)/flat_sta
 
 # the same on levels that are only placed, with parasitics estimated from placement
 flat-sta-estimate:
@@ -79,7 +91,7 @@ flat-sta-test:
 
 # clock insertion at the port registers, from the clock tree or routed databases
 port-skew:
-	$(PYTHON) scripts/port_skew/run.py --jobs $(CHECKS_JOBS) --out $(CHECKS)/port_skew
+	$(PYTHON) scripts/port_skew/run.py --jobs $(CHECKS_JOBS) $(PORT_SKEW_ARGS) --out $(CHECKS)/port_skew
 
 # a slice database from before the clock tree (the base flow's global placement)
 port-skew-test:

@@ -16,7 +16,6 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] 1
 }
 
-remove_fillers
 global_route -start_incremental
 source $::env(ECO_PATCH_TCL)
 puts "eco patch: [llength $patch_cells] cells added, [llength $patch_removed] removed"
@@ -122,6 +121,29 @@ foreach inst $new_cells {
     error "eco patch: [$inst getName] has no placed neighbour"
   }
 }
+
+# Fill cells within two microns of a new cell, in its row and the rows beside it, make room for it; every other fill
+# cell stays, and the gaps left after legalising are filled again.
+set fill_masters $::env(FILL_CELLS)
+set reach [expr {2 * $dbu}]
+set fill_removed {}
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] getName] ni $fill_masters} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMax] > $x - $reach && [$box xMin] < $x + $width + $reach &&
+        [$box yMax] > $y - $height && [$box yMin] < $y + 2 * $height} {
+      lappend fill_removed [$other getName]
+      odb::dbInst_destroy $other
+    }
+  }
+}
+puts "eco patch: [llength $fill_removed] fill cells taken out around the new cells"
 eco_legalise $new_cells
 
 # timing through the patch, on wires estimated from the placement

@@ -237,8 +237,10 @@ def main():
     parser.add_argument("--ignore", action="append", default=[], help="observed point not compared (glob)")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
-    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--tcl")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--compare", action="store_true",
+                        help="only compare the layout with the synthesis at every observed point, registers by name")
     args = parser.parse_args()
 
     functions = {}
@@ -269,6 +271,12 @@ def main():
 
     def compared(key):
         return not any(pattern.match(key) for pattern in ignored)
+
+    if args.compare:
+        compare(layout, synth, compiled, fixed, compared, args)
+        return
+    if not args.tcl:
+        raise SystemExit("eco patch: --tcl is needed unless --compare is given")
 
     new_flops = sorted(set(synth.flops) - set(layout.flops))
     missing = sorted(set(layout.flops) - set(synth.flops))
@@ -457,6 +465,33 @@ def main():
     print(open(args.report).read())
     if mismatches or extra:
         raise SystemExit("eco patch: the patched layout differs from the new synthesis")
+
+
+def compare(layout, synth, compiled, fixed, compared, args):
+    """the layout against the synthesis on random values, registers matched by name"""
+    lines = [f"layout {args.layout}", f"synthesis {args.synth}"]
+    failures = []
+    for name in sorted(set(synth.flops) ^ set(layout.flops)):
+        failures.append(f"register {name} only in the {'synthesis' if name in synth.flops else 'layout'}")
+    keys = sorted(key for key in set(synth.observed) | set(layout.observed) if compared(key))
+    for seed in (3, 4):
+        values = leaf_values(seed, fixed, {})
+        layout_values = layout.simulate(values, compiled)
+        synth_values = synth.simulate(values, compiled)
+        for key in keys:
+            if key not in layout.observed or key not in synth.observed:
+                failures.append(f"{key} observed only in the {'synthesis' if key in synth.observed else 'layout'}")
+            elif layout_values[layout.observed[key]] != synth_values[synth.observed[key]]:
+                failures.append(f"{key} differs (values of seed {seed})")
+    failures = sorted(set(failures))
+    lines.append(f"observed points compared: {len(keys)}, on {2 * WIDTH} random values")
+    lines.extend(f"failure: {text}" for text in failures[:100])
+    lines.append(f"eco compare: {'FAIL' if failures else 'PASS'}")
+    with open(args.report, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if failures:
+        raise SystemExit(1)
 
 
 def glob_to_regex(pattern):

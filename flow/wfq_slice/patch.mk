@@ -42,7 +42,19 @@ $(SLICE_WORK)/patch.done: $(SLICE_WORK)/eco_vt.done $(SLICE_PATCH_WORK)/synth.do
 	  RUN_SCRIPT=$(ROOT)/flow/wfq_slice/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_patch run
 	$(SLICE_ORFS) FLOW_VARIANT=patch do-6_report do-gds
 	cp $(SLICE_PATCH_RESULTS)/6_1_fill.sdc $(SLICE_PATCH_RESULTS)/6_final.sdc
+	$(SLICE_PATCH_COMPARE) --layout $(SLICE_PATCH_RESULTS)/6_final.odb --report $(SLICE_WORK)/patch/compare.txt
 	touch $@
+
+# the finished ECO layout against the patched synthesis, by simulation at every register, macro pin and output
+SLICE_PATCH_COMPARE = openroad -python -exit flow/wfq_slice/eco_patch.py --compare \
+  --synth $(SLICE_PATCH_SYNTH)/1_synth.odb --liberty $(SLICE_PATCH_LIBERTY) --hold scan_en=0 --ignore 'port:scan_out*'
+
+# the comparison must fail on release 1.0's finished layout, which lacks the patch
+.PHONY: patch-compare-test
+patch-compare-test: $(SLICE_PATCH_WORK)/synth.done
+	@mkdir -p $(SLICE_WORK)/patch
+	$(call expect_failure,patch-compare-test,$(SLICE_PATCH_COMPARE) --layout $(SLICE_ECO_RESULTS)/6_final.odb \
+	  --report $(SLICE_WORK)/patch/compare_test.txt,$(SLICE_WORK)/patch/compare_test.log,^failure: reg:u_enqueue/.* differs)
 
 .PHONY: synth-slice-patch patch-slice
 synth-slice-patch: $(SLICE_PATCH_WORK)/synth.done

@@ -9,12 +9,12 @@ TOP_CORES ?= $(NUM_CORES)
 TOP_ROUTE_CORES ?= 12
 TOP_RTL := $(shell $(MAKE) --no-print-directory -s -f $(TOP_CONFIG) -f scripts/print_var.mk print-VERILOG_FILES 2>/dev/null)
 
-# Slice views come from the slice's newest routed database of any flow variant,
-# with its parasitics and layout, else from its newest placed one.
+# Slice views come from the slice's newest routed database of the base flow or its timing ECO, with its parasitics
+# and layout, else from its newest placed one. The functional ECO's layout (variant patch) has views of its own.
 TOP_SLICE_RESULTS ?= $(abspath build/flow/wfq_slice/results/asap7/wfq_slice)
 top_newest = $(firstword $(if $(1),$(shell ls -t $(1))))
-TOP_SLICE_ROUTED := $(call top_newest,$(wildcard $(TOP_SLICE_RESULTS)/*/6_final.odb))
-TOP_SLICE_PLACED := $(call top_newest,$(wildcard $(TOP_SLICE_RESULTS)/*/3_place.odb $(TOP_SLICE_RESULTS)/*/3_3_place_gp.odb))
+TOP_SLICE_ROUTED := $(call top_newest,$(wildcard $(TOP_SLICE_RESULTS)/base/6_final.odb $(TOP_SLICE_RESULTS)/eco/6_final.odb))
+TOP_SLICE_PLACED := $(call top_newest,$(wildcard $(TOP_SLICE_RESULTS)/base/3_place.odb $(TOP_SLICE_RESULTS)/base/3_3_place_gp.odb))
 TOP_SLICE_ODB ?= $(or $(TOP_SLICE_ROUTED),$(TOP_SLICE_PLACED))
 TOP_SLICE_SPEF ?= $(if $(TOP_SLICE_ROUTED),$(wildcard $(TOP_SLICE_ROUTED:.odb=.spef)))
 TOP_SLICE_GDS ?= $(if $(TOP_SLICE_ROUTED),$(wildcard $(TOP_SLICE_ROUTED:.odb=.gds)))
@@ -209,3 +209,4 @@ picture-top:
 	  openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > $(TOP_BUILD)/picture.log
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(TOP_BUILD)/picture.txt -rd png=$(TOP_PICTURE)
 	@ls -l $(TOP_PICTURE)
+include $(dir $(lastword $(MAKEFILE_LIST)))patch.mk

@@ -18,7 +18,9 @@ PLACED = ["5_route.odb", "4_cts.odb", "3_place.odb", "3_3_place_gp.odb"]
 
 
 def final_results(results):
-    """The ECO's flow variant once it has finished a layout, else the base flow."""
+    """A variant's own folder, else the ECO's flow variant once it has finished a layout, else the base flow."""
+    if (results / "6_final.odb").exists():
+        return results
     if (results / "eco" / "6_final.odb").exists():
         return results / "eco"
     return results / "base"
@@ -107,8 +109,8 @@ def main():
     parser.add_argument("--slice-odb", help="placed slice database for the estimate")
     parser.add_argument("--top-odb", help="placed top database for the estimate")
     parser.add_argument("--extra-sdc", help="constraints read after the top's own")
-    parser.add_argument("--slice-results", type=Path, help="folder of the slice's flow variants")
-    parser.add_argument("--top-results", type=Path, help="folder of the top's flow variants")
+    parser.add_argument("--slice-results", type=Path, help="folder of the slice's flow variants, or of one variant")
+    parser.add_argument("--top-results", type=Path, help="folder of the top's flow variants, or of one variant")
     parser.add_argument("--slice-signoff", type=Path, help="sign-off folder of the slice")
     parser.add_argument("--top-signoff", type=Path, help="sign-off folder of the top")
     parser.add_argument("--jobs", type=int, default=4)
