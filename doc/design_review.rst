@@ -462,10 +462,11 @@ writes. Weight writes during random traffic and resets from a random state were 
        flow-1 descriptor takes the weight of the one two places ahead, so the old weight stays in use for as long
        as the two flows alternate.
      - serious
-     - A granted weight write keeps both reuse paths away from the descriptors then in c0 to c2. The fix was made
-       in the RTL after the layouts of release 1.0.
-     - directed test of the weight write (``make directed``), which fails with the two-place reuse allowed again
-       after one descriptor
+     - A granted weight write keeps both reuse paths away from the descriptors then in c0 to c2. Release 1.0
+       contains the fault. Release 1.1 carries the fix as a functional ECO of the slice's layout, with the RTL
+       change as a patch in ``eco/``.
+     - directed test of the weight write on the patched RTL (``make directed-eco``), which fails with release
+       1.0's reuse planted back (``make directed-eco-fault``); a listed miss on release 1.0's RTL
    * - S8
      - A descriptor taken at the port three cycles before ``cfg_valid`` of a weight write, and held ahead of the
        flow-state read by the store's back-pressure until the write is granted, reads the new weight. The interface

@@ -209,6 +209,10 @@ only from the descriptor one place ahead. Every descriptor that leaves c0 after 
 new weight. At most four descriptors of the flow keep the old one, those in c0 to c3 in the grant cycle, since a
 read in the write's cycle returns the old word.
 
+Release 1.1 carries this rule. Its slice adds it to the layout of release 1.0 as a functional ECO, with the change
+to the enqueue kept as a patch (``eco/s7_weight_reuse.patch``). Release 1.0 keeps only the one-place reuse away
+after a grant, so two flows in turn on one bank can keep the old weight (design review S7).
+
 ``ingress_ready`` is a flop. It is high when the slice is out of reset and initialised, the port's one-entry skid
 buffer is empty, and the descriptors held plus those in the pipeline plus 2 are fewer than 928. The skid entry
 takes a transfer committed while the pipeline stalls, and the 2 covers the transfers already committed when the
