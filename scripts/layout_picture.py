@@ -2,7 +2,7 @@
 import pya
 
 styles = {"die": (0x000000, False), "logic": (0xb0b0b0, True), "flop": (0x40a040, True),
-          "macro": (0x2050c0, True), "pin": (0xd02020, True)}
+          "macro": (0x2050c0, True), "pin": (0xd02020, True), "marked": (0xe000e0, True)}
 
 drawn = pya.Layout()
 top = drawn.create_cell("picture")

@@ -15,6 +15,8 @@ set start_cells [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] 1
 }
+set before_patch [eco_placement]
+set patch_prefix $::env(ECO_PATCH_PREFIX)
 
 global_route -start_incremental
 source $::env(ECO_PATCH_TCL)
@@ -146,14 +148,36 @@ foreach inst $new_cells {
 puts "eco patch: [llength $fill_removed] fill cells taken out around the new cells"
 eco_legalise $new_cells
 
-# timing through the patch, on wires estimated from the placement
+# Setup and hold of the new logic are repaired on wires estimated from the placement, with every start cell and
+# start net held, so that only new cells are sized and only new nets buffered.
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-foreach path [find_timing_paths -through [get_pins -of_objects [get_cells $patch_cells]] -group_path_count 5 \
-  -sort_by_slack] {
-  puts "eco patch: path through the patch, slack [format %.1f [get_property $path slack]] ps to \
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![string match "$patch_prefix*" [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set ::env(SETUP_SLACK_MARGIN) 0
+repair_timing_helper -setup
+repair_timing_helper -hold
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set new_cells [eco_changed $before_patch]
+eco_legalise $new_cells
+estimate_parasitics -placement
+foreach side {max min} {
+  foreach path [find_timing_paths -through [get_pins ${patch_prefix}_*/*] -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    puts "eco patch: $side path through new cells, slack [format %.1f [get_property $path slack]] ps to\
 [get_full_name [get_property $path endpoint]]"
+  }
 }
 
 # nets that lost or gained a pin, and those of the new cells

@@ -5,6 +5,7 @@ SLICE_PATCH_CONFIG := $(ROOT)/flow/wfq_slice/patch_config.mk
 SLICE_PATCH_WORK := $(BUILD)/wfq_slice_patch
 SLICE_PATCH_SYNTH := $(SLICE_PATCH_WORK)/results/asap7/wfq_slice/base
 SLICE_PATCH_RESULTS := $(SLICE_WORK)/results/asap7/wfq_slice/patch
+SLICE_PATCH_PREFIX := eco_s7
 SLICE_PATCH_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_RVT_TT_*.lib* \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_LVT_TT_*.lib* $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SLVT_TT_*.lib*
 SLICE_PATCH_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
@@ -34,11 +35,11 @@ $(SLICE_WORK)/patch.done: $(SLICE_WORK)/eco_vt.done $(SLICE_PATCH_WORK)/synth.do
 	openroad -python -exit flow/wfq_slice/eco_patch.py --layout $(SLICE_ECO_RESULTS)/6_final.odb \
 	  --synth $(SLICE_PATCH_SYNTH)/1_synth.odb --liberty $(SLICE_PATCH_LIBERTY) \
 	  $$(awk '!/^#/ && NF == 2 { printf " --twin %s=%s", $$1, $$2 }' eco/twins) \
-	  --hold scan_en=0 --ignore 'port:scan_out*' --prefix eco_s7 \
+	  --hold scan_en=0 --ignore 'port:scan_out*' --prefix $(SLICE_PATCH_PREFIX) \
 	  --tcl $(SLICE_WORK)/patch/patch.tcl --report $(SLICE_WORK)/patch/patch.txt
 	rm -rf $(SLICE_PATCH_RESULTS)
 	$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=patch ECO_SOURCE=$(SLICE_ECO_RESULTS) \
-	  ECO_PATCH_TCL=$(SLICE_WORK)/patch/patch.tcl \
+	  ECO_PATCH_TCL=$(SLICE_WORK)/patch/patch.tcl ECO_PATCH_PREFIX=$(SLICE_PATCH_PREFIX) \
 	  RUN_SCRIPT=$(ROOT)/flow/wfq_slice/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_patch run
 	$(SLICE_ORFS) FLOW_VARIANT=patch do-6_report do-gds
 	cp $(SLICE_PATCH_RESULTS)/6_1_fill.sdc $(SLICE_PATCH_RESULTS)/6_final.sdc
@@ -59,3 +60,14 @@ patch-compare-test: $(SLICE_PATCH_WORK)/synth.done
 .PHONY: synth-slice-patch patch-slice
 synth-slice-patch: $(SLICE_PATCH_WORK)/synth.done
 patch-slice: $(SLICE_WORK)/patch.done
+
+# the ECO slice with its new cells and new flops marked
+SLICE_PATCH_PICTURE := $(SLICE_WORK)/wfq_slice_patch.png
+.PHONY: picture-slice-patch
+picture-slice-patch: $(SLICE_WORK)/patch.done
+	PICTURE_ODB=$(SLICE_PATCH_RESULTS)/6_final.odb PICTURE_BOXES=$(SLICE_WORK)/picture_patch.txt \
+	  PICTURE_MARK="$(SLICE_PATCH_PREFIX)_* $$(awk '!/^#/ && NF == 2 { print $$1 }' eco/twins)" \
+	  openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > $(SLICE_WORK)/picture_patch.log
+	@grep "cells marked" $(SLICE_WORK)/picture_patch.log
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(SLICE_WORK)/picture_patch.txt -rd png=$(SLICE_PATCH_PICTURE)
+	@ls -l $(SLICE_PATCH_PICTURE)
