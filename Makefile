@@ -228,9 +228,10 @@ mutant30-directed-fault:
 	tests/directed/migrate_pair.sh --fault
 	tests/directed/migrate_pair.sh --replay --fault
 
-# Every level from its sources to GDS, then sign-off and the project's own checks. Each level is a call of its own,
-# so that the top reads the views of the slice's ECO layout that the call before it finished. Sign-off reads the
-# ECO layout of each level; the slice's runs beside the top's flow, which needs only the slice's views, and its
+# Release 1.1: release 1.0's layouts of both levels rebuilt from their sources, the functional ECO made on each
+# (flow variant patch), sign-off of both ECO configurations, then the project's own checks on the ECO layouts. Each
+# level is a call of its own, so that the top reads the views of the slice's layout that the call before it
+# finished. The slice's sign-off runs beside the top's flow, which needs only release 1.0's slice views, and its
 # output is printed once the top's flow ends. Every step runs, and a failure shows at the end.
 # Each run records its figures in runs/signoff.csv. A release run compares its figures with that record and may not
 # write it, so it is a run of its own afterwards: 'make release' on the layouts that 'make signoff' built.
@@ -238,8 +239,28 @@ mutant30-directed-fault:
 SIGNOFF_SLICE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_FLAGS ?= --record
-.PHONY: signoff handoff
+.PHONY: signoff signoff-1.0 handoff
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory final-slice || status=1; \
+	$(MAKE) --no-print-directory eco-slice || status=1; \
+	$(MAKE) --no-print-directory patch-slice || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/wfq_slice_eco.toml --out build/signoff/wfq_slice_eco -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff/wfq_slice_eco.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory final-top || status=1; \
+	$(MAKE) --no-print-directory eco-top || status=1; \
+	$(MAKE) --no-print-directory patch-top || status=1; \
+	wait $$slice || status=1; \
+	cat build/signoff/wfq_slice_eco.log; \
+	signoff run signoff/wfq_top_eco.toml --out build/signoff/wfq_top_eco -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-patch || status=1; \
+	$(MAKE) --no-print-directory checks-test || status=1; \
+	$(MAKE) --no-print-directory patch-compare-test || status=1; \
+	exit $$status
+
+# release 1.0's own layouts under release 1.0's configurations, with the project's checks on them
+signoff-1.0:
 	@status=0; \
 	$(MAKE) --no-print-directory final-slice || status=1; \
 	$(MAKE) --no-print-directory eco-slice || status=1; \
@@ -255,10 +276,20 @@ signoff:
 	$(MAKE) --no-print-directory checks-test || status=1; \
 	exit $$status
 
-# The release bars on both levels' layouts as they stand, side by side (about 35 GB at these job counts). Nothing may
-# be open, and the figures must lie within 2% of runs/signoff.csv.
-.PHONY: release
+# The release bars on both levels' layouts as they stand, side by side (about 35 GB at these job counts): release
+# 1.1's ECO configurations, or release 1.0's with release-1.0. Nothing may be open, and the figures must lie within
+# 2% of runs/signoff.csv.
+.PHONY: release release-1.0
 release:
+	@status=0; mkdir -p build/signoff; \
+	signoff run signoff/wfq_slice_eco.toml --out build/signoff/release_slice_eco -j $(SIGNOFF_SLICE_JOBS) --release \
+	  > build/signoff/release_slice_eco.log 2>&1 & slice=$$!; \
+	signoff run signoff/wfq_top_eco.toml --out build/signoff/release_top_eco -j $(SIGNOFF_TOP_JOBS) --release || status=1; \
+	wait $$slice || status=1; \
+	cat build/signoff/release_slice_eco.log; \
+	exit $$status
+
+release-1.0:
 	@status=0; mkdir -p build/signoff; \
 	signoff run signoff/wfq_slice.toml --out build/signoff/release_slice -j $(SIGNOFF_SLICE_JOBS) --release \
 	  > build/signoff/release_slice.log 2>&1 & slice=$$!; \
