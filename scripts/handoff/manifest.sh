@@ -20,7 +20,7 @@ changes=$(git status --porcelain)
     echo "layout $(sha256sum "$layout")"
   done
 
-  for report in build/signoff/wfq_slice/report.json build/signoff/wfq_top/report.json; do
+  for report in ${HANDOFF_REPORTS:?sign-off reports of the handed-off layouts}; do
     verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "$report")
     echo "signoff $verdict $report"
   done
