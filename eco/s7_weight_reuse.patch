@@ -22,8 +22,8 @@
    end
  
 -  // a weight write makes the next descriptor read its own word
-+  // The descriptors in c0 to c2 at a weight write's grant hold the old weight. The next descriptor to leave c0
-+  // therefore reads its word, and the one after it may reuse only from one place ahead.
++  // A descriptor that leaves c0 in or before a weight write's grant cycle holds the old weight. The next one to
++  // leave c0 therefore reads its word, and the one after it may reuse only from one place ahead.
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        chain_blocked <= 1'b0;
