@@ -481,3 +481,37 @@ writes. Weight writes during random traffic and resets from a random state were 
      - minor
      - Stated in the interface specification (Where requests meet).
      - bench runs few_flow and workload (every descriptor leaves once, in order within its flow)
+
+Review of the weight-reuse fix
+==============================
+
+The fix for S7 (``eco/s7_weight_reuse.patch``) was reviewed before the slice's functional ECO, from the
+requirements, the interface specification, the patch and the enqueue's RTL, by working cases through it cycle by
+cycle: a weight write granted with the written flow in c0 (leaving or held), in c1, in c2, in c3 and with none in
+flight, writes two and three cycles apart to one flow and to two flows, writes to either flow of an alternating
+pair and to a third flow on the same bank or another, stalls around the grant, a grant with c0 empty, and a reset
+in the grant cycle, in the next and in both. A bench of the enqueue alone then ran those cases as sweeps and at
+random (about 9.7 million cycles and 2.6 million descriptors), checking each descriptor's weight against the
+flow-state words it could have read, its tag against a model, order and loss, and every weight read. It found no
+error on the patched RTL and 13,276 in the single-write sweep on release 1.0. A grant two cycles after the
+previous one is the closest that the configuration handshake allows. The fix adds at most two flow-state reads a
+write and changes no rule of the specification. At one write every two cycles an alternating pair loses every
+reuse, which leaves 0.958 descriptors a cycle, the rate of three flows in turn without writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S9
+     - The patch's comment said that the descriptors in c0 to c2 at a weight write's grant hold the old weight. A
+       descriptor held in c0 by the store's back-pressure in the grant cycle reads later and takes the new weight,
+       which the interface specification allows.
+     - minor
+     - The comment now names the descriptors that leave c0 in or before the grant cycle. The netlist is
+       unchanged.
+     - directed tests of the weight hold and the weight sweep on the patched RTL (``make directed-eco``)
