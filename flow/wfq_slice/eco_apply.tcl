@@ -148,8 +148,8 @@ foreach inst $new_cells {
 puts "eco patch: [llength $fill_removed] fill cells taken out around the new cells"
 eco_legalise $new_cells
 
-# Setup and hold of the new logic are repaired on wires estimated from the placement, with every start cell and
-# start net held, so that only new cells are sized and only new nets buffered.
+# Setup and hold of the new logic are repaired on wires estimated from the placement, with every start cell held
+# and every net that the patch does not touch, so that only new cells are sized and only touched nets buffered.
 estimate_parasitics -placement
 set held {}
 foreach inst [$block getInsts] {
@@ -158,8 +158,12 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+set touched_names [dict create]
+foreach name $patch_nets {
+  dict set touched_names $name 1
+}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && ![string match "$patch_prefix*" [$net getName]] && ![$net isDoNotTouch]} {
+  if {![$net isSpecial] && ![dict exists $touched_names [$net getName]] && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held $net
   }
