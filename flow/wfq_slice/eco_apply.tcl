@@ -11,12 +11,6 @@ eco_load $::env(ECO_SOURCE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] 1
-}
-set before_patch [eco_placement]
-set patch_prefix $::env(ECO_PATCH_PREFIX)
 
 global_route -start_incremental
 source $::env(ECO_PATCH_TCL)
@@ -124,65 +118,82 @@ foreach inst $new_cells {
   }
 }
 
-# Fill cells within two microns of a new cell, in its row and the rows beside it, make room for it; every other fill
-# cell stays, and the gaps left after legalising are filled again.
+# Each new cell takes the nearest run of fill cells, within ten rows of its start point, that is wide enough for
+# it and two sites more on either side. Only the fill cells that it covers are taken out, every other cell stays,
+# and the slivers left after legalising are filled again. A new cell that abuts an old one can take the access
+# point of the old cell's pin, and the router then stops on DRT-1231.
 set fill_masters $::env(FILL_CELLS)
-set reach [expr {2 * $dbu}]
+set rows [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  dict set rows $row_y [list [$row getOrient] [[$row getSite] getWidth]]
+}
+set fills [dict create]
+foreach other [$block getInsts] {
+  if {[[$other getMaster] getName] in $fill_masters} {
+    set box [$other getBBox]
+    dict lappend fills [$box yMin] [list [$box xMin] [$box xMax] [$other getName]]
+  }
+}
+dict for {row_y entries} $fills {
+  dict set fills $row_y [lsort -integer -index 0 $entries]
+}
 set fill_removed {}
 foreach inst $new_cells {
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  foreach other [$block getInsts] {
-    if {[[$other getMaster] getName] ni $fill_masters} {
+  set best ""
+  dict for {row_y entries} $fills {
+    if {abs($row_y - $y) > 10 * $height} {
       continue
     }
-    set box [$other getBBox]
-    if {[$box xMax] > $x - $reach && [$box xMin] < $x + $width + $reach &&
-        [$box yMax] > $y - $height && [$box yMin] < $y + 2 * $height} {
-      lappend fill_removed [$other getName]
-      odb::dbInst_destroy $other
+    # runs of abutting fill cells
+    set run_start ""
+    set run_end ""
+    foreach entry [concat $entries [list {-1 -1 end}]] {
+      lassign $entry fill_min fill_max fill_name
+      if {$run_start ne "" && $fill_min == $run_end} {
+        set run_end $fill_max
+        continue
+      }
+      if {$run_start ne ""} {
+        set site [lindex [dict get $rows $row_y] 1]
+        set low [expr {$run_start + 2 * $site}]
+        set high [expr {$run_end - 2 * $site - $width}]
+        if {$high >= $low} {
+          set want [expr {min(max($x, $low), $high)}]
+          set place [expr {$low + (($want - $low) / $site) * $site}]
+          set cost [expr {abs($place - $x) + abs($row_y - $y)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $place $row_y]
+          }
+        }
+      }
+      set run_start $fill_min
+      set run_end $fill_max
     }
   }
+  if {$best eq ""} {
+    error "eco patch: no room for [$inst getName] within ten rows"
+  }
+  lassign $best cost place row_y
+  set kept {}
+  foreach entry [dict get $fills $row_y] {
+    lassign $entry fill_min fill_max fill_name
+    if {$fill_max > $place && $fill_min < $place + $width} {
+      lappend fill_removed $fill_name
+      odb::dbInst_destroy [$block findInst $fill_name]
+    } else {
+      lappend kept $entry
+    }
+  }
+  dict set fills $row_y $kept
+  $inst setOrient [lindex [dict get $rows $row_y] 0]
+  $inst setLocation $place $row_y
 }
-puts "eco patch: [llength $fill_removed] fill cells taken out around the new cells"
+puts "eco patch: [llength $fill_removed] fill cells taken out under the new cells"
 eco_legalise $new_cells
-
-# Setup and hold of the new logic are repaired on wires estimated from the placement, with every start cell held
-# and every net that the patch does not touch, so that only new cells are sized and only touched nets buffered.
-estimate_parasitics -placement
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-set touched_names [dict create]
-foreach name $patch_nets {
-  dict set touched_names $name 1
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched_names [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-set ::env(SETUP_SLACK_MARGIN) 0
-repair_timing_helper -setup
-repair_timing_helper -hold
-foreach object $held {
-  $object setDoNotTouch 0
-}
-set new_cells [eco_changed $before_patch]
-eco_legalise $new_cells
-estimate_parasitics -placement
-foreach side {max min} {
-  foreach path [find_timing_paths -through [get_pins ${patch_prefix}_*/*] -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
-    puts "eco patch: $side path through new cells, slack [format %.1f [get_property $path slack]] ps to\
-[get_full_name [get_property $path endpoint]]"
-  }
-}
 
 # nets that lost or gained a pin, and those of the new cells
 set touched [dict create]
@@ -208,5 +219,21 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $report
 
-eco_route
+# A router stop on a pin without access point is retried once with the nets of every cell within a micron of a
+# new cell released as well.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch.rpt
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_patch_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  puts "eco patch: detailed route stopped ($message), the nets around the new cells are released"
+  set around [eco_nets_around $new_cells]
+  set released [eco_release $around]
+  set report [open $::env(REPORTS_DIR)/6_0_patch_nets.txt a]
+  foreach name [lsort [dict keys $around]] {
+    if {![dict exists $touched $name]} {
+      puts $report $name
+    }
+  }
+  close $report
+  puts "eco patch: [dict size $around] nets around the new cells, $released lost their wires"
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_patch_drc.rpt -droute_end_iter 64 -verbose 1
+}
 eco_finish

@@ -39,7 +39,7 @@ $(SLICE_WORK)/patch.done: $(SLICE_WORK)/eco_vt.done $(SLICE_PATCH_WORK)/synth.do
 	  --tcl $(SLICE_WORK)/patch/patch.tcl --report $(SLICE_WORK)/patch/patch.txt
 	rm -rf $(SLICE_PATCH_RESULTS)
 	$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=patch ECO_SOURCE=$(SLICE_ECO_RESULTS) \
-	  ECO_PATCH_TCL=$(SLICE_WORK)/patch/patch.tcl ECO_PATCH_PREFIX=$(SLICE_PATCH_PREFIX) \
+	  ECO_PATCH_TCL=$(SLICE_WORK)/patch/patch.tcl \
 	  RUN_SCRIPT=$(ROOT)/flow/wfq_slice/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_patch run
 	$(SLICE_ORFS) FLOW_VARIANT=patch do-6_report do-gds
 	cp $(SLICE_PATCH_RESULTS)/6_1_fill.sdc $(SLICE_PATCH_RESULTS)/6_final.sdc
