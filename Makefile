@@ -178,6 +178,32 @@ picture-slice: $(SLICE_WORK)/place.done
 early-slice: $(SLICE_WORK)/place.done
 	signoff run signoff/wfq_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
 
+# functional ECO sources: a copy of rtl/ with every patch of eco/ applied
+ECO_RTL := build/eco/rtl
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+build/eco/rtl.hash: FORCE
+	$(call hash_inputs,$(sort $(wildcard rtl/*)) $(ECO_PATCHES),eco rtl)
+
+# A patch that does not apply exactly (a rejected hunk, fuzz, a missing file) stops the build and leaves no copy,
+# because the patched synthesis would otherwise take release 1.0's files without a word.
+build/eco/rtl.done: build/eco/rtl.hash
+	rm -rf $(ECO_RTL) build/eco/staging
+	mkdir -p build/eco/staging
+	cp -r rtl build/eco/staging/rtl
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch -p1 < $$patch"; \
+	  if ! patch -d build/eco/staging -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(ROOT)/$$patch; then \
+	    echo "eco-rtl: FAIL, $$patch does not apply to rtl/" >&2; exit 1; \
+	  fi; \
+	done
+	mv build/eco/staging/rtl $(ECO_RTL)
+	rmdir build/eco/staging
+	touch $@
+
+.PHONY: eco-rtl
+eco-rtl: build/eco/rtl.done
+
 -include flow/wfq_top/top.mk
 include checks.mk
 include flow/handoff.mk
