@@ -241,6 +241,21 @@ directed:
 directed-fault:
 	tests/directed/run.sh --fault
 
+# the same on the ECO's patched copy, where weight_write must pass and its fault plants release 1.0's weight reuse
+ECO_DIRECTED := --rtl $(ECO_RTL) --misses eco/directed_misses --out build/eco/directed
+.PHONY: xcheck-eco xcheck-eco-fault directed-eco directed-eco-fault
+xcheck-eco: eco-rtl
+	scripts/xcheck/run.sh --rtl $(ECO_RTL) --out build/eco/xcheck
+
+xcheck-eco-fault: eco-rtl
+	scripts/xcheck/run.sh --fault --rtl $(ECO_RTL) --out build/eco/xcheck
+
+directed-eco: eco-rtl
+	tests/directed/run.sh $(ECO_DIRECTED)
+
+directed-eco-fault: eco-rtl
+	tests/directed/run.sh --fault $(ECO_DIRECTED)
+
 # a migration read of bank 1 meeting two queued writes of one node (slice mutant 30), by the directed test and by
 # the port-only replay of its recorded inputs (tests/directed/migrate_pair.sh --record writes them)
 .PHONY: mutant30-directed mutant30-directed-fault

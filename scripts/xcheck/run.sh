@@ -3,25 +3,35 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/xcheck"
+source_dir="$root/rtl"
 mode=normal
-if [ "$#" -gt 0 ]; then
+while [ "$#" -gt 0 ]; do
   case "$1" in
     --fault) mode=fault ;;
-    *) echo "usage: $0 [--fault]" >&2; exit 2 ;;
+    --rtl) source_dir=${2:?}; shift ;;
+    --out) build=${2:?}; shift ;;
+    *) echo "usage: $0 [--fault] [--rtl DIR] [--out DIR]" >&2; exit 2 ;;
   esac
+  shift
+done
+case "$source_dir" in /*) ;; *) source_dir="$root/$source_dir" ;; esac
+case "$build" in /*) ;; *) build="$root/$build" ;; esac
+if [ ! -f "$source_dir/wfq_top.sv" ]; then
+  echo "xcheck: FAIL, no RTL in $source_dir" >&2
+  exit 1
 fi
 
 mkdir -p "$build"
-rtl_dir="$root/rtl"
+rtl_dir="$source_dir"
 
 # fault: the egress valid flop loses its reset in a copy of the RTL
 if [ "$mode" = fault ]; then
   rtl_dir="$build/fault_rtl"
   rm -rf "$rtl_dir"
   mkdir -p "$rtl_dir"
-  cp "$root"/rtl/*.sv "$rtl_dir/"
+  cp "$source_dir"/*.sv "$rtl_dir/"
   sed -i -f "$root/tests/cases/xcheck_egress_valid_reset.sed" "$rtl_dir/wfq_dequeue.sv"
-  if cmp -s "$root/rtl/wfq_dequeue.sv" "$rtl_dir/wfq_dequeue.sv"; then
+  if cmp -s "$source_dir/wfq_dequeue.sv" "$rtl_dir/wfq_dequeue.sv"; then
     echo "xcheck: FAIL, the fault could not be placed in wfq_dequeue.sv" >&2
     exit 1
   fi

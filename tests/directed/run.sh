@@ -2,20 +2,37 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/directed
-mkdir -p "$out"
+# rtl/ goes with tests/directed/misses, the ECO's patched copy with a misses list of its own
 fault=0
-if [ "${1:-}" = "--fault" ]; then
-  fault=1
+rtl_dir=rtl
+misses=tests/directed/misses
+out=build/directed
+while [ $# -gt 0 ]; do
+  case $1 in
+    --fault) fault=1 ;;
+    --rtl) rtl_dir=${2:?}; shift ;;
+    --misses) misses=${2:?}; shift ;;
+    --out) out=${2:?}; shift ;;
+    *) echo "usage: $0 [--fault] [--rtl DIR] [--misses FILE] [--out DIR]" >&2; exit 2 ;;
+  esac
+  shift
+done
+if [ ! -f "$rtl_dir/wfq_slice.sv" ] || [ ! -f "$misses" ]; then
+  echo "directed: FAIL, no RTL in $rtl_dir or no misses list $misses" >&2
+  exit 1
 fi
+mkdir -p "$out"
 
 # plant: test, file, line as built, line as planted
 plant() {
   local rtl="$out/fault_$1"
   rm -rf "$rtl"
-  cp -r rtl "$rtl"
+  cp -r "$rtl_dir" "$rtl"
   sed -i "s/$3/$4/" "$rtl/$2"
-  grep -qF "$(echo "$4" | sed 's/\\//g')" "$rtl/$2"
+  if cmp -s "$rtl_dir/$2" "$rtl/$2" || ! grep -qF "$(echo "$4" | sed 's/\\//g')" "$rtl/$2"; then
+    echo "$1: FAIL, the fault could not be planted in $rtl_dir/$2" >&2
+    return 1
+  fi
   echo "$rtl"
 }
 
@@ -27,24 +44,24 @@ run() {
   grep -q "$3 PASS" "$out/$1.log"
 }
 
-# A test listed in tests/directed/misses (name, then the reason) is known to fail on this RTL. It still runs, and its
+# A test listed in the misses list (name, then the reason) is known to fail on this RTL. It still runs, and its
 # failure is reported without failing the command, but a pass fails it until the row is removed.
 listed() {
-  awk -v name="$1" '$1 == name { sub(/^[^ \t]+[ \t]+/, ""); print; found = 1 } END { exit !found }' tests/directed/misses
+  awk -v name="$1" '$1 == name { sub(/^[^ \t]+[ \t]+/, ""); print; found = 1 } END { exit !found }' "$misses"
 }
 
 # check: test, top module, pass and fail words
 check() {
   local reason
   if reason=$(listed "$1"); then
-    if run "$1" "$2" "$3" rtl; then
-      echo "$1: passes but is listed in tests/directed/misses, remove its row"
+    if run "$1" "$2" "$3" "$rtl_dir"; then
+      echo "$1: passes but is listed in $misses, remove its row"
       return 1
     fi
     echo "$1: listed miss ($reason)"
     return 0
   fi
-  run "$1" "$2" "$3" rtl
+  run "$1" "$2" "$3" "$rtl_dir"
 }
 
 status=0
@@ -85,4 +102,13 @@ if run level1_serve level1_serve_tb "LEVEL1 SERVE" "$rtl"; then echo "level1_ser
 # a descriptor two behind one of its flow reads the flow state, as slice mutant 98
 rtl=$(plant bank_pair wfq_enqueue.sv "port_follows2 <= port_load_flow == stage1_desc\[44:36\];" "port_follows2 <= 1'b0;")
 if run bank_pair bank_pair_tb "BANK PAIR" "$rtl"; then echo "bank_pair: fault missed"; status=1; else echo "bank_pair: fault caught"; fi
+
+# Release 1.0's weight reuse: the two-place reuse allowed again once one descriptor has left c0 after a weight write.
+# On RTL where weight_write is a listed miss there is no fix to undo, so nothing is planted.
+if reason=$(listed weight_write); then
+  echo "weight_write: no fault planted, a listed miss on $rtl_dir ($reason)"
+else
+  rtl=$(plant weight_write wfq_enqueue.sv "assign port_chain2 = stage2_valid \&\& port_follows2 \&\& !port_chain \&\& !chain2_blocked;" "assign port_chain2 = stage2_valid \&\& port_follows2 \&\& !port_chain \&\& !chain_blocked;")
+  if run weight_write weight_write_tb "WEIGHT WRITE" "$rtl"; then echo "weight_write: fault missed"; status=1; else echo "weight_write: fault caught"; fi
+fi
 exit $status
