@@ -267,6 +267,21 @@ mutant30-directed-fault:
 	tests/directed/migrate_pair.sh --fault
 	tests/directed/migrate_pair.sh --replay --fault
 
+# the mutant proofs and the mutant-30 test on the ECO's patched copy, whose enqueue stage the proofs read
+ECO_PAIR := --rtl $(ECO_RTL) --out build/eco/directed_pair
+.PHONY: mutant-proofs-eco mutant30-directed-eco mutant30-directed-eco-fault
+mutant-proofs-eco: eco-rtl
+	tests/proofs/run.sh --rtl $(ECO_RTL) $(ROOT)/build/eco/proofs
+	tests/proofs/top/run.sh --rtl $(ECO_RTL) $(ROOT)/build/eco/proofs_top
+
+mutant30-directed-eco: eco-rtl
+	tests/directed/migrate_pair.sh $(ECO_PAIR)
+	tests/directed/migrate_pair.sh --replay $(ECO_PAIR)
+
+mutant30-directed-eco-fault: eco-rtl
+	tests/directed/migrate_pair.sh --fault $(ECO_PAIR)
+	tests/directed/migrate_pair.sh --replay --fault $(ECO_PAIR)
+
 # Every level from its sources to GDS, then sign-off and the project's own checks. Each level is a call of its own,
 # so that the top reads the views of the slice's ECO layout that the call before it finished. Sign-off reads the
 # ECO layout of each level; the slice's runs beside the top's flow, which needs only the slice's views, and its

@@ -1,28 +1,36 @@
 #!/usr/bin/env bash
-# usage: migrate_pair.sh [--fault] [--replay] | --record
+# usage: migrate_pair.sh [--rtl DIR] [--out DIR] [--fault] [--replay] | --record
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 fault=0
 replay=0
 record=0
-for arg in "$@"; do
-  case $arg in
+source_dir=rtl
+out=build/directed_pair
+while [ $# -gt 0 ]; do
+  case $1 in
     --fault) fault=1 ;;
     --replay) replay=1 ;;
     --record) record=1 ;;
-    *) echo "unknown option $arg"; exit 2 ;;
+    --rtl) source_dir=${2:?}; shift ;;
+    --out) out=${2:?}; shift ;;
+    *) echo "unknown option $1"; exit 2 ;;
   esac
+  shift
 done
+if [ ! -f "$source_dir/wfq_slice.sv" ]; then
+  echo "migrate pair: FAIL, no RTL in $source_dir" >&2
+  exit 1
+fi
 
-out=build/directed_pair
 mkdir -p "$out"
-rtl=rtl
+rtl=$source_dir
 if [ $fault = 1 ]; then
   # bank 1's migration lookup with the newer-hit term of entries 0 and 1 stuck at 0 for entry 3
   rtl="$out/fault_rtl"
   rm -rf "$rtl"
-  cp -r rtl "$rtl"
+  cp -r "$source_dir" "$rtl"
   python3 - "$rtl" <<'PY'
 import sys
 

@@ -1,14 +1,19 @@
 #!/bin/bash
-# usage: tests/proofs/run.sh WORK_DIR [reach]
+# usage: tests/proofs/run.sh [--rtl DIR] WORK_DIR [reach]
 # Each proof must pass and its control, a mutation that does change behaviour, must fail.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/proofs
+rtl=$root/rtl
+if [ "${1:-}" = --rtl ]; then
+  rtl=$(cd "${2:?}" && pwd) || exit 1
+  shift 2
+fi
 work=$1
 
 rm -rf "$work"
 mkdir -p "$work/rtl"
-cp "$root"/rtl/{wfq_multiply,wfq_scrub,sram_flow_128x64,wfq_enqueue,wfq_migrate}.sv "$work/rtl/"
+cp "$rtl"/{wfq_multiply,wfq_scrub,sram_flow_128x64,wfq_enqueue,wfq_migrate}.sv "$work/rtl/" || exit 1
 cp "$here"/{miter10.sv,miter97.sv,flow_macro_free.sv,mutant10.sby,mutant97.sby} "$work/"
 cd "$work"
 

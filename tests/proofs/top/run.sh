@@ -1,8 +1,13 @@
 #!/bin/bash
-# usage: tests/proofs/top/run.sh WORK_DIR [reach]
+# usage: tests/proofs/top/run.sh [--rtl DIR] WORK_DIR [reach]
 # Each proof must pass, each control must fail, and the check without the configuration-port assumption must fail.
 set -u
 checkout=$(cd "$(dirname "$0")/../../.." && pwd)
+rtl=$checkout/rtl
+if [ "${1:-}" = --rtl ]; then
+  rtl=$(cd "${2:?}" && pwd) || exit 1
+  shift 2
+fi
 work=$1
 shift
 extras=" $* "
@@ -10,7 +15,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 
 rm -rf "$work"
 mkdir -p "$work/rtl"
-cp "$checkout"/rtl/{wfq_multiply,wfq_scrub,sram_flow_128x64,wfq_enqueue}.sv "$work/rtl/"
+cp "$rtl"/{wfq_multiply,wfq_scrub,sram_flow_128x64,wfq_enqueue}.sv "$work/rtl/" || exit 1
 cp "$here"/{shadow91.sv,stale93.sv,flow_macro_box.v,shadow91.sby,stale93.sby} "$work/"
 cd "$work"
 
