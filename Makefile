@@ -233,8 +233,8 @@ mutant30-proof:
 	tests/proofs/mutant30/run.sh $(ROOT)/build/proofs_mutant30
 
 # the append stage against a V move while a tag waits, the engine's level-1 load against a serve in flight, and a
-# waiting tag's level-1 flags (top mutant 106), each with stalls or states forced on the slice and each seen to fail
-# on its planted fault
+# waiting tag's level-1 flags (top mutant 106, 107 on the ECO's patched copy), each with stalls or states forced on
+# the slice and each seen to fail on its planted fault
 directed:
 	tests/directed/run.sh
 

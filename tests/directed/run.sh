@@ -83,7 +83,7 @@ if run late_fine late_fine_tb "LATE FINE" "$rtl"; then echo "late_fine: fault mi
 rtl=$(plant stale_head wfq_migrate.sv "assign level1_free = !dequeue_level1_take \&\& !dequeue_level1_busy;" "assign level1_free = !dequeue_level1_take;")
 if run stale_head stale_head_tb "STALE HEAD" "$rtl"; then echo "stale_head: fault missed"; status=1; else echo "stale_head: fault caught"; fi
 
-# the waiting tag's flag for V's level-1 bin inverted, as top mutant 106
+# the waiting tag's flag for V's level-1 bin inverted, as top mutant 106 (107 on the ECO's patched copy)
 rtl=$(plant stage_compare wfq_append.sv "stage_in_due1 <= stage_in_due2 \&\& (stage_level1 <= time_level1);" "stage_in_due1 <= stage_in_due2 \&\& !(stage_level1 <= time_level1);")
 if run stage_compare stage_compare_tb "STAGE COMPARE" "$rtl"; then echo "stage_compare: fault missed"; status=1; else echo "stage_compare: fault caught"; fi
 
@@ -95,7 +95,7 @@ if run level1_serve level1_serve_tb "LEVEL1 SERVE" "$rtl"; then echo "level1_ser
 rtl=$(plant level1_serve wfq_dequeue.sv "assign level1_bin    = any1 ? lowest1_bin : serve_bin1;" "assign level1_bin    = (any1 ? lowest1_bin : serve_bin1) ^ BIN_BITS'(1);")
 if run level1_serve level1_serve_tb "LEVEL1 SERVE" "$rtl"; then echo "level1_serve bin: fault missed"; status=1; else echo "level1_serve bin: fault caught"; fi
 
-# a level-1 serve from a later bin leaves V, as slice mutant 103
+# a level-1 serve from a later bin leaves V, as slice mutant 103 (104 on the ECO's patched copy)
 rtl=$(plant level1_serve wfq_dequeue.sv "assign level1_update = (take \&\& pass \&\& (lowest1_bin > time_level1) \&\& !keep_time)" "assign level1_update = (1'b0 \&\& !keep_time)")
 if run level1_serve level1_serve_tb "LEVEL1 SERVE" "$rtl"; then echo "level1_serve update: fault missed"; status=1; else echo "level1_serve update: fault caught"; fi
 
@@ -103,12 +103,20 @@ if run level1_serve level1_serve_tb "LEVEL1 SERVE" "$rtl"; then echo "level1_ser
 rtl=$(plant bank_pair wfq_enqueue.sv "port_follows2 <= port_load_flow == stage1_desc\[44:36\];" "port_follows2 <= 1'b0;")
 if run bank_pair bank_pair_tb "BANK PAIR" "$rtl"; then echo "bank_pair: fault missed"; status=1; else echo "bank_pair: fault caught"; fi
 
-# Release 1.0's weight reuse: the two-place reuse allowed again once one descriptor has left c0 after a weight write.
-# On RTL where weight_write is a listed miss there is no fix to undo, so nothing is planted.
+# The faults below undo or break the weight-write fix, which RTL with weight_write as a listed miss does not have.
 if reason=$(listed weight_write); then
   echo "weight_write: no fault planted, a listed miss on $rtl_dir ($reason)"
-else
-  rtl=$(plant weight_write wfq_enqueue.sv "assign port_chain2 = stage2_valid \&\& port_follows2 \&\& !port_chain \&\& !chain2_blocked;" "assign port_chain2 = stage2_valid \&\& port_follows2 \&\& !port_chain \&\& !chain_blocked;")
-  if run weight_write weight_write_tb "WEIGHT WRITE" "$rtl"; then echo "weight_write: fault missed"; status=1; else echo "weight_write: fault caught"; fi
+  exit $status
 fi
+
+# release 1.0's weight reuse: the two-place reuse allowed again once one descriptor has left c0 after a weight write
+rtl=$(plant weight_write wfq_enqueue.sv "assign port_chain2 = stage2_valid \&\& port_follows2 \&\& !port_chain \&\& !chain2_blocked;" "assign port_chain2 = stage2_valid \&\& port_follows2 \&\& !port_chain \&\& !chain_blocked;")
+if run weight_write weight_write_tb "WEIGHT WRITE" "$rtl"; then echo "weight_write: fault missed"; status=1; else echo "weight_write: fault caught"; fi
+
+# The second block inverted on each advance, as slice mutant 103 of the ECO's patched copy. It clears one descriptor
+# early after a weight write and then blocks the two-place reuse for good, which weight_write and bank_pair each see.
+rtl=$(plant weight_write wfq_enqueue.sv "chain2_blocked <= chain_blocked;" "chain2_blocked <= !chain_blocked;")
+if run weight_write weight_write_tb "WEIGHT WRITE" "$rtl"; then echo "weight_write second block: fault missed"; status=1; else echo "weight_write second block: fault caught"; fi
+rtl=$(plant bank_pair wfq_enqueue.sv "chain2_blocked <= chain_blocked;" "chain2_blocked <= !chain_blocked;")
+if run bank_pair bank_pair_tb "BANK PAIR" "$rtl"; then echo "bank_pair second block: fault missed"; status=1; else echo "bank_pair second block: fault caught"; fi
 exit $status
