@@ -321,18 +321,36 @@ release:
 	cat build/signoff/release_slice.log; \
 	exit $$status
 
-# the test command: sources, bench and mutants beside the slice's flow through global placement
-.PHONY: test test-function test-flow
+# The test command: sources, bench and mutants beside the slice's flow through global placement. The functional ECO's
+# patched copy is the current design, and every check of it runs here. Release 1.0's frozen RTL keeps only its
+# four-state check and directed tests, which show weight_write still a listed miss. Its sign-off runs (the bench of
+# both levels, the top's coverage and mutants), the mutant-30 test and the mutant proofs on rtl/ run only outside CI,
+# in make test-release. With them test-function took 43 minutes on four cores, against 25 without them.
+.PHONY: test test-function test-flow test-release
 test:
 	$(MAKE) --no-print-directory -j2 test-function test-flow
 
+TEST_JOBS ?= 6
 test-function:
-	signoff run signoff/wfq_slice.toml --only lock,design,bench --out build/signoff/test_slice
-	signoff run signoff/wfq_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/test_top
+	$(MAKE) --no-print-directory eco-rtl
+	signoff run signoff/wfq_slice_eco.toml --only lock,design,bench --out build/signoff/test_slice_eco
+	signoff run signoff/wfq_top_eco.toml --only lock,design,bench,coverage,mutants -j $(TEST_JOBS) \
+	  --out build/signoff/test_top_eco
+	$(MAKE) --no-print-directory xcheck-eco
+	$(MAKE) --no-print-directory xcheck-eco-fault
+	$(MAKE) --no-print-directory directed-eco
+	$(MAKE) --no-print-directory directed-eco-fault
+	$(MAKE) --no-print-directory mutant30-directed-eco
+	$(MAKE) --no-print-directory mutant30-directed-eco-fault
+	$(MAKE) --no-print-directory mutant-proofs-eco
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-fault
 	$(MAKE) --no-print-directory directed
 	$(MAKE) --no-print-directory directed-fault
+
+test-release:
+	signoff run signoff/wfq_slice.toml --only lock,design,bench --out build/signoff/test_slice
+	signoff run signoff/wfq_top.toml --only lock,design,bench,coverage,mutants -j $(TEST_JOBS) --out build/signoff/test_top
 	$(MAKE) --no-print-directory mutant30-directed
 	$(MAKE) --no-print-directory mutant30-directed-fault
 	$(MAKE) --no-print-directory mutant-proofs
