@@ -180,6 +180,32 @@ picture-slice: $(SLICE_WORK)/place.done
 early-slice: $(SLICE_WORK)/place.done
 	signoff run signoff/wfq_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
 
+# functional ECO sources: a copy of rtl/ with every patch of eco/ applied
+ECO_RTL := build/eco/rtl
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+build/eco/rtl.hash: FORCE
+	$(call hash_inputs,$(sort $(wildcard rtl/*)) $(ECO_PATCHES),eco rtl)
+
+# A patch that does not apply exactly (a rejected hunk, fuzz, a missing file) stops the build and leaves no copy,
+# because the patched synthesis would otherwise take release 1.0's files without a word.
+build/eco/rtl.done: build/eco/rtl.hash
+	rm -rf $(ECO_RTL) build/eco/staging
+	mkdir -p build/eco/staging
+	cp -r rtl build/eco/staging/rtl
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch -p1 < $$patch"; \
+	  if ! patch -d build/eco/staging -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(ROOT)/$$patch; then \
+	    echo "eco-rtl: FAIL, $$patch does not apply to rtl/" >&2; exit 1; \
+	  fi; \
+	done
+	mv build/eco/staging/rtl $(ECO_RTL)
+	rmdir build/eco/staging
+	touch $@
+
+.PHONY: eco-rtl
+eco-rtl: build/eco/rtl.done
+
 -include flow/wfq_top/top.mk
 include checks.mk
 include flow/handoff.mk
@@ -209,13 +235,28 @@ mutant30-proof:
 	tests/proofs/mutant30/run.sh $(ROOT)/build/proofs_mutant30
 
 # the append stage against a V move while a tag waits, the engine's level-1 load against a serve in flight, and a
-# waiting tag's level-1 flags (top mutant 106), each with stalls or states forced on the slice and each seen to fail
-# on its planted fault
+# waiting tag's level-1 flags (top mutant 106, 107 on the ECO's patched copy), each with stalls or states forced on
+# the slice and each seen to fail on its planted fault
 directed:
 	tests/directed/run.sh
 
 directed-fault:
 	tests/directed/run.sh --fault
+
+# the same on the ECO's patched copy, where weight_write must pass and its fault plants release 1.0's weight reuse
+ECO_DIRECTED := --rtl $(ECO_RTL) --misses eco/directed_misses --out build/eco/directed
+.PHONY: xcheck-eco xcheck-eco-fault directed-eco directed-eco-fault
+xcheck-eco: eco-rtl
+	scripts/xcheck/run.sh --rtl $(ECO_RTL) --out build/eco/xcheck
+
+xcheck-eco-fault: eco-rtl
+	scripts/xcheck/run.sh --fault --rtl $(ECO_RTL) --out build/eco/xcheck
+
+directed-eco: eco-rtl
+	tests/directed/run.sh $(ECO_DIRECTED)
+
+directed-eco-fault: eco-rtl
+	tests/directed/run.sh --fault $(ECO_DIRECTED)
 
 # a migration read of bank 1 meeting two queued writes of one node (slice mutant 30), by the directed test and by
 # the port-only replay of its recorded inputs (tests/directed/migrate_pair.sh --record writes them)
@@ -227,6 +268,21 @@ mutant30-directed:
 mutant30-directed-fault:
 	tests/directed/migrate_pair.sh --fault
 	tests/directed/migrate_pair.sh --replay --fault
+
+# the mutant proofs and the mutant-30 test on the ECO's patched copy, whose enqueue stage the proofs read
+ECO_PAIR := --rtl $(ECO_RTL) --out build/eco/directed_pair
+.PHONY: mutant-proofs-eco mutant30-directed-eco mutant30-directed-eco-fault
+mutant-proofs-eco: eco-rtl
+	tests/proofs/run.sh --rtl $(ECO_RTL) $(ROOT)/build/eco/proofs
+	tests/proofs/top/run.sh --rtl $(ECO_RTL) $(ROOT)/build/eco/proofs_top
+
+mutant30-directed-eco: eco-rtl
+	tests/directed/migrate_pair.sh $(ECO_PAIR)
+	tests/directed/migrate_pair.sh --replay $(ECO_PAIR)
+
+mutant30-directed-eco-fault: eco-rtl
+	tests/directed/migrate_pair.sh --fault $(ECO_PAIR)
+	tests/directed/migrate_pair.sh --replay --fault $(ECO_PAIR)
 
 # Release 1.1: release 1.0's layouts of both levels rebuilt from their sources, the functional ECO made on each
 # (flow variant patch), sign-off of both ECO configurations, then the project's own checks on the ECO layouts. Each
@@ -298,18 +354,36 @@ release-1.0:
 	cat build/signoff/release_slice.log; \
 	exit $$status
 
-# the test command: sources, bench and mutants beside the slice's flow through global placement
-.PHONY: test test-function test-flow
+# The test command: sources, bench and mutants beside the slice's flow through global placement. The functional ECO's
+# patched copy is the current design, and every check of it runs here. Release 1.0's frozen RTL keeps only its
+# four-state check and directed tests, which show weight_write still a listed miss. Its sign-off runs (the bench of
+# both levels, the top's coverage and mutants), the mutant-30 test and the mutant proofs on rtl/ run only outside CI,
+# in make test-release. With them test-function took 43 minutes on four cores, against 25 without them.
+.PHONY: test test-function test-flow test-release
 test:
 	$(MAKE) --no-print-directory -j2 test-function test-flow
 
+TEST_JOBS ?= 6
 test-function:
-	signoff run signoff/wfq_slice.toml --only lock,design,bench --out build/signoff/test_slice
-	signoff run signoff/wfq_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/test_top
+	$(MAKE) --no-print-directory eco-rtl
+	signoff run signoff/wfq_slice_eco.toml --only lock,design,bench --out build/signoff/test_slice_eco
+	signoff run signoff/wfq_top_eco.toml --only lock,design,bench,coverage,mutants -j $(TEST_JOBS) \
+	  --out build/signoff/test_top_eco
+	$(MAKE) --no-print-directory xcheck-eco
+	$(MAKE) --no-print-directory xcheck-eco-fault
+	$(MAKE) --no-print-directory directed-eco
+	$(MAKE) --no-print-directory directed-eco-fault
+	$(MAKE) --no-print-directory mutant30-directed-eco
+	$(MAKE) --no-print-directory mutant30-directed-eco-fault
+	$(MAKE) --no-print-directory mutant-proofs-eco
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-fault
 	$(MAKE) --no-print-directory directed
 	$(MAKE) --no-print-directory directed-fault
+
+test-release:
+	signoff run signoff/wfq_slice.toml --only lock,design,bench --out build/signoff/test_slice
+	signoff run signoff/wfq_top.toml --only lock,design,bench,coverage,mutants -j $(TEST_JOBS) --out build/signoff/test_top
 	$(MAKE) --no-print-directory mutant30-directed
 	$(MAKE) --no-print-directory mutant30-directed-fault
 	$(MAKE) --no-print-directory mutant-proofs
