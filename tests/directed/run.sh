@@ -56,6 +56,7 @@ if [ $fault = 0 ]; then
   check bank_pair bank_pair_tb "BANK PAIR" || status=1
   check weight_write weight_write_tb "WEIGHT WRITE" || status=1
   check weight_hold weight_hold_tb "WEIGHT HOLD" || status=1
+  check weight_sweep weight_sweep_tb "WEIGHT SWEEP" || status=1
   exit $status
 fi
 
@@ -90,4 +91,13 @@ if run bank_pair bank_pair_tb "BANK PAIR" "$rtl"; then echo "bank_pair: fault mi
 # a weight write's block on reuse ends while the next descriptor still waits in c0, so a held one reuses the old weight
 rtl=$(plant weight_hold wfq_enqueue.sv "end else if (port_valid \&\& advance) begin" "end else if (port_valid) begin")
 if run weight_hold weight_hold_tb "WEIGHT HOLD" "$rtl"; then echo "weight_hold: fault missed"; status=1; else echo "weight_hold: fault caught"; fi
+
+# Release 1.0's weight reuse: the two-place reuse allowed again once one descriptor has left c0 after a weight write.
+# On RTL where weight_sweep is a listed miss there is no fix to undo, so nothing is planted.
+if reason=$(listed weight_sweep); then
+  echo "weight_sweep: no fault planted, a listed miss ($reason)"
+else
+  rtl=$(plant weight_sweep wfq_enqueue.sv "assign port_chain2 = stage2_valid \&\& port_follows2 \&\& !port_chain \&\& !chain2_blocked;" "assign port_chain2 = stage2_valid \&\& port_follows2 \&\& !port_chain \&\& !chain_blocked;")
+  if run weight_sweep weight_sweep_tb "WEIGHT SWEEP" "$rtl"; then echo "weight_sweep: fault missed"; status=1; else echo "weight_sweep: fault caught"; fi
+fi
 exit $status
