@@ -48,6 +48,13 @@ module weight_sweep_tb;
     return $sformatf("%03h", flow);
   endfunction
 
+  function automatic int flow_index(input int flow);
+    for (int i = 0; i < 5; i++)
+      if (flows[i] == flow)
+        return i;
+    return -1;
+  endfunction
+
   // descriptors by handle
   localparam int HANDLES = 1 << 20;
   localparam int HANDLE_MASK = HANDLES - 1;
@@ -267,9 +274,9 @@ module weight_sweep_tb;
         else if (used_write >= index && !write_spill[index]) begin
           other_holds++;
           if (verbose)
-            $display("held: %s%0d taken in %0d before cfg_valid in %0d, in c0 at the grant in %0d without a spill (state %05b), new weight (%s)",
-                     flow_name(flow), handle, taken_cycle[handle], write_valid_cycle[index], write_grant_cycle[index],
-                     write_state[index], case_name);
+            $display("held: %s%0d taken in %0d before cfg_valid in %0d, in c0 at the grant in %0d ", flow_name(flow),
+                     handle, taken_cycle[handle], write_valid_cycle[index], write_grant_cycle[index],
+                     "without a spill (state %05b), new weight (%s)", write_state[index], case_name);
         end
       end
       if (newest_done >= 0 && write_valid_cycle[index] <= taken_cycle[handle])
@@ -280,16 +287,16 @@ module weight_sweep_tb;
       new_weight_errors++;
       errors++;
       if (errors <= print_limit)
-        $display("new weight: cycle %0d, %s%0d taken in %0d after cfg_done in %0d used %0d, not %0d or newer (%s)", cycle,
-                 flow_name(flow), handle, taken_cycle[handle], write_done_cycle[newest_done], used,
+        $display("new weight: cycle %0d, %s%0d taken in %0d after cfg_done in %0d used %0d, not %0d or newer (%s)",
+                 cycle, flow_name(flow), handle, taken_cycle[handle], write_done_cycle[newest_done], used,
                  write_value[newest_done], case_name);
     end
     if (oldest_pending >= 0 && used_write >= oldest_pending) begin
       old_weight_errors++;
       errors++;
       if (errors <= print_limit)
-        $display("old weight: cycle %0d, %s%0d taken in %0d before cfg_valid in %0d used %0d (%s)", cycle, flow_name(flow),
-                 handle, taken_cycle[handle], write_valid_cycle[oldest_pending], used, case_name);
+        $display("old weight: cycle %0d, %s%0d taken in %0d before cfg_valid in %0d used %0d (%s)", cycle,
+                 flow_name(flow), handle, taken_cycle[handle], write_valid_cycle[oldest_pending], used, case_name);
     end
 
     // tag, saturated at the window end
@@ -359,13 +366,13 @@ module weight_sweep_tb;
         else
           source_text = "(held)";
       end
-      $display("%5d in:%s%s c0:%s c1:%s c2:%s c3:%s blocked=%0d chain=%0d chain2=%0d read=%0d advance=%0d grant=%s c1 weight=%0d%s ready=%0d spill=%0d rst_n=%0d",
-               cycle, ingress_text, taken_text,
+      $display("%5d in:%s%s c0:%s c1:%s c2:%s c3:%s ", cycle, ingress_text, taken_text,
                stage_text(dut.port_valid, dut.port_desc), stage_text(dut.stage1_valid, dut.stage1_desc),
                stage_text(dut.stage2_valid, dut.stage2_desc), stage_text(dut.stage3_valid, dut.stage3_desc),
-               dut.chain_blocked, dut.port_chain && dut.port_valid, dut.port_chain2 && dut.port_valid,
-               dut.port_read, dut.advance, grant_text, dut.stage1_valid ? dut.stage1_weight : 16'd0, source_text,
-               tag_ready, dut.spill_valid, rst_n);
+               "blocked=%0d chain=%0d chain2=%0d read=%0d advance=%0d ", dut.chain_blocked,
+               dut.port_chain && dut.port_valid, dut.port_chain2 && dut.port_valid, dut.port_read, dut.advance,
+               "grant=%s c1 weight=%0d%s ready=%0d spill=%0d rst_n=%0d", grant_text,
+               dut.stage1_valid ? dut.stage1_weight : 16'd0, source_text, tag_ready, dut.spill_valid, rst_n);
     end
 
     // tags in order, each checked
@@ -382,7 +389,8 @@ module weight_sweep_tb;
           order_errors++;
           errors++;
           if (errors <= print_limit)
-            $display("order: cycle %0d, handle %0d returned, %0d expected (%s)", cycle, tag_desc[21:0], handle, case_name);
+            $display("order: cycle %0d, handle %0d returned, %0d expected (%s)", cycle, tag_desc[21:0], handle,
+                     case_name);
         end else begin
           check_descriptor(handle);
         end
@@ -427,7 +435,8 @@ module weight_sweep_tb;
         grant_errors++;
         errors++;
         if (errors <= print_limit)
-          $display("grant: cycle %0d, grant to flow %s with no such write pending (%s)", cycle, flow_name(flow), case_name);
+          $display("grant: cycle %0d, grant to flow %s with no such write pending (%s)", cycle, flow_name(flow),
+                   case_name);
       end
       if (write_count == WRITES) begin
         $display("WEIGHT SWEEP FAIL: more than %0d weight writes between two resets", WRITES);
@@ -648,7 +657,8 @@ module weight_sweep_tb;
   task automatic drain(input int limit);
     int waited;
     waited = 0;
-    while (waited < limit && (ingress_valid || !dut.pipeline_empty || request_pending || expected_head != expected_tail)) begin
+    while (waited < limit
+           && (ingress_valid || !dut.pipeline_empty || request_pending || expected_head != expected_tail)) begin
       @(posedge clk);
       waited++;
     end
@@ -663,12 +673,14 @@ module weight_sweep_tb;
 
   // One case from reset: a traffic pattern, one or two weight writes and a store stall placed from the first
   // request. With a reset mode the reset falls at the grant, and the same traffic then runs again with weight 1.
+  // The case is named by the plusargs that trace it alone.
   task automatic run_case(input int pattern_index, input int target, input int request, input int stall_delay,
                           input int stall_span, input int second_target, input int gap, input int reset,
                           input bit show);
-    case_name = $sformatf("+pattern=%0d +target=%s +request=%0d +stall_delay=%0d +stall_length=%0d +second=%s +gap=%0d +reset=%0d",
-                          pattern_index, flow_name(target), request, stall_delay, stall_span, flow_name(second_target),
-                          gap, reset);
+    case_name = {$sformatf("+trace +pattern=%0d +target=%0d +request=%0d +stall_delay=%0d", pattern_index,
+                           flow_index(target), request, stall_delay),
+                 $sformatf(" +stall_length=%0d +second=%0d +gap=%0d +reset=%0d", stall_span, flow_index(second_target),
+                           gap, reset)};
     reset_enqueue();
     #2;
     traffic = 1;
@@ -750,13 +762,21 @@ module weight_sweep_tb;
       unreached++;
       $display("%s: grant situations not reached:%s", name, missing);
     end
-    $display("%s: %0d cases, %0d cycles, %0d stall cycles, %0d descriptors, %0d grants, %0d reads, %0d one ahead, %0d two ahead, %0d errors (window %0d, new weight %0d, old weight %0d, tag %0d, order %0d, loss %0d, weight read %0d, done %0d, grant %0d), %0d held in c0 at a grant without a spill",
-             name, cases, total_cycles, stall_cycles, checked, grants, reads, one_ahead, two_ahead, errors,
-             window_errors, new_weight_errors, old_weight_errors, tag_errors, order_errors, loss_errors, read_errors,
+    $display("%s: %0d cases, %0d cycles, %0d stall cycles, %0d descriptors, %0d grants, ", name, cases,
+             total_cycles, stall_cycles, checked, grants,
+             "%0d reads, %0d one ahead, %0d two ahead, %0d errors ", reads, one_ahead, two_ahead, errors,
+             "(window %0d, new weight %0d, old weight %0d, tag %0d, order %0d, loss %0d, ", window_errors,
+             new_weight_errors, old_weight_errors, tag_errors, order_errors, loss_errors,
+             "weight read %0d, done %0d, grant %0d), %0d held in c0 at a grant without a spill", read_errors,
              done_errors, grant_errors, other_holds);
-    $display("%s: grants with c0 to c3 empty %0d, written flow in c0 leaving %0d, in c0 held %0d, in c1 %0d, in c2 %0d, in c3 %0d, c0 empty behind c1 or c2 %0d, advance low %0d, c0 reusing %0d, previous grant within 3 cycles to the same flow %0d, to another %0d, spill %0d, reset in the grant cycle %0d, reset after it %0d, forced %0d, c0 of the written flow reusing two ahead %0d",
-             name, reached[0], reached[1], reached[2], reached[3], reached[4], reached[5], reached[6], reached[7],
-             reached[8], reached[9], reached[10], reached[11], reached[12], reached[13], reached[14], reached[15]);
+    $display("%s: grants with c0 to c3 empty %0d, written flow in c0 leaving %0d, in c0 held %0d, ", name,
+             reached[0], reached[1], reached[2],
+             "in c1 %0d, in c2 %0d, in c3 %0d, c0 empty behind c1 or c2 %0d, advance low %0d, c0 reusing %0d, ",
+             reached[3], reached[4], reached[5], reached[6], reached[7], reached[8],
+             "previous grant within 3 cycles to the same flow %0d, to another %0d, spill %0d, ", reached[9],
+             reached[10], reached[11],
+             "reset in the grant cycle %0d, reset after it %0d, forced %0d, ", reached[12], reached[13], reached[14],
+             "c0 of the written flow reusing two ahead %0d", reached[15]);
     total_errors += errors;
     total_cases += cases;
     total_checked += checked;
@@ -946,8 +966,8 @@ module weight_sweep_tb;
     if (total_cases == 0)
       $display("WEIGHT SWEEP FAIL: no case run for +sweep=%0d", sweep);
     else if (total_errors != 0 || unreached != 0)
-      $display("WEIGHT SWEEP FAIL: %0d errors in %0d descriptors of %0d cases, %0d sweeps short of a grant situation",
-               total_errors, total_checked, total_cases, unreached);
+      $display("WEIGHT SWEEP FAIL: %0d errors in %0d descriptors of %0d cases, ", total_errors, total_checked,
+               total_cases, "unreached grant situations in %0d of the sweeps", unreached);
     else
       $display("WEIGHT SWEEP PASS: %0d cases, %0d descriptors and %0d weight writes checked, no error",
                total_cases, total_checked, total_grants);
