@@ -217,6 +217,11 @@ directed:
 directed-fault:
 	tests/directed/run.sh --fault
 
+# every weight sweep in full on rtl/ with the patches of eco/ applied, outside CI (about 8 minutes)
+.PHONY: weight-sweep-full
+weight-sweep-full:
+	tests/directed/weight_sweep.sh
+
 # a migration read of bank 1 meeting two queued writes of one node (slice mutant 30), by the directed test and by
 # the port-only replay of its recorded inputs (tests/directed/migrate_pair.sh --record writes them)
 .PHONY: mutant30-directed mutant30-directed-fault
