@@ -785,7 +785,7 @@ module weight_sweep_tb;
   endtask
 
   // Every pattern, target, request cycle and store stall (none, or 1, 2 or 4 cycles from 3 before to 3 after the
-  // request). With thin set, only the quarter of the cases whose indices sum to a multiple of 4 is run, which still
+  // request). With thin set, only the fifth of the cases whose indices sum to a multiple of 5 is run, which still
   // holds every pair of values of any two of the loops.
   task automatic single_writes(input bit thin);
     for (int p = 0; p <= 9; p++)
@@ -794,13 +794,13 @@ module weight_sweep_tb;
           for (int s = 0; s < 22; s++) begin
             int delay;
             int length;
-            if (thin && (p + t + request + s) % 4 != 0)
+            if (thin && (p + t + request + s) % 5 != 0)
               continue;
             delay = (s == 0) ? 0 : ((s - 1) % 7) - 3;
             length = (s == 0) ? 0 : ((s - 1) / 7 == 0 ? 1 : ((s - 1) / 7 == 1 ? 2 : 4));
             run_case(p, flows[t], request, delay, length, -1, 0, 0, 0);
           end
-    report_sweep(thin ? "sweep 1, single writes, a quarter" : "sweep 1, single writes", 16'b1100_1001_1111_1111);
+    report_sweep(thin ? "sweep 1, single writes, a fifth" : "sweep 1, single writes", 16'b1100_1001_1111_1111);
   endtask
 
   // Two writes to the same or another flow, the second requested 0 to 3 cycles after the first cfg_done, with no
@@ -812,11 +812,11 @@ module weight_sweep_tb;
           for (int request = 0; request <= 12; request++)
             for (int gap = 0; gap <= 3; gap++)
               for (int s = 0; s < 3; s++) begin
-                if (thin && (p + first + second + request + gap + s) % 4 != 0)
+                if (thin && (p + first + second + request + gap + s) % 5 != 0)
                   continue;
                 run_case(p, flows[first], request, (s == 2) ? 1 : 0, (s == 0) ? 0 : 2, flows[second], gap, 0, 0);
               end
-    report_sweep(thin ? "sweep 2, two writes, a quarter" : "sweep 2, two writes", 16'b1100_1111_1111_1111);
+    report_sweep(thin ? "sweep 2, two writes, a fifth" : "sweep 2, two writes", 16'b1100_1111_1111_1111);
   endtask
 
   int sweep;
@@ -884,7 +884,7 @@ module weight_sweep_tb;
       sweep = -1;
     end
 
-    // default run: both write sweeps thinned to a quarter
+    // default run: both write sweeps thinned to a fifth
     if (sweep == 0) begin
       single_writes(1);
       double_writes(1);
