@@ -217,7 +217,7 @@ directed:
 directed-fault:
 	tests/directed/run.sh --fault
 
-# every weight sweep in full on rtl/ with the patches of eco/ applied, outside CI (about 8 minutes)
+# every weight sweep in full on rtl/ with the patches of eco/ applied, outside CI (about 12 minutes)
 .PHONY: weight-sweep-full
 weight-sweep-full:
 	tests/directed/weight_sweep.sh

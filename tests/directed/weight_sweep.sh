@@ -40,9 +40,9 @@ for seed in 1 2 3; do
   sweep "random_50_$seed" +sweep=4 +stall=50 +seed=$seed
 done
 
-# A B alternating with a write to A a fixed period after each cfg_done, 2 being the fastest the port allows,
-# then A B C in turn with no write
-for period in -1 50 7 3 2; do
+# A B alternating with a write to A requested a fixed period after each cfg_done, so that grants come period + 2
+# cycles apart (every 2 cycles is the fastest the configuration port allows), then A B C in turn with no write
+for period in -1 48 5 1 0; do
   sweep "throughput_$period" +sweep=5 +period=$period
 done
 sweep throughput_rotation +sweep=5 +pattern=11 +period=-1

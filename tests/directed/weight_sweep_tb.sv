@@ -821,6 +821,7 @@ module weight_sweep_tb;
 
   int sweep;
   int seed;
+  int seed_state;
   int random_cycles;
 
   initial begin
@@ -851,7 +852,9 @@ module weight_sweep_tb;
       seed = 1;
     if (!$value$plusargs("cycles=%d", random_cycles))
       random_cycles = 300000;
-    void'($urandom(seed));
+    // $urandom updates the variable it is seeded from, so the plusarg's value is kept for the report
+    seed_state = seed;
+    void'($urandom(seed_state));
 
     // one traced case
     if ($test$plusargs("trace")) begin
