@@ -73,6 +73,7 @@ if [ $fault = 0 ]; then
   check bank_pair bank_pair_tb "BANK PAIR" || status=1
   check weight_write weight_write_tb "WEIGHT WRITE" || status=1
   check weight_hold weight_hold_tb "WEIGHT HOLD" || status=1
+  check weight_sweep weight_sweep_tb "WEIGHT SWEEP" || status=1
   exit $status
 fi
 
@@ -117,6 +118,8 @@ fi
 # release 1.0's weight reuse: the two-place reuse allowed again once one descriptor has left c0 after a weight write
 rtl=$(plant weight_write wfq_enqueue.sv "assign port_chain2 = stage2_valid \&\& port_follows2 \&\& !port_chain \&\& !chain2_blocked;" "assign port_chain2 = stage2_valid \&\& port_follows2 \&\& !port_chain \&\& !chain_blocked;")
 if run weight_write weight_write_tb "WEIGHT WRITE" "$rtl"; then echo "weight_write: fault missed"; status=1; else echo "weight_write: fault caught"; fi
+rtl=$(plant weight_sweep wfq_enqueue.sv "assign port_chain2 = stage2_valid \&\& port_follows2 \&\& !port_chain \&\& !chain2_blocked;" "assign port_chain2 = stage2_valid \&\& port_follows2 \&\& !port_chain \&\& !chain_blocked;")
+if run weight_sweep weight_sweep_tb "WEIGHT SWEEP" "$rtl"; then echo "weight_sweep: fault missed"; status=1; else echo "weight_sweep: fault caught"; fi
 
 # The second block inverted on each advance, as slice mutant 103 of the ECO's patched copy. It clears one descriptor
 # early after a weight write and then blocks the two-place reuse for good, which weight_write and bank_pair each see.
