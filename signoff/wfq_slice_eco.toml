@@ -61,3 +61,16 @@ reason = "the flow swaps the flops for scan flops after floorplan and stitches t
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no reset synchronizer to bypass, and its clock gates open on scan_en; the port keeps the interface that every level shares"
+
+# Functional ECO on release 1.0's finished slice. The patch's new flop joins a clock leaf, the gates that it leaves
+# dead are removed, and the fill cells under the new cells are taken out.
+[frozen]
+start = "build/flow/wfq_slice/results/asap7/wfq_slice/eco/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_enqueue/chain2_blocked$_SDFFE_PN0P_", "FILLER_*"]
+reason = "chain2_blocked is the patch's new flop, on the clock leaf of chain_blocked; the removed gates drive nothing once the patch's logic drives their loads; fill cells under the new cells make room for them"
+
+# no start cell moves
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -136,3 +136,30 @@ sources.VSS = [
   ["M9", 45.28, 274], ["M9", 45.28, 280], ["M9", 45.28, 286], ["M9", 85.28, 274], ["M9", 85.28, 280], ["M9", 85.28, 286], ["M9", 125.28, 274], ["M9", 125.28, 280], ["M9", 125.28, 286], ["M9", 165.28, 274], ["M9", 165.28, 280], ["M9", 165.28, 286], ["M9", 205.28, 274], ["M9", 205.28, 280], ["M9", 205.28, 286], ["M9", 245.28, 274], ["M9", 245.28, 280], ["M9", 245.28, 286], ["M9", 285.28, 274], ["M9", 285.28, 280], ["M9", 285.28, 286], ["M9", 325.28, 274], ["M9", 325.28, 280], ["M9", 325.28, 286], ["M9", 365.28, 274], ["M9", 365.28, 280], ["M9", 365.28, 286], ["M9", 405.28, 274], ["M9", 405.28, 280], ["M9", 405.28, 286], ["M9", 445.28, 274], ["M9", 445.28, 280], ["M9", 445.28, 286], ["M9", 485.28, 274], ["M9", 485.28, 280], ["M9", 485.28, 286], ["M9", 525.28, 274], ["M9", 525.28, 280], ["M9", 525.28, 286], ["M9", 565.28, 274], ["M9", 565.28, 280], ["M9", 565.28, 286], ["M9", 605.28, 274], ["M9", 605.28, 280], ["M9", 605.28, 286], ["M9", 645.28, 274], ["M9", 645.28, 280], ["M9", 645.28, 286],
   ["M9", 45.28, 314], ["M9", 45.28, 320], ["M9", 45.28, 326], ["M9", 85.28, 314], ["M9", 85.28, 320], ["M9", 85.28, 326], ["M9", 125.28, 314], ["M9", 125.28, 320], ["M9", 125.28, 326], ["M9", 165.28, 314], ["M9", 165.28, 320], ["M9", 165.28, 326], ["M9", 205.28, 314], ["M9", 205.28, 320], ["M9", 205.28, 326], ["M9", 245.28, 314], ["M9", 245.28, 320], ["M9", 245.28, 326], ["M9", 285.28, 314], ["M9", 285.28, 320], ["M9", 285.28, 326], ["M9", 325.28, 314], ["M9", 325.28, 320], ["M9", 325.28, 326], ["M9", 365.28, 314], ["M9", 365.28, 320], ["M9", 365.28, 326], ["M9", 405.28, 314], ["M9", 405.28, 320], ["M9", 405.28, 326], ["M9", 445.28, 314], ["M9", 445.28, 320], ["M9", 445.28, 326], ["M9", 485.28, 314], ["M9", 485.28, 320], ["M9", 485.28, 326], ["M9", 525.28, 314], ["M9", 525.28, 320], ["M9", 525.28, 326], ["M9", 565.28, 314], ["M9", 565.28, 320], ["M9", 565.28, 326], ["M9", 605.28, 314], ["M9", 605.28, 320], ["M9", 605.28, 326], ["M9", 645.28, 314], ["M9", 645.28, 320], ["M9", 645.28, 326],
 ]
+
+# The top's own layout is release 1.0's: only the slice inside it changes, and its GDS is merged again.
+[frozen]
+start = "build/flow/wfq_top/results/asap7/wfq_top/eco/6_final.odb"
+keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline", "base_layers"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+# nothing of the top's own may change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0

@@ -71,8 +71,9 @@ foreach entry $patch_flops {
   puts "eco patch: $name is a scan flop after $twin_name, on clock net [[[$twin findITerm CLK] getNet] getName]"
 }
 
-# Each new cell starts at the mean of the pins of placed cells and ports on its nets, twice, so that chains of new
-# cells settle between their ends; the legaliser then moves only new cells.
+# Each new cell starts at the mean of the placed cells and ports on its nets, three times over, so that chains of
+# new cells settle between their ends. Nets of more than 16 pins (the clock leaf, scan_en) would pull a cell to
+# their middle and are left out.
 set new_cells {}
 foreach name $patch_cells {
   lappend new_cells [$block findInst $name]
@@ -84,7 +85,7 @@ for {set round 0} {$round < 3} {incr round} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getITermCount] > 16} {
         continue
       }
       foreach other [$net getITerms] {
@@ -194,6 +195,11 @@ foreach inst $new_cells {
 }
 puts "eco patch: [llength $fill_removed] fill cells taken out under the new cells"
 eco_legalise $new_cells
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  puts [format "eco patch: %s %s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
 # nets that lost or gained a pin, and those of the new cells
 set touched [dict create]
