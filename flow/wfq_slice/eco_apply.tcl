@@ -225,21 +225,61 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $report
 
-# A router stop on a pin without access point is retried once with the nets of every cell within a micron of a
-# new cell released as well.
+# The router is first asked to route the touched nets alone. With the other nets' wires kept, it runs its first
+# passes in its incremental mode, and in this OpenROAD that can stop on DRT-1231 ("Pin ... does not have access
+# point") at a pin of a net that kept its wires (u_enqueue/stage2_desc[46]/SI, 7 um from the nearest new cell, in a
+# trial on release 1.0's base layout; the timing ECOs of runs R13 and R19 stopped the same way). The router's source
+# raises that error where none of a pin's access points lies in a worker's box, and in its incremental mode a worker
+# also takes up the pins of kept nets (read from the source, not traced in a run). On such a stop the signal nets
+# of the named pin's cell lose their wires too and the route is tried again, up to ECO_PATCH_ROUNDS times (default
+# 3); after that, or on any other stop, every signal net loses its wires and is routed again from the global route's
+# guides, as the timing ECO does (flow/common/eco.tcl). Placement, cells and the clock nets stay as they are either
+# way, and 6_0_patch_nets.txt lists every net that lost its wires.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch.rpt
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_patch_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  puts "eco patch: detailed route stopped ($message), the nets around the new cells are released"
-  set around [eco_nets_around $new_cells]
-  set released [eco_release $around]
+set rounds [expr {[info exists ::env(ECO_PATCH_ROUNDS)] ? $::env(ECO_PATCH_ROUNDS) : 3}]
+set released_nets $touched
+proc eco_patch_note_nets {nets} {
+  global released_nets
   set report [open $::env(REPORTS_DIR)/6_0_patch_nets.txt a]
-  foreach name [lsort [dict keys $around]] {
-    if {![dict exists $touched $name]} {
+  foreach name [lsort [dict keys $nets]] {
+    if {![dict exists $released_nets $name]} {
       puts $report $name
+      dict set released_nets $name [dict get $nets $name]
     }
   }
   close $report
-  puts "eco patch: [dict size $around] nets around the new cells, $released lost their wires"
+}
+for {set round 0} {1} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_patch_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    puts "eco patch: routed with [dict size $released_nets] nets routed again"
+    break
+  }
+  set pin ""
+  regexp {Pin (\S+) does not have access point} $output -> pin
+  set cell [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$round < $rounds && $pin ne "" && $cell ne "NULL"} {
+    set nets [dict create]
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+    set released [eco_release $nets]
+    eco_patch_note_nets $nets
+    puts "eco patch: detailed route stopped on $pin ($message); the [dict size $nets] nets of its cell lose their wires ($released had wires) and the route is tried again"
+    continue
+  }
+  puts "eco patch: detailed route stopped ($message, pin '$pin'); every signal net is routed again"
+  set all [eco_signal_nets]
+  set released [eco_release $all]
+  eco_patch_note_nets $all
+  puts "eco patch: [dict size $all] signal nets, $released lost their wires"
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_patch_drc.rpt -droute_end_iter 64 -verbose 1
+  puts "eco patch: routed with every signal net routed again"
+  break
 }
 eco_finish
