@@ -1,6 +1,7 @@
 # Functional ECO on the finished slice: the odb script from eco_patch.py adds the new logic and removes what it
 # leaves dead, every new flop becomes a scan flop in its twin's chain and on its twin's clock net, and only the new
-# cells are placed and only the touched nets routed again. Reads ECO_SOURCE (the finished layout) and ECO_PATCH_TCL.
+# cells are placed and only the touched nets routed again. Reads ECO_SOURCE (the finished layout) and ECO_PATCH_TCL,
+# and writes the variant's 6_1_fill.odb and .sdc.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -225,61 +226,10 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $report
 
-# The router is first asked to route the touched nets alone. With the other nets' wires kept, it runs its first
-# passes in its incremental mode, and in this OpenROAD that can stop on DRT-1231 ("Pin ... does not have access
-# point") at a pin of a net that kept its wires (u_enqueue/stage2_desc[46]/SI, 7 um from the nearest new cell, in a
-# trial on release 1.0's base layout; the timing ECOs of runs R13 and R19 stopped the same way). The router's source
-# raises that error where none of a pin's access points lies in a worker's box, and in its incremental mode a worker
-# also takes up the pins of kept nets (read from the source, not traced in a run). On such a stop the signal nets
-# of the named pin's cell lose their wires too and the route is tried again, up to ECO_PATCH_ROUNDS times (default
-# 3); after that, or on any other stop, every signal net loses its wires and is routed again from the global route's
-# guides, as the timing ECO does (flow/common/eco.tcl). Placement, cells and the clock nets stay as they are either
-# way, and 6_0_patch_nets.txt lists every net that lost its wires.
+# The touched nets alone are routed again (eco_route.tcl); markers that the router leaves are repaired by the next
+# stage (eco_repair.tcl), which reads this route's DRC report.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch.rpt
-set rounds [expr {[info exists ::env(ECO_PATCH_ROUNDS)] ? $::env(ECO_PATCH_ROUNDS) : 3}]
+source [file dirname [file normalize [info script]]]/eco_route.tcl
 set released_nets $touched
-proc eco_patch_note_nets {nets} {
-  global released_nets
-  set report [open $::env(REPORTS_DIR)/6_0_patch_nets.txt a]
-  foreach name [lsort [dict keys $nets]] {
-    if {![dict exists $released_nets $name]} {
-      puts $report $name
-      dict set released_nets $name [dict get $nets $name]
-    }
-  }
-  close $report
-}
-for {set round 0} {1} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_patch_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    puts "eco patch: routed with [dict size $released_nets] nets routed again"
-    break
-  }
-  set pin ""
-  regexp {Pin (\S+) does not have access point} $output -> pin
-  set cell [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$round < $rounds && $pin ne "" && $cell ne "NULL"} {
-    set nets [dict create]
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-    set released [eco_release $nets]
-    eco_patch_note_nets $nets
-    puts "eco patch: detailed route stopped on $pin ($message); the [dict size $nets] nets of its cell lose their wires ($released had wires) and the route is tried again"
-    continue
-  }
-  puts "eco patch: detailed route stopped ($message, pin '$pin'); every signal net is routed again"
-  set all [eco_signal_nets]
-  set released [eco_release $all]
-  eco_patch_note_nets $all
-  puts "eco patch: [dict size $all] signal nets, $released lost their wires"
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_patch_drc.rpt -droute_end_iter 64 -verbose 1
-  puts "eco patch: routed with every signal net routed again"
-  break
-}
+eco_patch_route $::env(REPORTS_DIR)/6_0_patch_drc.rpt
 eco_finish

@@ -24,7 +24,7 @@ $(SLICE_PATCH_WORK)/synth.done: build/eco/rtl.done $(SLICE_PATCH_WORK)/synth.has
 	touch $@
 
 $(SLICE_WORK)/patch.hash: FORCE
-	$(call hash_inputs,flow/wfq_slice/eco_patch.py flow/wfq_slice/eco_apply.tcl flow/common/eco_steps.tcl flow/common/eco_vt.tcl eco/twins,patch)
+	$(call hash_inputs,flow/wfq_slice/eco_patch.py flow/wfq_slice/eco_apply.tcl flow/wfq_slice/eco_route.tcl flow/wfq_slice/eco_repair.tcl flow/common/eco_steps.tcl flow/common/eco_vt.tcl eco/twins,patch)
 
 # The edits are computed from release 1.0's finished layout (after the Vt step) and the patched synthesis; the
 # script stops unless the patched netlist equals the synthesis at every register, macro pin and output on fresh
@@ -42,7 +42,10 @@ $(SLICE_WORK)/patch.done: $(SLICE_WORK)/eco_vt.done $(SLICE_PATCH_WORK)/synth.do
 	$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=patch ECO_SOURCE=$(SLICE_ECO_RESULTS) \
 	  ECO_PATCH_TCL=$(SLICE_WORK)/patch/patch.tcl \
 	  RUN_SCRIPT=$(ROOT)/flow/wfq_slice/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_patch run
+	$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=patch \
+	  RUN_SCRIPT=$(ROOT)/flow/wfq_slice/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_patch_repair run
 	$(SLICE_ORFS) FLOW_VARIANT=patch do-6_report
+	cp $(SLICE_PATCH_RESULTS)/6_1_fill.sdc $(SLICE_PATCH_RESULTS)/6_final.sdc
 	$(SLICE_ORFS) FLOW_VARIANT=patch ECO_VT_APPROVED=$(abspath $(APPROVED_CELLS)) \
 	  RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_patch_vt run
 	$(SLICE_ORFS) FLOW_VARIANT=patch do-6_report do-gds
