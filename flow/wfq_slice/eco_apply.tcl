@@ -18,7 +18,6 @@ source $::env(ECO_PATCH_TCL)
 puts "eco patch: [llength $patch_cells] cells added, [llength $patch_removed] removed"
 
 # new flops as scan flops
-set scan_enable [[$block findBTerm scan_en] getNet]
 foreach entry $patch_flops {
   lassign $entry name twin_name
   set flop [$block findInst $name]
@@ -38,10 +37,10 @@ foreach entry $patch_flops {
   dict for {pin net} $nets {
     [$flop findITerm $pin] connect $net
   }
-  [$flop findITerm SE] connect $scan_enable
-
-  # The twin's clock net takes the flop, and the chain goes on through it right after the twin.
+  # The twin's clock net and scan-enable leaf take the flop, and the chain goes on through it right after the twin.
+  # (On the scan_en port's own net, ahead of the scan-enable tree, the flop missed hold by 39 ps at SS in run R31.)
   [$flop findITerm CLK] connect [[$twin findITerm CLK] getNet]
+  [$flop findITerm SE] connect [[$twin findITerm SE] getNet]
   set twin_out [[$twin findITerm QN] getNet]
   set flop_out [[$flop findITerm QN] getNet]
   set next ""

@@ -1,8 +1,8 @@
 # DRC repair of the functional ECO's route. The route of the touched nets (eco_apply.tcl) can leave markers where
 # the new wires meet kept ones beside the new cells (run R31: 39 markers, 21 of them shorts, unchanged over the
-# router's last 40 passes). Every net that a marker names, and the signal nets of every cell within RADIUS of a
-# marker, lose their wires and are routed again, with the radius 1 um and then 5 um. Markers left after that stop
-# the stage. Reads and writes the variant's 6_1_fill.odb and .sdc.
+# router's last 40 passes). Every signal net that a marker names, and the signal nets of every cell within RADIUS
+# of a marker, lose their wires and are routed again, with the radius 1 um and then 5 um; clock nets keep their
+# wires. Markers left after that stop the stage. Reads and writes the variant's 6_1_fill.odb and .sdc.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -45,7 +45,7 @@ foreach radius {1 5} {
         incr cells
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
             dict set nets [$net getName] $net
           }
         }

@@ -7,8 +7,9 @@
 # u_enqueue/stage2_desc[46]/SI, 7 um from the nearest new cell; the timing ECOs of runs R13 and R19 stopped the same
 # way). The router's source raises that error where none of a pin's access points lies in a worker's box, and in
 # its incremental mode a worker also takes up the pins of kept nets (read from the source, not traced in a run). On
-# such a stop the signal nets of the named pin's cell lose their wires too and the route is tried again, up to
-# ECO_PATCH_ROUNDS times (default 3); after that, or on any other stop, the stage fails.
+# such a stop the nets of the named pin's cell lose their wires too (its clock net only if that is the pin's net) and
+# the route is tried again, up to ECO_PATCH_ROUNDS times (default 3); after that, or on any other stop, the stage
+# fails.
 
 # nets that lose their wires are written to the report of nets routed again, once each
 proc eco_patch_note_nets {nets} {
@@ -23,7 +24,8 @@ proc eco_patch_note_nets {nets} {
   close $report
 }
 
-# the nets named in a router DRC report, and the boxes of its markers in database units
+# the signal nets named in a router DRC report (clock nets keep their wires), and the boxes of its markers in
+# database units
 proc eco_patch_markers {report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -32,13 +34,13 @@ proc eco_patch_markers {report} {
   set file [open $report]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
+      foreach source [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.+)$} $source -> name]} {
           set net [$block findNet $name]
           if {$net eq "NULL"} {
             error "eco patch: the DRC report names net $name, which the layout lacks"
           }
-          if {![$net isSpecial]} {
+          if {![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
             dict set nets [$net getName] $net
           }
         }
@@ -70,10 +72,11 @@ proc eco_patch_route {drc_report} {
     if {$round >= $rounds || $pin eq "" || $cell eq "NULL"} {
       error "eco patch: detailed route stopped ($message, pin '$pin') after $round rounds"
     }
+    set pin_net [[$cell findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
     set nets [dict create]
     foreach iterm [$cell getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial] && ([$net getSigType] ne "CLOCK" || $net eq $pin_net)} {
         dict set nets [$net getName] $net
       }
     }

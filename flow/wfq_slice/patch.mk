@@ -6,6 +6,8 @@ SLICE_PATCH_WORK := $(BUILD)/wfq_slice_patch
 SLICE_PATCH_SYNTH := $(SLICE_PATCH_WORK)/results/asap7/wfq_slice/base
 SLICE_PATCH_RESULTS := $(SLICE_WORK)/results/asap7/wfq_slice/patch
 SLICE_PATCH_PREFIX := eco_s7
+# setup margin of the patch's Vt step in ps: release 1.0's slice reads +5.87 ps at SS, and the patch may be no worse
+SLICE_PATCH_VT_MARGIN := 6
 SLICE_PATCH_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_RVT_TT_*.lib* \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_LVT_TT_*.lib* $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SLVT_TT_*.lib*
 SLICE_PATCH_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
@@ -24,7 +26,7 @@ $(SLICE_PATCH_WORK)/synth.done: build/eco/rtl.done $(SLICE_PATCH_WORK)/synth.has
 	touch $@
 
 $(SLICE_WORK)/patch.hash: FORCE
-	$(call hash_inputs,flow/wfq_slice/eco_patch.py flow/wfq_slice/eco_apply.tcl flow/wfq_slice/eco_route.tcl flow/wfq_slice/eco_repair.tcl flow/common/eco_steps.tcl flow/common/eco_vt.tcl eco/twins,patch)
+	$(call hash_inputs,flow/wfq_slice/eco_patch.py flow/wfq_slice/eco_apply.tcl flow/wfq_slice/eco_route.tcl flow/wfq_slice/eco_repair.tcl flow/common/eco_steps.tcl flow/common/eco_vt.tcl eco/twins,patch $(SLICE_PATCH_VT_MARGIN))
 
 # The edits are computed from release 1.0's finished layout (after the Vt step) and the patched synthesis; the
 # script stops unless the patched netlist equals the synthesis at every register, macro pin and output on fresh
@@ -46,7 +48,7 @@ $(SLICE_WORK)/patch.done: $(SLICE_WORK)/eco_vt.done $(SLICE_PATCH_WORK)/synth.do
 	  RUN_SCRIPT=$(ROOT)/flow/wfq_slice/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_patch_repair run
 	$(SLICE_ORFS) FLOW_VARIANT=patch do-6_report
 	cp $(SLICE_PATCH_RESULTS)/6_1_fill.sdc $(SLICE_PATCH_RESULTS)/6_final.sdc
-	$(SLICE_ORFS) FLOW_VARIANT=patch ECO_VT_APPROVED=$(abspath $(APPROVED_CELLS)) \
+	$(SLICE_ORFS) FLOW_VARIANT=patch ECO_VT_APPROVED=$(abspath $(APPROVED_CELLS)) ECO_VT_MARGIN=$(SLICE_PATCH_VT_MARGIN) \
 	  RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_patch_vt run
 	$(SLICE_ORFS) FLOW_VARIANT=patch do-6_report do-gds
 	cp $(SLICE_PATCH_RESULTS)/6_1_fill.sdc $(SLICE_PATCH_RESULTS)/6_final.sdc
