@@ -8,12 +8,39 @@ south edge, and the top level's logic (ingress crossbar, AHB-Lite slave with its
 counters) runs in a band along the north edge. What is seen at the ports is given in the Zaniah-WFQ Interface
 specification, and the scheduling rules, floorplan and clocking in the Zaniah-WFQ Specification.
 
-Release 1.0 is described here. The slice's layout comes from run R28, which rebuilt it at the RTL of the level-1
-serve, and was signed off again in run R30. The top's layout comes from R30, which closed it against the views of
-that slice layout, and both levels give SIGNOFF PASS and pass the release bars. The figures come from R28 and R30,
-and the few that their reports do not give name the older run they come from. Flat timing across the hierarchy,
-which sign-off does not make, is the project's own check (`Timing at sign-off`_). One serious fault of the slice's
-enqueue, found after the layouts, is in release 1.0 (`Open items`_).
+Release 1.0 is described here, and release 1.1, which is in progress, in `Release 1.1`_. The slice's layout comes
+from run R28, which rebuilt it at the RTL of the level-1 serve, and was signed off again in run R30. The top's
+layout comes from R30, which closed it against the views of that slice layout, and both levels give SIGNOFF PASS and
+pass the release bars. The figures come from R28 and R30, and the few that their reports do not give name the older
+run they come from. Flat timing across the hierarchy, which sign-off does not make, is the project's own check
+(`Timing at sign-off`_). One serious fault of the slice's enqueue, found after the layouts, is in release 1.0
+(`Open items`_).
+
+Release 1.1
+===========
+
+Release 1.1 fixes design review S7 (a weight write against two flows that alternate on one flow-state bank) as a
+functional ECO on release 1.0's layouts. Run R31 made it on the slice:
+
+* The slice keeps its outline, pins and LEF (the LEF written afresh from the ECO slice equals release 1.0's, byte
+  for byte), its clock tree and every cell that the fix does not touch. Sign-off's frozen check reads 13 cells added
+  (the new register ``u_enqueue/chain2_blocked`` as a scan flop, and 12 gates named ``eco_s7_cell_*``), 5 removed,
+  35 swapped to LVT of the same footprint, none moved, and 682 nets routed again, all near the new cells but those
+  of one flop of the store (``runs/r31_functional_eco.rst``).
+* The new scan flop sits in the chain right after ``chain_blocked``, on its clock leaf and scan-enable leaf, so the
+  slice's chain that holds it is one flop longer.
+* The slice's setup at SS is +6.42 ps (release 1.0: +5.87 ps) and its worst hold +17.87 ps (+18.43 ps), on a scan
+  input inside the slice.
+* The slice's Liberty views, written afresh from the ECO slice, are not covered by release 1.0's: at SS 1,197 output
+  delays rise by at most 2.93 ps (``ingress_ready``), 166 hold times by at most 6.0 ps (``rst_n``), 11 setup times
+  by at most 3.8 ps (``ingress_desc[44]``) and the clock insertion by 0.76 ps; at FF the largest moves are 1.58 ps
+  (output delay), 2.64 ps (hold) and 1.40 ps (setup). The files of each move are handed off beside the views
+  (``compare_CORNER.txt``, ``moves_CORNER.txt``). The top's own layout is release 1.0's, unchanged; whether it
+  absorbs these moves is for the ECO top's sign-off and flat timing on these views, which have not run yet.
+
+The chip team takes again the slice's GDS, netlist, SPEF and Liberty views and the top's GDS merged with the ECO
+slice. The slice's LEF and the top's netlist, SPEF, DEF and SDC are release 1.0's. The rest of these notes gives
+release 1.0's figures unless a line names R31.
 
 Hand-off views
 ==============
@@ -748,10 +775,10 @@ Open items
      - Run
    * - weight write against the weight reuse (design review S7)
      - With two flows in turn on one flow-state bank, descriptors of the written flow keep its old weight after a
-       weight write for as long as the two alternate (directed test ``weight_write``, a listed miss on the released
-       RTL, which breaks the rule of the interface specification for weight writes). The RTL fix is at the head of
-       ``main`` and has not been laid out.
-     - after R30
+       weight write for as long as the two alternate (directed tests ``weight_write`` and ``weight_sweep``, listed
+       misses on release 1.0's RTL, which breaks the rule of the interface specification for weight writes).
+       Release 1.1 carries the fix; its slice is laid out (R31), and the top with it is not yet signed off.
+     - R31
    * - the ECO's hold mend on slice pins
      - The ECO's delay cell (a ``BUFx2``) drives a slice pin of 16 fF under an 80 ps slew limit, and the slew repair
        after it adds a wire buffer. On ``egress0_pull`` into slice 0 this left -23.6 ps of setup, which the top's

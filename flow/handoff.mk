@@ -4,10 +4,10 @@ PATCH_TOP_DIR := build/flow/wfq_top/results/asap7/wfq_top/patch
 
 # Release 1.1: views, netlists, parasitics and constraints of both ECO layouts (flow variant patch), as sign-off of
 # the ECO configurations read them. The top's own layout is release 1.0's. The slice's LEF must be the one the top
-# was closed against, and its Liberty views are those written from the ECO slice, in which every value must equal
-# the closed views' except setup and hold times, which may be lower (scripts/handoff/views_dominate.py). They are
-# written once more here and must equal those that sign-off read. The manifest is written last, so a hand-off
-# without one is incomplete.
+# was closed against, and its Liberty views are those written from the ECO slice, which the ECO top's sign-off and
+# flat timing read. They are written once more here and must equal those. The values that moved against the views
+# the top was closed against are listed and summarised beside them (compare_CORNER.txt, moves_CORNER.txt). The
+# manifest is written last, so a hand-off without one is incomplete.
 handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/wfq_slice $(HANDOFF)/wfq_top
@@ -18,10 +18,8 @@ handoff:
 	cmp $(TOP_SLICE_LEF) $(HANDOFF)/views_fresh/wfq_slice.lef
 	for corner in SS TT FF; do \
 	  cmp $(TOP_PATCH_VIEWS)/wfq_slice_$$corner.lib $(HANDOFF)/views_fresh/wfq_slice_$$corner.lib || exit 1; \
-	  $(PYTHON) scripts/handoff/views_dominate.py $(TOP_SLICE_VIEWS)/wfq_slice_$$corner.lib \
-	    $(HANDOFF)/views_fresh/wfq_slice_$$corner.lib > $(HANDOFF)/views_fresh/compare_$$corner.txt || \
-	    { cat $(HANDOFF)/views_fresh/compare_$$corner.txt; exit 1; }; \
-	  tail -1 $(HANDOFF)/views_fresh/compare_$$corner.txt; \
+	  cp $(TOP_PATCH_VIEWS)/compare_$$corner.txt $(TOP_PATCH_VIEWS)/moves_$$corner.txt $(HANDOFF)/wfq_slice/ || exit 1; \
+	  tail -1 $(TOP_PATCH_VIEWS)/moves_$$corner.txt; \
 	done
 	cp $(TOP_SLICE_LEF) $(addprefix $(TOP_PATCH_VIEWS)/,wfq_slice_SS.lib wfq_slice_TT.lib wfq_slice_FF.lib) $(HANDOFF)/wfq_slice/
 

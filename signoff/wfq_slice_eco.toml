@@ -62,15 +62,43 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no reset synchronizer to bypass, and its clock gates open on scan_en; the port keeps the interface that every level shares"
 
-# Functional ECO on release 1.0's finished slice. The patch's new flop joins a clock leaf, the gates that it leaves
-# dead are removed, and the fill cells under the new cells are taken out.
+# Functional ECO on release 1.0's finished slice (after its Vt step). The patch's new flop joins its twin's clock
+# leaf, and the five gates that the patch leaves dead are removed; every other start cell stays where it is.
 [frozen]
 start = "build/flow/wfq_slice/results/asap7/wfq_slice/eco/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_enqueue/chain2_blocked$_SDFFE_PN0P_", "FILLER_*"]
-reason = "chain2_blocked is the patch's new flop, on the clock leaf of chain_blocked; the removed gates drive nothing once the patch's logic drives their loads; fill cells under the new cells make room for them"
+except = ["u_enqueue/chain2_blocked$_SDFFE_PN0P_", "u_enqueue._06125_", "u_enqueue._06128_", "u_enqueue._11722_",
+  "u_enqueue._11723_", "u_enqueue._11724_"]
+reason = "chain2_blocked is the patch's new flop, a scan flop on the clock leaf and scan-enable leaf of chain_blocked; _06125_, _06128_, _11722_, _11723_ and _11724_ are the gates of chain_blocked's old fan-out logic that drive nothing once the patch's logic drives their loads (flow/wfq_slice/eco_patch.py sweeps them)"
+
+# The bounds follow from the patch (eco_patch.py's report) and from the stage's steps, not from a run's outcome,
+# except nets_rerouted, whose bound was set after run R31 (figure 682) from the steps' own sizes given below.
 
 # no start cell moves
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the patch's 12 gates and its new flop
+[[goal]]
+figure = "cells_added"
+max = 13
+
+# the five gates that the patch leaves dead
+[[goal]]
+figure = "cells_removed"
+max = 5
+
+# the Vt step after the route swaps at most 200 cells (ECO_VT_MAX_SWAPS), each to the cell of the same name and
+# footprint in a faster Vt
+[[goal]]
+figure = "cells_resized"
+max = 200
+
+# The route releases the 36 nets that the patch touches and, for each router stop on a pin without access point
+# (at most three), the nets of that pin's cell (at most 5); the repair then releases the nets of the route's markers
+# and of every cell within 1 um of one (R31: 40 markers, 806 nets), and within 5 um if markers remain. The bound
+# allows 1,000 nets, about 1.7% of the slice's 57,872 nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 1000

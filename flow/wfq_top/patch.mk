@@ -5,19 +5,24 @@ TOP_PATCH_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/patch
 TOP_PATCH_VIEWS := $(TOP_BUILD)/slice_patch
 TOP_PATCH_SLICE := $(abspath $(SLICE_PATCH_RESULTS))
 
-# Setup and hold times of the views may only fall, and every other value must stay as it is
-# (scripts/handoff/views_dominate.py). A value that moves against the top stops the stage and is named in
-# compare_CORNER.txt.
+# The LEF must be equal. In the Liberty views a setup or hold time that falls is covered by the views the top was
+# closed against (scripts/handoff/views_dominate.py); every value that moved against the top is listed in
+# compare_CORNER.txt and summarised by kind, with its largest move, in moves_CORNER.txt. Those views are the ones that
+# the ECO top's sign-off and flat timing read, so a move that the top does not absorb fails there. A view that the
+# comparison cannot read, or that differs in shape, stops the stage.
 $(TOP_PATCH_VIEWS)/views.done: $(SLICE_WORK)/patch.done $(TOP_SLICE_VIEW_FILES)
 	$(MAKE) --no-print-directory slice-views-fresh SLICE_VIEWS_FRESH=$(TOP_PATCH_VIEWS) \
 	  TOP_SLICE_ODB=$(TOP_PATCH_SLICE)/6_final.odb TOP_SLICE_SPEF=$(TOP_PATCH_SLICE)/6_final.spef \
 	  TOP_SLICE_CLOCK_TREE=1
 	cmp $(TOP_SLICE_LEF) $(TOP_PATCH_VIEWS)/wfq_slice.lef
-	@status=0; for corner in SS TT FF; do \
+	@for corner in SS TT FF; do \
 	  $(PYTHON) scripts/handoff/views_dominate.py $(TOP_SLICE_VIEWS)/wfq_slice_$$corner.lib \
-	    $(TOP_PATCH_VIEWS)/wfq_slice_$$corner.lib > $(TOP_PATCH_VIEWS)/compare_$$corner.txt || status=1; \
-	  tail -1 $(TOP_PATCH_VIEWS)/compare_$$corner.txt; \
-	done; exit $$status
+	    $(TOP_PATCH_VIEWS)/wfq_slice_$$corner.lib > $(TOP_PATCH_VIEWS)/compare_$$corner.txt; \
+	  status=$$?; if [ $$status -gt 1 ]; then tail -1 $(TOP_PATCH_VIEWS)/compare_$$corner.txt; exit 1; fi; \
+	  $(PYTHON) scripts/handoff/views_moves.py $(TOP_PATCH_VIEWS)/compare_$$corner.txt \
+	    > $(TOP_PATCH_VIEWS)/moves_$$corner.txt || exit 1; \
+	  echo "$$corner:"; cat $(TOP_PATCH_VIEWS)/moves_$$corner.txt; \
+	done
 	touch $@
 
 $(TOP_BUILD)/patch.done: $(TOP_BUILD)/eco_ports.done $(SLICE_WORK)/patch.done $(TOP_PATCH_VIEWS)/views.done
