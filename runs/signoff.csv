@@ -16,6 +16,23 @@ wfq_slice,setup_slack_ns,0.005874
 wfq_slice,synth_cells,57203
 wfq_slice,timed_endpoints,27988
 wfq_slice,wire_length_um,377899
+wfq_slice_eco,bench_migrating_deq_permille,973
+wfq_slice_eco,bench_migrating_enq_permille,981
+wfq_slice_eco,bench_pull_latency_max_cycles,4
+wfq_slice_eco,bench_steady_deq_permille,1000
+wfq_slice_eco,bench_steady_enq_permille,1000
+wfq_slice_eco,cell_area_um2,7368.85
+wfq_slice_eco,core_area_um2,21832.7
+wfq_slice_eco,die_area_um2,22646.5
+wfq_slice_eco,excepted_endpoints,0
+wfq_slice_eco,exceptions,4
+wfq_slice_eco,hold_slack_ns,0.017868
+wfq_slice_eco,period_ns,1.176
+wfq_slice_eco,power_mw,82.263
+wfq_slice_eco,setup_slack_ns,0.006417
+wfq_slice_eco,synth_cells,56833
+wfq_slice_eco,timed_endpoints,27992
+wfq_slice_eco,wire_length_um,378086
 wfq_top,bench_few_flow_deq_permille,842
 wfq_top,bench_few_flow_enq_permille,841
 wfq_top,bench_migrating_deq_permille,973
