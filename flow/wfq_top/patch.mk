@@ -27,7 +27,7 @@ $(TOP_PATCH_VIEWS)/views.done: $(SLICE_WORK)/patch.done $(TOP_SLICE_VIEW_FILES)
 
 $(TOP_BUILD)/patch.done: $(TOP_BUILD)/eco_ports.done $(SLICE_WORK)/patch.done $(TOP_PATCH_VIEWS)/views.done
 	rm -rf $(TOP_PATCH_RESULTS)
-	mkdir -p $(TOP_PATCH_RESULTS)
+	mkdir -p $(TOP_PATCH_RESULTS) $(TOP_BUILD)/logs/asap7/wfq_top/patch $(TOP_BUILD)/reports/asap7/wfq_top/patch
 	cp $(addprefix $(TOP_ECO_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) $(TOP_PATCH_RESULTS)/
 	$(TOP_ORFS) FLOW_VARIANT=patch ADDITIONAL_GDS=$(TOP_PATCH_SLICE)/6_final.gds GDS_ALLOW_EMPTY="fake.*" do-gds
 	touch $@
