@@ -35,8 +35,10 @@ functional ECO on release 1.0's layouts. Run R31 made it on the slice:
   delays rise by at most 2.93 ps (``ingress_ready``), 166 hold times by at most 6.0 ps (``rst_n``), 11 setup times
   by at most 3.8 ps (``ingress_desc[44]``) and the clock insertion by 0.76 ps; at FF the largest moves are 1.58 ps
   (output delay), 2.64 ps (hold) and 1.40 ps (setup). The files of each move are handed off beside the views
-  (``compare_CORNER.txt``, ``moves_CORNER.txt``). The top's own layout is release 1.0's, unchanged; whether it
-  absorbs these moves is for the ECO top's sign-off and flat timing on these views, which have not run yet.
+  (``compare_CORNER.txt``, ``moves_CORNER.txt``). The top's own layout is release 1.0's, unchanged, and sign-off's
+  timing of it on these views (R31) reads setup +13.3 ps at SS and hold +8.1 ps at FF, as on release 1.0's views.
+  Flat timing on the ECO layouts has not run, and the ECO top's sign-off is not yet a PASS (its frozen check
+  refuses a final layout that equals its start).
 
 The chip team takes again the slice's GDS, netlist, SPEF and Liberty views and the top's GDS merged with the ECO
 slice. The slice's LEF and the top's netlist, SPEF, DEF and SDC are release 1.0's. The rest of these notes gives
@@ -777,7 +779,8 @@ Open items
      - With two flows in turn on one flow-state bank, descriptors of the written flow keep its old weight after a
        weight write for as long as the two alternate (directed tests ``weight_write`` and ``weight_sweep``, listed
        misses on release 1.0's RTL, which breaks the rule of the interface specification for weight writes).
-       Release 1.1 carries the fix; its slice is laid out (R31), and the top with it is not yet signed off.
+       Release 1.1 carries the fix; its slice is laid out and signed off (R31), and the top with it is not yet
+       signed off.
      - R31
    * - the ECO's hold mend on slice pins
      - The ECO's delay cell (a ``BUFx2``) drives a slice pin of 16 fF under an 80 ps slew limit, and the slew repair

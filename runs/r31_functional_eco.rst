@@ -178,9 +178,38 @@ of ``ingress_ready`` (2.9 ps), is among the nets that the repair routed again; w
 Top
 ---
 
-``make eco-top`` rebuilt release 1.0's top from the views of the rebuilt slice (R30's stages, 19,015 violations after
-the first routing pass as in R30). It was still running when this record was written, so the top's GDS merge with
-the ECO slice, the ECO top's sign-off and the back-end checks on the ECO layouts are not part of R31.
+``make eco-top`` rebuilt release 1.0's top from the views of the rebuilt slice: 19,015 violations after the first
+routing pass as in R30, the ECO's 66 cells changed and 40,676 nets routed again, and the ports' Vt step took 12
+cells to LVT in one run (R30: 12 over three runs), ending at setup +13.33 ps and hold +8.10 ps as R30 did. Whether
+they are the same 12 cells was not compared. ``make patch-top`` copied that layout unchanged into the patch variant
+and merged its GDS with the ECO slice's (its first run failed because the variant's log folder did not exist; the
+rule now makes it).
+
+The ECO top's sign-off (``signoff run signoff/wfq_top_eco.toml -j 12 --record``, 40 minutes, on the fresh slice
+views) passed 28 checks and failed two:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed
+         error run: frozen.start is the final layout itself
+   PASS  slack        36 of 36 items passed
+   PASS  clocks, electrical, corners, sdc, constrained, crossings, equiv, rtl, bench, coverage, gatesim, mutants,
+         power, ir, routing, lvs, drc, placement, grid, macros, structure, size, design, lock, levels
+   ERROR goals        8 of 13 items passed    (cells_added, cells_removed, cells_resized, cells_moved and
+                                               nets_rerouted: no such figure measured)
+   figures: bench_few_flow_enq_permille=841 bench_few_flow_deq_permille=842 setup_slack_ns=0.013327
+            hold_slack_ns=0.008099 power_mw=665.13
+   SIGNOFF FAIL wfq_top_eco (not signed off): 28 passed; failed: frozen, goals
+
+So the top absorbs the slice views' moves: setup +13.3 ps at SS and hold +8.1 ps at FF, as in release 1.0, the
+few-flow goals met and the mutant survivors 16, 91, 93 and 107 (106 in release 1.0's numbering). The frozen check
+refuses a final layout that is its start: the top's database is by design release 1.0's, byte for byte, and only its
+GDS is merged again, so the check has nothing to compare, and the goals on its figures then have none. The
+configuration's start has to name a form of release 1.0's top that sign-off accepts (its DEF, for one), or the item
+becomes a pending row with the database's byte equality standing in; neither was done in this run. The IR split on
+the two ECO reports passes (VDD 0.679% + 2.175% = 2.855%, at most 3%), and the top's floorplan check, scan shift
+through the top's 37 chains and the top's cell and Vt audit on the ECO layout pass. Flat timing across the hierarchy
+(``make -f checks.mk flat-sta`` through ``make checks-patch``) was not run.
 
 Weaknesses
 ----------

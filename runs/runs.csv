@@ -30,4 +30,5 @@ R27,2026-12-24,wfq_top,e6c006c,routed ECO (signoff),+2.1,0,+6.2,0,0,694.2x361.3,
 R28,2026-12-24,wfq_slice,901ecd9,routed ECO + Vt swap (signoff),+5.9,0,+18.4,0,0,74.358x304.56,57203,"level-1 serve RTL (unchanged since 748c0a5) from an empty slice folder; ECO repairs hold to 21 ps (1307 endpoints, 514 buffers); first sign-off FAIL on setup only (-2.2 ps at SS, 3 endpoints); Vt-swap step (55 cells RVT to LVT, none on the ports' views paths) then SIGNOFF PASS"
 R29,2026-12-24,wfq_top,0cf8881,routed ECO + Vt swap (signoff),+6.4,0,+7.6,0,0,694.2x361.8,40840,"on R28's views from before the slice's Vt swap; port-register mend after the tree (10 moved), views' 80 ps data-input slew limit, BUFx4f port buffers; ECO repairs hold only (109 endpoints), Vt swap 5 cells for setup (-9.2 to +6.4 ps); SIGNOFF PASS with port skew 39.7 ps and the few-flow goals met; flat timing hold -0.3 ps at FF on egress6_pull into slice 6"
 R30,2026-12-25,both,abfdcad,routed ECO + Vt steps (signoff; release),+13.3,0,+8.1,0,0,694.2x361.8,40523,"release run of 1.0: make signoff at 5a914c8 reused R28's slice stages by content hash (slice SIGNOFF PASS again); top rebuilt on views whose setup and hold times carry the slice's derates; ECO 66 hold endpoints; common Vt step left -23.6 ps on egress0_pull; new top port step (12 cells to LVT over three runs) then top SIGNOFF PASS; flat timing passes (setup +5.9 SS, hold +8.1 FF); make release and make handoff"
-R31,2026-12-25,wfq_slice,7d5725a,functional ECO (S7) + Vt step (signoff),+6.4,0,+17.9,0,0,74.358x304.56,56833,"release 1.0 slice rebuilt from an empty folder with every R28 figure; patch 13 cells added, 5 removed; router stop DRT-1231 on a kept pin answered by releasing its cell, 40 markers cleared by a repair of 806 nets; 36 cells to LVT; frozen: 0 moved, 35 resized, 682 nets rerouted; SIGNOFF PASS (wfq_slice_eco); fresh Liberty views move against the top (SS: outputs +2.93 ps, hold +6.0 ps); top not yet run"
+R31,2026-12-25,wfq_slice,7d5725a,functional ECO (S7) + Vt step (signoff),+6.4,0,+17.9,0,0,74.358x304.56,56833,"release 1.0 slice rebuilt from an empty folder with every R28 figure; patch 13 cells added, 5 removed; router stop DRT-1231 on a kept pin answered by releasing its cell, 40 markers cleared by a repair of 806 nets; 36 cells to LVT; frozen: 0 moved, 35 resized, 682 nets rerouted; SIGNOFF PASS (wfq_slice_eco); fresh Liberty views move against the top (SS: outputs +2.93 ps, hold +6.0 ps); top in R31t"
+R31t,2026-12-26,wfq_top,cf7787e,release 1.0 top rebuilt + GDS merged with the ECO slice (signoff),+13.3,0,+8.1,0,0,694.2x361.8,32088,"make eco-top from committed files repeats R30 (19015 first-pass violations, 12 port cells to LVT in one run, +13.33/+8.10); make patch-top; wfq_top_eco sign-off on the fresh slice views: 28 checks pass incl. slack, bench, mutants; SIGNOFF FAIL on frozen (start is the final layout itself) and goals (no figures); IR split, floorplan check, scan shift and audit pass; flat timing not run"

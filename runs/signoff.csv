@@ -53,3 +53,23 @@ wfq_top,setup_slack_ns,0.013327
 wfq_top,synth_cells,32088
 wfq_top,timed_endpoints,56136
 wfq_top,wire_length_um,577749
+wfq_top_eco,bench_few_flow_deq_permille,842
+wfq_top_eco,bench_few_flow_enq_permille,841
+wfq_top_eco,bench_migrating_deq_permille,973
+wfq_top_eco,bench_migrating_enq_permille,981
+wfq_top_eco,bench_pull_latency_max_cycles,4
+wfq_top_eco,bench_steady_deq_permille,1000
+wfq_top_eco,bench_steady_enq_permille,1000
+wfq_top_eco,cell_area_um2,8272.4
+wfq_top_eco,core_area_um2,248894
+wfq_top_eco,die_area_um2,251170
+wfq_top_eco,excepted_endpoints,858
+wfq_top_eco,exceptions,10
+wfq_top_eco,hold_slack_ns,0.008099
+wfq_top_eco,max_delays_ns,1.176
+wfq_top_eco,period_ns,1.176
+wfq_top_eco,power_mw,665.13
+wfq_top_eco,setup_slack_ns,0.013327
+wfq_top_eco,synth_cells,32088
+wfq_top_eco,timed_endpoints,56136
+wfq_top_eco,wire_length_um,577749
