@@ -8,7 +8,7 @@ south edge, and the top level's logic (ingress crossbar, AHB-Lite slave with its
 counters) runs in a band along the north edge. What is seen at the ports is given in the Zaniah-WFQ Interface
 specification, and the scheduling rules, floorplan and clocking in the Zaniah-WFQ Specification.
 
-Release 1.0 is described here, and release 1.1, which is in progress, in `Release 1.1`_. The slice's layout comes
+Release 1.0 is described here, and release 1.1 in `Release 1.1`_. The slice's layout comes
 from run R28, which rebuilt it at the RTL of the level-1 serve, and was signed off again in run R30. The top's
 layout comes from R30, which closed it against the views of that slice layout, and both levels give SIGNOFF PASS and
 pass the release bars. The figures come from R28 and R30, and the few that their reports do not give name the older
@@ -36,13 +36,14 @@ functional ECO on release 1.0's layouts. Run R31 made it on the slice:
   by at most 3.8 ps (``ingress_desc[44]``) and the clock insertion by 0.76 ps; at FF the largest moves are 1.58 ps
   (output delay), 2.64 ps (hold) and 1.40 ps (setup). The files of each move are handed off beside the views
   (``compare_CORNER.txt``, ``moves_CORNER.txt``). The top's own layout is release 1.0's, unchanged, and sign-off's
-  timing of it on these views (R31) reads setup +13.3 ps at SS and hold +8.1 ps at FF, as on release 1.0's views.
-  Flat timing on the ECO layouts has not run, and the ECO top's sign-off is not yet a PASS (its frozen check
-  refuses a final layout that equals its start).
+  timing of it on these views (R32) reads setup +13.3 ps at SS and hold +8.1 ps at FF, as on release 1.0's views.
+  The ECO top's sign-off gives SIGNOFF PASS (R32), with no cell of the top added, removed, resized or moved and no
+  net routed again. Flat timing across the hierarchy on the ECO layouts reads setup +6.4 ps at SS (inside a
+  slice) and hold +8.1 ps at FF in function mode, and passes in shift mode too (R32).
 
 The chip team takes again the slice's GDS, netlist, SPEF and Liberty views and the top's GDS merged with the ECO
 slice. The slice's LEF and the top's netlist, SPEF, DEF and SDC are release 1.0's. The rest of these notes gives
-release 1.0's figures unless a line names R31.
+release 1.0's figures unless a line names R31 or R32.
 
 Hand-off views
 ==============
@@ -779,8 +780,8 @@ Open items
      - With two flows in turn on one flow-state bank, descriptors of the written flow keep its old weight after a
        weight write for as long as the two alternate (directed tests ``weight_write`` and ``weight_sweep``, listed
        misses on release 1.0's RTL, which breaks the rule of the interface specification for weight writes).
-       Release 1.1 carries the fix; its slice is laid out and signed off (R31), and the top with it is not yet
-       signed off.
+       Release 1.1 carries the fix; its slice is laid out and signed off (R31), and the top with it is signed
+       off (R32).
      - R31
    * - the ECO's hold mend on slice pins
      - The ECO's delay cell (a ``BUFx2``) drives a slice pin of 16 fF under an 80 ps slew limit, and the slew repair

@@ -51,6 +51,12 @@ The records below describe each run that decided something.
    * - R30
      - Release run of 1.0: views with the slice's derates, the top rebuilt and signed off, flat timing met, release
        bars on both levels (``r30_release.rst``)
+   * - R31
+     - Release 1.1: release 1.0's layouts rebuilt from committed files, the slice's functional ECO for design review
+       S7 signed off, the top's GDS merged again (``r31_functional_eco.rst``)
+   * - R32
+     - Release 1.1: the ECO top signed off, flat timing and checks on the ECO layouts, hand-off
+       (``r32_release_1_1.rst``)
    * - M01
      - Mutants at the top
    * - M02
