@@ -39,7 +39,8 @@ functional ECO on release 1.0's layouts. Run R31 made it on the slice:
   timing of it on these views (R32) reads setup +13.3 ps at SS and hold +8.1 ps at FF, as on release 1.0's views.
   The ECO top's sign-off gives SIGNOFF PASS (R32), with no cell of the top added, removed, resized or moved and no
   net routed again. Flat timing across the hierarchy on the ECO layouts reads setup +6.4 ps at SS (inside a
-  slice) and hold +8.1 ps at FF in function mode, and passes in shift mode too (R32).
+  slice) and hold +8.1 ps at FF in function mode, and passes in shift mode too (R32). Both ECO configurations pass the release bars of
+  ``signoff run --release`` (R32).
 
 The chip team takes again the slice's GDS, netlist, SPEF and Liberty views and the top's GDS merged with the ECO
 slice. The slice's LEF and the top's netlist, SPEF, DEF and SDC are release 1.0's. The rest of these notes gives

@@ -72,6 +72,40 @@ views the top was closed against, 1,379 (SS), 1,353 (TT) and 1,358 (FF) values m
 and 166 setup or hold times fell (``moves_CORNER.txt`` in the hand-off). The manifest records SIGNOFF PASS for
 both ECO configurations and the checksums of every file.
 
+Release bars
+------------
+
+``make release`` (commit 7c32a66, both levels side by side, twelve and four jobs, 54 minutes) ran ``signoff run --release`` on both ECO configurations:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS wfq_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS wfq_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each level's figures lie within the release bars' 2% of ``runs/signoff.csv``, and nothing is open.
+
+``make signoff`` in one piece
+-----------------------------
+
+``make signoff SIGNOFF_SLICE_JOBS=12`` ran at commit fa485ac with no local change and no step run by hand, in the
+project's checkout with the build folder that R31 had filled from empty. Every stage of both levels, release 1.0's
+and the ECO's, was reused: the content hashes of their inputs matched, and no stage ran. The run then made, in 2 h 2
+min:
+
+.. code-block:: text
+
+   SIGNOFF PASS wfq_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record   (20 minutes)
+   SIGNOFF PASS wfq_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record            (58 minutes)
+   scan shift slice: PASS   scan shift top: PASS   flat timing: PASS   port skew: PASS   ir split: PASS
+   top floorplan: PASS   AUDIT PASS (both levels)
+   scan-shift-test, flat-sta-test, port-skew-test, ir-split-test, check-top-test, audit-final-test (2),
+   views-compare-test, patch-compare-test: each check rejected its bad input
+
+``--record`` left ``runs/signoff.csv`` unchanged, and flat timing read the same table as above. The slice's sign-off
+ran at twelve jobs rather than the target's four, since the top's stages had nothing to do beside it.
+
 Tests on the patched copy
 -------------------------
 
@@ -91,6 +125,6 @@ one run: ``wire12574``, ``output937``, the crosspoint flop ``g_slice[2]...value[
 Not done in R32
 ---------------
 
-* ``make signoff`` did not run in one piece: from an empty build folder it takes more than eight hours. R31 and
-  R32 ran its steps with its commands, one at a time.
+* ``make signoff`` did not run in one piece from an empty build folder, which takes more than eight hours. R31 ran
+  its targets from empty one at a time, and R32's run in one piece reused those stages.
 * The layout pictures are R30's for the top, whose database is unchanged, and R31's for the ECO slice.
