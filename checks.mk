@@ -27,12 +27,13 @@ define expect_failure
 endef
 
 .PHONY: checks checks-patch checks-test scan-shift scan-shift-slice scan-shift-top scan-shift-test flat-sta flat-sta-estimate \
-  flat-sta-test port-skew port-skew-test ir-split ir-split-test check-top check-top-test \
+  flat-sta-test port-skew port-skew-test ir-split ir-split-test check-slice-final check-top check-top-test \
   audit-cells audit-final audit-final-slice audit-final-top audit-final-test views-compare-test
 
 # Every check runs, one after another, and a failure shows at the end: the timing sessions already use the threads.
 checks:
-	@status=0; for target in scan-shift flat-sta port-skew ir-split check-top audit-final-slice audit-final-top; do \
+	@status=0; for target in scan-shift flat-sta port-skew ir-split check-slice-final check-top audit-final-slice \
+	    audit-final-top; do \
 	  $(MAKE) --no-print-directory -f checks.mk $$target || status=1; \
 	done; exit $$status
 
@@ -168,3 +169,8 @@ views-compare-test:
 	$(PYTHON) scripts/handoff/views_dominate.py $(CHECKS)/views_compare/closed.lib $(CHECKS)/views_compare/setup_lower.lib
 	! $(PYTHON) scripts/handoff/views_dominate.py $(CHECKS)/views_compare/closed.lib $(CHECKS)/views_compare/hold_higher.lib
 	@echo "views-compare-test: a lower setup time passes and a higher hold time fails"
+
+# the slice's floorplan check (outline, macros, pins, chains, grid) on its final layout; its planted fault is the
+# flow's check-test on the placed slice
+check-slice-final:
+	$(PYTHON) scripts/check_floorplan.py $(call newest_odb,$(CHECKS_SLICE_RESULTS)) --config flow/wfq_slice/config.mk
