@@ -108,7 +108,7 @@ ran at twelve jobs rather than the target's four, since the top's stages had not
 
 The slice's floorplan check had run only on the placed slice in the flow, not in ``checks-patch``. After ``make
 signoff`` it ran on the ECO slice (``make -f checks.mk check-slice-final`` with the patch variant's results, now a
-part of ``checks`` and so of ``checks-patch``, at commit 86d0f40's layout): outline, macros, pins, the four chains
+part of ``checks`` and so of ``checks-patch``, on R31's ECO slice): outline, macros, pins, the four chains
 (1,626, 1,627, 1,626 and 1,624 flops, 6,503 of 6,503 scan flops on chains), routing layers and both grids pass
 (FLOORPLAN CHECK PASS).
 
