@@ -1,8 +1,3 @@
-# Functional ECO on the finished slice: the odb script from eco_patch.py adds the new logic and removes what it
-# leaves dead, every new flop becomes a scan flop in its twin's chain and on its twin's clock net, and only the new
-# cells are placed and only the touched nets routed again. Reads ECO_SOURCE (the finished layout) and ECO_PATCH_TCL,
-# and writes the variant's 6_1_fill.odb and .sdc.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -13,6 +8,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# patch from eco_patch.py
 global_route -start_incremental
 source $::env(ECO_PATCH_TCL)
 puts "eco patch: [llength $patch_cells] cells added, [llength $patch_removed] removed"

@@ -1,15 +1,3 @@
-"""Functional patch of a finished layout from a new synthesis of its RTL.
-
-Both designs are simulated on the same random values of their registers, macro outputs and input ports, which are
-matched by name. A net of the layout whose value differs from every net of the new synthesis has changed; the
-earliest such nets are driven again by a copy of the new synthesis's logic for them, down to nets that the layout
-already has, and logic that then drives nothing is removed. The result is written as an odb script and checked by
-simulating the patched layout against the new synthesis on fresh values.
-
-Usage (inside openroad -python):
-  eco_patch.py --layout 6_final.odb --synth 1_synth.odb --twin NEW=OLD ... --tcl patch.tcl --report patch.txt
-"""
-
 import argparse
 import glob
 import gzip

@@ -1,9 +1,3 @@
-# DRC repair of the functional ECO's route. The route of the touched nets (eco_apply.tcl) can leave markers where
-# the new wires meet kept ones beside the new cells (run R31: 39 markers, 21 of them shorts, unchanged over the
-# router's last 40 passes). Every signal net that a marker names, and the signal nets of every cell within RADIUS
-# of a marker, lose their wires and are routed again, with the radius 1 um and then 5 um; clock nets keep their
-# wires. Markers left after that stop the stage. Reads and writes the variant's 6_1_fill.odb and .sdc.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -26,6 +20,7 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 
+# markers of the route
 set report $::env(REPORTS_DIR)/6_0_patch_drc.rpt
 lassign [eco_patch_markers $report] nets boxes
 puts "eco repair: [llength $boxes] markers in the route's DRC report"
@@ -33,6 +28,8 @@ if {[llength $boxes] == 0} {
   puts "eco repair: nothing to repair"
   return
 }
+# Every signal net of a marker and of each cell within the radius is routed again, first at 1 um, then at 5 um.
+# Clock nets keep their wires. Markers left after that stop the stage.
 foreach radius {1 5} {
   set reach [expr {$radius * $dbu}]
   set cells 0

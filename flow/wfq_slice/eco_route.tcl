@@ -1,16 +1,3 @@
-# Detailed route of a functional ECO with the other nets' wires kept, shared by the ECO's route (eco_apply.tcl) and
-# its DRC repair (eco_repair.tcl).
-#
-# With kept wires the router runs its first passes in its incremental mode, and in this OpenROAD that can stop on
-# DRT-1231 ("Pin ... does not have access point") at a pin of a net that kept its wires (run R31: on
-# u_store/g_bank[1].u_queue/entry_word[48]/SE, far from the new cells; in a trial on release 1.0's base layout on
-# u_enqueue/stage2_desc[46]/SI, 7 um from the nearest new cell; the timing ECOs of runs R13 and R19 stopped the same
-# way). The router's source raises that error where none of a pin's access points lies in a worker's box, and in
-# its incremental mode a worker also takes up the pins of kept nets (read from the source, not traced in a run). On
-# such a stop the nets of the named pin's cell lose their wires too (its clock net only if that is the pin's net) and
-# the route is tried again, up to ECO_PATCH_ROUNDS times (default 3); after that, or on any other stop, the stage
-# fails.
-
 # nets that lose their wires are written to the report of nets routed again, once each
 proc eco_patch_note_nets {nets} {
   global released_nets
@@ -54,7 +41,12 @@ proc eco_patch_markers {report} {
   return [list $nets $boxes]
 }
 
-# Routes with the nets released so far, and returns the number of markers that the router leaves.
+# Detailed route with the kept nets' wires; returns the markers left.
+# With kept wires the router's first passes run incrementally, and they can stop on DRT-1231 ("Pin ... does not
+# have access point") at a pin of a kept net, far from the new cells (run R31: u_store/g_bank[1].u_queue/
+# entry_word[48]/SE; the timing ECOs of runs R13 and R19 stopped the same way). On such a stop the nets of the
+# named pin's cell lose their wires too, its clock net only if that is the pin's net, and the route is tried again,
+# up to ECO_PATCH_ROUNDS times (default 3).
 proc eco_patch_route {drc_report} {
   global released_nets
   set block [ord::get_db_block]
