@@ -9,9 +9,16 @@ IR_SLICE_REPORT ?= build/signoff/wfq_slice/report.json
 IR_TOP_REPORT ?= build/signoff/wfq_top/report.json
 # timing sessions run side by side, one thread each
 CHECKS_JOBS ?= 4
+# the levels' spare plans, given only for layouts with spare cells
+CHECKS_SLICE_SPARES ?=
+CHECKS_TOP_SPARES ?=
+spares_option = $(if $(1),--spares $(1))
 
-# 6_final.odb when it exists, else the newest placed database
-newest_odb = $(or $(wildcard $(1)/6_final.odb),$(firstword $(shell ls -t $(wildcard $(1)/3_place.odb $(1)/3_3_place_gp.odb) 2>/dev/null)),$(1)/6_final.odb)
+# 6_final.odb when it exists, else the newest placed database; ls is not called without files, since it would list
+# the working folder
+placed_odbs = $(wildcard $(1)/3_place.odb $(1)/3_3_place_gp.odb)
+newest_odb = $(or $(wildcard $(1)/6_final.odb),$(if $(call placed_odbs,$(1)),$(firstword \
+  $(shell ls -t $(call placed_odbs,$(1))))),$(1)/6_final.odb)
 
 # A failing run passes its test only when the check's output names the fault, so that a check that fails for
 # another reason (a missing file, a crash) is not taken for one that caught the bad input.
@@ -26,9 +33,11 @@ define expect_failure
 	fi
 endef
 
-.PHONY: checks checks-patch checks-test scan-shift scan-shift-slice scan-shift-top scan-shift-test flat-sta flat-sta-estimate \
-  flat-sta-test port-skew port-skew-test ir-split ir-split-test check-slice-final check-top check-top-test \
-  audit-cells audit-final audit-final-slice audit-final-top audit-final-test views-compare-test
+.PHONY: checks checks-patch checks-spare checks-test scan-shift scan-shift-slice scan-shift-top scan-shift-test \
+  flat-sta flat-sta-estimate flat-sta-test port-skew port-skew-test ir-split ir-split-test check-slice-final check-top \
+  check-top-test audit-cells audit-final audit-final-slice audit-final-top audit-final-test views-compare-test \
+  spare-table spare-table-slice spare-table-top spare-cases spare-test spare-table-test check-slice-spare-test \
+  check-top-spare-test
 
 # Every check runs, one after another, and a failure shows at the end: the timing sessions already use the threads.
 checks:
@@ -49,6 +58,19 @@ checks-patch:
 	  PORT_SKEW_ARGS="--slice-odb $(PATCH_SLICE_RESULTS)/6_final.odb --top-odb $(PATCH_TOP_RESULTS)/6_final.odb \
 	    --top-views build/flow/wfq_top/slice_patch"
 
+# the same checks on the layouts with spare cells (flow variant spare), held to each level's spare plan
+SPARE_SLICE_RESULTS := build/flow/wfq_slice/results/asap7/wfq_slice/spare
+SPARE_TOP_RESULTS := build/flow/wfq_top/results/asap7/wfq_top/spare
+checks-spare:
+	$(MAKE) --no-print-directory -f checks.mk checks CHECKS=build/checks_spare AUDIT=build/audit_spare \
+	  CHECKS_SLICE_RESULTS=$(SPARE_SLICE_RESULTS) CHECKS_TOP_RESULTS=$(SPARE_TOP_RESULTS) \
+	  CHECKS_SLICE_SPARES=flow/wfq_slice/spares.txt CHECKS_TOP_SPARES=flow/wfq_top/spares.txt \
+	  IR_SLICE_REPORT=build/signoff/wfq_slice_spare/report.json IR_TOP_REPORT=build/signoff/wfq_top_spare/report.json \
+	  FLAT_STA_ARGS="--slice-results $(SPARE_SLICE_RESULTS) --top-results $(SPARE_TOP_RESULTS) \
+	    --slice-signoff build/signoff/wfq_slice_spare --top-signoff build/signoff/wfq_top_spare" \
+	  PORT_SKEW_ARGS="--slice-odb $(SPARE_SLICE_RESULTS)/6_final.odb --top-odb $(SPARE_TOP_RESULTS)/6_final.odb \
+	    --top-views build/flow/wfq_top/slice_spare"
+
 checks-test:
 	@status=0; for target in scan-shift-test flat-sta-test port-skew-test ir-split-test check-top-test audit-final-test \
 	    views-compare-test; do \
@@ -59,11 +81,13 @@ checks-test:
 scan-shift: scan-shift-slice scan-shift-top
 
 scan-shift-slice:
-	$(PYTHON) scripts/scan_shift/run.py slice --results $(CHECKS_SLICE_RESULTS) --out $(CHECKS)/scan_shift/slice
+	$(PYTHON) scripts/scan_shift/run.py slice --results $(CHECKS_SLICE_RESULTS) --out $(CHECKS)/scan_shift/slice \
+	  $(call spares_option,$(CHECKS_SLICE_SPARES))
 
 # the slices stand in as one register a chain; their own chains are shifted by scan-shift-slice
 scan-shift-top:
-	$(PYTHON) scripts/scan_shift/run.py top --results $(CHECKS_TOP_RESULTS) --out $(CHECKS)/scan_shift/top
+	$(PYTHON) scripts/scan_shift/run.py top --results $(CHECKS_TOP_RESULTS) --out $(CHECKS)/scan_shift/top \
+	  $(call spares_option,$(CHECKS_TOP_SPARES))
 
 # the first SI pin of each level's netlist tied low
 scan-shift-test:
@@ -115,7 +139,8 @@ ir-split-test:
 
 # outline, channels and pin sides of the top
 check-top:
-	$(PYTHON) scripts/check_top_floorplan.py $(call newest_odb,$(CHECKS_TOP_RESULTS))
+	$(PYTHON) scripts/check_top_floorplan.py $(call newest_odb,$(CHECKS_TOP_RESULTS)) \
+	  $(call spares_option,$(CHECKS_TOP_SPARES))
 
 # a copy of the placed top with slice 4 moved east and two ingress pins swapped
 check-top-test:
@@ -173,4 +198,89 @@ views-compare-test:
 # the slice's floorplan check (outline, macros, pins, chains, grid) on its final layout; its planted fault is the
 # flow's check-test on the placed slice
 check-slice-final:
-	$(PYTHON) scripts/check_floorplan.py $(call newest_odb,$(CHECKS_SLICE_RESULTS)) --config flow/wfq_slice/config.mk
+	$(PYTHON) scripts/check_floorplan.py $(call newest_odb,$(CHECKS_SLICE_RESULTS)) --config flow/wfq_slice/config.mk \
+	  $(call spares_option,$(CHECKS_SLICE_SPARES))
+
+# Spare cells of the spare layouts by function, with their share of the synthesised cells and the distance from the
+# level's cells to a whole group. The slice's synthesised netlist is that of the patched RTL.
+SPARE_TABLE_SLICE_NETLIST := build/flow/wfq_slice_patch/results/asap7/wfq_slice/base/1_2_yosys.v
+SPARE_TABLE_TOP_NETLIST := build/flow/wfq_top/results/asap7/wfq_top/base/1_2_yosys.v
+spare-table: spare-table-slice spare-table-top
+
+spare-table-slice:
+	$(PYTHON) scripts/spare_table.py $(SPARE_SLICE_RESULTS)/6_final.odb flow/wfq_slice/spares.txt \
+	  --synth-netlist $(SPARE_TABLE_SLICE_NETLIST) --out build/checks_spare/spare_table_slice.rst
+
+spare-table-top:
+	$(PYTHON) scripts/spare_table.py $(SPARE_TOP_RESULTS)/6_final.odb flow/wfq_top/spares.txt \
+	  --synth-netlist $(SPARE_TABLE_TOP_NETLIST) --out build/checks_spare/spare_table_top.rst
+
+# Release 1.1's layouts, which hold no spares, and copies of them with each plan's groups added: as planned, with one
+# spare more, and with the scan input of a spare flop open. Each copy comes with its plan and the group count.
+SPARE_TEST := $(CHECKS)/spare_test
+SPARE_TEST_SLICE_ODB ?= $(PATCH_SLICE_RESULTS)/6_final.odb
+SPARE_TEST_TOP_ODB ?= $(PATCH_TOP_RESULTS)/6_final.odb
+
+define spare_case
+	SPARE_CASE_INPUT=$(2) SPARE_CASE_PLAN=flow/wfq_$(1)/spares.txt SPARE_CASE_PLAN_OUTPUT=$(SPARE_TEST)/$(1)_plan.txt \
+	  SPARE_CASE_OUTPUT=$(SPARE_TEST)/$(1)_spares.odb SPARE_CASE_EXTRA_OUTPUT=$(SPARE_TEST)/$(1)_extra.odb \
+	  SPARE_CASE_OPEN_OUTPUT=$(SPARE_TEST)/$(1)_open.odb openroad -no_init -no_splash -exit -threads 4 \
+	  tests/cases/spare_database.tcl > $(SPARE_TEST)/$(1)_case.log 2>&1 || { cat $(SPARE_TEST)/$(1)_case.log; exit 1; }
+	@grep "^spare case:" $(SPARE_TEST)/$(1)_case.log
+endef
+
+$(SPARE_TEST)/cases.done: tests/cases/spare_database.tcl flow/wfq_slice/spares.txt flow/wfq_top/spares.txt \
+    $(SPARE_TEST_SLICE_ODB) $(SPARE_TEST_TOP_ODB)
+	@mkdir -p $(SPARE_TEST)
+	$(call spare_case,slice,$(SPARE_TEST_SLICE_ODB))
+	$(call spare_case,top,$(SPARE_TEST_TOP_ODB))
+	touch $@
+
+spare-cases: $(SPARE_TEST)/cases.done
+
+spare-test:
+	@status=0; for target in spare-table-test check-slice-spare-test check-top-spare-test; do \
+	  $(MAKE) --no-print-directory -f checks.mk $$target || status=1; \
+	done; exit $$status
+
+# the table passes both copies as planned, and fails release 1.1's slice and the open scan input
+spare-table-test: spare-cases
+	$(PYTHON) scripts/spare_table.py $(SPARE_TEST)/slice_spares.odb $(SPARE_TEST)/slice_plan.txt \
+	  --synth-netlist $(SPARE_TABLE_SLICE_NETLIST) --out $(SPARE_TEST)/table_slice.rst > $(SPARE_TEST)/table_slice.log \
+	  || { cat $(SPARE_TEST)/table_slice.log; exit 1; }
+	$(PYTHON) scripts/spare_table.py $(SPARE_TEST)/top_spares.odb $(SPARE_TEST)/top_plan.txt \
+	  --synth-netlist $(SPARE_TABLE_TOP_NETLIST) --out $(SPARE_TEST)/table_top.rst > $(SPARE_TEST)/table_top.log \
+	  || { cat $(SPARE_TEST)/table_top.log; exit 1; }
+	@echo "spare-table-test: both copies as planned pass"
+	$(call expect_failure,spare-table-test missing,$(PYTHON) scripts/spare_table.py $(SPARE_TEST_SLICE_ODB) \
+	  $(SPARE_TEST)/slice_plan.txt --synth-netlist $(SPARE_TABLE_SLICE_NETLIST) --out $(SPARE_TEST)/table_missing.rst,\
+	  $(SPARE_TEST)/table_missing.log,^failure: spare cells: 0 placed against [0-9]+ groups of [0-9]+ planned)
+	$(call expect_failure,spare-table-test open input,$(PYTHON) scripts/spare_table.py $(SPARE_TEST)/slice_open.odb \
+	  $(SPARE_TEST)/slice_plan.txt --synth-netlist $(SPARE_TABLE_SLICE_NETLIST) --out $(SPARE_TEST)/table_open.rst,\
+	  $(SPARE_TEST)/table_open.log,^failure: eco_spare_g00_sdfhx1_0/SI is on no net)
+
+# the slice's floorplan check passes the copy as planned, with its spare flops on no chain, and fails release 1.1's
+# slice and the copy with one spare more
+check-slice-spare-test: spare-cases
+	$(PYTHON) scripts/check_floorplan.py $(SPARE_TEST)/slice_spares.odb --config flow/wfq_slice/config.mk \
+	  --spares $(SPARE_TEST)/slice_plan.txt > $(SPARE_TEST)/floorplan_slice.log \
+	  || { cat $(SPARE_TEST)/floorplan_slice.log; exit 1; }
+	@grep -E "^(scan|spares):" $(SPARE_TEST)/floorplan_slice.log
+	$(call expect_failure,check-slice-spare-test missing,$(PYTHON) scripts/check_floorplan.py $(SPARE_TEST_SLICE_ODB) \
+	  --config flow/wfq_slice/config.mk --spares $(SPARE_TEST)/slice_plan.txt,\
+	  $(SPARE_TEST)/floorplan_missing.log,^failure: [0-9]+ spare SDFHx1_ASAP7_75t_R missing)
+	$(call expect_failure,check-slice-spare-test extra,$(PYTHON) scripts/check_floorplan.py \
+	  $(SPARE_TEST)/slice_extra.odb --config flow/wfq_slice/config.mk --spares $(SPARE_TEST)/slice_plan.txt,\
+	  $(SPARE_TEST)/floorplan_extra.log,^failure: 1 spare AO21x1_ASAP7_75t_R extra)
+
+# the same at the top
+check-top-spare-test: spare-cases
+	$(PYTHON) scripts/check_top_floorplan.py $(SPARE_TEST)/top_spares.odb --spares $(SPARE_TEST)/top_plan.txt \
+	  > $(SPARE_TEST)/floorplan_top.log || { cat $(SPARE_TEST)/floorplan_top.log; exit 1; }
+	@grep -E "^spares:" $(SPARE_TEST)/floorplan_top.log
+	$(call expect_failure,check-top-spare-test missing,$(PYTHON) scripts/check_top_floorplan.py $(SPARE_TEST_TOP_ODB) \
+	  --spares $(SPARE_TEST)/top_plan.txt,\
+	  $(SPARE_TEST)/floorplan_top_missing.log,^failure: [0-9]+ spare SDFHx1_ASAP7_75t_R missing)
+	$(call expect_failure,check-top-spare-test extra,$(PYTHON) scripts/check_top_floorplan.py \
+	  $(SPARE_TEST)/top_extra.odb --spares $(SPARE_TEST)/top_plan.txt,\
+	  $(SPARE_TEST)/floorplan_top_extra.log,^failure: 1 spare OA222x2_ASAP7_75t_R extra)

@@ -7,8 +7,10 @@ import re
 import subprocess
 import sys
 import tempfile
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
+
+from spare_table import compare_with_plan, read_plan
 
 DUMP = r"""
 read_db {database}
@@ -312,9 +314,11 @@ def clock_root(layout, net, depth=0):
     return net
 
 
-def check_scan(layout, settings, failures, first_stage):
+def check_scan(layout, settings, failures, first_stage, spare_prefix):
     count = int(settings.get("SCAN_CHAINS", 4))
     flops = {name for name, inst in layout.insts.items() if re.match(r"^SDF[HL]x", inst["master"])}
+    spares = {name for name in flops if spare_prefix and name.startswith(spare_prefix)}
+    flops -= spares
     plain = sorted(name for name, inst in layout.insts.items()
                    if re.match(r"^DFF", inst["master"]) and inst["master"] != "DFFASRHQNx1_ASAP7_75t_R")
     if plain:
@@ -370,7 +374,15 @@ def check_scan(layout, settings, failures, first_stage):
     missing = flops - seen
     if missing:
         failures.append(f"{len(missing)} scan flops on no chain, first {sorted(missing)[0]}")
-    print(f"scan: {len(seen)} of {len(flops)} scan flops on chains")
+    print(f"scan: {len(seen)} of {len(flops)} scan flops on chains" +
+          (f", {len(spares)} spare flops apart" if spare_prefix else ""))
+
+
+def check_spares(layout, plan, failures):
+    masters = Counter(inst["master"] for name, inst in layout.insts.items() if name.startswith(plan["prefix"]))
+    summary, problems = compare_with_plan(plan, masters)
+    print(summary)
+    failures.extend(problems)
 
 
 def check_layers(layout, settings, failures):
@@ -405,20 +417,24 @@ def main():
     parser.add_argument("--config", required=True, help="the slice's flow configuration (config.mk)")
     parser.add_argument("--tolerance", type=float, default=4.0, help="utilisation tolerance in points")
     parser.add_argument("--first-stage", default=r"stage1_q", help="name of a synchronizer's first stage")
+    parser.add_argument("--spares", help="the slice's spare plan, for a layout with spare cells")
     args = parser.parse_args()
 
     settings = read_config(args.config)
+    plan = read_plan(args.spares) if args.spares else None
     layout = Layout(dump(args.database))
     failures = []
     check_utilisation(layout, settings, failures, args.tolerance)
     check_macros(layout, settings, failures)
     check_pins(layout, settings, failures)
-    check_scan(layout, settings, failures, args.first_stage)
+    check_scan(layout, settings, failures, args.first_stage, plan["prefix"] if plan else None)
+    if plan:
+        check_spares(layout, plan, failures)
     check_layers(layout, settings, failures)
     check_supply(layout, failures)
 
     for line in failures:
-        print(f"FAIL {line}")
+        print(f"failure: {line}")
     print("FLOORPLAN CHECK FAIL" if failures else "FLOORPLAN CHECK PASS")
     sys.exit(1 if failures else 0)
 

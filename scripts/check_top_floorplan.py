@@ -7,8 +7,10 @@ import re
 import subprocess
 import sys
 import tempfile
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
+
+from spare_table import compare_with_plan, read_plan
 
 DUMP = r"""
 read_db {database}
@@ -17,7 +19,11 @@ set out [open {listing} w]
 puts $out "dbu [$block getDbUnitsPerMicron]"
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+set prefix {{{prefix}}}
 foreach inst [$block getInsts] {{
+  if {{$prefix ne "" && [string first $prefix [$inst getName]] == 0}} {{
+    puts $out "spare [$inst getName] [[$inst getMaster] getName]"
+  }}
   if {{![[$inst getMaster] isBlock]}} {{ continue }}
   set box [$inst getBBox]
   puts $out "block [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
@@ -45,12 +51,12 @@ SLICES = 8
 EDGE_UM = 1.0
 
 
-def dump(database):
+def dump(database, prefix):
     openroad = os.environ.get("OPENROAD_EXE", "openroad")
     with tempfile.TemporaryDirectory() as scratch:
         script = Path(scratch) / "dump.tcl"
         listing = Path(scratch) / "layout.txt"
-        script.write_text(DUMP.format(database=Path(database).resolve(), listing=listing))
+        script.write_text(DUMP.format(database=Path(database).resolve(), listing=listing, prefix=prefix))
         result = subprocess.run([openroad, "-no_init", "-no_splash", "-exit", str(script)],
                                 capture_output=True, text=True)
         if result.returncode != 0 or not listing.exists():
@@ -66,7 +72,9 @@ def slice_index(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", help="placed or routed top database")
+    parser.add_argument("--spares", help="the top's spare plan, for a layout with spare cells")
     args = parser.parse_args()
+    plan = read_plan(args.spares) if args.spares else None
 
     if not Path(args.database).exists():
         print(f"top floorplan: FAIL, no database {args.database}")
@@ -75,7 +83,8 @@ def main():
     die = None
     blocks = {}
     ports = defaultdict(list)
-    for words in dump(args.database):
+    spares = Counter()
+    for words in dump(args.database, plan["prefix"] if plan else ""):
         if words[0] == "dbu":
             dbu = int(words[1])
         elif words[0] == "die":
@@ -84,6 +93,8 @@ def main():
             blocks[words[1]] = {"master": words[2], "box": [int(value) for value in words[3:7]]}
         elif words[0] == "port":
             ports[words[1]].append(None if words[2] == "-" else [int(value) for value in words[2:6]])
+        elif words[0] == "spare":
+            spares[words[2]] += 1
     failures = []
 
     def um(value):
@@ -169,6 +180,12 @@ def main():
     print(f"ahb: {len(ahb) - len(wrong)} of {len(ahb)} ports on the west edge")
     for name in wrong:
         failures.append(f"port {name}: on the {side(ahb[name][0])} side, not the west")
+
+    # spare cells against the plan
+    if plan:
+        summary, problems = compare_with_plan(plan, spares)
+        print(summary)
+        failures.extend(problems)
 
     for text in failures:
         print(f"failure: {text}")

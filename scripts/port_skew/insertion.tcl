@@ -26,7 +26,16 @@ proc clock_name {pin} {
 
 # registers clocked straight from a port, which no tree drives
 set direct 0
-set clock_pins [all_registers -clock_pins]
+# spare flops (prefix of flow/*/spares.txt) hold their clock pin low and are left out
+set clock_pins {}
+set spare_flops 0
+foreach pin [all_registers -clock_pins] {
+  if {[string match eco_spare_* [get_full_name $pin]] && [clock_name $pin] eq "none"} {
+    incr spare_flops
+  } else {
+    lappend clock_pins $pin
+  }
+}
 foreach pin $clock_pins {
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {$net ne "NULL" && [$net getBTermCount] > 0} {

@@ -60,11 +60,15 @@ proc chain_sinks {net} {
   return $sinks
 }
 
-# every scan flop, to find those that no chain reaches
+# every scan flop, to find those that no chain reaches, with the spare flops apart
+set spare_prefix [expr {[info exists ::env(SCAN_SPARE_PREFIX)] ? $::env(SCAN_SPARE_PREFIX) : ""}]
 set unvisited [dict create]
+set spare_flops [dict create]
 set plain_flops {}
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
+  if {[is_scan_flop $inst] && $spare_prefix ne "" && [string first $spare_prefix [$inst getName]] == 0} {
+    dict set spare_flops [$inst getName] 1
+  } elseif {[is_scan_flop $inst]} {
     dict set unvisited [$inst getName] 1
   } elseif {[regexp {^(DFF|DHL|DLL|SDF)} [[$inst getMaster] getName]]} {
     lappend plain_flops "[$inst getName] ([[$inst getMaster] getName])"
@@ -74,6 +78,7 @@ set scan_flop_count [dict size $unvisited]
 
 set report [open $::env(SCAN_CHAINS_REPORT) w]
 puts $report "scan_flops $scan_flop_count"
+puts $report "spare_flops [dict size $spare_flops]"
 foreach entry $plain_flops {
   puts $report "plain_flop $entry"
 }
@@ -119,6 +124,10 @@ foreach index $indices {
       flop {
         lassign $sink kind inst passed
         set name [$inst getName]
+        if {[dict exists $spare_flops $name]} {
+          set ending "spare: $name is on the chain"
+          break
+        }
         if {![dict exists $unvisited $name]} {
           set ending "loop: $name is reached twice"
           break

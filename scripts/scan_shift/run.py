@@ -52,6 +52,7 @@ def run(command, log, env=None):
 
 def read_chains(report):
     flop_count = 0
+    spare_count = None
     chains = {}
     unchained = []
     plain = []
@@ -60,6 +61,8 @@ def read_chains(report):
     for line in Path(report).read_text().splitlines():
         if line.startswith("scan_flops "):
             flop_count = int(line.split()[1])
+        elif line.startswith("spare_flops "):
+            spare_count = int(line.split()[1])
         elif line.startswith("unchained "):
             unchained.append(line.split(" ", 1)[1])
         elif line.startswith("plain_flop "):
@@ -75,7 +78,7 @@ def read_chains(report):
                 "first": first,
                 "last": last,
             }
-    return flop_count, chains, unchained, plain
+    return flop_count, spare_count, chains, unchained, plain
 
 
 def cell_models(out_dir):
@@ -98,6 +101,7 @@ def main():
     source.add_argument("--results", help="flow results folder, whose newest database is read")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--sed", help="sed script applied to a copy of the netlist before simulation")
+    parser.add_argument("--spares", help="the level's spare plan, whose spare flops belong to no chain")
     args = parser.parse_args()
 
     level = LEVELS[args.level]
@@ -127,11 +131,18 @@ def main():
     for stale in (netlist, report):
         stale.unlink(missing_ok=True)
     env = dict(os.environ, SCAN_ODB=str(database), SCAN_NETLIST=str(netlist), SCAN_CHAINS_REPORT=str(report))
+    if args.spares:
+        sys.path.insert(0, str(HERE.parent))
+        from spare_table import read_plan
+        env["SCAN_SPARE_PREFIX"] = read_plan(args.spares)["prefix"]
     if run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", str(HERE / "chains.tcl")],
            out_dir / "chains.log", env) or not report.exists():
         failures.append(f"chain trace did not run, see {out_dir / 'chains.log'}")
         return finish()
-    flop_count, chains, unchained, plain = read_chains(report)
+    flop_count, spare_count, chains, unchained, plain = read_chains(report)
+    if spare_count is None:
+        failures.append(f"no spare flop count in {report}")
+        return finish()
 
     # structure: chain i from scan_in[i] to scan_out[i], every scan flop on one chain
     expected = []
@@ -152,7 +163,8 @@ def main():
             expected.append((UNKNOWN, 0))
             continue
         expected.append((delay, chain["inversions"] % 2))
-    lines.append(f"scan flops: {flop_count}, on chains: {traced}")
+    lines.append(f"scan flops: {flop_count}, on chains: {traced}" +
+                 (f", spare flops apart: {spare_count}" if args.spares else ""))
     for name in plain:
         lines.append(f"not a scan flop: {name}")
     if unchained:
