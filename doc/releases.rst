@@ -1,0 +1,205 @@
+=====================
+Zaniah-WFQ Releases
+=====================
+
+Zaniah-WFQ has been released twice. Release 1.0 is the design and layout of both levels, ``wfq_slice`` and
+``wfq_top``, at commit abfdcad. Release 1.1 keeps those layouts and adds the fix for design review S7 as a
+functional ECO. Each figure below names the run that made it, ``runs/runs.csv`` gives each run's commit, and the
+run records are listed in the `run index <../runs/README.rst>`__. The current state of the design, with its
+targets and open items, is given in the `README <../README.rst>`__.
+
+Release 1.0
+===========
+
+Release 1.0 is the design and layout of both levels at commit abfdcad. The tag ``v1.0`` adds to it only the
+release's records and documents. The slice (run R28, signed off again in R30) and the top (run R30, closed against
+the views of that slice) each give SIGNOFF PASS, and both pass the release bars of ``signoff run --release``. The
+top reads setup +13.3 ps at SS and hold +8.1 ps at FF, port skew 31.2 ps (at most 58.8 ps) and the few-flow goals
+met (841 and 842 per mille). Flat timing across the hierarchy, the project's own check, passes in both modes at SS
+and FF (setup +5.9 ps, hold +8.1 ps). The release run is recorded in `run R30 <../runs/r30_release.rst>`__.
+
+.. image:: ../runs/images/wfq_slice_r28.png
+   :alt: routed wfq_slice, run R28
+   :width: 300
+
+The routed slice of run R28 after its ECO stage: macros in blue, flops in green, other cells in grey.
+
+Contents
+--------
+
+Release 1.0 contains the RTL, constraints, flow and sign-off configuration of both levels at commit abfdcad, and
+the layouts and views that ``make signoff-1.0`` and ``make handoff-1.0`` build from them. These are the slice's
+GDS, LEF, Liberty views at SS, TT and FF, netlists and SPEF, the top's GDS, netlists and SPEF, the SDC of both
+modes, the cell and Vt audits and a manifest with checksums (``build/handoff/``). The
+`Zaniah-WFQ Integration Notes <integration.rst>`__ describe them for the chip team.
+
+The slice's flow ends with one ECO stage on the finished layout and a Vt swap for setup on the ECO's routed layout,
+which changes no wire. The slice's LEF and its Liberty views at SS, TT and FF are each written in a session of
+their own from the newest routed slice, with the slice's derates in their setup and hold times. The top's flow
+takes the same stages on those views, with one ECO stage on the routed layout (slew drivers sized up, hold repaired
+to 12 ps, a delay buffer on any hold endpoint that repair leaves), the Vt swap for setup after it, and a last Vt
+step on the ports' paths (20 ps of setup into the slices, slew within 6% of its limit, hold kept at 5 ps).
+
+RTL freeze
+----------
+
+RTL freeze was declared at commit 23f7005 with the die outlines of run R12 (slice 74.30 x 304.02 um, 22,590 um2)
+and run R14 (top 694.2 x 360.2 um). The level-1 serve changed the RTL after the freeze, for the few-flow rate that
+the bench measured at 219 per mille. The slice's outline at the head is 74.358 x 304.56 um (22,646 um2, run R28),
+within the die-area goal of 23,050 um2.
+
+Release run
+-----------
+
+The release run is run R30. ``make signoff`` started at commit 5a914c8 in a checkout without local changes. The
+slice's stages from synthesis to its Vt swap were taken from the build folder, where run R28 had built them from
+the same sources (their inputs' content hashes matched), and the slice was signed off again (SIGNOFF PASS). The top
+was built from its views onwards, and its Vt step left one port path at -23.6 ps, so the run was stopped there. A
+last Vt step for the ports' paths was added to the top's flow (``make eco-top``, corrected twice on the way,
+commits c6911d4 to f350cb5), and the rest of ``make signoff`` was then run step by step with the same commands at
+commit abfdcad: the top's sign-off with ``--record`` (SIGNOFF PASS) and the project's checks. ``make release`` then
+ran ``signoff run --release`` on both levels and ``make handoff`` built the views. These targets are now
+``make release-1.0`` and ``make handoff-1.0``.
+
+Both release runs give SIGNOFF PASS (slice 29 checks, top 30, the figures within 2% of the record), and the slice
+views written afresh by the hand-off equal those that the top was closed against.
+
+The top's last Vt step was corrected twice during R30 and ran each time on its own output (12 cells to LVT in
+all). A clean build runs it once. R31 rebuilt the top so, and its log names the same 12 cells as R30's three
+runs together, in another order.
+
+Mutants
+-------
+
+Sign-off's mutant check of R28 (the same RTL in R30) leaves slice mutants 9, 10, 30, 31, 97, 98, 102 and 103. 10
+and 97 are proved equivalent from reset (``make mutant-proofs``), 30 is caught by ``make mutant30-directed``, 9, 31
+and 103 by the directed test ``level1_serve`` and 98 by ``bank_pair`` (``make directed``, each seen to fail on its
+planted mutation). Mutant 102 is argued to cost one more empty pull a level-1 step (`record M02
+<../runs/m02_slice_mutants.rst>`__). On the top testbench it leaves the few-flow figure at 841 and 842 per mille and
+every run passing, so no test tells it apart. Sign-off's own check was not run again with the new tests, which lie
+outside its bench.
+
+Open items
+----------
+
+Release 1.0 contains design review S7. After a weight write, the enqueue's weight reuse can hand the old weight on
+to later descriptors of the flow for as long as two flows alternate on one flow-state bank, against the interface
+specification's rule that every descriptor taken after the write uses the new weight. The directed tests
+``weight_write`` and ``weight_sweep`` show it on release 1.0's RTL (listed misses of ``make directed``). Release
+1.1 carries the fix.
+
+Design review S8 was also open in release 1.0. A descriptor that the store's back-pressure holds ahead of the
+flow-state read when a weight write is granted takes the new weight, although it was taken before ``cfg_valid``.
+The interface specification now allows it, and the directed test ``weight_hold`` shows it (``make directed``; it
+fails with the old promise planted, ``make directed-fault``).
+
+Release 1.1
+===========
+
+Release 1.1 changes one rule of the slice's enqueue. A granted weight write keeps both weight-reuse paths away from
+the descriptors then in the enqueue's first three stages (``eco/s7_weight_reuse.patch``, design review S7 and its
+review, S9). Nothing else of the design changes, and the slice keeps its outline, pins, LEF and every cell that the
+fix does not touch.
+
+``rtl/``, the flow and the sign-off configurations ``signoff/wfq_slice.toml`` and ``signoff/wfq_top.toml`` hold
+release 1.0's design (commit abfdcad), so that ``make`` rebuilds release 1.0's layouts from committed files. The RTL
+change is a patch in ``eco/`` that ``make eco-rtl`` applies to a copy (``build/eco/rtl``), and
+``signoff/wfq_slice_eco.toml`` and ``signoff/wfq_top_eco.toml`` sign off the ECO layouts against it. Both ECO
+configurations give SIGNOFF PASS and pass the release bars (run R32, on the design, flow and configurations of
+commit 7c32a66). The tag ``v1.1`` adds only the release's records and documents.
+
+Slice ECO
+---------
+
+Run R31 (`record <../runs/r31_functional_eco.rst>`__) rebuilt release 1.0's slice from committed files from an empty
+build folder, with every figure of R28, and synthesised the patched RTL. It then made the slice's ECO on release
+1.0's final slice (``make patch-slice``). ``flow/wfq_slice/eco_patch.py`` compares release 1.0's finished slice with
+the patched RTL's synthesis by simulation and writes the edits: one new register (``u_enqueue/chain2_blocked``), 12
+gates and the removal of the 5 that the patch leaves dead. ``flow/wfq_slice/eco_apply.tcl`` makes them on the
+layout, turns the new register into a scan flop on its twin's clock and scan-enable leaves and in its twin's chain,
+places the new cells in runs of fill with every other cell locked, and routes the touched nets. The router stops
+once on a pin of a kept net (DRT-1231), which the stage answers by releasing that cell's nets, and it leaves 40
+markers beside the new cells, which the repair stage (``eco_repair.tcl``) clears by routing again the nets within
+1 um of them (815 nets released, 682 of them laid differently, against the patch's 36). The Vt step of release 1.0
+then takes 36 cells to LVT for the setup that the patch's two extra gate levels cost.
+
+The slice's ECO configuration (``signoff/wfq_slice_eco.toml``) keeps pins, pin order, outline, placement and clock
+tree against release 1.0's slice, with the new flop and the removed gates excepted by name, and bounds the frozen
+figures. Its frozen check reads 13 cells added, 5 removed, 35 swapped to LVT, none moved and 682 nets routed
+again. The ECO layout equals the patched synthesis by simulation (7,890 points on 16,384 random values). The ECO
+slice's sign-off (recorded) gives SIGNOFF PASS with setup +6.417 ps at SS, hold +17.868 ps, the bench figures of
+release 1.0 and mutants 27 of 30 and 15 of 20. Scan shift through all four of the ECO slice's chains and its cell
+and Vt audit pass.
+
+.. image:: ../runs/images/wfq_slice_r31_eco.png
+   :alt: wfq_slice after the functional ECO, run R31, with the ECO's cells marked
+   :width: 300
+
+The ECO slice of run R31, with the ECO's cells marked (``make picture-slice-patch``).
+
+Slice views
+-----------
+
+The slice's views written afresh from the ECO slice keep release 1.0's LEF, but their Liberty values move against
+the views the top was closed against. At SS, 1,197 output delays rise by up to 2.93 ps, 166 hold times by up to
+6.0 ps and 11 setup times by up to 3.8 ps, and the clock insertion by 0.76 ps (at FF up to 1.58, 2.64 and 1.40 ps).
+The new flop loads a clock leaf, and the larger moves were not traced.
+
+Top
+---
+
+Run R31 also rebuilt release 1.0's top from committed files with R30's figures (setup +13.33 ps, hold +8.10 ps,
+the same 12 port cells taken to LVT as R30's three runs took) and merged its GDS again with the ECO slice (``make
+patch-top``). The ECO top's first sign-off in R31 failed on the frozen check, because its start was release 1.0's
+final top database, which is the ECO top's database byte for byte, and on the goals that need its figures. The
+top's ECO configuration (``signoff/wfq_top_eco.toml``) now starts its frozen check from release 1.0's final top
+DEF, and its goals allow no cell added, removed, resized or moved and no net routed again.
+
+The ECO top's sign-off (recorded, run R32 at commit 7c32a66, `record <../runs/r32_release_1_1.rst>`__) gives
+SIGNOFF PASS on the fresh slice views: setup +13.3 ps at SS and hold +8.1 ps at FF, as on release 1.0's views, the
+few-flow goals met (841 and 842 per mille), frozen with no change to the top's netlist, placement, tree, pins,
+outline or any layer's wires, and no cell added, removed, resized or moved. Flat timing across the hierarchy on the
+ECO layouts passes in both modes at SS and FF (setup +6.4 ps at SS inside a slice, hold +8.1 ps at FF), as do the
+IR split (2.855%), both levels' floorplan checks, scan shift through both levels, port skew and the cell audits
+(R32, ``make -f checks.mk checks-patch``).
+
+Tests on the patched copy
+-------------------------
+
+Every CI run checks the patched copy of the RTL: the slice's and the top's bench (twelve runs), the top's coverage
+and mutants, the four-state check, the directed tests with ``weight_write`` and ``weight_sweep`` passing and the S8
+test ``weight_hold``, the mutant-30 test and the mutant proofs, each with its planted faults. The directed benches
+``late_fine``, ``stale_head`` and ``stage_compare`` release reset between clock edges, as the newer ones do.
+
+Sign-off's mutant check in R31, drawn on the patched RTL, catches 27 of 30 and 15 of 20 slice mutants, proves 10,
+19 and 29 equivalent, and leaves 9, 30, 31, 97, 98, 102, 103 and 104. 103 (``chain2_blocked``'s update inverted,
+the patch's own register) is caught by the directed tests on the patched copy and planted in ``make
+directed-eco-fault``. 104 (``wfq_dequeue.sv`` line 164, the level-1 take compare stuck at 0) is release 1.0's 103,
+and ``level1_serve`` catches it on the patched copy, as it does 9 and 31. ``bank_pair`` catches 98 and the
+mutant-30 test 30, and 97 is proved equivalent from reset on the patched copy (R32: ``make directed-eco-fault``,
+``make mutant30-directed-eco-fault`` and ``make mutant-proofs-eco``, each with its planted fault). 102 rests on
+the argument under release 1.0's numbering (`Mutants`_). Sign-off's own check was not run again with these tests,
+which lie outside its bench. Top mutant 106 of release 1.0 is 107 on the patched copy.
+
+Release and hand-off
+--------------------
+
+``make handoff`` built release 1.1's views, and the slice views written once more equal those the top was signed
+off on (R32). ``make release`` passes the release bars on both ECO configurations (top 31 checks, slice 30, every
+figure within 2% of ``runs/signoff.csv``). ``make signoff`` ran in one piece at commit fa485ac with no local change
+and no step run by hand (``SIGNOFF_SLICE_JOBS=12`` on its command line), reusing by content hash the stages that
+R31 had built from an empty build folder. Both ECO configurations gave SIGNOFF PASS again with the recorded figures
+unchanged, and every project check on the ECO layouts and every check's planted fault passed (2 h 2 min).
+
+``make signoff`` has not run in one piece from an empty build folder (more than eight hours). R31 ran the same
+targets from empty one at a time.
+
+What the chip team takes again for 1.1 is the slice's GDS, netlist, SPEF and Liberty views and the top's GDS merged
+with the ECO slice. The slice's LEF, the top's netlist, SPEF, DEF and SDC, and the pin tables of the integration
+notes are those of release 1.0.
+
+Release 1.2
+===========
+
+Release 1.2 adds spare cells at both levels as a placement ECO on release 1.1's layouts, and its details will be
+added here.
