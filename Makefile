@@ -134,6 +134,8 @@ $(SLICE_WORK)/eco_vt.done: $(SLICE_WORK)/eco.done $(SLICE_WORK)/eco_vt.hash $(AP
 	touch $@
 
 include flow/wfq_slice/patch.mk
+include flow/common/spare.mk
+include flow/wfq_slice/spare.mk
 
 .PHONY: synth-slice floorplan-slice place-slice detail-slice cts-slice grt-slice route-slice final-slice eco-slice early-slice \
   check-slice check-test \
@@ -289,19 +291,44 @@ mutant30-directed-eco-fault: eco-rtl
 	tests/directed/migrate_pair.sh --fault $(ECO_PAIR)
 	tests/directed/migrate_pair.sh --replay --fault $(ECO_PAIR)
 
-# Release 1.1: release 1.0's layouts of both levels rebuilt from their sources, the functional ECO made on each
-# (flow variant patch), sign-off of both ECO configurations, then the project's own checks on the ECO layouts. Each
-# level is a call of its own, so that the top reads the views of the slice's layout that the call before it
-# finished. The slice's sign-off runs beside the top's flow, which needs only release 1.0's slice views, and its
-# output is printed once the top's flow ends. Every step runs, and a failure shows at the end.
+# Release 1.2: release 1.0's layouts of both levels rebuilt from their sources, release 1.1's functional ECO and
+# release 1.2's spare ECO made on each (flow variants patch and spare), sign-off of both spare configurations, then
+# the project's own checks on the spare layouts. Each level is a call of its own, so that the top reads the views of
+# the slice's layout that the call before it finished. The slice's sign-off runs beside the top's flow, which needs
+# only the slice's views, and its output is printed once the top's flow ends. Every step runs, and a failure shows at
+# the end.
 # Each run records its figures in runs/signoff.csv. A release run compares its figures with that record and may not
 # write it, so it is a run of its own afterwards: 'make release' on the layouts that 'make signoff' built.
-# The top's sign-off takes about 47 minutes on twelve jobs and 20 to 25 GB; the slice's about 36 on four.
+# The top's sign-off takes about an hour on twelve jobs and 20 to 25 GB; the slice's about 36 minutes on four.
 SIGNOFF_SLICE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_FLAGS ?= --record
-.PHONY: signoff signoff-1.0 handoff
+.PHONY: signoff signoff-1.1 signoff-1.0 handoff
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory final-slice || status=1; \
+	$(MAKE) --no-print-directory eco-slice || status=1; \
+	$(MAKE) --no-print-directory patch-slice || status=1; \
+	$(MAKE) --no-print-directory spare-slice || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/wfq_slice_spare.toml --out build/signoff/wfq_slice_spare -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff/wfq_slice_spare.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory final-top || status=1; \
+	$(MAKE) --no-print-directory eco-top || status=1; \
+	$(MAKE) --no-print-directory patch-top || status=1; \
+	$(MAKE) --no-print-directory spare-top || status=1; \
+	wait $$slice || status=1; \
+	cat build/signoff/wfq_slice_spare.log; \
+	signoff run signoff/wfq_top_spare.toml --out build/signoff/wfq_top_spare -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-spare || status=1; \
+	$(MAKE) --no-print-directory spare-table || status=1; \
+	$(MAKE) --no-print-directory checks-test || status=1; \
+	$(MAKE) --no-print-directory spare-test || status=1; \
+	$(MAKE) --no-print-directory patch-compare-test || status=1; \
+	exit $$status
+
+# release 1.1's layouts under release 1.1's configurations, with the project's checks on them
+signoff-1.1:
 	@status=0; \
 	$(MAKE) --no-print-directory final-slice || status=1; \
 	$(MAKE) --no-print-directory eco-slice || status=1; \
@@ -338,10 +365,19 @@ signoff-1.0:
 	exit $$status
 
 # The release bars on both levels' layouts as they stand, side by side (about 35 GB at these job counts): release
-# 1.1's ECO configurations, or release 1.0's with release-1.0. Nothing may be open, and the figures must lie within
-# 2% of runs/signoff.csv.
-.PHONY: release release-1.0
+# 1.2's spare configurations, or release 1.1's with release-1.1 and release 1.0's with release-1.0. Nothing may be
+# open, and the figures must lie within 2% of runs/signoff.csv.
+.PHONY: release release-1.1 release-1.0
 release:
+	@status=0; mkdir -p build/signoff; \
+	signoff run signoff/wfq_slice_spare.toml --out build/signoff/release_slice_spare -j $(SIGNOFF_SLICE_JOBS) --release \
+	  > build/signoff/release_slice_spare.log 2>&1 & slice=$$!; \
+	signoff run signoff/wfq_top_spare.toml --out build/signoff/release_top_spare -j $(SIGNOFF_TOP_JOBS) --release || status=1; \
+	wait $$slice || status=1; \
+	cat build/signoff/release_slice_spare.log; \
+	exit $$status
+
+release-1.1:
 	@status=0; mkdir -p build/signoff; \
 	signoff run signoff/wfq_slice_eco.toml --out build/signoff/release_slice_eco -j $(SIGNOFF_SLICE_JOBS) --release \
 	  > build/signoff/release_slice_eco.log 2>&1 & slice=$$!; \

@@ -210,3 +210,4 @@ picture-top:
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(TOP_BUILD)/picture.txt -rd png=$(TOP_PICTURE)
 	@ls -l $(TOP_PICTURE)
 include $(dir $(lastword $(MAKEFILE_LIST)))patch.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))spare.mk
