@@ -594,6 +594,61 @@ synchroniser and its clock gates open on ``scan_en``.
 The scan shift simulation found the four slice chains intact with all 6,502 scan flops of R28's layout, and the 37
 top chains intact on R30's layout, none inverted, with the slices' chains inside the first 32.
 
+Spare cells
+===========
+
+Release 1.2 adds groups of spare cells to release 1.1's finished layouts at both levels, so that a fix after
+tape-out needs new metal and via masks only. Their mix, places and reach are derived in Spare cells, Reach of a group
+and Spare groups of the Zaniah-WFQ Specification, which also holds the slack and delay figures measured on release
+1.1's layouts (R31, R32). The groups as placed are measured in the run record of the spare ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 12 24
+
+   * - Level
+     - Group
+     - Groups
+     - Cells
+     - Places
+   * - ``wfq_slice``
+     - 2 ``TIELOx1``, 2 ``AO21x1``, ``OA211x2``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AND2x2``, ``AO22x1``, ``OA21x2``,
+       ``XNOR2x2``, 2 ``INVx1``, ``INVx4``, ``BUFx4``, 2 ``SDFHx1``, ``ICGx1`` (20 cells)
+     - 38
+     - 760
+     - one group in each tile of about 24 x 24 um of the core, at the centroid of the tile's standard cells, with
+       no spare cell within 5 um of a macro
+   * - ``wfq_top``
+     - 2 ``TIELOx1``, 2 ``OA222x2``, 2 ``NOR2x1``, 2 ``NAND2x1``, ``AND2x2``, ``AND3x1``, ``OR3x1``, ``AO21x1``,
+       ``OA211x2``, 2 ``INVx1``, ``INVx4``, ``BUFx4``, 3 ``SDFHx1``, ``ICGx1`` (21 cells)
+     - 22
+     - 462
+     - one group in each tile of about 48 x 26 um of the band north of the slices that holds at least 100 um2 of the
+       top's own cells, at their centroid
+
+Every master is an RVT cell on the approved list. Spare cells are named ``eco_spare_gGG_<cell>_k`` (group GG, copy k)
+and are found with the pattern ``eco_spare_*``. Each group has two tie nets, each driven low by one of its two
+``TIELOx1`` cells. ``eco_spare_gGG_tie0`` holds every input of its gates, inverters and buffers, and ``eco_spare_gGG_tie1``
+holds ``CLK``, ``D``, ``SI`` and ``SE`` of its flops and ``CLK``, ``ENA`` and ``SE`` of its clock gate. Every output
+is open. The spare flops are on no clock net and no scan chain, so the clock trees and chains are those of release
+1.1.
+
+A metal-only fix that uses spares may change wires and vias on M1 to M6 and V1 to V5 in the slice and on M1 to M7
+and V1 to V6 at the top, and nothing below M1, so it adds, moves, resizes or swaps no cell. A gate takes its inputs
+off ``tie0`` and drives the fix's load. A flop takes its clock from the nearest leaf net of its clock, which adds a
+sink to that leaf, so the fix re-times the leaf's skew and the hold through the flop. To keep full scan it joins the
+nearest chain between two chain flops, with ``SE`` on their scan-enable leaf, and because ``SDFHx1`` has only ``QN``
+the chain beyond it inverts and the scan shift check runs again. The clock gate takes a leaf in the same way, with
+``ENA`` from the fix's logic and ``SE`` on the net that opens the level's other clock gates in test. The fix's
+sign-off keeps ``placement``, ``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` of the layout
+with the spares, with the spare flops and clock gates that it puts on a clock leaf named as exceptions.
+
+A detour through a spare adds about 21 ps plus 3.1 ps per um of distance to the group at SS. At the top every cell
+of the band but its buffers, inverters and tie cells is within 78 um of a group, a detour of 296 ps that 91% of the
+top's register paths can afford. In the slice the farthest cell is 26 um from a group, which costs 113 ps, and 42%
+of the slice's register paths have that much slack, so a fix on a tighter path in the slice may not close with
+spares alone.
+
 Power
 =====
 

@@ -1025,6 +1025,43 @@ for its egress port buffers. Ingress pins are on the north edge above their colu
 below their slices, both in port order 0 to 7, AHB pins with ``hclk`` and ``hresetn`` on the west edge, ``clk`` and
 ``rst_n`` at the middle of the north edge, and scan and test pins on the east edge.
 
+Spare groups
+------------
+
+Both levels carry groups of spare cells for metal-only fixes (`Spare cells`_). The area is cut into tiles of about
+the pitch, and a tile whose own standard cells cover at least a set area keeps one group, centred on the centroid of
+those cells. The group's cells are placed in the free sites nearest that point, outside a keep-out around every
+macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 18 16 12
+
+   * - Level
+     - Area
+     - Pitch
+     - Tiles
+     - Cells that keep a group
+     - Keep-out
+   * - ``wfq_slice``
+     - the core, x = 1.08 to 73.278 um, y = 1.08 to 303.48 um
+     - 24 x 24 um
+     - 3 x 13 of 24.066 x 23.262 um
+     - any
+     - 5 um
+   * - ``wfq_top``
+     - the band north of the slices, x = 1.08 to 693.144 um, y = 309.0 to 360.72 um
+     - 48 x 26 um
+     - 14 x 2 of 49.433 x 25.86 um
+     - 100 um2 of the top's own cells
+     - 2 um
+
+In the slice the groups cover the standard-cell area, and the keep-out keeps spare cells from under the macros'
+halos and out of the gaps between the macros of a column. At the top the tile rule puts the groups where the band's
+logic is: the crossbar columns, the AHB slave at the west end and the counters. The tiles at the band's east end,
+above slice 7, hold too little of the top's logic and get no group, and neither do the channels and margins beside
+the slices, which hold only buffers. How far a group reaches is derived in `Reach of a group`_.
+
 Power grid
 ==========
 
@@ -1187,6 +1224,341 @@ instances of each level. The hand-off carries a per-level audit of the list and 
 
 Without adders and majority cells, the tag multiply, the tag comparisons and the bitmap priority trees are mapped to
 plain gates.
+
+ECOs
+====
+
+A change to a finished layout is made as an ECO on that layout's database. The RTL and scripts of the finished design
+stay as they are, so that make rebuilds the database, and the ECO has its own sign-off configuration with a
+``[frozen]`` table. Release 1.1's change to the enqueue (`Enqueue pipeline`_) is a functional ECO of the slice.
+Release 1.2 adds spare cells to the finished layouts of release 1.1 at both levels as a placement ECO, so that a fix
+after tape-out needs new metal and via masks only.
+
+Spare cells
+-----------
+
+A level's group is drawn from its own synthesised netlist: its most-used logic functions at x1 or x2, an inverter
+and a buffer of x4 to drive a long ECO wire, scan flops of the size that the design uses, one clock gate and two tie
+cells. Every master is an RVT cell on the approved list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 30 24
+
+   * - Cell
+     - Slice
+     - Top
+     - Share of the function, slice / top
+     - Use
+   * - ``TIELOx1``
+     - 2
+     - 2
+     -
+     - holds the group's inputs
+   * - ``AO21x1``
+     - 2
+     - 1
+     - 12.5% / 1.8%
+     - logic
+   * - ``OA211x2``
+     - 1
+     - 1
+     - 8.6% / 2.0%
+     - logic
+   * - ``NAND2x1``
+     - 2
+     - 2
+     - 8.0% / 3.1%
+     - logic
+   * - ``NOR2x1``
+     - 2
+     - 2
+     - 2.4% / 4.6%
+     - logic
+   * - ``AND2x2``
+     - 1
+     - 1
+     - 4.3% / 3.6%
+     - logic
+   * - ``AO22x1``
+     - 1
+     -
+     - 3.9% / 0.5%
+     - logic
+   * - ``OA21x2``
+     - 1
+     -
+     - 3.6% / 1.6%
+     - logic
+   * - ``XNOR2x2``
+     - 1
+     -
+     - 1.7% / 0.6%
+     - logic
+   * - ``OA222x2``
+     -
+     - 2
+     - 0.2% / 9.2%
+     - logic
+   * - ``AND3x1``
+     -
+     - 1
+     - 3.1% / 2.6%
+     - logic
+   * - ``OR3x1``
+     -
+     - 1
+     - 1.6% / 2.4%
+     - logic
+   * - ``INVx1``
+     - 2
+     - 2
+     - 12.3% / 7.7%
+     - logic
+   * - ``INVx4``, ``BUFx4``
+     - 1 each
+     - 1 each
+     - 12.3% / 7.7%, 11.3% / 6.7%
+     - long ECO wires
+   * - ``SDFHx1``
+     - 2
+     - 3
+     - 11.4% / 41.6%
+     - registers
+   * - ``ICGx1``
+     - 1
+     - 1
+     - 0% / 0.9%
+     - clock gating
+   * - group
+     - 20
+     - 21
+     -
+     -
+
+The shares are those of release 1.1's synthesised netlists, 56,833 cells in the slice and 32,088 at the top, with
+every drive of a function counted together. A flop's share is that of ``DFFHQN``, which the flow replaces with
+``SDFHx1``. The slice has no clock gate of its own, so its groups' ``ICGx1`` cells are the only clock gates that a
+fix in the slice can use.
+
+The slice holds 38 groups, 760 cells, and the top 22 groups, 462 cells. The aim is
+1% to 2% of each level's synthesised cells, that is 568 to 1,137 in the slice and 321 to 642 at the top.
+
+Every spare cell and tie net is named with the prefix ``eco_spare_``, so scripts and the frozen checks find them by the
+pattern ``eco_spare_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Name
+     - Object
+   * - ``eco_spare_gGG_<cell>_k``
+     - a spare cell, with GG the group's number in two digits, ``<cell>`` its master in lower case without the library suffix and
+       k its copy in the group from 0 (``eco_spare_g07_nand2x1_1``)
+   * - ``eco_spare_gGG_tie0``
+     - driven low by one of the group's ``TIELOx1`` cells, holds every input of the group's gates, inverters and
+       buffers
+   * - ``eco_spare_gGG_tie1``
+     - driven low by the group's other ``TIELOx1``, holds ``CLK``, ``D``, ``SI`` and ``SE`` of the flops and
+       ``CLK``, ``ENA`` and ``SE`` of the clock gate
+
+Both tie nets are low, and every output (``Y``, ``QN``, ``GCLK``) is left open. A tie net stays inside its group, so
+a fix reconnects pins of the group that it uses and of no other. The flops and the clock gate hang from their own
+tie net, so a fix that takes one of them leaves the logic inputs on ``tie0`` as they are.
+
+A spare flop with ``CLK``, ``D``, ``SI`` and ``SE`` low never clocks. It keeps whatever state it powers up in, and
+that state reaches nothing, because ``QN`` is open. The clock gate sees ``CLK``, ``ENA`` and ``SE`` low, so ``GCLK``
+stays low. The spare flops and clock gates are on no clock net and no scan chain, so the level's clock tree
+and chains are those of release 1.1.
+
+Reach of a group
+----------------
+
+A fix that puts a spare gate into a path adds the gate's delay and two wires, from the path to the group and back.
+For a group at a Manhattan distance d, the delay added at SS is about
+
+   t(d) = 20.7 ps + 3.09 ps/um x d + 0.0060 ps/um2 x d^2
+
+This was timed with an x1 gate (``NAND2x1``) driving the wire to the group, a spare ``NAND2x1`` driving it back and
+an x1 input at the end, against the same driver and load joined directly, with the 5% late derate. The wire is an
+even mix of M2, M3 and M4 from the platform's RC table, 0.0343 kohm and 0.176 fF per um (the table's units are those
+of the timer, kohm and fF). The quadratic term is the Elmore delay of the two wires, r x c x d^2. In the SS tables
+the delay of ``NAND2x1`` rises by 6.74 ps/fF and that of ``BUFx4`` by 1.77 ps/fF (2 to 12 fF, derated), so the two
+x1 drivers' load alone gives 2 x 6.74 x 0.176 = 2.37 ps/um, and the slower input slew of the gates after each wire
+gives the rest of the linear term. The sign-off extractions of release 1.1 give 0.160 fF and 0.028 kohm per um of
+pin distance in the slice, and 0.175 fF and 0.024 kohm at the top (medians over two-pin nets of 20 um or more), so
+the mix is not optimistic. A spare ``BUFx4`` driving the wire back costs 16 ps more at the group and is faster beyond
+about 15 um. The figures of this section are made by ``scripts/spare_pitch.py``, which times a small netlist for
+t(d) and reads the layouts and their extractions for the slack and the distances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - d (um)
+     - Added with a spare ``NAND2x1`` (ps)
+     - Added with a spare ``BUFx4`` (ps)
+   * - 0
+     - 20.7
+     - 36.7
+   * - 10
+     - 55.8
+     - 59.0
+   * - 20
+     - 90.7
+     - 87.3
+   * - 30
+     - 125.6
+     - 115.0
+   * - 40
+     - 159.9
+     - 141.8
+   * - 60
+     - 231.0
+     - 195.9
+   * - 80
+     - 303.7
+     - 249.4
+   * - 100
+     - 380.0
+     - 305.5
+   * - 120
+     - 460.6
+     - 364.5
+   * - 160
+     - 633.9
+     - 489.1
+
+The slack that a fix can spend is that of the level's register-to-register paths. The table gives the setup slack at
+the ``D`` pins of the level's own registers whose worst path starts at a ``core_clk`` register, in mode ``func`` at
+SS with propagated clocks and the sign-off extraction, on release 1.1's signed-off layouts (the slice of R31 and the
+top of R32). The reach D is the distance at which t(d) equals the lower quartile, so that three register paths in
+four can take a spare at that distance. Taking the quartile instead of the median is the margin, 36 ps in the slice
+and 125 ps at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 16 12 16 16
+
+   * - Level
+     - Endpoints
+     - Worst (ps)
+     - Lower quartile (ps)
+     - Median (ps)
+     - Reach D at the quartile (um)
+     - Reach at the median (um)
+   * - ``wfq_slice``
+     - 4,549
+     - 6.4
+     - 49.6
+     - 86.0
+     - 8.3
+     - 18.6
+   * - ``wfq_top``
+     - 12,355
+     - 13.3
+     - 495.1
+     - 619.8
+     - 128.5
+     - 156.9
+
+On a full grid of tiles Px x Py with each group at its tile's centre, every point of the area lies within Px/2 +
+Py/2 of a group, to which the group adds its own extent E. E is taken as the side of a square that holds the group's
+cells in the free share of the rows. A slice group takes 2.48 um2 (E = 2.1 um) and a top group 2.89 um2 (E = 1.9
+um). The groups stand at the centroids of the cells instead, and some tiles keep none, so the distance is also
+measured from every cell to the nearest group that the tile rule gives on the same layouts. The table gives the
+bound and the farthest cells, with the delay that a fix adds there and the share of the register endpoints above
+that have this much slack. The run record of the spare ECO measures the groups as placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 16 18
+
+   * - Level and cells
+     - Bound or farthest cell (um)
+     - Place (um)
+     - Added (ps)
+     - Endpoints with the slack
+   * - slice, full grid, 23.7 + 2.1
+     - 25.7
+     -
+     - 110.6
+     - 42.2%
+   * - slice, every cell
+     - 26.3
+     - 43.1, 302.8 (at the north edge)
+     - 112.5
+     - 41.6%
+   * - top band, full grid, 37.6 + 1.9
+     - 39.6
+     -
+     - 158.5
+     - 97.2%
+   * - top band, every cell but buffers, inverters and ties
+     - 77.9
+     - 629.3, 309.6
+     - 295.9
+     - 91.4%
+   * - top band, every cell
+     - 141.2
+     - 692.2, 336.0 (a buffer beside the scan pins)
+     - 550.3
+     - 64.3%
+
+At the top the tiles lie well inside the reach. Every cell of the band but its buffers, inverters and ties is within
+77.9 um of a complete group, against a reach of 128.5 um. The 43 cells beyond the reach are buffers at the band's
+east edge beside the scan pins (x = 680 to 693 um). Of the 808 cells below the band, 8 are logic cells in the strip
+over the slices' north pins, within 94.3 um of a group. The others are buffers, inverters and ties, and those in the
+channels and margins beside the slices are up to 419 um from a group.
+
+In the slice the reach is 8.3 um, and 18.6 um at the median slack. A full grid with Px/2 + Py/2 + E = 8.3 um has
+tiles of 6.2 um and would take about 450 groups, 16% of the slice's cells, so the slice's pitch cannot follow from
+its reach. With tiles of 24 um the slack of the path decides whether a fix can use a spare. The farthest cell, 26.3
+um from a complete group, needs 113 ps, which 42% of the slice's register endpoints have at SS. A fix on a path
+whose slack is less than t(d) to its nearest group fails its own setup check. It can then only be made by resizing
+or swapping a cell's Vt, which changes base layers, so it is not a metal-only fix.
+
+Metal-only fixes
+----------------
+
+A fix that uses spare cells changes only wires and vias, on M1 to M6 and V1 to V5 in the slice and on M1 to M7 and
+V1 to V6 at the top. M8 and M9 carry power and stay as they are. Nothing below M1 changes (wells, active, gates, the
+Vt implants and V0), so a fix adds, moves or resizes no cell and swaps no Vt.
+
+* Gate. The inputs that the fix uses leave ``tie0`` and its output drives the fix's load. An input that the fix
+  does not use stays on ``tie0``. The fix takes the nearest group whose t(d) fits in the path's slack.
+* Flop. ``CLK`` moves from ``tie1`` to the nearest leaf net of the clock that the fix's logic runs on. This adds a
+  sink to that leaf, so the fix's sign-off must time the leaf's skew and the hold of every path through the flop
+  again. ``D`` comes from the fix's logic. To keep full scan, the flop is linked into the nearest chain between two
+  neighbouring chain flops (``SI`` from the earlier flop's ``QN``, its ``QN`` to the later flop's ``SI``), and
+  ``SE`` goes to the scan-enable leaf of those two flops. ``SDFHx1`` has only ``QN``, so the added flop inverts the
+  rest of its chain, and the scan shift check must be run again on the changed chain.
+* Clock gate. ``CLK`` goes on a leaf net as for a flop, ``ENA`` comes from the fix's logic, and ``SE`` goes to the
+  net that opens the level's other clock gates in test (``test_mode`` or ``scan_en`` at the top). The slice has no
+  other clock gate, and there ``SE`` takes a scan-enable leaf. The registers behind ``GCLK`` are timed as sinks of
+  the new gated clock.
+
+The fix's sign-off configuration starts from the layout with the spare cells, and its ``[frozen]`` table keeps these
+items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Kept
+   * - ``placement``
+     - no start cell moved or removed
+   * - ``base_layers``
+     - the same cells in the same places, fill included, with ``layers`` listing the routing metals and vias above
+   * - ``pins``, ``pin_order``, ``outline``
+     - pin shapes, edges and order, die and core
+   * - ``clock_tree``
+     - its cells, places and sinks, except the spare flops and clock gates that the fix puts on a leaf, which are
+       named under ``except`` with the reason
+
+``netlist`` and ``logic`` are not kept, because a fix changes connections and function.
 
 Size
 ====

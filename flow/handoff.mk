@@ -2,38 +2,52 @@ HANDOFF := build/handoff
 PATCH_SLICE_DIR := build/flow/wfq_slice/results/asap7/wfq_slice/patch
 PATCH_TOP_DIR := build/flow/wfq_top/results/asap7/wfq_top/patch
 
-# Release 1.1: views, netlists, parasitics and constraints of both ECO layouts (flow variant patch), as sign-off of
-# the ECO configurations read them. The top's own layout is release 1.0's. The slice's LEF must be the one the top
-# was closed against, and its Liberty views are those written from the ECO slice, which the ECO top's sign-off and
-# flat timing read. They are written once more here and must equal those. The values that moved against the views
-# the top was closed against are listed and summarised beside them (compare_CORNER.txt, moves_CORNER.txt). The
-# manifest is written last, so a hand-off without one is incomplete.
-handoff:
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/wfq_slice $(HANDOFF)/wfq_top
-	@test -f $(TOP_PATCH_VIEWS)/views.done || { echo "handoff: no views of the ECO slice"; exit 1; }
-	$(MAKE) --no-print-directory slice-views-fresh SLICE_VIEWS_FRESH=$(abspath $(HANDOFF))/views_fresh \
-	  TOP_SLICE_ODB=$(abspath $(PATCH_SLICE_DIR))/6_final.odb TOP_SLICE_SPEF=$(abspath $(PATCH_SLICE_DIR))/6_final.spef \
+SPARE_SLICE_DIR := build/flow/wfq_slice/results/asap7/wfq_slice/spare
+SPARE_TOP_DIR := build/flow/wfq_top/results/asap7/wfq_top/spare
+
+# Hand-off of an ECO release: views, netlists, parasitics and constraints of both ECO layouts, as sign-off of the ECO
+# configurations read them. The slice's LEF must be the one the top was closed against, and its Liberty views are
+# those written from the ECO slice, which the ECO top's sign-off and flat timing read. They are written once more
+# here and must equal those. The values that moved against the views the top was closed against are listed and
+# summarised beside them (compare_CORNER.txt, moves_CORNER.txt). The manifest is written last, so a hand-off without
+# one is incomplete.
+# $(1) hand-off folder, $(2) slice results, $(3) top results, $(4) views of the ECO slice, $(5) sign-off folders'
+# suffix, $(6) audit folder
+define handoff_eco
+	rm -rf $(1)
+	mkdir -p $(1)/wfq_slice $(1)/wfq_top
+	@test -f $(4)/views.done || { echo "handoff: no views of the ECO slice"; exit 1; }
+	$(MAKE) --no-print-directory slice-views-fresh SLICE_VIEWS_FRESH=$(abspath $(1))/views_fresh \
+	  TOP_SLICE_ODB=$(abspath $(2))/6_final.odb TOP_SLICE_SPEF=$(abspath $(2))/6_final.spef \
 	  TOP_SLICE_CLOCK_TREE=1
-	cmp $(TOP_SLICE_LEF) $(HANDOFF)/views_fresh/wfq_slice.lef
+	cmp $(TOP_SLICE_LEF) $(1)/views_fresh/wfq_slice.lef
 	for corner in SS TT FF; do \
-	  cmp $(TOP_PATCH_VIEWS)/wfq_slice_$$corner.lib $(HANDOFF)/views_fresh/wfq_slice_$$corner.lib || exit 1; \
-	  cp $(TOP_PATCH_VIEWS)/compare_$$corner.txt $(TOP_PATCH_VIEWS)/moves_$$corner.txt $(HANDOFF)/wfq_slice/ || exit 1; \
-	  tail -1 $(TOP_PATCH_VIEWS)/moves_$$corner.txt; \
+	  cmp $(4)/wfq_slice_$$corner.lib $(1)/views_fresh/wfq_slice_$$corner.lib || exit 1; \
+	  cp $(4)/compare_$$corner.txt $(4)/moves_$$corner.txt $(1)/wfq_slice/ || exit 1; \
+	  tail -1 $(4)/moves_$$corner.txt; \
 	done
-	cp $(TOP_SLICE_LEF) $(addprefix $(TOP_PATCH_VIEWS)/,wfq_slice_SS.lib wfq_slice_TT.lib wfq_slice_FF.lib) $(HANDOFF)/wfq_slice/
+	cp $(TOP_SLICE_LEF) $(addprefix $(4)/,wfq_slice_SS.lib wfq_slice_TT.lib wfq_slice_FF.lib) $(1)/wfq_slice/
 
-	scripts/handoff/level.sh wfq_slice $(PATCH_SLICE_DIR) build/signoff/wfq_slice_eco $(HANDOFF)/wfq_slice
-	scripts/handoff/level.sh wfq_top $(PATCH_TOP_DIR) build/signoff/wfq_top_eco $(HANDOFF)/wfq_top
+	scripts/handoff/level.sh wfq_slice $(2) build/signoff/wfq_slice_$(5) $(1)/wfq_slice
+	scripts/handoff/level.sh wfq_top $(3) build/signoff/wfq_top_$(5) $(1)/wfq_top
 
-	$(MAKE) --no-print-directory -f checks.mk audit-final AUDIT=build/audit_patch \
-	  CHECKS_SLICE_RESULTS=$(PATCH_SLICE_DIR) CHECKS_TOP_RESULTS=$(PATCH_TOP_DIR)
-	cp build/audit_patch/wfq_slice.txt $(HANDOFF)/wfq_slice/wfq_slice_cells.txt
-	cp build/audit_patch/wfq_top.txt $(HANDOFF)/wfq_top/wfq_top_cells.txt
+	$(MAKE) --no-print-directory -f checks.mk audit-final AUDIT=$(6) \
+	  CHECKS_SLICE_RESULTS=$(2) CHECKS_TOP_RESULTS=$(3)
+	cp $(6)/wfq_slice.txt $(1)/wfq_slice/wfq_slice_cells.txt
+	cp $(6)/wfq_top.txt $(1)/wfq_top/wfq_top_cells.txt
 
-	HANDOFF_REPORTS="build/signoff/wfq_slice_eco/report.json build/signoff/wfq_top_eco/report.json" \
-	  scripts/handoff/manifest.sh $(HANDOFF) $(PATCH_SLICE_DIR)/6_final.odb $(PATCH_TOP_DIR)/6_final.odb
-	@cat $(HANDOFF)/manifest.txt
+	HANDOFF_REPORTS="build/signoff/wfq_slice_$(5)/report.json build/signoff/wfq_top_$(5)/report.json" \
+	  scripts/handoff/manifest.sh $(1) $(2)/6_final.odb $(3)/6_final.odb
+	@cat $(1)/manifest.txt
+endef
+
+# release 1.2, the spare layouts, and release 1.1, the functional ECO's layouts
+.PHONY: handoff-1.1
+handoff:
+	$(call handoff_eco,$(HANDOFF),$(SPARE_SLICE_DIR),$(SPARE_TOP_DIR),$(TOP_SPARE_VIEWS),spare,build/audit_spare)
+
+handoff-1.1:
+	$(call handoff_eco,build/handoff_1.1,$(PATCH_SLICE_DIR),$(PATCH_TOP_DIR),$(TOP_PATCH_VIEWS),eco,build/audit_patch)
 
 HANDOFF_10 := build/handoff_1.0
 HANDOFF_SLICE_RESULTS := $(call final_results,build/flow/wfq_slice/results/asap7/wfq_slice)

@@ -1,15 +1,14 @@
 # spare ECO of a finished layout, shared by both levels
 SPARE_SCRIPTS := flow/common/spare_plan.py flow/common/spare_place.tcl flow/common/spare_route.py \
-  flow/common/spare_merge.py flow/common/eco_steps.tcl
+  flow/common/eco_steps.tcl
 SPARE_ROUNDS ?= 4
 spare_prefix = $(shell awk '$$1 == "prefix" { print $$2 }' $(1))
 
-# $(1) ORFS call, $(2) source results, $(3) spare results, $(4) plan, $(5) signal layers, $(6) extra ORFS arguments of
-# the GDS merge.
+# $(1) ORFS call, $(2) source results, $(3) spare results, $(4) plan, $(5) signal layers.
 # The tie nets are routed in a scratch copy of the layout in which every other net is a special net made of its own
 # shapes, so that the router holds them. Markers that remain name the held nets in the way; they are routed again in
-# the next round, and the last round runs the router to its end. Only the tie nets and those held nets are copied
-# into the layout.
+# the next round. The last round, or the one after markers that name no held net, runs the router to its end. Only
+# the tie nets and those held nets are copied into the layout.
 define spare_stage
 	rm -rf $(3)
 	mkdir -p $(3)
@@ -19,8 +18,9 @@ define spare_stage
 	$(1) FLOW_VARIANT=spare SPARE_SOURCE=$(2) SPARE_PREFIX=$(call spare_prefix,$(4)) \
 	  RUN_SCRIPT=$(ROOT)/flow/common/spare_place.tcl RUN_LOG_NAME_STEM=6_0_spare_place run
 	: > $(3)/6_0_spare_release.txt
-	for round in $$(seq 1 $(SPARE_ROUNDS)); do \
-	  iterations=3; [ $$round = $(SPARE_ROUNDS) ] && iterations=64; \
+	round=1; \
+	while :; do \
+	  iterations=3; [ $$round -ge $(SPARE_ROUNDS) ] && iterations=64; \
 	  status=0; \
 	  openroad -python -exit flow/common/spare_route.py --def $(3)/6_0_spare_placed.def --lefs $(3)/6_0_spare_lefs.txt \
 	    --nets $(3)/6_0_spare_nets.txt --release $(3)/6_0_spare_release.txt --layers $(5) \
@@ -29,13 +29,17 @@ define spare_stage
 	    > $(3)/6_0_spare_route_$$round.log 2>&1 || status=$$?; \
 	  grep -E "^spare route|failure" $(3)/6_0_spare_route_$$round.log; \
 	  [ $$status = 0 ] && break; \
-	  [ $$status = 3 ] || exit 1; \
-	  [ $$round = $(SPARE_ROUNDS) ] && { echo "spare route: markers left after the last round"; exit 1; }; \
+	  [ $$round -ge $(SPARE_ROUNDS) ] && { echo "spare route: markers left after the last round"; exit 1; }; \
+	  case $$status in 3) round=$$((round + 1));; 4) round=$(SPARE_ROUNDS);; *) exit 1;; esac; \
 	done
-	openroad -python -exit flow/common/spare_merge.py --placed $(3)/6_0_spare_placed.odb \
-	  --routed $(3)/6_0_spare_route.odb --nets $(3)/6_0_spare_nets.txt --release $(3)/6_0_spare_release.txt \
-	  --out $(3)/6_1_fill.odb
+endef
+
+# $(1) ORFS call, $(2) spare results, $(3) extra ORFS arguments of the GDS merge
+define spare_finish
+	openroad -python -exit flow/common/spare_merge.py --placed $(2)/6_0_spare_placed.odb \
+	  --routed $(2)/6_0_spare_route.odb --nets $(2)/6_0_spare_nets.txt --release $(2)/6_0_spare_release.txt \
+	  --out $(2)/6_1_fill.odb
 	$(1) FLOW_VARIANT=spare do-6_report
-	$(1) FLOW_VARIANT=spare $(6) do-gds
-	cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
+	$(1) FLOW_VARIANT=spare $(3) do-gds
+	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
 endef

@@ -32,60 +32,11 @@ def shapes(wire):
     return sorted(found)
 
 
-# Each wire is encoded again opcode by opcode. Layers, vias, pins and junctions are looked up by name or mapped,
-# because object ids differ between the two databases.
-def copy_wire(source, target_net, block):
-    tech = block.getTech()
-    decoder = odb.dbWireDecoder()
-    decoder.begin(source)
+# The router's wires hold only paths, points, tech vias and patches, which append copies by id. Both databases read
+# the same technology, and the shape check below proves each copy.
+def copy_wire(source, target_net):
     wire = odb.dbWire.create(target_net)
-    encoder = odb.dbWireEncoder()
-    encoder.begin(wire)
-    junctions = {}
-    last = None
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            break
-        if opcode == odb.dbWireDecoder.PATH:
-            encoder.newPath(tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
-        elif opcode == odb.dbWireDecoder.JUNCTION:
-            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
-        elif opcode == odb.dbWireDecoder.SHORT:
-            encoder.newPathShort(junctions[decoder.getJunctionValue()],
-                                 tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
-        elif opcode == odb.dbWireDecoder.VWIRE:
-            encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()],
-                                       tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
-        elif opcode == odb.dbWireDecoder.POINT:
-            x, y = decoder.getPoint()
-            last = encoder.addPoint(x, y)
-        elif opcode == odb.dbWireDecoder.POINT_EXT:
-            x, y, ext = decoder.getPoint_ext()
-            last = encoder.addPoint(x, y, ext)
-        elif opcode == odb.dbWireDecoder.TECH_VIA:
-            last = encoder.addTechVia(tech.findVia(decoder.getTechVia().getName()))
-        elif opcode == odb.dbWireDecoder.VIA:
-            via = block.findVia(decoder.getVia().getName())
-            if via is None:
-                raise SystemExit(f"failure: block via {decoder.getVia().getName()} is missing in the layout")
-            last = encoder.addVia(via)
-        elif opcode == odb.dbWireDecoder.RECT:
-            encoder.addRect(*decoder.getRect())
-        elif opcode == odb.dbWireDecoder.ITERM:
-            iterm = decoder.getITerm()
-            inst = block.findInst(iterm.getInst().getName())
-            encoder.addITerm(inst.findITerm(iterm.getMTerm().getName()))
-        elif opcode == odb.dbWireDecoder.BTERM:
-            encoder.addBTerm(block.findBTerm(decoder.getBTerm().getName()))
-        elif opcode == odb.dbWireDecoder.RULE:
-            raise SystemExit(f"failure: {target_net.getName()} has a non-default rule, which the copy does not carry")
-        else:
-            raise SystemExit(f"failure: opcode {opcode} in {target_net.getName()} is not handled")
-        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT, odb.dbWireDecoder.TECH_VIA,
-                      odb.dbWireDecoder.VIA):
-            junctions[decoder.getJunctionId()] = last
-    encoder.end()
+    wire.append(source)
     return wire
 
 
@@ -108,7 +59,7 @@ for name in names:
         raise SystemExit(f"failure: net {name} is missing or unrouted")
     if net.getWire() is not None:
         raise SystemExit(f"failure: net {name} already has wires in the placed layout")
-    wire = copy_wire(source.getWire(), net, block)
+    wire = copy_wire(source.getWire(), net)
     if shapes(wire) != shapes(source.getWire()):
         raise SystemExit(f"failure: the copy of {name} differs from its route")
 odb.write_db(block.getDataBase(), args.out)

@@ -46,9 +46,17 @@ for name in sorted(released):
     net = block.findNet(name)
     if net is None or net.isSpecial():
         raise SystemExit(f"failure: {name} cannot be routed again")
-    box = net.getWire().getBBox() if net.getWire() is not None else None
-    points = [(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in
-              [iterm.getBBox() for iterm in net.getITerms()] + ([box] if box else [])]
+    points = [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+              for box in [iterm.getInst().getBBox() for iterm in net.getITerms()]]
+    if net.getWire() is not None:
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                points.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     boxes[name] = (min(p[0] for p in points), min(p[1] for p in points),
                    max(p[2] for p in points), max(p[3] for p in points))
     if net.getWire() is not None:
@@ -129,7 +137,8 @@ with open(args.drc) as file:
                     if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
                         held_nets.add(net.getName())
 if markers and not held_nets:
-    raise SystemExit(f"failure: {markers} markers left that name no held net")
+    print(f"spare route: {markers} markers left on routed nets only, which a longer route may clear")
+    raise SystemExit(4)
 if markers:
     with open(args.release, "a") as file:
         file.write("".join(f"{name}\n" for name in sorted(held_nets)))

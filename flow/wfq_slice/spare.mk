@@ -2,11 +2,18 @@
 SLICE_SPARE_PLAN := flow/wfq_slice/spares.txt
 SLICE_SPARE_RESULTS := $(SLICE_WORK)/results/asap7/wfq_slice/spare
 
-$(SLICE_WORK)/spare.hash: FORCE
-	$(call hash_inputs,$(SPARE_SCRIPTS) flow/common/spare.mk $(SLICE_SPARE_PLAN),spare $(SPARE_ROUNDS))
+$(SLICE_WORK)/spare_route.hash: FORCE
+	$(call hash_inputs,$(SPARE_SCRIPTS) flow/common/spare.mk $(SLICE_SPARE_PLAN),spare route $(SPARE_ROUNDS))
 
-$(SLICE_WORK)/spare.done: $(SLICE_WORK)/patch.done $(SLICE_WORK)/spare.hash
-	$(call spare_stage,$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES),$(SLICE_PATCH_RESULTS),$(SLICE_SPARE_RESULTS),$(SLICE_SPARE_PLAN),M2-M6,)
+$(SLICE_WORK)/spare_route.done: $(SLICE_WORK)/patch.done $(SLICE_WORK)/spare_route.hash
+	$(call spare_stage,$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES),$(SLICE_PATCH_RESULTS),$(SLICE_SPARE_RESULTS),$(SLICE_SPARE_PLAN),M2-M6)
+	touch $@
+
+$(SLICE_WORK)/spare.hash: FORCE
+	$(call hash_inputs,flow/common/spare_merge.py flow/common/spare.mk,spare)
+
+$(SLICE_WORK)/spare.done: $(SLICE_WORK)/spare_route.done $(SLICE_WORK)/spare.hash
+	$(call spare_finish,$(SLICE_ORFS),$(SLICE_SPARE_RESULTS),)
 	touch $@
 
 .PHONY: spare-slice picture-slice-spare

@@ -26,14 +26,22 @@ $(TOP_SPARE_VIEWS)/views.done: $(SLICE_WORK)/spare.done $(TOP_SLICE_VIEW_FILES)
 	done
 	touch $@
 
-$(TOP_BUILD)/spare.hash: FORCE
-	$(call hash_inputs,$(SPARE_SCRIPTS) flow/common/spare.mk $(TOP_SPARE_PLAN),spare $(SPARE_ROUNDS))
+$(TOP_BUILD)/spare_route.hash: FORCE
+	$(call hash_inputs,$(SPARE_SCRIPTS) flow/common/spare.mk $(TOP_SPARE_PLAN),spare route $(SPARE_ROUNDS))
 
-$(TOP_BUILD)/spare.done: $(TOP_BUILD)/patch.done $(TOP_SPARE_VIEWS)/views.done $(TOP_BUILD)/spare.hash
-	$(call spare_stage,$(TOP_ORFS),$(TOP_PATCH_RESULTS),$(TOP_SPARE_RESULTS),$(TOP_SPARE_PLAN),M2-M7,ADDITIONAL_GDS=$(TOP_SPARE_SLICE)/6_final.gds GDS_ALLOW_EMPTY="fake.*")
+$(TOP_BUILD)/spare_route.done: $(TOP_BUILD)/patch.done $(TOP_BUILD)/spare_route.hash
+	$(call spare_stage,$(TOP_ORFS),$(TOP_PATCH_RESULTS),$(TOP_SPARE_RESULTS),$(TOP_SPARE_PLAN),M2-M7)
 	touch $@
 
-.PHONY: spare-top slice-views-spare picture-top-spare
+$(TOP_BUILD)/spare.hash: FORCE
+	$(call hash_inputs,flow/common/spare_merge.py flow/common/spare.mk $(TOP_SPARE_SLICE)/6_final.gds,spare)
+
+$(TOP_BUILD)/spare.done: $(TOP_BUILD)/spare_route.done $(TOP_SPARE_VIEWS)/views.done $(TOP_BUILD)/spare.hash
+	$(call spare_finish,$(TOP_ORFS),$(TOP_SPARE_RESULTS),ADDITIONAL_GDS=$(TOP_SPARE_SLICE)/6_final.gds GDS_ALLOW_EMPTY="fake.*")
+	touch $@
+
+.PHONY: spare-top spare-route-top slice-views-spare picture-top-spare
+spare-route-top: $(TOP_BUILD)/spare_route.done
 slice-views-spare: $(TOP_SPARE_VIEWS)/views.done
 spare-top: $(TOP_BUILD)/spare.done
 

@@ -1,0 +1,98 @@
+include = "signoff/wfq_slice.limits.toml"
+design = "designs/wfq_slice_eco.json"
+
+[files]
+synth = "build/flow/wfq_slice_patch/results/asap7/wfq_slice/base/1_2_yosys.v"
+odb = "build/flow/wfq_slice/results/asap7/wfq_slice/spare/6_final.odb"
+gds = "build/flow/wfq_slice/results/asap7/wfq_slice/spare/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/wfq_slice/wfq_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/wfq_slice/wfq_slice.sdc"]
+
+# partition port budgets, derived from the top's budgets and the slice's place under the north band
+[[timing.port]]
+name = "egress*"
+modes = ["func"]
+input_ns = [0.0, 0.825]
+output_ns = [0.0, 0.825]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after floorplan and stitches the chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer to bypass, and its clock gates open on scan_en; the port keeps the interface that every level shares"
+
+# Spare ECO on release 1.1's finished slice. The spare cells are placed into fill with every start cell locked and
+# their tie nets are routed with every other wire held.
+[frozen]
+start = "build/flow/wfq_slice/results/asap7/wfq_slice/patch/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["eco_spare_*"]
+reason = "eco_spare_* are the spare groups (doc/plan.rst, ECOs) and their tie nets: new cells with inputs held low by their own group's tie cells and outputs open, placed into fill, whose fill cells are taken out under them"
+
+# no start cell moves, is removed or changes size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# 38 groups of 20 cells (flow/wfq_slice/spares.txt)
+[[goal]]
+figure = "cells_added"
+min = 760
+max = 760
+
+# The stage routes the 76 tie nets (two a group) and the held nets that the router's markers name after each round,
+# which lose their wires and are routed again with the tie nets in the next round (run R33: 9 after the first round
+# and 1 after the second; the third ended with no marker). Every other net keeps its wires exactly. The bound is the
+# stage's own list of routed nets, 86.
+[[goal]]
+figure = "nets_rerouted"
+max = 86
