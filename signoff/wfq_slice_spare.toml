@@ -89,10 +89,11 @@ figure = "cells_added"
 min = 760
 max = 760
 
-# The stage routes the 76 tie nets (two a group) and the held nets that the router's markers name after each round,
-# which lose their wires and are routed again with the tie nets in the next round (run R33: 9 after the first round
-# and 1 after the second; the third ended with no marker). Every other net keeps its wires exactly. The bound is the
-# stage's own list of routed nets, 86.
+# The stage routes the 76 tie nets (two a group), the old nets whose wires cross a spare's own metal where no clear
+# place lies near the group (run R33: 1), and the held nets that the router's markers name after each round, which
+# lose their wires and are routed again with the tie nets in the next round (R33: 4 after the first round; the
+# second ended with none). Every other net keeps its wires exactly. The bound is the stage's own list of routed
+# nets, 81.
 [[goal]]
 figure = "nets_rerouted"
-max = 86
+max = 81

@@ -164,10 +164,11 @@ figure = "cells_added"
 min = 462
 max = 462
 
-# The stage routes the 44 tie nets (two a group) and the held nets that the router's markers name after each round,
-# which lose their wires and are routed again with the tie nets in the next round (run R33: 3 after the first round;
-# the second round's markers named no held net, and the full route that followed ended with none). Every other net
-# keeps its wires exactly. The bound is the stage's own list of routed nets, 47.
+# The stage routes the 44 tie nets (two a group), the old nets whose wires cross a spare's own metal (none at the
+# top), and the held nets that the router's markers name after each round, which lose their wires and are routed
+# again with the tie nets in the next round (run R33: 2 after the first round, one of them the clock leaf of
+# g_slice[7].g_crosspoint[7] entry 0; the second ended with none). Every other net keeps its wires exactly. The
+# bound is the stage's own list of routed nets, 46.
 [[goal]]
 figure = "nets_rerouted"
-max = 47
+max = 46

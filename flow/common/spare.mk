@@ -14,10 +14,9 @@ define spare_stage
 	mkdir -p $(3)
 	openroad -python -exit flow/common/spare_plan.py --layout $(2)/6_final.odb --plan $(4) \
 	  --fill "$$($(1) print-FILL_CELLS | sed 's/^FILL_CELLS: //')" --groups-out $(3)/spare_groups.txt \
-	  --out $(3)/6_0_spare_new.odb
+	  --release-out $(3)/6_0_spare_release.txt --out $(3)/6_0_spare_new.odb
 	$(1) FLOW_VARIANT=spare SPARE_SOURCE=$(2) SPARE_PREFIX=$(call spare_prefix,$(4)) \
 	  RUN_SCRIPT=$(ROOT)/flow/common/spare_place.tcl RUN_LOG_NAME_STEM=6_0_spare_place run
-	: > $(3)/6_0_spare_release.txt
 	round=1; \
 	while :; do \
 	  iterations=3; [ $$round -ge $(SPARE_ROUNDS) ] && iterations=64; \

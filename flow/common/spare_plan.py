@@ -10,6 +10,7 @@ parser.add_argument("--layout", required=True, help="finished layout")
 parser.add_argument("--plan", required=True, help="spares.txt of the level")
 parser.add_argument("--fill", required=True, help="fill masters, space separated")
 parser.add_argument("--groups-out", required=True)
+parser.add_argument("--release-out", required=True, help="old nets that cross a spare's own metal")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -98,15 +99,22 @@ print(f"spare: {columns} x {rows} tiles of {tile_x:.2f} x {tile_y:.2f} um, {len(
 if plan["groups"] is not None and plan["groups"] != len(points):
     raise SystemExit(f"failure: {plan['groups']} groups planned, the tiles give {len(points)}")
 
-# M2 shapes of every routed net, by row, to find pins whose access the old wires would block
+# M1, V1 and M2 shapes of every routed net, by row, to find places where the old wires would touch a cell's own metal
+# or block access to its pins
 m2 = tech.findLayer("M2")
+low_layers = {tech.findLayer(name): name for name in ("M1", "V1", "M2")}
 row_height = next(iter(block.getRows())).getSite().getHeight()
-m2_boxes = collections.defaultdict(list)
+held_boxes = {name: collections.defaultdict(list) for name in low_layers.values()}
+m2_boxes = held_boxes["M2"]
+
+
+def add_box(layer, box_x1, box_y1, box_x2, box_y2, name=None):
+    for index in range(box_y1 // row_height, box_y2 // row_height + 1):
+        held_boxes[layer][index].append((box_x1, box_y1, box_x2, box_y2, name))
 
 
 def add_m2(box_x1, box_y1, box_x2, box_y2):
-    for index in range(box_y1 // row_height, box_y2 // row_height + 1):
-        m2_boxes[index].append((box_x1, box_y1, box_x2, box_y2))
+    add_box("M2", box_x1, box_y1, box_x2, box_y2)
 
 
 for net in block.getNets():
@@ -125,16 +133,45 @@ for net in block.getNets():
                     dx = shape.xMin() - origin.xMin()
                     dy = shape.yMin() - origin.yMin()
                     for box in via.getBoxes():
-                        if box.getTechLayer() == m2:
-                            add_m2(box.xMin() + dx, box.yMin() + dy, box.xMax() + dx, box.yMax() + dy)
-                elif shape.getTechLayer() == m2:
-                    add_m2(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                        if box.getTechLayer() in low_layers:
+                            add_box(low_layers[box.getTechLayer()], box.xMin() + dx, box.yMin() + dy,
+                                    box.xMax() + dx, box.yMax() + dy, net.getName())
+                elif shape.getTechLayer() in low_layers:
+                    add_box(low_layers[shape.getTechLayer()], shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(),
+                            net.getName())
     for swire in net.getSWires():
         for box in swire.getWires():
             if not box.isVia() and box.getTechLayer() == m2:
                 add_m2(box.xMin(), box.yMin(), box.xMax(), box.yMax())
 track_y = sorted(block.findTrackGrid(m2).getGridY())
 clearance = m2.getSpacing() + m2.getWidth() // 2
+
+
+# A cell's own metal on M1, V1 and M2 (pins and obstructions) must keep the layer's spacing from every old wire. The
+# router takes both as fixed and does not check them against each other, so an overlap would be a short in the GDS.
+# Returns the nets whose wires come too near, with None for a supply net.
+def own_metal_crossings(x, y, orient, master):
+    crossing = set()
+    shapes = [geometry for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND")
+              for mpin in mterm.getMPins() for geometry in mpin.getGeometry()]
+    shapes += list(master.getObstructions())
+    for geometry in shapes:
+        layer = geometry.getTechLayer()
+        if layer not in low_layers:
+            continue
+        space = layer.getSpacing()
+        box_x1 = x + geometry.xMin() - space
+        box_x2 = x + geometry.xMax() + space
+        if orient == "R0":
+            box_y1, box_y2 = y + geometry.yMin() - space, y + geometry.yMax() + space
+        else:
+            box_y1 = y + master.getHeight() - geometry.yMax() - space
+            box_y2 = y + master.getHeight() - geometry.yMin() + space
+        for index in range(box_y1 // row_height, box_y2 // row_height + 1):
+            for bx1, by1, bx2, by2, name in held_boxes[low_layers[layer]][index]:
+                if bx2 > box_x1 and bx1 < box_x2 and by2 > box_y1 and by1 < box_y2:
+                    crossing.add(name)
+    return crossing
 
 
 def free_access(x, y, orient, master):
@@ -160,7 +197,7 @@ def free_access(x, y, orient, master):
                     window = (pin_x1 - 2 * m2.getPitch(), track - clearance, pin_x2 + 2 * m2.getPitch(),
                               track + clearance)
                     blocked = any(bx2 > window[0] and bx1 < window[2] and by2 > window[1] and by1 < window[3]
-                                  for bx1, by1, bx2, by2 in m2_boxes[track // row_height])
+                                  for bx1, by1, bx2, by2, _ in m2_boxes[track // row_height])
                     if not blocked:
                         points += 1
         if points < 2:
@@ -183,7 +220,7 @@ for entries in fills.values():
     entries.sort(key=lambda entry: entry[0])
 
 
-# Each cell takes the nearest run of fill, within twelve rows of its group's point, that is wide enough for it and
+# Each cell takes the nearest run of fill, within forty rows (10.8 um) of its group's point, that is wide enough for it and
 # two sites more on either side, clear of the macros' keep-out, and with every pin reachable past the old wires. Only
 # the fill under it is taken out. A cell that abuts an old one can take the access point of the old cell's pin, and
 # the router then stops on DRT-1231.
@@ -193,7 +230,7 @@ def place_in_fill(inst, x, y):
     height = master.getHeight()
     candidates = []
     for row_y, entries in fills.items():
-        if abs(row_y + height / 2 - y) > 12 * height:
+        if abs(row_y + height / 2 - y) > 40 * height:
             continue
         site = site_width[row_y]
         runs = []
@@ -211,12 +248,30 @@ def place_in_fill(inst, x, y):
                 place = low + ((want - low) // site) * site
                 cost = abs(place + width / 2 - x) + abs(row_y + height / 2 - y)
                 candidates.append((cost, place, row_y))
+    # The nearest place clear of old wires is taken. Where none is, the place whose own metal the fewest signal nets'
+    # wires cross is taken, and those nets are routed again with the tie nets.
+    chosen = None
+    fallback = None
     for cost, place, row_y in sorted(set(candidates)):
         if near_macro(place, row_y, place + width, row_y + height):
             continue
-        if not free_access(place, row_y, row_orient[row_y], master):
-            blocked_places[0] += 1
+        crossing = own_metal_crossings(place, row_y, row_orient[row_y], master)
+        if None in crossing:
             continue
+        access = free_access(place, row_y, row_orient[row_y], master)
+        if not crossing and access:
+            chosen = (place, row_y, crossing)
+            break
+        if access and (fallback is None or len(crossing) < len(fallback[2])):
+            fallback = (place, row_y, crossing)
+        if crossing:
+            covered_places[0] += 1
+        else:
+            blocked_places[0] += 1
+    chosen = chosen or fallback
+    if chosen is not None:
+        place, row_y, crossing = chosen
+        released.update(crossing)
         kept = []
         for entry in fills[row_y]:
             if entry[1] > place and entry[0] < place + width:
@@ -228,12 +283,14 @@ def place_in_fill(inst, x, y):
         inst.setOrient(row_orient[row_y])
         inst.setLocation(place, row_y)
         inst.setPlacementStatus("PLACED")
-        return cost
-    raise SystemExit(f"failure: no room for {inst.getName()} within twelve rows")
+        return
+    raise SystemExit(f"failure: no room for {inst.getName()} within forty rows")
 
 
 # groups
 blocked_places = [0]
+released = set()
+covered_places = [0]
 fill_removed = []
 spares = []
 with open(args.groups_out, "w") as report:
@@ -260,5 +317,8 @@ with open(args.groups_out, "w") as report:
                 place_in_fill(inst, x, y)
         report.write(f"{name} {x / dbu:.3f} {y / dbu:.3f} {area:.1f}\n")
 print(f"spare: {len(spares)} cells in {len(points)} groups, {len(fill_removed)} fill cells taken out under them, "
-      f"{blocked_places[0]} places passed over because old M2 wires crowd a pin")
+      f"{covered_places[0]} places passed over because old wires cross the cell's own metal and "
+      f"{blocked_places[0]} because they crowd a pin; {len(released)} nets cross a spare and are routed again")
+with open(args.release_out, "w") as file:
+    file.write("".join(f"{name}\n" for name in sorted(released)))
 odb.write_db(db, args.out)
