@@ -135,6 +135,7 @@ $(SLICE_WORK)/eco_vt.done: $(SLICE_WORK)/eco.done $(SLICE_WORK)/eco_vt.hash $(AP
 
 include flow/wfq_slice/patch.mk
 include flow/common/spare.mk
+include flow/common/spare_repair.mk
 include flow/wfq_slice/spare.mk
 
 .PHONY: synth-slice floorplan-slice place-slice detail-slice cts-slice grt-slice route-slice final-slice eco-slice early-slice \

@@ -1030,8 +1030,11 @@ Spare groups
 
 Both levels carry groups of spare cells for metal-only fixes (`Spare cells`_). The area is cut into tiles of about
 the pitch, and a tile whose own standard cells cover at least a set area keeps one group, centred on the centroid of
-those cells. The group's cells are placed in the free sites nearest that point, outside a keep-out around every
-macro.
+those cells. The group's cells are placed in the runs of fill nearest that point, within forty rows of it, outside a
+keep-out around every macro. A place is taken only where the old wires keep the layer's spacing from every pin and
+obstruction of the cell on M1, V1 and M2 (``SDFHx1`` and ``ICGx1`` carry M2 of their own) and leave each pin two
+free M2 crossings. Where no such place is near, the place that the fewest old nets cross is taken, and those nets
+are routed again.
 
 .. list-table::
    :header-rows: 1

@@ -16,11 +16,18 @@ $(SLICE_WORK)/spare.done: $(SLICE_WORK)/spare_route.done $(SLICE_WORK)/spare.has
 	$(call spare_finish,$(SLICE_ORFS),$(SLICE_SPARE_RESULTS),)
 	touch $@
 
+$(SLICE_WORK)/spare_repair.hash: FORCE
+	$(call hash_inputs,$(SPARE_REPAIR_SCRIPTS),spare repair)
+
+$(SLICE_WORK)/spare_repair.done: $(SLICE_WORK)/spare.done $(SLICE_WORK)/spare_repair.hash
+	$(call spare_repair_stage,$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES),$(SLICE_SPARE_RESULTS),$(SLICE_SPARE_PLAN),)
+	touch $@
+
 .PHONY: spare-slice picture-slice-spare
-spare-slice: $(SLICE_WORK)/spare.done
+spare-slice: $(SLICE_WORK)/spare_repair.done
 
 SLICE_SPARE_PICTURE := $(SLICE_WORK)/wfq_slice_spare.png
-picture-slice-spare: $(SLICE_WORK)/spare.done
+picture-slice-spare: $(SLICE_WORK)/spare_repair.done
 	PICTURE_ODB=$(SLICE_SPARE_RESULTS)/6_final.odb PICTURE_BOXES=$(SLICE_WORK)/picture_spare.txt \
 	  PICTURE_MARK="$(call spare_prefix,$(SLICE_SPARE_PLAN))*" \
 	  openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > $(SLICE_WORK)/picture_spare.log

@@ -5,7 +5,7 @@ TOP_SPARE_RESULTS := $(TOP_BUILD)/results/asap7/wfq_top/spare
 TOP_SPARE_VIEWS := $(TOP_BUILD)/slice_spare
 TOP_SPARE_SLICE := $(abspath $(SLICE_SPARE_RESULTS))
 
-$(TOP_SPARE_VIEWS)/views.done: $(SLICE_WORK)/spare.done $(TOP_SLICE_VIEW_FILES)
+$(TOP_SPARE_VIEWS)/views.done: $(SLICE_WORK)/spare_repair.done $(TOP_SLICE_VIEW_FILES)
 	$(MAKE) --no-print-directory slice-views-fresh SLICE_VIEWS_FRESH=$(TOP_SPARE_VIEWS) \
 	  TOP_SLICE_ODB=$(TOP_SPARE_SLICE)/6_final.odb TOP_SLICE_SPEF=$(TOP_SPARE_SLICE)/6_final.spef \
 	  TOP_SLICE_CLOCK_TREE=1
@@ -40,13 +40,20 @@ $(TOP_BUILD)/spare.done: $(TOP_BUILD)/spare_route.done $(TOP_SPARE_VIEWS)/views.
 	$(call spare_finish,$(TOP_ORFS),$(TOP_SPARE_RESULTS),ADDITIONAL_GDS=$(TOP_SPARE_SLICE)/6_final.gds GDS_ALLOW_EMPTY="fake.*")
 	touch $@
 
+$(TOP_BUILD)/spare_repair.hash: FORCE
+	$(call hash_inputs,$(SPARE_REPAIR_SCRIPTS),spare repair)
+
+$(TOP_BUILD)/spare_repair.done: $(TOP_BUILD)/spare.done $(TOP_BUILD)/spare_repair.hash
+	$(call spare_repair_stage,$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES),$(TOP_SPARE_RESULTS),$(TOP_SPARE_PLAN),ADDITIONAL_GDS=$(TOP_SPARE_SLICE)/6_final.gds GDS_ALLOW_EMPTY="fake.*")
+	touch $@
+
 .PHONY: spare-top spare-route-top slice-views-spare picture-top-spare
 spare-route-top: $(TOP_BUILD)/spare_route.done
 slice-views-spare: $(TOP_SPARE_VIEWS)/views.done
-spare-top: $(TOP_BUILD)/spare.done
+spare-top: $(TOP_BUILD)/spare_repair.done
 
 TOP_SPARE_PICTURE := $(TOP_BUILD)/wfq_top_spare.png
-picture-top-spare: $(TOP_BUILD)/spare.done
+picture-top-spare: $(TOP_BUILD)/spare_repair.done
 	PICTURE_ODB=$(TOP_SPARE_RESULTS)/6_final.odb PICTURE_BOXES=$(TOP_BUILD)/picture_spare.txt \
 	  PICTURE_MARK="$(call spare_prefix,$(TOP_SPARE_PLAN))*" \
 	  openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > $(TOP_BUILD)/picture_spare.log
