@@ -201,5 +201,25 @@ notes are those of release 1.0.
 Release 1.2
 ===========
 
-Release 1.2 adds spare cells at both levels as a placement ECO on release 1.1's layouts, and its details will be
-added here.
+Release 1.2 adds groups of spare cells to release 1.1's finished layouts at both levels as a placement ECO, so that
+a fix after tape-out needs new metal and via masks only (run R33, ``runs/r33_spare_eco.rst``). Release 1.1's
+layouts are rebuilt from committed files first (``make patch-slice`` and ``make patch-top``), and the slice's DEF
+and netlist came out byte-equal to R31's.
+
+Spares
+------
+
+The slice holds 38 groups of 20 cells (760 cells, 1.34% of its 56,833 synthesised cells, 94.2 um2) and the top 22
+groups of 21 cells in the band north of the slices (462 cells, 1.44% of 32,088, 63.5 um2). Their mix, pitch and
+reach are derived in the specification's sections Spare groups, Spare cells and Reach of a group, and the measured
+table is in the run record. Every spare is named ``eco_spare_*`` and is on the approved list.
+
+Stage
+-----
+
+The spare stage of each level (``make spare-slice``, ``make spare-top``) places the groups into fill with every
+start cell locked, where the old wires keep their spacing from the spare's own metal, and routes the tie nets in a
+scratch copy with every other net held as special wires. Held nets that the router's markers name are routed again
+in the next round. The merged layout is then checked around each group with every net as it is, and the nets of
+markers on a spare are routed again in the layout (``spare_repair.tcl``), because the scratch route checked the
+held wires only in part.

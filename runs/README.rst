@@ -57,6 +57,10 @@ The records below describe each run that decided something.
    * - R32
      - Release 1.1: the ECO top signed off, flat timing and checks on the ECO layouts, hand-off
        (``r32_release_1_1.rst``)
+   * - R33
+     - Release 1.2: spare cells at both levels as a placement ECO on release 1.1's layouts, with the held route of
+       their tie nets, the repair of its spacing faults and the sign-off of both spare layouts
+       (``r33_spare_eco.rst``)
    * - M01
      - Mutants at the top
    * - M02

@@ -58,3 +58,33 @@ nets are routed again with the tie nets (one net in the slice, none at the top).
 
 The first plans named the spares ``spare_``, which also begins the slice's own nets ``spare_node[*]`` and
 ``spare_valid``. The prefix is ``eco_spare_``, which no net or cell of either level uses.
+
+First sign-off and the repair stage
+-----------------------------------
+
+With the placement clear of the old wires, the slice's sign-off (``signoff/wfq_slice_spare.toml``) passed every
+check but two:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed       PASS  frozen       7 of 7 items passed
+   PASS  slack        36 of 36 items passed     PASS  equiv        6 of 6 items passed
+   FAIL  routing      5 of 12 items passed
+         fail rules/Corner_Spacing/M2: 11 ... eco_spare_g03_tie0 and u_store/net9926 at 37.145 36.783 um, ...
+         fail rules/Corner_Spacing/M3: 19 ...
+         fail rules/Lef58EolKeepOut/M2: 9 ...
+         fail rules/Metal_Spacing/M4: 1 ... eco_spare_g21_tie1 and u_level1/_03623_ at 39.788 172.668 um
+   FAIL  drc          3 of 5 items passed
+         fail rule/M2.S.6: 1, rule/M3.S.6: 7 (corner-to-corner spacing)
+   figures: setup_slack_ns=0.005666 hold_slack_ns=0.017898 cells_added=760 cells_removed=0 cells_resized=0
+            cells_moved=0 nets_rerouted=81
+
+The top's first sign-off passed 26 checks, ``slack``, ``lvs`` and ``frozen`` among them, and failed ``routing`` on
+five corner-spacing faults, one of them between an old net and the M2 of a spare flop (its ``drc`` had not ended
+when the run was stopped). Every fault lay between a tie wire or a spare and a held wire. The scratch route had
+ended with no marker, because the router checks a routed wire against a special net's shapes only in part. The
+repair stage (``flow/common/spare_repair.tcl``) therefore checks the merged layout around each group
+(``drt::check_drc``, 5 um beyond the group) and routes again, in the layout itself, the nets of every marker that
+names a spare or its net. Its first run left 23 tie nets open: a net whose wires are destroyed has no guide, and
+incremental global routing takes up only nets whose pins changed. Each released net now leaves and joins one of its
+pins before the incremental global route.

@@ -92,8 +92,9 @@ max = 760
 # The stage routes the 76 tie nets (two a group), the old nets whose wires cross a spare's own metal where no clear
 # place lies near the group (run R33: 1), and the held nets that the router's markers name after each round, which
 # lose their wires and are routed again with the tie nets in the next round (R33: 4 after the first round; the
-# second ended with none). Every other net keeps its wires exactly. The bound is the stage's own list of routed
-# nets, 81.
+# second ended with none). The repair then routes again the nets of every marker that names a spare in the merged
+# layout, checked with every net as it is (R33: 55 nets, 32 of them old ones). Every other net keeps its wires
+# exactly. The bound is the union of the stage's lists, 113 nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 81
+max = 113

@@ -35,8 +35,8 @@ dict for {group box} $groups {
   exec cat $::env(REPORTS_DIR)/6_0_spare_check_$group.rpt >> $report
 }
 
-# Only markers that name a spare's net are taken: the check also lists faults between old nets that the router's own
-# report and sign-off's routing check of release 1.1 do not count.
+# Only markers that name a spare or its net are taken: the check also lists faults between old nets that the
+# router's own report and sign-off's routing check of release 1.1 do not count.
 set file [open $report]
 set blocks [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox[^\n]*\n} [read $file]]
 close $file
@@ -44,7 +44,7 @@ set spare_report $::env(REPORTS_DIR)/6_0_spare_check_spares.rpt
 set file [open $spare_report w]
 set kept 0
 foreach block $blocks {
-  if {[string match "*net:$::env(SPARE_PREFIX)*" $block]} {
+  if {[string match "*net:$::env(SPARE_PREFIX)*" $block] || [string match "*inst:$::env(SPARE_PREFIX)*" $block]} {
     puts -nonewline $file $block
     incr kept
   }
@@ -54,15 +54,34 @@ lassign [eco_patch_markers $spare_report] nets boxes
 puts "spare repair: [llength $blocks] markers around [dict size $groups] groups, $kept of them on a spare's net,\
   naming [dict size $nets] signal nets"
 
+# A net whose wires are destroyed keeps no guide that the router can use, and global routing takes up only nets
+# whose pins changed, so each net leaves and joins one of its pins again (in run R33 without this 23 tie nets came
+# out open).
+proc spare_release {nets} {
+  global_route -start_incremental
+  set released [eco_release $nets]
+  foreach net [dict values $nets] {
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    set touch [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch [lindex $touch 0]
+    $net setDoNotTouch [lindex $touch 1]
+  }
+  eco_patch_note_nets $nets
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_spare.rpt
+  return $released
+}
+
 # nets of the markers routed again
 set released_nets [dict create]
 set file [open $::env(REPORTS_DIR)/6_0_patch_nets.txt w]
 close $file
 if {[llength $boxes] > 0} {
-  global_route -start_incremental
-  set released [eco_release $nets]
-  eco_patch_note_nets $nets
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_spare.rpt
+  set released [spare_release $nets]
   puts "spare repair: [dict size $nets] nets of the markers routed again ($released had wires)"
   set report $::env(REPORTS_DIR)/6_0_spare_repair_drc.rpt
   set left [eco_patch_route $report]
@@ -90,8 +109,7 @@ if {[llength $boxes] > 0} {
         }
       }
     }
-    set released [eco_release $nets]
-    eco_patch_note_nets $nets
+    set released [spare_release $nets]
     puts "spare repair: radius $radius um: [dict size $nets] nets, $released lost their wires"
     set report $::env(REPORTS_DIR)/6_0_spare_repair_${radius}_drc.rpt
     set left [eco_patch_route $report]

@@ -20,7 +20,8 @@ $(SLICE_WORK)/spare_repair.hash: FORCE
 	$(call hash_inputs,$(SPARE_REPAIR_SCRIPTS),spare repair)
 
 $(SLICE_WORK)/spare_repair.done: $(SLICE_WORK)/spare.done $(SLICE_WORK)/spare_repair.hash
-	$(call spare_repair_stage,$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES),$(SLICE_SPARE_RESULTS),$(SLICE_SPARE_PLAN),)
+	$(call spare_repair_stage,$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES),$(SLICE_SPARE_PLAN),$(SLICE_SPARE_RESULTS))
+	$(call spare_gds_stage,$(SLICE_ORFS),$(SLICE_SPARE_RESULTS),)
 	touch $@
 
 .PHONY: spare-slice picture-slice-spare

@@ -33,27 +33,36 @@ $(TOP_BUILD)/spare_route.done: $(TOP_BUILD)/patch.done $(TOP_BUILD)/spare_route.
 	$(call spare_stage,$(TOP_ORFS),$(TOP_PATCH_RESULTS),$(TOP_SPARE_RESULTS),$(TOP_SPARE_PLAN),M2-M7)
 	touch $@
 
+# merge and final report; the GDS merge with the spare slice waits for the slice's repair
 $(TOP_BUILD)/spare.hash: FORCE
-	$(call hash_inputs,flow/common/spare_merge.py flow/common/spare.mk $(TOP_SPARE_SLICE)/6_final.gds,spare)
+	$(call hash_inputs,flow/common/spare_merge.py,spare)
 
-$(TOP_BUILD)/spare.done: $(TOP_BUILD)/spare_route.done $(TOP_SPARE_VIEWS)/views.done $(TOP_BUILD)/spare.hash
-	$(call spare_finish,$(TOP_ORFS),$(TOP_SPARE_RESULTS),ADDITIONAL_GDS=$(TOP_SPARE_SLICE)/6_final.gds GDS_ALLOW_EMPTY="fake.*")
+$(TOP_BUILD)/spare.done: $(TOP_BUILD)/spare_route.done $(TOP_BUILD)/spare.hash
+	openroad -python -exit flow/common/spare_merge.py --placed $(TOP_SPARE_RESULTS)/6_0_spare_placed.odb \
+	  --routed $(TOP_SPARE_RESULTS)/6_0_spare_route.odb --nets $(TOP_SPARE_RESULTS)/6_0_spare_nets.txt \
+	  --release $(TOP_SPARE_RESULTS)/6_0_spare_release.txt --out $(TOP_SPARE_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=spare do-6_report
 	touch $@
 
 $(TOP_BUILD)/spare_repair.hash: FORCE
 	$(call hash_inputs,$(SPARE_REPAIR_SCRIPTS),spare repair)
 
 $(TOP_BUILD)/spare_repair.done: $(TOP_BUILD)/spare.done $(TOP_BUILD)/spare_repair.hash
-	$(call spare_repair_stage,$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES),$(TOP_SPARE_RESULTS),$(TOP_SPARE_PLAN),ADDITIONAL_GDS=$(TOP_SPARE_SLICE)/6_final.gds GDS_ALLOW_EMPTY="fake.*")
+	$(call spare_repair_stage,$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES),$(TOP_SPARE_PLAN),$(TOP_SPARE_RESULTS))
 	touch $@
 
-.PHONY: spare-top spare-route-top slice-views-spare picture-top-spare
+$(TOP_BUILD)/spare_gds.done: $(TOP_BUILD)/spare_repair.done $(TOP_SPARE_VIEWS)/views.done $(SLICE_WORK)/spare_repair.done
+	$(call spare_gds_stage,$(TOP_ORFS),$(TOP_SPARE_RESULTS),ADDITIONAL_GDS=$(TOP_SPARE_SLICE)/6_final.gds GDS_ALLOW_EMPTY="fake.*")
+	touch $@
+
+.PHONY: spare-top spare-route-top spare-repair-top slice-views-spare picture-top-spare
 spare-route-top: $(TOP_BUILD)/spare_route.done
+spare-repair-top: $(TOP_BUILD)/spare_repair.done
 slice-views-spare: $(TOP_SPARE_VIEWS)/views.done
-spare-top: $(TOP_BUILD)/spare_repair.done
+spare-top: $(TOP_BUILD)/spare_gds.done
 
 TOP_SPARE_PICTURE := $(TOP_BUILD)/wfq_top_spare.png
-picture-top-spare: $(TOP_BUILD)/spare_repair.done
+picture-top-spare: $(TOP_BUILD)/spare_gds.done
 	PICTURE_ODB=$(TOP_SPARE_RESULTS)/6_final.odb PICTURE_BOXES=$(TOP_BUILD)/picture_spare.txt \
 	  PICTURE_MARK="$(call spare_prefix,$(TOP_SPARE_PLAN))*" \
 	  openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > $(TOP_BUILD)/picture_spare.log
