@@ -8,7 +8,7 @@ south edge, and the top level's logic (ingress crossbar, AHB-Lite slave with its
 counters) runs in a band along the north edge. What is seen at the ports is given in the Zaniah-WFQ Interface
 specification, and the scheduling rules, floorplan and clocking in the Zaniah-WFQ Specification.
 
-Release 1.0 is described here, and release 1.1 in `Release 1.1`_. The slice's layout comes
+Release 1.0 is described here, release 1.1 in `Release 1.1`_ and release 1.2 in `Release 1.2`_. The slice's layout comes
 from run R28, which rebuilt it at the RTL of the level-1 serve, and was signed off again in run R30. The top's
 layout comes from R30, which closed it against the views of that slice layout, and both levels give SIGNOFF PASS and
 pass the release bars. The figures come from R28 and R30, and the few that their reports do not give name the older
@@ -45,6 +45,23 @@ functional ECO on release 1.0's layouts. Run R31 made it on the slice:
 The chip team takes again the slice's GDS, netlist, SPEF and Liberty views and the top's GDS merged with the ECO
 slice. The slice's LEF and the top's netlist, SPEF, DEF and SDC are release 1.0's. The rest of these notes gives
 release 1.0's figures unless a line names R31 or R32.
+
+Release 1.2
+===========
+
+Release 1.2 adds groups of spare cells to release 1.1's finished layouts at both levels as a placement ECO (run R33,
+`Spare cells`_). Neither level's netlist, placement, clock tree, pins or outline changes apart from the spares and
+their tie nets, and the slice's LEF written afresh from the spare slice equals release 1.0's, byte for byte. A few
+old nets are routed again beside the spares: those that the tie nets' route could not pass while holding them, and
+those of the spacing faults that the repair stage found.
+
+The chip team takes again the GDS, netlist and SPEF of both levels and the slice's Liberty views. Against release
+1.1's views, the spare slice's views move by at most 1.33 ps in an output delay (``egress_desc[47]``), 0.82 ps in a
+setup time (``ingress_desc[43]``), 0.14 ps in a hold time (``scan_in[3]``) and 0.16 ps in the clock insertion at
+SS, with smaller moves at TT and FF (``compare_patch_CORNER.txt`` and ``moves_patch_CORNER.txt`` beside the views).
+Against the views that the top was closed against, the largest moves are those of release 1.1 (2.99 ps output
+delay, 6.0 ps hold at ``rst_n``, 3.73 ps setup at ``ingress_desc[44]``). These figures are of the views written
+before the repair stage. The state of each level's sign-off is given in the run record.
 
 Hand-off views
 ==============

@@ -62,5 +62,17 @@ for name in names:
     wire = copy_wire(source.getWire(), net)
     if shapes(wire) != shapes(source.getWire()):
         raise SystemExit(f"failure: the copy of {name} differs from its route")
+
+    # the route's guides come along, so that a later detailed route can rip up and route the net again
+    for guide in list(net.getGuides()):
+        odb.dbGuide.destroy(guide)
+    tech = block.getTech()
+    for guide in source.getGuides():
+        via_layer = guide.getViaLayer()
+        odb.dbGuide.create(net, tech.findLayer(guide.getLayer().getName()),
+                           tech.findLayer(via_layer.getName()) if via_layer else None, guide.getBox(),
+                           guide.isCongested())
+    if not list(net.getGuides()):
+        raise SystemExit(f"failure: the route of {name} has no guides")
 odb.write_db(block.getDataBase(), args.out)
 print(f"spare merge: {len(names)} nets copied shape for shape into {args.out}, {len(released)} of them held nets routed again")

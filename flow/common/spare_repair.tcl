@@ -54,25 +54,12 @@ lassign [eco_patch_markers $spare_report] nets boxes
 puts "spare repair: [llength $blocks] markers around [dict size $groups] groups, $kept of them on a spare's net,\
   naming [dict size $nets] signal nets"
 
-# A net whose wires are destroyed keeps no guide that the router can use, and global routing takes up only nets
-# whose pins changed, so each net leaves and joins one of its pins again (in run R33 without this 23 tie nets came
-# out open).
+# The router takes a released net up again from its guides: the old nets keep those of the layout's global route, and
+# the merge gives the tie nets and the held nets routed again those of the scratch route (in run R33, before it did,
+# 23 tie nets came out open).
 proc spare_release {nets} {
-  global_route -start_incremental
   set released [eco_release $nets]
-  foreach net [dict values $nets] {
-    set iterm [lindex [$net getITerms] 0]
-    set inst [$iterm getInst]
-    set touch [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-    $inst setDoNotTouch 0
-    $net setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch [lindex $touch 0]
-    $net setDoNotTouch [lindex $touch 1]
-  }
   eco_patch_note_nets $nets
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_spare.rpt
   return $released
 }
 
