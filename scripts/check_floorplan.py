@@ -86,8 +86,13 @@ foreach inst [$block getInsts] {{
 
 # Cells that the placer has not yet legalised sit off the rails and would read as unconnected, so the grid is
 # judged with the fixed instances alone (macros and taps).
+# spare cells and their tie nets are dont_touch, which would stop their removal
+foreach net [$block getNets] {{
+  $net setDoNotTouch 0
+}}
 foreach inst [$block getInsts] {{
   if {{[$inst getPlacementStatus] ni {{FIRM LOCKED COVER}}}} {{
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }}
 }}
