@@ -56,12 +56,13 @@ old nets are routed again beside the spares: those that the tie nets' route coul
 those of the spacing faults that the repair stage found.
 
 The chip team takes again the GDS, netlist and SPEF of both levels and the slice's Liberty views. Against release
-1.1's views, the spare slice's views move by at most 1.33 ps in an output delay (``egress_desc[47]``), 0.82 ps in a
-setup time (``ingress_desc[43]``), 0.14 ps in a hold time (``scan_in[3]``) and 0.16 ps in the clock insertion at
-SS, with smaller moves at TT and FF (``compare_patch_CORNER.txt`` and ``moves_patch_CORNER.txt`` beside the views).
-Against the views that the top was closed against, the largest moves are those of release 1.1 (2.99 ps output
-delay, 6.0 ps hold at ``rst_n``, 3.73 ps setup at ``ingress_desc[44]``). These figures are of the views written
-before the repair stage. The state of each level's sign-off is given in the run record.
+1.1's views, the views written from the repaired spare slice (R33) move at SS by at most 1.29 ps in an output delay
+(``egress_desc[40]``), 1.48 ps in a setup time (``ingress_desc[43]``), 0.32 ps in a hold time (``egress_pull``) and
+0.67 ps in the clock insertion, with smaller moves at TT and FF (``compare_patch_CORNER.txt`` and
+``moves_patch_CORNER.txt`` beside the views). Against the views that the top was closed against, the largest moves
+at SS are 2.26 ps in an output delay (``ingress_ready``), 5.23 ps in a hold time (``rst_n``) and 4.39 ps in a setup
+time (``ingress_desc[44]``). The top's sign-off on these views had not run when this was written, so release 1.2's
+top is not signed off (run record R33).
 
 Hand-off views
 ==============
