@@ -223,3 +223,13 @@ scratch copy with every other net held as special wires. Held nets that the rout
 in the next round. The merged layout is then checked around each group with every net as it is, and the nets of
 markers on a spare are routed again in the layout (``spare_repair.tcl``), because the scratch route checked the
 held wires only in part.
+
+State
+-----
+
+The spare slice passes every check of ``signoff/wfq_slice_spare.toml`` (R33): setup +4.71 ps at SS against release
+1.1's +6.42 ps, on the same path, from coupling of the new wires to its clock branches; hold +18.37 ps at FF; 760
+cells added and none moved, removed or resized; 117 nets routed again, 76 of them the tie nets. Its scan shift,
+floorplan check and cell audit pass. The spare top's held route and merge ran, and its first sign-off failed
+``routing`` alone on five corner-spacing faults. Its repair stage was stopped in its first router pass, so the
+spare top is not signed off, and release 1.2 is not released.

@@ -113,7 +113,18 @@ passed every check but ``goals``:
 
 The stage's lists name 113 nets (76 tie nets, 1 old net crossing a spare, 4 held nets of the held route's markers
 and 32 old nets of the repair's markers). The repair's detailed route, in its incremental mode, lays 4 neighbouring
-nets afresh that it was not given, so the bound in ``signoff/wfq_slice_spare.toml`` is 117, with that reason.
+nets afresh that it was not given, so the bound in ``signoff/wfq_slice_spare.toml`` is 117, with that reason. The
+whole run again on the same layout (``signoff run signoff/wfq_slice_spare.toml --out build/signoff/wfq_slice_spare
+-j 12 --record``, 18 minutes, commit 76181f7):
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed
+   figures: setup_slack_ns=0.004711 hold_slack_ns=0.018373 die_area_um2=22646 cell_area_um2=7463
+            power_mw=82.264 cells_added=760 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=117
+   SIGNOFF PASS wfq_slice_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are recorded in ``runs/signoff.csv``.
 
 Setup at SS is +4.71 ps against release 1.1's +6.42 ps, on the same path (``u_append/stage_level1[1]`` to
 ``u_level2/count[108]``), none of whose nets was routed again. The new wires add coupling to its clock branches and

@@ -33,3 +33,5 @@ R30,2026-12-25,both,abfdcad,routed ECO + Vt steps (signoff; release),+13.3,0,+8.
 R31,2026-12-25,wfq_slice,7d5725a,functional ECO (S7) + Vt step (signoff),+6.4,0,+17.9,0,0,74.358x304.56,56833,"release 1.0 slice rebuilt from an empty folder with every R28 figure; patch 13 cells added, 5 removed; router stop DRT-1231 on a kept pin answered by releasing its cell, 40 markers cleared by a repair of 806 nets; 36 cells to LVT; frozen: 0 moved, 35 resized, 682 nets rerouted; SIGNOFF PASS (wfq_slice_eco); fresh Liberty views move against the top (SS: outputs +2.93 ps, hold +6.0 ps); top in R31t"
 R31t,2026-12-26,wfq_top,cf7787e,release 1.0 top rebuilt + GDS merged with the ECO slice (signoff),+13.3,0,+8.1,0,0,694.2x361.8,32088,"make eco-top from committed files repeats R30 (19015 first-pass violations, 12 port cells to LVT in one run, +13.33/+8.10); make patch-top; wfq_top_eco sign-off on the fresh slice views: 28 checks pass incl. slack, bench, mutants; SIGNOFF FAIL on frozen (start is the final layout itself) and goals (no figures); IR split, floorplan check, scan shift and audit pass; flat timing not run"
 R32,2026-12-26,both,7c32a66,ECO sign-off of both levels + release bars (signoff; release),+13.3,0,+8.1,0,0,694.2x361.8,32088,"release 1.1: frozen starts from release 1.0's final top DEF; wfq_top_eco SIGNOFF PASS on the ECO slice views (frozen 0 changes, goals 0 cells added/removed/resized/moved, 0 nets rerouted); flat timing on ECO layouts passes (func setup +6.4 SS, hold +8.1 FF); checks-patch and handoff pass; make release passes both ECO configurations; make signoff in one piece at fa485ac reusing R31's stages by content hash"
+R33,2026-12-26,wfq_slice,40064f8,spare ECO (38 groups of 20) + held tie route + repair (signoff),+4.7,0,+18.4,0,0,74.358x304.56,56833,"release 1.1 slice rebuilt (DEF and netlist byte-equal to R31); 760 spares placed in fill clear of old M1/V1/M2 (first try had 91 lvs shorts under SDFHx1/ICGx1 M2); tie nets routed in a scratch copy with other nets held as special wires in 2 rounds (4 held nets released); held route missed 45 corner/EOL spacing faults, repaired in the layout (55 nets, 32 old); frozen: 760 added, 0 moved/removed/resized, 117 nets rerouted; setup -1.7 ps on R31's worst path from coupling; wfq_slice_spare SIGNOFF PASS (29 checks, recorded)"
+R33t,2026-12-26,wfq_top,40064f8,spare ECO (22 groups of 21) + held tie route (first signoff),,,,0,,694.2x361.8,32088,"462 spares in the north band; held route 2 rounds (2 held nets, one a crosspoint clock leaf), 46 nets; first wfq_top_spare sign-off: 26 checks pass incl. slack, lvs, frozen; routing FAIL 5 corner-spacing faults; repair stage stopped in its first router pass (whole-top incremental route over 30 min); not signed off"

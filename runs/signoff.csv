@@ -33,6 +33,23 @@ wfq_slice_eco,setup_slack_ns,0.006417
 wfq_slice_eco,synth_cells,56833
 wfq_slice_eco,timed_endpoints,27992
 wfq_slice_eco,wire_length_um,378086
+wfq_slice_spare,bench_migrating_deq_permille,973
+wfq_slice_spare,bench_migrating_enq_permille,981
+wfq_slice_spare,bench_pull_latency_max_cycles,4
+wfq_slice_spare,bench_steady_deq_permille,1000
+wfq_slice_spare,bench_steady_enq_permille,1000
+wfq_slice_spare,cell_area_um2,7463.04
+wfq_slice_spare,core_area_um2,21832.7
+wfq_slice_spare,die_area_um2,22646.5
+wfq_slice_spare,excepted_endpoints,0
+wfq_slice_spare,exceptions,4
+wfq_slice_spare,hold_slack_ns,0.018373
+wfq_slice_spare,period_ns,1.176
+wfq_slice_spare,power_mw,82.264
+wfq_slice_spare,setup_slack_ns,0.004711
+wfq_slice_spare,synth_cells,56833
+wfq_slice_spare,timed_endpoints,27992
+wfq_slice_spare,wire_length_um,379374
 wfq_top,bench_few_flow_deq_permille,842
 wfq_top,bench_few_flow_enq_permille,841
 wfq_top,bench_migrating_deq_permille,973
