@@ -217,6 +217,17 @@ stopped. So the spare top has no repaired layout and is not signed off: ``wfq_to
 is ``wire3007``, 142.8 um from its nearest complete group (99th percentile 48.3 um), and the 808 cells outside the
 band lie up to 419.1 um away (``output929``).
 
+.. image:: images/wfq_slice_r33_spares.png
+   :alt: the repaired spare slice of run R33 with the spares marked
+   :width: 300
+
+.. image:: images/wfq_top_r33_spares.png
+   :alt: the spare top of run R33, before its repair, with the spares marked
+   :width: 450
+
+The pictures show the slice after its repair and the top after its merge, with macros in blue, flops in green,
+other cells in grey and the spares in magenta (``make picture-slice-spare``, ``make picture-top-spare``).
+
 Not done in R33
 ---------------
 
