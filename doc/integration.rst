@@ -581,8 +581,8 @@ of a synchroniser or on a register held by the AHB handshake.
      - 10 ns, both
      - synchronisers bypassed, clock gates open
 
-``test_mode`` is static during test. The slice does not read its ``test_mode`` pin, because it has no reset
-synchroniser and its clock gates open on ``scan_en``.
+``test_mode`` is static during test. The slice's logic has no clock gate and no reset synchroniser, so nothing in the
+slice reads its ``test_mode`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -657,9 +657,10 @@ off ``tie0`` and drives the fix's load. A flop takes its clock from the nearest 
 sink to that leaf, so the fix re-times the leaf's skew and the hold through the flop. To keep full scan it joins the
 nearest chain between two chain flops, with ``SE`` on their scan-enable leaf, and because ``SDFHx1`` has only ``QN``
 the chain beyond it inverts and the scan shift check runs again. The clock gate takes a leaf in the same way, with
-``ENA`` from the fix's logic and ``SE`` on the net that opens the level's other clock gates in test. The fix's
-sign-off keeps ``placement``, ``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` of the layout
-with the spares, with the spare flops and clock gates that it puts on a clock leaf named as exceptions.
+``ENA`` from the fix's logic and ``SE`` on the net that opens the top's clock gates in test, or in the slice, which
+has no other clock gate, on a scan-enable leaf. The fix's sign-off keeps ``placement``, ``base_layers``, ``pins``,
+``pin_order``, ``outline`` and ``clock_tree`` of the layout with the spares, with the spare flops and clock gates
+that it puts on a clock leaf named as exceptions.
 
 A detour through a spare adds about 21 ps plus 3.1 ps per um of distance to the group at SS. At the top every cell
 of the band but its buffers, inverters and tie cells is within 78 um of a group, a detour of 296 ps that 91% of the
@@ -767,9 +768,9 @@ interface specification.
    * - GRAN[s]
      - G = 16 to 18
      - 16
-     - Only while slice s holds no descriptor, its pipeline included. Otherwise the write is refused with ERROR and
-       changes nothing. Ingress traffic to the slice is stopped and the slice drained (OCC[s] = 0) before the write.
-       Values below 16 are stored as 16 and above 18 as 18.
+     - Only while slice s is empty, by the rule of Slice registers in the interface specification. Otherwise the
+       write is refused with ERROR and changes nothing. Ingress traffic to the slice is stopped and the slice
+       drained (OCC[s] = 0) before the write. Values below 16 are stored as 16 and above 18 as 18.
    * - WEIGHT[s][f]
      - 0 to 65,535
      - 1
@@ -784,8 +785,9 @@ slice's enqueue for one cycle, which can lower ``ingress_ready``.
 The increment of a descriptor is its length times its flow's inverse weight, at most 1,073,659,905 tag units. G = 16
 is the smallest width at which one such increment fits in the level-2 window, and G = 18 keeps one value of margin
 below the width at which a stale tag could change sign (Range of G in the specification). A larger G widens all
-bins, and with them the bounds on service order. The bounds below are in tag units, and divided by a flow's inverse
-weight they give bytes of that flow (Approximations and their bounds in the specification).
+bins, and with them the bounds on service order, and it widens the window W, which must cover a flow's backlog
+times its increment for the flow's share to follow its weight. The bounds below are in tag units, and divided by a
+flow's inverse weight they give bytes of that flow (Approximations and their bounds in the specification).
 
 .. list-table::
    :header-rows: 1

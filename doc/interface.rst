@@ -12,9 +12,9 @@ Conventions
 ===========
 
 Every port is sampled and driven at the rising edge of its clock. A valid/ready transfer happens at a rising edge at
-which both are high. Cycle numbers count rising edges of ``clk`` (``core_clk``), cycle 0 being the cycle in which a
-request is at the pin. Reset pins are active low. All outputs come straight from flops, with no combinational path
-from an input.
+which both are high. Valid may fall, and the descriptor change, at any edge without a transfer. Cycle numbers count
+rising edges of ``clk`` (``core_clk``), cycle 0 being the cycle in which a request is at the pin. Reset pins are
+active low. All outputs come straight from flops, with no combinational path from an input.
 
 Descriptor
 ==========
@@ -62,7 +62,8 @@ Ports of wfq_top
      - in
      - 1
      - ``hclk``
-     - fabric clock, 400 MHz (2.5 ns), asynchronous to ``clk``
+     - fabric clock, 400 MHz (2.5 ns), asynchronous to ``clk``. It may stop between AHB transfers, and the core
+       domain does not depend on it.
    * - ``hresetn``
      - in
      - 1
@@ -206,7 +207,8 @@ All ports are on ``clk``. The top drives ``rst_n`` and every ``cfg_*`` input fro
    * - ``scan_en``, ``test_mode``
      - in
      - 1
-     - scan shift enable, test mode (opens the clock gates)
+     - scan shift enable, and test mode, which nothing in the slice reads, since its logic has no clock gate and no
+       reset synchroniser
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
@@ -242,15 +244,15 @@ All ports are on ``clk``. The top drives ``rst_n`` and every ``cfg_*`` input fro
    * - ``cfg_write``
      - in
      - 1
-     - 1 = write, held with the request
+     - 1 = write, sampled in the cycle of ``cfg_valid``
    * - ``cfg_addr``
      - in
      - 10
-     - register address, held with the request
+     - register address, sampled in the cycle of ``cfg_valid``
    * - ``cfg_wdata``
      - in
      - 16
-     - write data, held with the request
+     - write data, sampled in the cycle of ``cfg_valid``
    * - ``cfg_done``
      - out
      - 1
@@ -266,15 +268,16 @@ All ports are on ``clk``. The top drives ``rst_n`` and every ``cfg_*`` input fro
    * - ``stat_enq``
      - out
      - 1
-     - pulse: one ingress transfer
+     - high in the cycle after each ingress transfer
    * - ``stat_deq``
      - out
      - 1
-     - pulse: one answer with ``egress_valid`` high
+     - high in the cycle after each answer with ``egress_valid`` high
    * - ``stat_mig``
      - out
      - 1
-     - pulse: one migration move, level 2 to 1 or level 1 to 0
+     - high in the cycle after each migration move (level 2 to 1 or level 1 to 0), which is made when its write
+       enters a bank queue or when a pull selects it as a served move
 
 Ingress
 =======
@@ -287,8 +290,11 @@ inputs whose head descriptor is for it. A head descriptor that waits for its sli
 behind it on the same input, so uniform random traffic does not reach one descriptor a cycle at every slice.
 
 ``ingress_ready`` of a slice is low while the slice is in reset or initialising, while its enqueue pipeline is held
-(by a full write queue, a weight write or a scrub that takes its port), and while the descriptors held plus those in
-its pipeline reach 926. A slice therefore never holds more than 928.
+(by a full write queue, a weight write or a scrub that takes its port, and by an announced step of V, which holds
+tags out of the append stage and stops the pipeline once the stage's two-entry input is full), and once the
+descriptors held (OCC) plus those in its enqueue pipeline reach 927 (831 at ``BINS`` = 64). A slice offered a
+descriptor in every cycle with no pull therefore fills to 928 (832) and never holds more. With ``rst_n`` high at the
+pin from cycle 0 on, ``ingress_ready`` of a slice is first high in cycle 129.
 
 Egress and the answer latency
 =============================
@@ -325,14 +331,16 @@ the slice is initialised. A request that arrives during initialisation is held a
    * - 0x200
      - GRAN
      - RW
-     - 16
-     - G in bits 4:0. A write below 16 is stored as 16 and above 18 as 18. A write while the slice holds any
-       descriptor, pipeline included, is refused with ``cfg_error`` and changes nothing
+     - 16 (13 at ``BINS`` = 64)
+     - G in bits 4:0, stored within 16 to 18 (13 to 15 at ``BINS`` = 64). A write below that range is stored as its
+       lowest value and one above it as its highest. A write while OCC is not 0 or the enqueue pipeline holds a
+       descriptor is refused with ``cfg_error`` and changes nothing
    * - 0x201
      - OCC
      - RO
      - 0
-     - descriptors held (0 to 928)
+     - descriptors held, 0 to 928 (832 at ``BINS`` = 64). A descriptor is counted from its entry into the append
+       stage until its answer (cycle 4 of the pull that selects it). A write is ignored and ``cfg_error`` stays low
    * - others
      - none
      - none
@@ -345,8 +353,9 @@ AHB register map
 ================
 
 Registers are 32 bits wide and word aligned, at ``ahb_haddr[15:0]``. Bits not listed read 0 and are ignored on
-write. In the table s is the slice (0 to 7) and f the flow (0 to 511). Core registers are reset by ``rst_n`` and
-fabric registers by ``hresetn``.
+write. In the table s is the slice (0 to 7) and f the flow (0 to 511). Core registers are reset by ``rst_n``. STATUS
+bit 0 comes from a synchroniser without reset, so it takes its reset value of 0 at power-up and in a core reset
+only, and a fabric reset leaves it as it is.
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +432,8 @@ The following end with the two-cycle ERROR response (``ahb_hresp`` high with ``a
 and change nothing:
 
 * an access to a core register while STATUS bit 0, as seen in the ``hclk`` domain, is 0;
-* an access that the core refuses: a GRAN write while the slice holds a descriptor, or any core access that reaches
-  the core while it is in reset or initialising;
+* an access that the core refuses: a GRAN write that the slice refuses (Slice registers), or any core access that
+  reaches the core while it is in reset or initialising;
 * an address that is not in the map, including the unused words of each 16-byte slice group;
 * a write to ID, STATUS, OCC, ENQ, DEQ or MIG, and a read of SNAPSHOT;
 * ``ahb_hsize`` other than 2, or an address whose bits 1:0 are not 0.
@@ -460,7 +469,7 @@ transfer. The fabric reset ends at that second edge. An address phase sampled at
 ``hresetn`` rises is ignored, so a manager keeps ``ahb_htrans`` IDLE there. One sampled at the third edge, the first
 cycle after the reset ends, or later is served normally. A core write whose request the core had already seen
 when ``hresetn`` fell completes or not (either may happen) and is never applied twice or with other data. The core
-domain keeps running: traffic, weights, GRAN and the counters are unchanged.
+domain keeps running: traffic, weights, GRAN, the counters and STATUS bit 0 are unchanged.
 
 The minimum length of ``hresetn`` is 16 ``hclk`` cycles. A core access already taken must have acknowledged, and
 the acknowledge must have crossed back, before the first request after the reset, which needs 12 ``hclk`` cycles
@@ -512,9 +521,9 @@ free.
        descriptor taken at the slice's port after ``cfg_done`` of the weight write uses the new weight, and one
        taken before ``cfg_valid`` uses the old one unless the store's back-pressure still holds it ahead of the
        flow-state read when the write is granted. Any other descriptor of the flow uses either. At the top, every descriptor
-       taken at an ingress pin after the write's data phase ends uses the new weight. A GRAN write is refused while
-       any descriptor is in the slice. A descriptor taken at the slice's port in the cycle of an accepted GRAN write
-       is binned with the old or the new G (free), and leaves normally.
+       taken at an ingress pin after the write's data phase ends uses the new weight. A GRAN write is refused
+       while the slice is not empty, by the rule in Slice registers. A descriptor taken at the slice's port in
+       the cycle of an accepted GRAN write is binned with the old or the new G (free), and leaves normally.
    * - the scrub against an enqueue
      - Not visible at the ports. The scrub never changes a tag that an enqueue wrote after the scrub's read, and
        when it takes a port it holds the enqueue for one cycle, which can lower ``ingress_ready``.
@@ -545,5 +554,7 @@ Service order
 
 The testbench checks order as follows. Descriptors of one flow that reach a slice leave in the order they reached
 it. Across flows a slice serves in tag order, except that a descriptor can leave ahead of one whose tag is smaller
-by less than the bounds of the specification (Approximations and their bounds). Throughput and latency figures, with
-their definitions, are given in the specification (Figures the testbench confirms).
+by less than the bounds of the specification (Approximations and their bounds). A flow whose backlog times its
+increment exceeds the level-2 window W gets more than its weighted share, by the factor given in the same section,
+and shares follow the weights while W covers the backlog. Throughput and latency figures, with their definitions,
+are given in the specification (Figures the testbench confirms).

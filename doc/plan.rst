@@ -214,9 +214,9 @@ to the enqueue kept as a patch (``eco/s7_weight_reuse.patch``). Release 1.0 keep
 after a grant, so two flows in turn on one bank can keep the old weight (design review S7).
 
 ``ingress_ready`` is a flop. It is high when the slice is out of reset and initialised, the port's one-entry skid
-buffer is empty, and the descriptors held plus those in the pipeline plus 2 are fewer than 928. The skid entry
-takes a transfer committed while the pipeline stalls, and the 2 covers the transfers already committed when the
-flop falls.
+buffer is empty, and the descriptors held plus those in the pipeline plus 2 are at most the admission limit. The
+skid entry takes a transfer committed while the pipeline stalls, and the 2 covers the transfers already committed
+when the flop falls.
 
 Flow-state scrub
 ----------------
@@ -440,7 +440,7 @@ write waits for a cycle in which its flow-state bank's write port is free. After
 port and the enqueue pipeline stalls for that cycle. It writes the weight bits only, so the write mask keeps it
 apart from a concurrent tag write. A weight read uses the bank's read port in the same way. Every request ends
 within 20 cycles with ``cfg_done`` (17 cycles for the port, plus the read and the reply). A GRAN write is refused
-while the slice holds any descriptor, pipeline included.
+while the slice is not empty, by the rule of Slice registers in the Zaniah-WFQ Interface specification.
 
 Throughput
 ----------
@@ -768,6 +768,11 @@ one level-2 bin, at most 2^(G+15) when V steps to the furthest level-2 bin in th
 of V has its tags held at the window's end, and its later descriptors are served in arrival order behind the other
 tags of that level-2 bin. Neither clamp reorders a flow.
 
+The saturation clamp changes shares. While a flow's backlog times its increment exceeds W, its tags are held at the
+window's end, and since the held tag is also written back as its last tag, the excess is dropped each time V reaches
+that bin. The flow is then served about one backlog per W of V's advance, so its share exceeds its weight by a factor
+of about backlog x increment / W. Weights hold while W covers the backlog, and G is chosen so that it does.
+
 The level-1 serve and the served level-2 move apply while a level-2 bin drains and a pull finds level 0 empty, that
 is mainly with few backlogged flows and with pulls faster than arrivals. A level-1 serve that leaves V behind the
 served bin lets a tag formed meanwhile start from the older V, earlier by less than one level-2 bin, 2^(G+10). The
@@ -906,7 +911,7 @@ empty and configuration requests held:
 * every bin head to its reserved tail node, 32 rows in each bin table.
 
 Flops reset directly: tails to their reserved nodes, counts and bitmaps to 0, each free bitmap to all its nodes but
-the reserved tails, V to 0 and GRAN to 16. ``core_ready`` rises when every slice has finished.
+the reserved tails, V to 0 and GRAN to G_min. ``core_ready`` rises when every slice has finished.
 
 Floorplan
 =========

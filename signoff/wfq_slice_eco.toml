@@ -60,7 +60,7 @@ reason = "the flow swaps the flops for scan flops after floorplan and stitches t
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the slice has no reset synchronizer to bypass, and its clock gates open on scan_en; the port keeps the interface that every level shares"
+reason = "the slice's logic has no clock gate and no reset synchronizer, so nothing in it reads test_mode; the port keeps the interface that every level shares"
 
 # Functional ECO on release 1.0's finished slice (after its Vt step). The patch's new flop joins its twin's clock
 # leaf, and the five gates that the patch leaves dead are removed; every other start cell stays where it is.
