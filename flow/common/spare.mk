@@ -17,20 +17,7 @@ define spare_stage
 	  --release-out $(3)/6_0_spare_release.txt --out $(3)/6_0_spare_new.odb
 	$(1) FLOW_VARIANT=spare SPARE_SOURCE=$(2) SPARE_PREFIX=$(call spare_prefix,$(4)) \
 	  RUN_SCRIPT=$(ROOT)/flow/common/spare_place.tcl RUN_LOG_NAME_STEM=6_0_spare_place run
-	round=1; \
-	while :; do \
-	  iterations=3; [ $$round -ge $(SPARE_ROUNDS) ] && iterations=64; \
-	  status=0; \
-	  openroad -python -exit flow/common/spare_route.py --def $(3)/6_0_spare_placed.def --lefs $(3)/6_0_spare_lefs.txt \
-	    --nets $(3)/6_0_spare_nets.txt --release $(3)/6_0_spare_release.txt --layers $(5) \
-	    --prefix $(call spare_prefix,$(4)) --threads $(ROUTE_CORES) --iterations $$iterations \
-	    --drc $(3)/6_0_spare_route_$$round.rpt --out $(3)/6_0_spare_route.odb \
-	    > $(3)/6_0_spare_route_$$round.log 2>&1 || status=$$?; \
-	  grep -E "^spare route|failure" $(3)/6_0_spare_route_$$round.log; \
-	  [ $$status = 0 ] && break; \
-	  [ $$round -ge $(SPARE_ROUNDS) ] && { echo "spare route: markers left after the last round"; exit 1; }; \
-	  case $$status in 3) round=$$((round + 1));; 4) round=$(SPARE_ROUNDS);; *) exit 1;; esac; \
-	done
+$(call spare_route_rounds,$(3),$(4),$(5),)
 endef
 
 # $(1) ORFS call, $(2) spare results, $(3) extra ORFS arguments of the GDS merge
@@ -41,4 +28,22 @@ define spare_finish
 	$(1) FLOW_VARIANT=spare do-6_report
 	$(1) FLOW_VARIANT=spare $(3) do-gds
 	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
+endef
+
+# $(1) spare results, $(2) plan, $(3) signal layers, $(4) tag of the round's logs
+define spare_route_rounds
+	round=1; \
+	while :; do \
+	  iterations=3; [ $$round -ge $(SPARE_ROUNDS) ] && iterations=64; \
+	  status=0; \
+	  openroad -python -exit flow/common/spare_route.py --def $(1)/6_0_spare_placed.def --lefs $(1)/6_0_spare_lefs.txt \
+	    --nets $(1)/6_0_spare_nets.txt --release $(1)/6_0_spare_release.txt --layers $(3) \
+	    --prefix $(call spare_prefix,$(2)) --threads $(ROUTE_CORES) --iterations $$iterations \
+	    --drc $(1)/6_0_spare_route_$(4)$$round.rpt --out $(1)/6_0_spare_route.odb \
+	    > $(1)/6_0_spare_route_$(4)$$round.log 2>&1 || status=$$?; \
+	  grep -E "^spare route|failure" $(1)/6_0_spare_route_$(4)$$round.log; \
+	  [ $$status = 0 ] && break; \
+	  [ $$round -ge $(SPARE_ROUNDS) ] && { echo "spare route: markers left after the last round"; exit 1; }; \
+	  case $$status in 3) round=$$((round + 1));; 4) round=$(SPARE_ROUNDS);; *) exit 1;; esac; \
+	done
 endef

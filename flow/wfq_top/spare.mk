@@ -31,33 +31,52 @@ $(TOP_BUILD)/spare_route.hash: FORCE
 
 $(TOP_BUILD)/spare_route.done: $(TOP_BUILD)/patch.done $(TOP_BUILD)/spare_route.hash
 	$(call spare_stage,$(TOP_ORFS),$(TOP_PATCH_RESULTS),$(TOP_SPARE_RESULTS),$(TOP_SPARE_PLAN),M2-M7)
+	cp $(TOP_SPARE_RESULTS)/6_0_spare_route.odb $(TOP_SPARE_RESULTS)/6_0_spare_route_held.odb
+	cp $(TOP_SPARE_RESULTS)/6_0_spare_release.txt $(TOP_SPARE_RESULTS)/6_0_spare_release_held.txt
 	touch $@
 
-# merge and final report; the GDS merge with the spare slice waits for the slice's repair
+# The merged layout is checked around each group. Held nets that the markers on spares name are routed again in the
+# scratch copy, and the merge and check repeat, so that no net is routed in the whole layout, whose incremental
+# detailed route takes more than half an hour a pass at the top. Each run starts from the held route's results.
+SPARE_CHECK_ROUNDS ?= 4
+define spare_check_rounds
+	cp $(1)/6_0_spare_route_held.odb $(1)/6_0_spare_route.odb
+	cp $(1)/6_0_spare_release_held.txt $(1)/6_0_spare_release.txt
+	check=1; \
+	while :; do \
+	  openroad -python -exit flow/common/spare_merge.py --placed $(1)/6_0_spare_placed.odb \
+	    --routed $(1)/6_0_spare_route.odb --nets $(1)/6_0_spare_nets.txt --release $(1)/6_0_spare_release.txt \
+	    --out $(1)/6_1_fill.odb || exit 1; \
+	  status=0; \
+	  SPARE_CHECK_ODB=$(1)/6_1_fill.odb SPARE_PREFIX=$(call spare_prefix,$(2)) SPARE_CHECK_THREADS=$(ROUTE_CORES) \
+	    SPARE_CHECK_REPORT=$(1)/6_0_spare_check_$$check.rpt SPARE_CHECK_NETS=$(1)/6_0_spare_nets.txt \
+	    SPARE_CHECK_RELEASE=$(1)/6_0_spare_release.txt \
+	    openroad -exit -no_init -no_splash flow/common/spare_check.tcl > $(1)/6_0_spare_check_$$check.log 2>&1 \
+	    || status=$$?; \
+	  grep -E "^spare check" $(1)/6_0_spare_check_$$check.log; \
+	  [ $$status = 0 ] && break; \
+	  [ $$status = 3 ] || exit 1; \
+	  [ $$check -ge $(SPARE_CHECK_ROUNDS) ] && { echo "spare check: markers on spares left after the last check"; exit 1; }; \
+	  check=$$((check + 1)); \
+$(call spare_route_rounds,$(1),$(2),$(3),c$${check}_); \
+	done
+endef
+
 $(TOP_BUILD)/spare.hash: FORCE
-	$(call hash_inputs,flow/common/spare_merge.py,spare)
+	$(call hash_inputs,flow/common/spare_merge.py flow/common/spare_check.tcl flow/common/spare_route.py,spare check $(SPARE_CHECK_ROUNDS) $(SPARE_ROUNDS))
 
 $(TOP_BUILD)/spare.done: $(TOP_BUILD)/spare_route.done $(TOP_BUILD)/spare.hash
-	openroad -python -exit flow/common/spare_merge.py --placed $(TOP_SPARE_RESULTS)/6_0_spare_placed.odb \
-	  --routed $(TOP_SPARE_RESULTS)/6_0_spare_route.odb --nets $(TOP_SPARE_RESULTS)/6_0_spare_nets.txt \
-	  --release $(TOP_SPARE_RESULTS)/6_0_spare_release.txt --out $(TOP_SPARE_RESULTS)/6_1_fill.odb
+	$(call spare_check_rounds,$(TOP_SPARE_RESULTS),$(TOP_SPARE_PLAN),M2-M7)
 	$(TOP_ORFS) FLOW_VARIANT=spare do-6_report
 	touch $@
 
-$(TOP_BUILD)/spare_repair.hash: FORCE
-	$(call hash_inputs,$(SPARE_REPAIR_SCRIPTS),spare repair)
-
-$(TOP_BUILD)/spare_repair.done: $(TOP_BUILD)/spare.done $(TOP_BUILD)/spare_repair.hash
-	$(call spare_repair_stage,$(TOP_ORFS) NUM_CORES=$(ROUTE_CORES),$(TOP_SPARE_PLAN),$(TOP_SPARE_RESULTS))
-	touch $@
-
-$(TOP_BUILD)/spare_gds.done: $(TOP_BUILD)/spare_repair.done $(TOP_SPARE_VIEWS)/views.done $(SLICE_WORK)/spare_repair.done
+$(TOP_BUILD)/spare_gds.done: $(TOP_BUILD)/spare.done $(TOP_SPARE_VIEWS)/views.done $(SLICE_WORK)/spare_repair.done
 	$(call spare_gds_stage,$(TOP_ORFS),$(TOP_SPARE_RESULTS),ADDITIONAL_GDS=$(TOP_SPARE_SLICE)/6_final.gds GDS_ALLOW_EMPTY="fake.*")
 	touch $@
 
-.PHONY: spare-top spare-route-top spare-repair-top slice-views-spare picture-top-spare
+.PHONY: spare-top spare-route-top spare-check-top slice-views-spare picture-top-spare
 spare-route-top: $(TOP_BUILD)/spare_route.done
-spare-repair-top: $(TOP_BUILD)/spare_repair.done
+spare-check-top: $(TOP_BUILD)/spare.done
 slice-views-spare: $(TOP_SPARE_VIEWS)/views.done
 spare-top: $(TOP_BUILD)/spare_gds.done
 
