@@ -212,6 +212,7 @@ eco-rtl: build/eco/rtl.done
 -include flow/wfq_top/top.mk
 include checks.mk
 include flow/handoff.mk
+include eco/scrub/scrub.mk
 
 # project checks outside the flow
 .PHONY: model-test cases xcheck xcheck-fault directed directed-fault mutant-proofs mutant30-proof
@@ -403,7 +404,8 @@ release-1.0:
 # in make test-release. With them test-function took 43 minutes on four cores, against 25 without them.
 .PHONY: test test-function test-flow test-release
 test:
-	$(MAKE) --no-print-directory -j2 test-function test-flow
+	$(MAKE) --no-print-directory eco-rtl
+	$(MAKE) --no-print-directory -j3 test-function test-flow test-scrub-ci
 
 TEST_JOBS ?= 6
 test-function:

@@ -75,9 +75,10 @@ Findings on the plan
      - Enqueues to flows 0 to 3 keep flow-state bank 0 busy, so a weight write to flow 100 never ends, the bus
        hangs, and idle flows are never scrubbed.
      - serious
-     - A weight write takes the port after 16 cycles of waiting, and the scrub after 16 cycles kept out, each
-       holding the enqueue for one cycle.
-     - onebank
+     - A weight write takes the port after 16 cycles of waiting, holding the enqueue for one cycle. The scrub
+       takes its port after 16 cycles kept out once V has moved 2^45 tag units since the start of its previous
+       pass (S10).
+     - onebank, directed test of the scrub's bound
    * - L4
      - The core completes write W1 after ``hresetn``, and its acknowledge is taken as the next write's, which is
        then lost. A reset of the crossing's data registers could turn W1 into a write of zero to address zero.
@@ -390,7 +391,7 @@ bench showed once the serve was built are listed below.
      - A descriptor two behind one of its flow takes that descriptor's weight and skips the flow-state read, and
        the older descriptor's tag write is skipped. Two flows in turn then leave the scrub free ports, and the
        enqueue takes 916 to 983 per mille in those cases.
-     - bench run few_flow (backlog checks), onebank (scrub holds with eight flows in turn)
+     - bench runs few_flow (backlog checks) and onebank
    * - T1
      - The cycle that chooses the dequeue gains four to six gate levels, and the new V step, the served level-2 move
        and the append stage's per-cycle compares reach the late enables of the counts, the write queues and the
@@ -515,3 +516,63 @@ reuse, which leaves 0.958 descriptors a cycle, the rate of three flows in turn w
      - The comment now names the descriptors that leave c0 in or before the grant cycle. The netlist is
        unchanged.
      - directed tests of the weight hold and the weight sweep on the patched RTL (``make directed-eco``)
+
+Review of the scrub's force rule
+================================
+
+Steady traffic with three or more flows in turn on one flow-state bank lost about one enqueue in 24 to the scrub's
+forced accesses (S10). The new rule (``eco/scrub/scrub_force.patch``) was reviewed before any layout work, from the
+requirements, both specifications, the patch and the scrub's RTL, by working cases through it cycle by cycle and by a
+bench of the scrub alone: three flows of one bank in turn with V at 2^20 every third cycle for 4.2 x 10^8 cycles, and
+the scrub's bank requested in every cycle with V at its fastest at G = 18, 19 and 20 for 3 x 10^5 cycles (about four
+wraps of V), with and without a forced weight read at each visit and once with a core reset in mid-pass, checking
+every flow's staleness in every cycle. The first passes after reset, a flow visited first in one pass and last in the
+next, the modulo-256 compare across the wrap of V, the kept-out count that stops at 16, the enable, the dropped write
+after an enqueue write, a core reset in mid-pass and GRAN writes were found sound, and G = 20 was shown to need the
+bound. A tag that the enqueue has read and that a stall holds in c1 to c3 while V moves is not in the bound's budget;
+at G = 18 the margin is 6.4 x 10^13, about 14,000 cycles of V at its fastest, and the length of such stalls was not
+checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S10
+     - Flows 0, 9 and 18 in turn on flow-state bank 0 of every slice, 64-byte frames at inverse weight 1 and GRAN 16.
+       The enqueue reads and writes the bank in nearly every cycle, so a scrub visit to it is kept out for 16 cycles
+       and then takes the read port, and the write port when the tag is behind V, by force. Each forced access holds
+       the enqueue, the lowest slice takes 958 per mille, and ``ingress_ready`` is low in about 99 cycles of 2,400 a
+       port. Eight flows of one bank in turn and flows 0 to 511 in order lose the same.
+     - serious
+     - A visit takes a port by force only once bits 47:40 of V have moved by 32 (2^45 tag units) since the start of
+       the previous pass. Releases 1.0 to 1.2 contain the fault. Release 1.3 carries the fix as a patch in ``eco/``.
+     - bench run onebank on the patched RTL (a listed miss on release 1.1's), directed test of the scrub's bound
+   * - S11
+     - Flows 0, 1 and 2 of bank 0 in turn at one descriptor a cycle, inverse weight 16,384 at G = 18 (increments of
+       2^20, every tag in level 0). No pass ends, V reaches 2^45 in cycle 100,663,302, and the scrub then forces
+       about two passes of the bank, 506 forced accesses in 7,135 cycles, every 100,663,296 cycles. The first text
+       of the rule said that such traffic never forces.
+     - moderate
+     - None in the RTL: the idle flows of a bank that the enqueue uses in every cycle can only be raised by taking a
+       port. The specification gives the cost, at most about 4 x 10^-5 of the enqueue cycles.
+     - none: the episode needs 1.26 x 10^7 cycles or more, beyond the bench's runs
+   * - S12
+     - A weight read of a flow in the next visit's bank, issued in the cycle after the previous ``cfg_done``,
+       reaches its 16 kept-out cycles together with the scrub and takes the port first. A visit takes 20 cycles and
+       a pass 10,240, not 19 and 9,728, and the worst staleness at G = 19 is 1.230 x 10^14, above the bound as first
+       written though below 2^47.
+     - minor
+     - The bound counts the weight access: 2^45 + 5,123 x 2^(G+15), which keeps G <= 19. The weight request keeps
+       its 20-cycle bound, so the RTL stays.
+     - none: the directed test of the scrub's bound drives no weight access
+   * - S13
+     - The scrub reads V from the enqueue's register, and the flag adds a second one, so the first forced access
+       comes two cycles after V crosses the threshold, not one.
+     - minor
+     - Range of G counts two cycles. The budget holds.
+     - none: the directed test of the scrub's bound drives the scrub's V input without the enqueue's register

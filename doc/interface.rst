@@ -290,11 +290,15 @@ inputs whose head descriptor is for it. A head descriptor that waits for its sli
 behind it on the same input, so uniform random traffic does not reach one descriptor a cycle at every slice.
 
 ``ingress_ready`` of a slice is low while the slice is in reset or initialising, while its enqueue pipeline is held
-(by a full write queue, a weight write or a scrub that takes its port, and by an announced step of V, which holds
-tags out of the append stage and stops the pipeline once the stage's two-entry input is full), and once the
-descriptors held (OCC) plus those in its enqueue pipeline reach 927 (831 at ``BINS`` = 64). A slice offered a
-descriptor in every cycle with no pull therefore fills to 928 (832) and never holds more. With ``rst_n`` high at the
-pin from cycle 0 on, ``ingress_ready`` of a slice is first high in cycle 129.
+(by a full write queue, a weight write or a scrub visit that takes its port, and by an announced step of V, which
+holds tags out of the append stage and stops the pipeline once the stage's two-entry input is full), and once the
+descriptors held (OCC) plus those in its enqueue pipeline reach 927 (831 at ``BINS`` = 64). A scrub visit takes a
+port only once bits 47:40 of V differ by 32 or more from their value at the start of the scrub's previous pass
+(Zaniah-WFQ Specification, Flow-state scrub), so traffic with every tag in level 0 lowers ``ingress_ready`` through
+the scrub in at most about 4 x 10^-5 of the cycles, in episodes at least 1.26 x 10^7 cycles apart. A slice offered a descriptor in every cycle with no pull therefore fills to 928 (832) and never
+holds more. With ``rst_n`` high at the pin from cycle 0 on, ``ingress_ready`` of a slice is first high in cycle 129.
+This is release 1.3's rule. In releases 1.0 to 1.2 a scrub visit takes its port after 16 cycles kept out, so three
+or more flows in turn on one flow-state bank lower ``ingress_ready`` in about one cycle in 24.
 
 Egress and the answer latency
 =============================
@@ -525,8 +529,10 @@ free.
        while the slice is not empty, by the rule in Slice registers. A descriptor taken at the slice's port in
        the cycle of an accepted GRAN write is binned with the old or the new G (free), and leaves normally.
    * - the scrub against an enqueue
-     - Not visible at the ports. The scrub never changes a tag that an enqueue wrote after the scrub's read, and
-       when it takes a port it holds the enqueue for one cycle, which can lower ``ingress_ready``.
+     - Not visible at the ports. The scrub never changes a tag that an enqueue wrote after the scrub's read. It
+       takes a port only after V has moved about 2^45 tag units since the start of its previous pass, and then
+       holds the enqueue for one cycle, which can lower ``ingress_ready``. Traffic with every tag in level 0 moves
+       V that far in no fewer than 1.26 x 10^7 cycles.
    * - two AHB accesses to one register
      - Accesses are served one at a time in bus order, so a read after a write returns the written value (after
        the GRAN clamp).

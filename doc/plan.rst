@@ -109,11 +109,14 @@ G has two bounds at ``BINS`` = 32.
 * One maximum increment must fit in the window, so that a flow that starts at V is never saturated by one
   descriptor: 1,073,659,905 <= 31 x 2^(G+10). G = 15 gives 1,040,187,392, below the largest increment, and G = 16
   gives 2,080,374,784, so G >= 16.
-* A last tag must never fall so far behind V that the signed difference changes sign. The scrub visits every flow
-  within 512 x 19 = 9,728 cycles (`Flow-state scrub`_). V takes at most one level-2 step in two cycles, and a step
-  stays inside the window, so V advances by less than 2^(G+15) in any two cycles. With a stored tag up to 2^(G+15)
-  ahead of V this needs (4,864 + 1) x 2^(G+15) < 2^47. G = 19 gives 8.36 x 10^13 against 1.41 x 10^14, and G = 20
-  gives 1.67 x 10^14, so G <= 19.
+* A last tag must never fall so far behind V that the signed difference changes sign. After a flow's visit its last
+  tag is at least V at the start of that pass, and the scrub forces its ports once V has moved 2^45 beyond that
+  point, seen two cycles later because the scrub reads V from the enqueue's register (`Flow-state scrub`_). The
+  flow is then visited again within 10,240 cycles. V takes at most one level-2 step in two cycles, and a step stays
+  inside the window, so V advances by less than 2^(G+15) in any two cycles. With the step that crosses 2^45, the
+  lag, the pass and a stored tag up to 2^(G+15) ahead of V this needs 2^45 + (1 + 1 + 5,120 + 1) x 2^(G+15) < 2^47.
+  G = 19 gives 1.23 x 10^14 against 1.41 x 10^14, and G = 20 gives 2.11 x 10^14, so G <= 19. 2^45 is the largest
+  power of two that keeps G = 19.
 
 The legal range is G_min to G_min + 2, with G_min = 31 - 3 x log2(``BINS``), which keeps one value of margin below
 the second bound: 16 to 18 at ``BINS`` = 32 and 13 to 15 at 64. A GRAN write stores values below 16 as 16 and values
@@ -201,7 +204,7 @@ partial products summed over two stages, because the approved list has no adder 
 A descriptor one or two places behind one of the same flow skips the flow-state read and takes the older
 descriptor's weight along with the bypassed tag. A tag write is skipped when one of the next two descriptors is of
 the same flow and writes a newer tag. Two flows in turn on one flow-state bank therefore leave its ports free for the
-scrub, which would otherwise take them by force in about 7% of the cycles.
+scrub.
 
 A weight write keeps both kinds of reuse away from the descriptors in c0 to c2 in the cycle of its grant, because
 they carry the old weight. The next descriptor to leave c0 reads its word, and the one after it may take a weight
@@ -225,10 +228,28 @@ A background scan visits one flow at a time, bank-interleaved (bank 0 row r, ban
 row r, then row r+1). It reads from the bank when the enqueue does not use its read port, and a cycle later
 compares the last tag with V. When the tag is behind V, it waits for a cycle in which the enqueue does not use the
 bank's write port and writes V into the tag bits, unless the enqueue wrote that flow since the read, in which case
-the write is dropped. A visit may be kept out of the ports for 16 cycles in all, read and write together. After
-that the scrub takes the port it waits for and holds the enqueue for that cycle. A visit therefore takes at most
-16 + 3 = 19 cycles, and every flow is visited within 512 x 19 = 9,728 cycles. The scrub is not visible at the ports,
-because max(V, last) gives the same tag whether or not a stale last tag has been raised.
+the write is dropped. The scrub is not visible at the ports, because max(V, last) gives the same tag whether or not
+a stale last tag has been raised.
+
+A visit waits for free ports for as long as V stays near the start of the previous pass. The scrub keeps bits 47:40
+of V from the first read of each pass, and a registered flag is set while bits 47:40 of V differ by 32 or more
+(modulo 256) from their value at the start of the previous pass, that is once V has moved more than 31 x 2^40 and
+at most 2^45 tag units. While the flag is set, a visit that has been kept out of the ports for 16 cycles in all, read
+and write together, takes the port it waits for and holds the enqueue for that cycle. A weight access forced in the
+same cycle takes the port first, so a visit takes at most 16 + 1 + 3 = 20 cycles and the pass ends within
+512 x 20 = 10,240 cycles. The distance is counted from the previous pass because a flow visited early in one pass
+can be visited late in the next.
+
+Traffic that leaves a bank's ports free now and then lets every visit end unforced. A bank whose read and write ports
+the enqueue uses in every cycle, as three or more flows in turn on it do, stops the pass at its next visit there, so
+once in every 2^45 of V's advance the scrub forces about two passes over that bank's 128 flows, a read and a write
+each, in about 7,000 cycles. With every tag in level 0 an increment is below one level-1 bin, so three flows move V by
+less than 2^(G+5) / 3 a cycle, and at most about 4 x 10^-5 of the enqueue cycles are lost, in episodes at least
+1.26 x 10^7 cycles apart at G = 18.
+
+Release 1.3 carries this rule, as a patch to the scrub (``eco/scrub/scrub_force.patch``) applied after release
+1.1's. Releases 1.0 to 1.2 take the port after 16 cycles kept out whatever V has done, which holds the enqueue in
+steady traffic with three or more flows in turn on one bank (design review S10).
 
 Bin manager
 -----------
@@ -625,11 +646,12 @@ at two. With one flow at two-bin increments the bench's backlog of 864 to 928 sp
 later tags of the flow are held at the window's end and pile into the last level-1 bin of the last level-2 bin. That
 case is measured saturated, which puts about 30 descriptors into each level-2 bin instead of 16.
 
-With two flows in turn on one flow-state bank, an enqueue that read and wrote the bank for every descriptor left the
-scrub only its forced accesses (`Flow-state scrub`_), which held the enqueue in about 7% of the cycles. The enqueue
-then took 902 to 922 per mille, fell short of the dequeue in three cases, and the store drained below the run's
-backlog of 864. The read and the write skipped for a descriptor two behind one of its flow (`Enqueue pipeline`_)
-remove those holds.
+The scrub takes a flow-state port by force only after V has moved 2^45 tag units since the start of its previous
+pass (`Flow-state scrub`_), so steady traffic loses at most about 4 x 10^-5 of its enqueue cycles to it, and none in
+a run shorter than 1.26 x 10^7 cycles. With a port taken after 16 cycles kept out, as in releases 1.0 to 1.2, three
+or more flows in turn on one bank, or flows in order, lose about one enqueue in 24: the onebank run measures 958 and
+962 per mille enqueued on release 1.1's RTL, and 1,000 each way with ``ingress_ready`` high throughout on release
+1.3's.
 
 The migrating figure is defined with 512 backlogged flows a slice.
 
@@ -1616,7 +1638,7 @@ count is that of the frozen RTL, which stages the write-queue words and register
 Figures the testbench confirms
 ==============================
 
-The workload and few_flow runs of the top testbench print each figure as ``FIGURE <name> <value>``.
+The workload, few_flow and onebank runs of the top testbench print each figure as ``FIGURE <name> <value>``.
 
 .. list-table::
    :header-rows: 1
@@ -1630,6 +1652,16 @@ The workload and few_flow runs of the top testbench print each figure as ``FIGUR
      - 1,000 x descriptors taken (returned) by the lowest slice / cycles of the window, over 2,000 cycles or more,
        with every input saturated and sending to its own slice under a permutation of inputs to slices, and every
        tag in level 0
+   * - ``steady_bank_enq_permille``, ``steady_bank_deq_permille``, ``steady_order_enq_permille``,
+       ``steady_order_deq_permille``
+     - 1,000
+     - as the steady figure, with each slice offered its flows in a fixed turn, flows 0, 9 and 18 (all on
+       flow-state bank 0) for steady_bank and flows 0 to 511 in order for steady_order, 64-byte frames at inverse
+       weight 1 and GRAN 16, and 100 descriptors a slice taken with egress paused before a window of 2,000 cycles
+   * - ``steady_bank_ready_low_cycles``, ``steady_order_ready_low_cycles``
+     - 0
+     - cycles in which an input drives ``ingress_valid`` high and its ``ingress_ready`` is low, from the first offer
+       to the end of the window, summed over the eight inputs
    * - ``migrating_enq_permille``, ``migrating_deq_permille``
      - at least 750
      - as above, with 512 backlogged flows a slice, GRAN 16, 64-byte frames and inverse weight 65,535, so that
@@ -1643,7 +1675,8 @@ The workload and few_flow runs of the top testbench print each figure as ``FIGUR
      - at most 5
      - largest number of cycles from a pull to its answer at the pins, over the whole run (4 by design)
 
-Other runs check the rest of the specification.
+Other runs check the rest of the specification. The steady_bank and steady_order figures and the onebank run as
+described are release 1.3's, whose testbench is a patch (``eco/scrub/wfq_tb.patch``) to that of releases 1.0 to 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1664,7 +1697,9 @@ Other runs check the rest of the specification.
    * - backlog
      - one flow far ahead of V (saturation), per-flow order
    * - onebank
-     - all traffic on one flow-state bank, with weight writes that must end within their bound and the scrub
+     - all traffic on one flow-state bank: weight writes that must end within their bound, also against three flows
+       in turn that keep both ports of the bank busy, no cycle lost to the scrub with eight flows in turn on bank 0
+       of one slice and with idle flows in half of its rows, and the steady_bank and steady_order figures
    * - resets
      - each reset alone at its minimum length, in mid-traffic, in each cycle of a crossing transfer, and an access
        in the first cycle after it ends

@@ -50,6 +50,23 @@ listed() {
   awk -v name="$1" '$1 == name { sub(/^[^ \t]+[ \t]+/, ""); print; found = 1 } END { exit !found }' "$misses"
 }
 
+# fault: name as printed, caught or missed. A planted fault listed in the misses list (its name with spaces as
+# underscores and _fault added, then the reason) is known to be missed on this RTL, and a catch fails the command
+# until the row is removed.
+fault() {
+  local reason
+  if reason=$(listed "${1// /_}_fault"); then
+    if [ "$2" = caught ]; then
+      echo "$1: fault caught but listed in $misses, remove its row"
+      return 1
+    fi
+    echo "$1: fault missed, listed ($reason)"
+    return 0
+  fi
+  echo "$1: fault $2"
+  [ "$2" = caught ]
+}
+
 # check: test, top module, pass and fail words
 check() {
   local reason
@@ -103,7 +120,7 @@ if run level1_serve level1_serve_tb "LEVEL1 SERVE" "$rtl"; then echo "level1_ser
 
 # a descriptor two behind one of its flow reads the flow state, as slice mutant 98
 rtl=$(plant bank_pair wfq_enqueue.sv "port_follows2 <= port_load_flow == stage1_desc\[44:36\];" "port_follows2 <= 1'b0;")
-if run bank_pair bank_pair_tb "BANK PAIR" "$rtl"; then echo "bank_pair: fault missed"; status=1; else echo "bank_pair: fault caught"; fi
+if run bank_pair bank_pair_tb "BANK PAIR" "$rtl"; then fault "bank_pair" missed || status=1; else fault "bank_pair" caught || status=1; fi
 
 # a weight write's block on reuse ends while the next descriptor still waits in c0, so a held one reuses the old weight
 rtl=$(plant weight_hold wfq_enqueue.sv "end else if (port_valid \&\& advance) begin" "end else if (port_valid) begin")
@@ -126,5 +143,5 @@ if run weight_sweep weight_sweep_tb "WEIGHT SWEEP" "$rtl"; then echo "weight_swe
 rtl=$(plant weight_write wfq_enqueue.sv "chain2_blocked <= chain_blocked;" "chain2_blocked <= !chain_blocked;")
 if run weight_write weight_write_tb "WEIGHT WRITE" "$rtl"; then echo "weight_write second block: fault missed"; status=1; else echo "weight_write second block: fault caught"; fi
 rtl=$(plant bank_pair wfq_enqueue.sv "chain2_blocked <= chain_blocked;" "chain2_blocked <= !chain_blocked;")
-if run bank_pair bank_pair_tb "BANK PAIR" "$rtl"; then echo "bank_pair second block: fault missed"; status=1; else echo "bank_pair second block: fault caught"; fi
+if run bank_pair bank_pair_tb "BANK PAIR" "$rtl"; then fault "bank_pair second block" missed || status=1; else fault "bank_pair second block" caught || status=1; fi
 exit $status

@@ -1,20 +1,25 @@
 #!/bin/bash
-# usage: tests/proofs/run.sh [--rtl DIR] WORK_DIR [reach]
+# usage: tests/proofs/run.sh [--rtl DIR] [--miter10 FILE] WORK_DIR [reach]
 # Each proof must pass and its control, a mutation that does change behaviour, must fail.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/proofs
 rtl=$root/rtl
-if [ "${1:-}" = --rtl ]; then
-  rtl=$(cd "${2:?}" && pwd) || exit 1
-  shift 2
-fi
+miter10=$here/miter10.sv
+while [ $# -gt 0 ]; do
+  case $1 in
+    --rtl) rtl=$(cd "${2:?}" && pwd) || exit 1; shift 2 ;;
+    --miter10) miter10=$(realpath "${2:?}") || exit 1; shift 2 ;;
+    *) break ;;
+  esac
+done
 work=$1
 
 rm -rf "$work"
 mkdir -p "$work/rtl"
 cp "$rtl"/{wfq_multiply,wfq_scrub,sram_flow_128x64,wfq_enqueue,wfq_migrate}.sv "$work/rtl/" || exit 1
-cp "$here"/{miter10.sv,miter97.sv,flow_macro_free.sv,mutant10.sby,mutant97.sby} "$work/"
+cp "$here"/{miter97.sv,flow_macro_free.sv,mutant10.sby,mutant97.sby} "$work/"
+cp "$miter10" "$work/miter10.sv" || exit 1
 cd "$work"
 
 # mutant and control copies, each one exact edit of the source
