@@ -54,13 +54,19 @@ set file [open $::env(SPARE_CHECK_RELEASE)]
 set released [split [string trim [read $file]]]
 close $file
 
+proc routable {net} {
+  expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+
 set kept 0
 set held [dict create]
+set near {}
 foreach marker $markers {
   if {![string match "*net:$prefix*" $marker] && ![string match "*inst:$prefix*" $marker]} {
     continue
   }
   incr kept
+  set named 0
   regexp {srcs:([^\n]*)} $marker -> sources
   foreach source [regexp -all -inline {\S+} $sources] {
     if {![regexp {^net:(.+)$} $source -> name]} {
@@ -75,22 +81,49 @@ foreach marker $markers {
       exit 1
     }
     set name [$net getName]
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    if {![routable $net]} {
       continue
     }
     if {$name ni $routed && $name ni $released} {
       dict set held $name 1
+      incr named
+    }
+  }
+  if {$named == 0} {
+    regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $marker -> x1 y1 x2 y2
+    lappend near [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] \
+      [expr {round($y2 * $dbu)}]]
+  }
+}
+
+# A marker that names no held net still to route, such as an end-of-line keep-out of a tie wire against a held wire
+# that the report leaves unnamed, gives the router room instead: the held nets of every cell within 1 um of it are
+# routed again too.
+set reach [expr {1 * $dbu}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach marker $near {
+    lassign $marker x1 y1 x2 y2
+    if {[$box xMax] + $reach >= $x1 && [$box xMin] - $reach <= $x2 &&
+        [$box yMax] + $reach >= $y1 && [$box yMin] - $reach <= $y2} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[routable $net] && [$net getName] ni $routed && [$net getName] ni $released} {
+          dict set held [$net getName] 1
+        }
+      }
+      break
     }
   }
 }
 puts "spare check: [llength $markers] markers around [dict size $groups] groups, $kept of them on a spare or its\
-  net, naming [dict size $held] held nets not yet routed again"
+  net, [llength $near] naming no held net still to route, [dict size $held] held nets to route again"
 
 if {$kept == 0} {
   exit 0
 }
 if {[dict size $held] == 0} {
-  puts "spare check: failure, the markers on spares name no held net that could be routed again"
+  puts "spare check: failure, no held net lies at the markers on spares"
   exit 1
 }
 set file [open $::env(SPARE_CHECK_RELEASE) a]
