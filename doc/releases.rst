@@ -220,9 +220,11 @@ Stage
 The spare stage of each level (``make spare-slice``, ``make spare-top``) places the groups into fill with every
 start cell locked, where the old wires keep their spacing from the spare's own metal, and routes the tie nets in a
 scratch copy with every other net held as special wires. Held nets that the router's markers name are routed again
-in the next round. The merged layout is then checked around each group with every net as it is, and the nets of
-markers on a spare are routed again in the layout (``spare_repair.tcl``), because the scratch route checked the
-held wires only in part.
+in the next round. The merged layout is then checked around each group with every net as it is, because the
+scratch route checked the held wires only in part. In the slice the nets of markers on a spare are routed again in
+the layout (``spare_repair.tcl``). At the top, whose incremental detailed route takes more than half an hour a pass,
+the held nets that those markers name are routed again in the scratch copy, and the merge and the check repeat
+(``spare_check.tcl``, up to four checks).
 
 State
 -----
@@ -231,5 +233,26 @@ The spare slice passes every check of ``signoff/wfq_slice_spare.toml`` (R33): se
 1.1's +6.42 ps, on the same path, from coupling of the new wires to its clock branches; hold +18.37 ps at FF; 760
 cells added and none moved, removed or resized; 117 nets routed again, 76 of them the tie nets. Its scan shift,
 floorplan check and cell audit pass. The spare top's held route and merge ran, and its first sign-off failed
-``routing`` alone on five corner-spacing faults. Its repair stage was stopped in its first router pass, so the
-spare top is not signed off, and release 1.2 is not released.
+``routing`` alone on five corner-spacing faults. Its repair stage was stopped in its first router pass and then
+replaced by the check loop above, which has not yet run on the top (run R34 rebuilt release 1.1's layouts from an
+empty build folder first), so the spare top is not signed off, and release 1.2 is not released.
+
+Release 1.3
+===========
+
+Release 1.3 changes the scrub's rule for taking a flow-state port by force, because release 1.1's RTL loses about one
+enqueue in 24 with three or more flows in turn on one flow-state bank (design review S10). A visit now forces only
+once V has moved 2^45 tag units since the start of the scrub's previous pass (specification, Flow-state scrub and
+Range of G). The RTL change (``eco/scrub/scrub_force.patch``) and the testbench's (``eco/scrub/wfq_tb.patch``) are
+patches applied after release 1.1's, to copies in ``build/eco_scrub/`` (``make eco-scrub-rtl``, ``make
+eco-scrub-tb``), and ``signoff/wfq_top_scrub.toml`` and ``signoff/wfq_slice_scrub.toml`` judge them (record M03).
+The rule was reviewed before any layout work (design review, Review of the scrub's force rule).
+
+State
+-----
+
+On the mended RTL the onebank run measures 1,000 per mille each way with ``ingress_ready`` high throughout, against
+958 and 962 per mille enqueued on release 1.1's RTL, and every other figure of the bench is unchanged. The top's
+bench, coverage and mutants pass, the slice's bench passes, and the slice's mutant check fails its control bar (12
+of 20 against 14), with every new survivor caught by a directed test. No layout carries the mend: release 1.3 needs a
+functional ECO of release 1.2's spare slice, fresh views, the top's GDS merge and sign-off at both levels.

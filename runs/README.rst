@@ -61,7 +61,12 @@ The records below describe each run that decided something.
      - Release 1.2: spare cells at both levels as a placement ECO on release 1.1's layouts, with the held route of
        their tie nets, the repair of its spacing faults and the sign-off of both spare layouts
        (``r33_spare_eco.rst``)
+   * - R34
+     - Release 1.1's layouts and the spare slice rebuilt from an empty build folder with every earlier figure, and
+       the spare top's check loop tried on the slice (``r34_rebuild_spare_check.rst``)
    * - M01
      - Mutants at the top
    * - M02
      - Mutants of the slice at the level-1 serve (``m02_slice_mutants.rst``)
+   * - M03
+     - Release 1.3's scrub force rule: bench figures on both RTLs, mutants and their tests (``m03_scrub_force.rst``)

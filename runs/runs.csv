@@ -35,3 +35,4 @@ R31t,2026-12-26,wfq_top,cf7787e,release 1.0 top rebuilt + GDS merged with the EC
 R32,2026-12-26,both,7c32a66,ECO sign-off of both levels + release bars (signoff; release),+13.3,0,+8.1,0,0,694.2x361.8,32088,"release 1.1: frozen starts from release 1.0's final top DEF; wfq_top_eco SIGNOFF PASS on the ECO slice views (frozen 0 changes, goals 0 cells added/removed/resized/moved, 0 nets rerouted); flat timing on ECO layouts passes (func setup +6.4 SS, hold +8.1 FF); checks-patch and handoff pass; make release passes both ECO configurations; make signoff in one piece at fa485ac reusing R31's stages by content hash"
 R33,2026-12-26,wfq_slice,40064f8,spare ECO (38 groups of 20) + held tie route + repair (signoff),+4.7,0,+18.4,0,0,74.358x304.56,56833,"release 1.1 slice rebuilt (DEF and netlist byte-equal to R31); 760 spares placed in fill clear of old M1/V1/M2 (first try had 91 lvs shorts under SDFHx1/ICGx1 M2); tie nets routed in a scratch copy with other nets held as special wires in 2 rounds (4 held nets released); held route missed 45 corner/EOL spacing faults, repaired in the layout (55 nets, 32 old); frozen: 760 added, 0 moved/removed/resized, 117 nets rerouted; setup -1.7 ps on R31's worst path from coupling; wfq_slice_spare SIGNOFF PASS (29 checks, recorded)"
 R33t,2026-12-26,wfq_top,40064f8,spare ECO (22 groups of 21) + held tie route (first signoff),,,,0,,694.2x361.8,32088,"462 spares in the north band; held route 2 rounds (2 held nets, one a crosspoint clock leaf), 46 nets; first wfq_top_spare sign-off: 26 checks pass incl. slack, lvs, frozen; routing FAIL 5 corner-spacing faults; repair stage stopped in its first router pass (whole-top incremental route over 30 min); not signed off"
+R34,2026-12-27,both,e868f46,release 1.1 rebuilt from an empty build folder + spare slice + check loop trial on the slice,+6.4,0,+17.9,0,0,74.358x304.56,56833,"slice ECO (55 swaps, +5.87/+18.43), functional ECO (13 added, 5 removed, 40 markers, 815 nets, 36 swaps, +6.42/+17.87) and spare stage (760 spares, 81 nets, repair 55 nets, 0 markers) repeat R28/R31/R33; top route 19015 first-pass violations as R30, top still in its ECO stage at the stop; spare check loop on the slice merged layout: 61 markers on spares, then 14 (6 new held nets)"
