@@ -1,5 +1,5 @@
 Record M03: the scrub's force rule (release 1.3's RTL)
-=====================================================
+======================================================
 
 Steady traffic with three or more flows in turn on one flow-state bank lost about one enqueue in 24 on release 1.1's
 RTL. The enqueue then reads and writes that bank in nearly every cycle, so every scrub visit to it was kept out for 16

@@ -59,7 +59,21 @@ The loop was tried on the slice's merged layout before its repair, in a scratch 
 
 Eight of the fourteen are corner-spacing faults between a tie wire and an old wire, and six are end-of-line keep-outs
 of ``eco_spare_g31_tie0`` that name no other net. The check then also releases the nets of the cells within 1 um of
-a marker that names no held net still to route, as the slice's repair does. CHECK3_RESULT
+a marker that names no held net still to route, as the slice's repair does. The third check cleared every
+corner-spacing fault:
+
+.. code-block:: text
+
+   spare route: 81 windows, 39062 cells outside them dropped from the scratch copy
+   spare route: 2 markers left on routed nets only, which a longer route may clear
+   spare route: 119 nets routed, written to .../check_test/6_0_spare_route.odb      (the round of 64 passes)
+   spare merge: 119 nets copied shape for shape into .../check_test/6_1_fill.odb, 43 of them held nets routed again
+   spare check: 666 markers around 38 groups, 6 of them on a spare or its net, 6 naming no held net still to route,
+     49 held nets to route again
+
+The six left are the same end-of-line keep-outs of ``eco_spare_g31_tie0`` on M2 at (53.825, 247.392), whose route
+came out the same in each round. Each check took about nine minutes and each route round eight to fifteen on four
+threads beside the flow runs. The fourth check's route, of 168 nets, had not ended when R34 stopped.
 
 Not done in R34
 ---------------
