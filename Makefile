@@ -134,6 +134,7 @@ $(SLICE_WORK)/eco_vt.done: $(SLICE_WORK)/eco.done $(SLICE_WORK)/eco_vt.hash $(AP
 	touch $@
 
 include flow/wfq_slice/patch.mk
+include flow/wfq_slice/scrub.mk
 include flow/common/spare.mk
 include flow/common/spare_repair.mk
 include flow/wfq_slice/spare.mk
@@ -293,20 +294,42 @@ mutant30-directed-eco-fault: eco-rtl
 	tests/directed/migrate_pair.sh --fault $(ECO_PAIR)
 	tests/directed/migrate_pair.sh --replay --fault $(ECO_PAIR)
 
-# Release 1.2: release 1.0's layouts of both levels rebuilt from their sources, release 1.1's functional ECO and
-# release 1.2's spare ECO made on each (flow variants patch and spare), sign-off of both spare configurations, then
-# the project's own checks on the spare layouts. Each level is a call of its own, so that the top reads the views of
-# the slice's layout that the call before it finished. The slice's sign-off runs beside the top's flow, which needs
-# only the slice's views, and its output is printed once the top's flow ends. Every step runs, and a failure shows at
-# the end.
+# Release 1.3: release 1.0's layouts of both levels rebuilt from their sources, release 1.1's functional ECO and
+# release 1.3's scrub ECO made on the slice (flow variants patch and scrub), the top's own layout merged with that
+# slice, sign-off of both scrub configurations, then the project's own checks on those layouts. Each level is a call
+# of its own, so that the top reads the views of the slice's layout that the call before it finished. The slice's
+# sign-off runs beside the top's flow, which needs only the slice's views, and its output is printed once the top's
+# flow ends. Every step runs, and a failure shows at the end.
 # Each run records its figures in runs/signoff.csv. A release run compares its figures with that record and may not
 # write it, so it is a run of its own afterwards: 'make release' on the layouts that 'make signoff' built.
 # The top's sign-off takes about an hour on twelve jobs and 20 to 25 GB; the slice's about 36 minutes on four.
 SIGNOFF_SLICE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_FLAGS ?= --record
-.PHONY: signoff signoff-1.1 signoff-1.0 handoff
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0 handoff
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory final-slice || status=1; \
+	$(MAKE) --no-print-directory eco-slice || status=1; \
+	$(MAKE) --no-print-directory patch-slice || status=1; \
+	$(MAKE) --no-print-directory scrub-slice || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/wfq_slice_scrub.toml --out build/signoff/wfq_slice_scrub -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff/wfq_slice_scrub.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory final-top || status=1; \
+	$(MAKE) --no-print-directory eco-top || status=1; \
+	$(MAKE) --no-print-directory scrub-top || status=1; \
+	wait $$slice || status=1; \
+	cat build/signoff/wfq_slice_scrub.log; \
+	signoff run signoff/wfq_top_scrub.toml --out build/signoff/wfq_top_scrub -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-scrub || status=1; \
+	$(MAKE) --no-print-directory checks-test || status=1; \
+	$(MAKE) --no-print-directory scrub-compare-test || status=1; \
+	exit $$status
+
+# Release 1.2's spare layouts, built on release 1.1's, under their configurations, with the project's checks on them.
+# The top's spare stage is not finished, so this release is not signed off.
+signoff-1.2:
 	@status=0; \
 	$(MAKE) --no-print-directory final-slice || status=1; \
 	$(MAKE) --no-print-directory eco-slice || status=1; \
@@ -367,10 +390,19 @@ signoff-1.0:
 	exit $$status
 
 # The release bars on both levels' layouts as they stand, side by side (about 35 GB at these job counts): release
-# 1.2's spare configurations, or release 1.1's with release-1.1 and release 1.0's with release-1.0. Nothing may be
+# 1.3's scrub configurations, or an earlier release's with release-1.2, release-1.1 and release-1.0. Nothing may be
 # open, and the figures must lie within 2% of runs/signoff.csv.
-.PHONY: release release-1.1 release-1.0
+.PHONY: release release-1.2 release-1.1 release-1.0
 release:
+	@status=0; mkdir -p build/signoff; \
+	signoff run signoff/wfq_slice_scrub.toml --out build/signoff/release_slice_scrub -j $(SIGNOFF_SLICE_JOBS) --release \
+	  > build/signoff/release_slice_scrub.log 2>&1 & slice=$$!; \
+	signoff run signoff/wfq_top_scrub.toml --out build/signoff/release_top_scrub -j $(SIGNOFF_TOP_JOBS) --release || status=1; \
+	wait $$slice || status=1; \
+	cat build/signoff/release_slice_scrub.log; \
+	exit $$status
+
+release-1.2:
 	@status=0; mkdir -p build/signoff; \
 	signoff run signoff/wfq_slice_spare.toml --out build/signoff/release_slice_spare -j $(SIGNOFF_SLICE_JOBS) --release \
 	  > build/signoff/release_slice_spare.log 2>&1 & slice=$$!; \

@@ -33,7 +33,7 @@ define expect_failure
 	fi
 endef
 
-.PHONY: checks checks-patch checks-spare checks-test scan-shift scan-shift-slice scan-shift-top scan-shift-test \
+.PHONY: checks checks-patch checks-spare checks-scrub checks-test scan-shift scan-shift-slice scan-shift-top scan-shift-test \
   flat-sta flat-sta-estimate flat-sta-test port-skew port-skew-test ir-split ir-split-test check-slice-final check-top \
   check-top-test audit-cells audit-final audit-final-slice audit-final-top audit-final-test views-compare-test \
   spare-table spare-table-slice spare-table-top spare-cases spare-test spare-table-test check-slice-spare-test \
@@ -70,6 +70,18 @@ checks-spare:
 	    --slice-signoff build/signoff/wfq_slice_spare --top-signoff build/signoff/wfq_top_spare" \
 	  PORT_SKEW_ARGS="--slice-odb $(SPARE_SLICE_RESULTS)/6_final.odb --top-odb $(SPARE_TOP_RESULTS)/6_final.odb \
 	    --top-views build/flow/wfq_top/slice_spare"
+
+# the same checks on release 1.3's layouts (flow variant scrub)
+SCRUB_SLICE_RESULTS := build/flow/wfq_slice/results/asap7/wfq_slice/scrub
+SCRUB_TOP_RESULTS := build/flow/wfq_top/results/asap7/wfq_top/scrub
+checks-scrub:
+	$(MAKE) --no-print-directory -f checks.mk checks CHECKS=build/checks_scrub AUDIT=build/audit_scrub \
+	  CHECKS_SLICE_RESULTS=$(SCRUB_SLICE_RESULTS) CHECKS_TOP_RESULTS=$(SCRUB_TOP_RESULTS) \
+	  IR_SLICE_REPORT=build/signoff/wfq_slice_scrub/report.json IR_TOP_REPORT=build/signoff/wfq_top_scrub/report.json \
+	  FLAT_STA_ARGS="--slice-results $(SCRUB_SLICE_RESULTS) --top-results $(SCRUB_TOP_RESULTS) \
+	    --slice-signoff build/signoff/wfq_slice_scrub --top-signoff build/signoff/wfq_top_scrub" \
+	  PORT_SKEW_ARGS="--slice-odb $(SCRUB_SLICE_RESULTS)/6_final.odb --top-odb $(SCRUB_TOP_RESULTS)/6_final.odb \
+	    --top-views build/flow/wfq_top/slice_scrub"
 
 checks-test:
 	@status=0; for target in scan-shift-test flat-sta-test port-skew-test ir-split-test check-top-test audit-final-test \

@@ -530,7 +530,7 @@ every flow's staleness in every cycle. The first passes after reset, a flow visi
 next, the modulo-256 compare across the wrap of V, the kept-out count that stops at 16, the enable, the dropped write
 after an enqueue write, a core reset in mid-pass and GRAN writes were found sound, and G = 20 was shown to need the
 bound. A tag that the enqueue has read and that a stall holds in c1 to c3 while V moves is not in the bound's budget;
-at G = 18 the margin is 6.4 x 10^13, about 14,000 cycles of V at its fastest, and the length of such stalls was not
+at G = 18 the margin is 6.15 x 10^13, about 14,300 cycles of V at its fastest, and the length of such stalls was not
 checked.
 
 .. list-table::
@@ -562,14 +562,17 @@ checked.
        port. The specification gives the cost, at most about 4 x 10^-5 of the enqueue cycles.
      - none: the episode needs 1.26 x 10^7 cycles or more, beyond the bench's runs
    * - S12
-     - A weight read of a flow in the next visit's bank, issued in the cycle after the previous ``cfg_done``,
-       reaches its 16 kept-out cycles together with the scrub and takes the port first. A visit takes 20 cycles and
+     - A weight read of a flow in the next visit's bank, issued in the last cycle of the previous visit, reaches its
+       16 kept-out cycles together with the scrub and takes the port first. A visit takes 20 cycles and
        a pass 10,240, not 19 and 9,728, and the worst staleness at G = 19 is 1.230 x 10^14, above the bound as first
        written though below 2^47.
      - minor
      - The bound counts the weight access: 2^45 + 5,123 x 2^(G+15), which keeps G <= 19. The weight request keeps
-       its 20-cycle bound, so the RTL stays.
-     - none: the directed test of the scrub's bound drives no weight access
+       its 20-cycle bound, so the RTL stays. The crossing brings a forced weight access to a slice at most once in
+       35 cycles, so at most every other visit takes 20 cycles and a pass ends within 9,984.
+     - directed test of the scrub's bound, whose weight phase forces weight reads and writes at the crossing's
+       fastest rate in the cycles of the scrub's forced accesses (20-cycle visits, 9,984-cycle passes, worst tag
+       7.77 x 10^13 behind V against 7.92 x 10^13), and its fault 7
    * - S13
      - The scrub reads V from the enqueue's register, and the flag adds a second one, so the first forced access
        comes two cycles after V crosses the threshold, not one.

@@ -237,8 +237,10 @@ of V from the first read of each pass, and a registered flag is set while bits 4
 at most 2^45 tag units. While the flag is set, a visit that has been kept out of the ports for 16 cycles in all, read
 and write together, takes the port it waits for and holds the enqueue for that cycle. A weight access forced in the
 same cycle takes the port first, so a visit takes at most 16 + 1 + 3 = 20 cycles and the pass ends within
-512 x 20 = 10,240 cycles. The distance is counted from the previous pass because a flow visited early in one pass
-can be visited late in the next.
+512 x 20 = 10,240 cycles. A slice sees a forced weight access at most once in 35 cycles (`AHB-Lite slave and
+crossing`_), so at most every other visit takes 20 cycles and a pass in fact ends within 512 x 19 + 256 = 9,984
+cycles. Range of G keeps the 10,240. The distance is counted from the previous pass because a flow visited early in
+one pass can be visited late in the next.
 
 Traffic that leaves a bank's ports free now and then lets every visit end unforced. A bank whose read and write ports
 the enqueue uses in every cycle, as three or more flows in turn on it do, stops the pass at its next visit there, so
@@ -742,6 +744,16 @@ capture and issue it, 1 register to the slice, 20 in the slice, 1 reply register
 side adds 1 hclk to raise the request, 3 to synchronise the acknowledge and 1 to answer, so an access takes at most
 28 x 1.176 + 5 x 2.5 = 45.4 ns. A preceding access's return to zero adds at most 4 core and 3 hclk cycles, 12.2 ns.
 Every access therefore ends within 24 hclk cycles of its address phase (57.6 ns = 23.0 hclk).
+
+A weight access whose flow-state port is free but for one cycle of a scrub access spends at most 4 cycles in the
+slice and 12 on the core side, so it ends within 12 x 1.176 + 5 x 2.5 = 26.6 ns (10.6 hclk) of its address phase
+once the preceding access has returned to zero. One that waits 16 cycles and takes its port by force takes 18.8 ns
+(7.5 hclk) longer. The testbench therefore holds a weight access to a free port to 12 wait states.
+
+Back to back, a new access reaches a slice's ``cfg_valid`` no sooner than 17 core cycles after the previous
+``cfg_done``: 2 cycles for the reply and acknowledge registers, 5 hclk cycles (10.6 core cycles) for the fabric side
+of the handshake and its return to zero, and 4 cycles to synchronise and issue the request. A weight access forced
+after 16 kept-out cycles therefore takes a flow-state port at most once in 35 core cycles, or 36 after a read.
 
 Weight configuration and counters
 ---------------------------------
@@ -1662,6 +1674,13 @@ The workload, few_flow and onebank runs of the top testbench print each figure a
      - 0
      - cycles in which an input drives ``ingress_valid`` high and its ``ingress_ready`` is low, from the first offer
        to the end of the window, summed over the eight inputs
+   * - ``steady_pair_enq_permille``, ``steady_pair_deq_permille``, ``steady_burst_enq_permille``,
+       ``steady_burst_deq_permille``, ``steady_pair_ready_low_cycles``, ``steady_burst_ready_low_cycles``
+     - 1,000, 1,000, 1,000, 1,000, 0, 0
+     - as steady_bank, with 1,024-byte frames, flows 0 and 9 in turn for steady_pair, and flows 0, 9 and 18 in
+       turn in bursts of 30 rounds with one descriptor of flow 300 (flow-state bank 2) between bursts for
+       steady_burst, while the weights of idle flows whose ports the enqueue leaves free are written and read back
+       within the window
    * - ``migrating_enq_permille``, ``migrating_deq_permille``
      - at least 750
      - as above, with 512 backlogged flows a slice, GRAN 16, 64-byte frames and inverse weight 65,535, so that
@@ -1675,8 +1694,8 @@ The workload, few_flow and onebank runs of the top testbench print each figure a
      - at most 5
      - largest number of cycles from a pull to its answer at the pins, over the whole run (4 by design)
 
-Other runs check the rest of the specification. The steady_bank and steady_order figures and the onebank run as
-described are release 1.3's, whose testbench is a patch (``eco/scrub/wfq_tb.patch``) to that of releases 1.0 to 1.2.
+Other runs check the rest of the specification. The steady_bank, steady_order, steady_pair and steady_burst figures
+and the onebank run as described are release 1.3's, whose testbench is a patch (``eco/scrub/wfq_tb.patch``) to that of releases 1.0 to 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1699,7 +1718,9 @@ described are release 1.3's, whose testbench is a patch (``eco/scrub/wfq_tb.patc
    * - onebank
      - all traffic on one flow-state bank: weight writes that must end within their bound, also against three flows
        in turn that keep both ports of the bank busy, no cycle lost to the scrub with eight flows in turn on bank 0
-       of one slice and with idle flows in half of its rows, and the steady_bank and steady_order figures
+       of one slice and with idle flows in half of its rows, the steady_bank and steady_order figures, and the
+       steady_pair and steady_burst figures, in which every weight access to a port that the enqueue leaves free
+       ends within 12 wait states and no cycle is lost
    * - resets
      - each reset alone at its minimum length, in mid-traffic, in each cycle of a crossing transfer, and an access
        in the first cycle after it ends

@@ -41,10 +41,15 @@ define handoff_eco
 	@cat $(1)/manifest.txt
 endef
 
-# release 1.2, the spare layouts, and release 1.1, the functional ECO's layouts
-.PHONY: handoff-1.1
+# release 1.3, the scrub ECO's layouts, release 1.2, the spare layouts, and release 1.1, the functional ECO's layouts
+SCRUB_SLICE_DIR := build/flow/wfq_slice/results/asap7/wfq_slice/scrub
+SCRUB_TOP_DIR := build/flow/wfq_top/results/asap7/wfq_top/scrub
+.PHONY: handoff-1.2 handoff-1.1
 handoff:
-	$(call handoff_eco,$(HANDOFF),$(SPARE_SLICE_DIR),$(SPARE_TOP_DIR),$(TOP_SPARE_VIEWS),spare,build/audit_spare)
+	$(call handoff_eco,$(HANDOFF),$(SCRUB_SLICE_DIR),$(SCRUB_TOP_DIR),$(TOP_SCRUB_VIEWS),scrub,build/audit_scrub)
+
+handoff-1.2:
+	$(call handoff_eco,build/handoff_1.2,$(SPARE_SLICE_DIR),$(SPARE_TOP_DIR),$(TOP_SPARE_VIEWS),spare,build/audit_spare)
 
 handoff-1.1:
 	$(call handoff_eco,build/handoff_1.1,$(PATCH_SLICE_DIR),$(PATCH_TOP_DIR),$(TOP_PATCH_VIEWS),eco,build/audit_patch)

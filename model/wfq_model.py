@@ -5,7 +5,6 @@ NODES = 1024
 FLOWS = 512
 BINS = 32
 MAX_INCREMENT = 16383 * 65535
-SCRUB_CYCLES = FLOWS * 16
 
 
 def bin_bits(bins):
@@ -15,17 +14,14 @@ def bin_bits(bins):
     return bits
 
 
-# G is legal when the largest increment fits in the level-2 window of BINS - 1 level-2 bins, and when a last tag that
-# the scrub has not visited for SCRUB_CYCLES, while V moves up to BINS level-2 bins a cycle, stays within 2^47 of V
+# The lowest G fits the largest increment in the level-2 window of BINS - 1 level-2 bins. The scrub keeps every last
+# tag within 2^47 of V up to three values above it, and the range stops one short of that as margin.
 def gran_range(bins=BINS):
     bits = bin_bits(bins)
     low = 0
     while (bins - 1) << (low + 2 * bits) <= MAX_INCREMENT:
         low += 1
-    high = low
-    while (SCRUB_CYCLES << (high + 1 + 3 * bits)) + ((bins - 1) << (high + 1 + 2 * bits)) < 1 << 47:
-        high += 1
-    return low, high
+    return low, low + 2
 
 
 def clamp_gran(value, bins=BINS):

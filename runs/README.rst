@@ -70,3 +70,6 @@ The records below describe each run that decided something.
      - Mutants of the slice at the level-1 serve (``m02_slice_mutants.rst``)
    * - M03
      - Release 1.3's scrub force rule: bench figures on both RTLs, mutants and their tests (``m03_scrub_force.rst``)
+   * - M04
+     - Release 1.3's slice mutants answered by the onebank run, and forced weight accesses in the scrub's bound test
+       (``m04_scrub_survivors.rst``)

@@ -3,9 +3,9 @@ design = "designs/wfq_top_scrub.json"
 patience = 4
 
 [vars]
-top = "build/flow/wfq_top/results/asap7/wfq_top/patch"
-slice = "build/flow/wfq_slice/results/asap7/wfq_slice/patch"
-views = "build/flow/wfq_top/slice_patch"
+top = "build/flow/wfq_top/results/asap7/wfq_top/scrub"
+slice = "build/flow/wfq_slice/results/asap7/wfq_slice/scrub"
+views = "build/flow/wfq_top/slice_scrub"
 
 [files]
 synth = "build/flow/wfq_top/results/asap7/wfq_top/base/1_2_yosys.v"

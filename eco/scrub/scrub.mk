@@ -104,17 +104,18 @@ scrub-bound-eco:
 	$(call scrub_bound,eco,$(ECO_RTL),$(SCRUB_MISSES))
 
 # Each fault is one edit of the mended scrub: a port taken by force once a visit has been kept out 16 cycles, as in
-# release 1.1; a port never taken by force, so that stale tags fall past the bound; and the scrub's mutants that
-# survive the bench (top 14, slice 94, 99 and 109): the write port taken only while the enqueue writes the bank, or
-# only while it writes the bank and no force is due, the write request of the neighbouring bank read, and a pass that
-# skips rows after each write.
+# release 1.1; a port never taken by force, so that stale tags fall past the bound; the scrub's mutants that survive
+# the bench (top 14, slice 94, 99 and 109): the write port taken only while the enqueue writes the bank, or only while
+# it writes the bank and no force is due, the write request of the neighbouring bank read, and a pass that skips rows
+# after each write; and a forced read that ignores read_blocked, which only the phase with weight accesses sees.
 SCRUB_FAULTS := \
   's/assign forced = kept_out\[4\] \&\& time_moved;/assign forced = kept_out[4] \&\& 1'"'"'b1;/' \
   's/assign forced = kept_out\[4\] \&\& time_moved;/assign forced = kept_out[4] \&\& 1'"'"'b0;/' \
   's/(forced || !enqueue_write_request\[bank\])/(forced || enqueue_write_request[bank])/' \
   's/(forced || !enqueue_write_request\[bank\])/!(forced || !enqueue_write_request[bank])/' \
   's/!enqueue_write_request\[bank\])/!enqueue_write_request[bank ^ 2'"'"'d1])/' \
-  '0,/flow <= flow + 9'"'"'d1;/! s/flow <= flow + 9'"'"'d1;/flow <= (flow | 9'"'"'d64) + 9'"'"'d1;/'
+  '0,/flow <= flow + 9'"'"'d1;/! s/flow <= flow + 9'"'"'d1;/flow <= (flow | 9'"'"'d64) + 9'"'"'d1;/' \
+  's/assign read_grant = !read_blocked\[bank\] \&\& /assign read_grant = (forced || !read_blocked[bank]) \&\& /'
 
 scrub-bound-fault: build/eco_scrub/rtl.done
 	@status=0; number=0; \

@@ -1,6 +1,15 @@
 --- a/tb/wfq_tb.sv
 +++ b/tb/wfq_tb.sv
-@@ -252,6 +252,10 @@
+@@ -20,6 +20,8 @@
+ 
+   // data-phase wait states: a core register access ends within 24 hclk cycles of its address phase
+   localparam int AHB_WAIT_BOUND = 23;
++  // a weight access that finds its flow-state port free, against 15 or more for one that takes it by force
++  localparam int AHB_FREE_PORT_WAITS = 12;
+   localparam int AHB_HANG = 400;
+ 
+   localparam int STATE_NONE = 0;
+@@ -252,6 +254,10 @@
    int window_deq [SLICES];
    int window_port [SLICES];
  
@@ -11,7 +20,7 @@
    // core-side pin state
    bit port_busy [SLICES];
    int port_handle [SLICES];
-@@ -618,6 +622,8 @@
+@@ -618,6 +624,8 @@
        if (!port_busy[i])
          ingress_desc[i] = {$urandom, $urandom};
        will_transfer[i] = port_busy[i] && (ingress_ready[i] === 1'b1);
@@ -20,14 +29,52 @@
      end
    end
  
-@@ -1073,6 +1079,76 @@
+@@ -1073,6 +1081,129 @@
        fail($sformatf("pull latency %0d cycles, above 5", latency_max));
    endtask
  
-+  // Steady rate with the flows of each slice offered in a fixed turn. Every input sends 64-byte frames to its own
-+  // slice under a permutation, with valid high in every cycle, at inverse weight 1 and GRAN 16, so that every tag
-+  // stays in level 0. Each slice takes 100 descriptors with egress paused before every port pulls in every cycle.
-+  task automatic steady_in_turn(string name, int flows [$]);
++  // Weight accesses to banks whose ports the enqueue leaves free, a write and its read-back for each slice and
++  // flow in the list. Each starts four hclk cycles after the last, when the previous handshake has returned to zero.
++  task automatic free_port_weights(string name, int probes [$], output int most);
++    most = 0;
++    foreach (probes[n]) begin
++      int s;
++      int f;
++      logic [15:0] weight;
++      string kind;
++      logic [31:0] read_data;
++      bit error;
++      int waits;
++      bit aborted;
++      s = probes[n] / FLOWS;
++      f = probes[n] % FLOWS;
++      weight = 16'(2 + n % 5);
++      for (int pass = 0; pass < 2; pass++) begin
++        kind = "read";
++        if (pass == 0)
++          kind = "write";
++        repeat (4) @(negedge hclk);
++        ahb_access(pass == 0, weight_address(s, f), {16'h0, weight}, 3'd2, read_data, error, waits, aborted);
++        if (aborted || error)
++          fail($sformatf("%s: AHB %s of WEIGHT[%0d][%0d]: %s", name, kind, s, f, aborted ? "aborted" : "ERROR response"));
++        else if (pass == 0)
++          weight_model[sf_index(s, f)] = weight;
++        else if (read_data !== {16'h0, weight})
++          fail($sformatf("%s: WEIGHT[%0d][%0d] reads %08h after a write of %04h", name, s, f, read_data, weight));
++        if (waits > most)
++          most = waits;
++        if (waits > AHB_FREE_PORT_WAITS)
++          fail($sformatf("%s: AHB %s of WEIGHT[%0d][%0d] took %0d wait states with its bank's port free, bound %0d",
++                         name, kind, s, f, waits, AHB_FREE_PORT_WAITS));
++      end
++    end
++  endtask
++
++  // Steady rate with the flows of each slice offered in a fixed turn. Every input sends frames of one length to its
++  // own slice under a permutation, with valid high in every cycle, at inverse weight 1 and GRAN 16, so that every
++  // tag stays in level 0. Each slice takes 100 descriptors with egress paused before every port pulls in every
++  // cycle. The weight accesses of the probe list are made within the window.
++  task automatic steady_in_turn(string name, int flows [$], int frame, int probes [$]);
 +    int shift;
 +    int fill;
 +    int warm;
@@ -36,6 +83,8 @@
 +    int enq;
 +    int deq;
 +    int low;
++    int most;
++    int probes_end;
 +    int base_mig [SLICES];
 +
 +    shift = 3;
@@ -50,7 +99,7 @@
 +    for (int i = 0; i < SLICES; i++)
 +      for (int n = 0; n < fill + warm + length + 100; n++) begin
 +        int h;
-+        h = register_descriptor((i + shift) % SLICES, flows[n % flows.size()], 64);
++        h = register_descriptor((i + shift) % SLICES, flows[n % flows.size()], frame);
 +        script[i].push_back(sent_desc[h]);
 +      end
 +
@@ -67,8 +116,21 @@
 +                     list_counts(held)));
 +    pulls(1000);
 +    wait_cycles(warm);
-+    measure(length);
++    probes_end = cycle;
++    fork
++      measure(length);
++      begin
++        free_port_weights(name, probes, most);
++        probes_end = cycle;
++      end
++    join
 +    ready_watch = 1'b0;
++    if (probes.size() > 0) begin
++      note($sformatf("%s: weights of %0d flows written and read back with their banks' ports free, longest access %0d wait states",
++                     name, probes.size(), most));
++      if (probes_end > window_end)
++        fail($sformatf("%s: weight accesses ended in cycle %0d, after the window", name, probes_end));
++    end
 +
 +    enq = lowest_permille(window_enq, length);
 +    deq = lowest_permille(window_deq, length);
@@ -97,7 +159,7 @@
    function automatic int lowest_held();
      int lowest;
      lowest = held[0];
-@@ -1223,8 +1299,9 @@
+@@ -1223,8 +1354,9 @@
      measure(2000);
      note($sformatf("one flow from ingress0 to slice 5: %0d transfers and %0d dequeues in 2000 cycles", window_port[0],
                     window_deq[5]));
@@ -109,15 +171,18 @@
        fail($sformatf("ingress0 streaming one flow to slice 5 moved %0d descriptors in 2000 cycles", window_port[0]));
      drain_all(3000);
  
-@@ -1492,6 +1569,7 @@
+@@ -1492,6 +1624,10 @@
    // all traffic on flow-state bank 0 while its weights are written
    task automatic run_onebank();
      int flows [3];
 +    int order [$];
++    int none [$];
++    int turn [$];
++    int probes [$];
      flows = '{3, 64, 127};
      for (int i = 0; i < SLICES; i++)
        port_fixed(i, i, 0, 16, 64, 1518, 1000);
-@@ -1507,9 +1585,9 @@
+@@ -1507,9 +1643,9 @@
      wait_cycles(300);
      drain_all(4000);
  
@@ -130,7 +195,7 @@
      ports_off();
      core_reset_pulse(CORE_RESET_MIN);
      wait_core_ready();
-@@ -1525,27 +1603,18 @@
+@@ -1525,27 +1661,18 @@
      script_mode = 1'b1;
      // V leaves 0 within 300 cycles, so from then on every idle flow is behind V when the scrub reaches it
      wait_cycles(400);
@@ -167,7 +232,7 @@
      ports_off();
      core_reset_pulse(CORE_RESET_MIN);
      wait_core_ready();
-@@ -1560,16 +1629,47 @@
+@@ -1560,18 +1687,73 @@
      pull_permille[0] = 1000;
      // V leaves 0 after 16 rounds of the 64 flows
      wait_cycles(1400);
@@ -189,20 +254,20 @@
 +    if (window_port[0] != 128 * 28 || ready_low[0] != 0)
 +      fail($sformatf("ingress0 moved %0d descriptors in %0d cycles with idle flows in half of the rows of bank 0 and ready low in %0d, so the scrub held the enqueue",
 +                     window_port[0], 128 * 28, ready_low[0]));
-+    drain_all(4000);
-+    script_mode = 1'b0;
+     drain_all(4000);
+     script_mode = 1'b0;
 +
 +    // every slice at once, from weights of 1 again
 +    core_reset_pulse(CORE_RESET_MIN);
 +    wait_core_ready();
 +
 +    // flows 0, 9 and 18 are all on flow-state bank 0 (flow bits 8:7)
-+    steady_in_turn("steady_bank", '{0, 9, 18});
++    steady_in_turn("steady_bank", '{0, 9, 18}, 64, none);
 +
 +    // every flow in order, so each flow-state bank in turn takes 128 flows
 +    for (int f = 0; f < FLOWS; f++)
 +      order.push_back(f);
-+    steady_in_turn("steady_order", order);
++    steady_in_turn("steady_order", order, 64, none);
 +
 +    // Flows 0, 9 and 18 in turn keep both ports of bank 0 busy in every cycle, so a weight write to flow 100 of
 +    // that bank must take its port by force to end within its bound.
@@ -221,6 +286,32 @@
 +      fail("three flows in turn on bank 0 ended before the weight writes");
 +    for (int s = 0; s < SLICES; s++)
 +      check_weight(s, 100);
-     drain_all(4000);
-     script_mode = 1'b0;
++    drain_all(4000);
++    script_mode = 1'b0;
++
++    // Flows 0 and 9 in turn on bank 0. Each descriptor reuses the weight and tag of the one two places ahead and
++    // skips its tag write, so both ports of bank 0 stay free, and a weight access to any bank of the slice is
++    // granted without the 16-cycle wait. 1,024-byte frames take V out of fine bin 0 in the warm-up, so that the
++    // scrub writes every idle flow it visits.
++    core_reset_pulse(CORE_RESET_MIN);
++    wait_core_ready();
++    probes = '{100, 27, 64, 120, 200, 300, 400};
++    for (int s = 1; s < SLICES; s++)
++      probes.push_back(sf_index(s, 100));
++    steady_in_turn("steady_pair", '{0, 9}, 1024, probes);
++
++    // Flows 0, 9 and 18 in turn on bank 0 in bursts of 30 rounds, with one descriptor of flow 300 (bank 2) between
++    // bursts. The scrub gets bank 0's ports only in that gap, while banks 1 and 3 stay free for its visits and for
++    // the weight accesses.
++    core_reset_pulse(CORE_RESET_MIN);
++    wait_core_ready();
++    for (int n = 0; n < 90; n++)
++      turn.push_back(9 * (n % 3));
++    turn.push_back(300);
++    probes = '{130, 140, 150, 160, 170, 180, 190, 200, 400, 450};
++    for (int s = 1; s < SLICES; s++)
++      probes.push_back(sf_index(s, 200));
++    steady_in_turn("steady_burst", turn, 1024, probes);
    endtask
+ 
+   // each reset alone, swept across an AHB write

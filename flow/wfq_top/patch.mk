@@ -10,19 +10,24 @@ TOP_PATCH_SLICE := $(abspath $(SLICE_PATCH_RESULTS))
 # compare_CORNER.txt and summarised by kind, with its largest move, in moves_CORNER.txt. Those views are the ones that
 # the ECO top's sign-off and flat timing read, so a move that the top does not absorb fails there. A view that the
 # comparison cannot read, or that differs in shape, stops the stage.
-$(TOP_PATCH_VIEWS)/views.done: $(SLICE_WORK)/patch.done $(TOP_SLICE_VIEW_FILES)
-	$(MAKE) --no-print-directory slice-views-fresh SLICE_VIEWS_FRESH=$(TOP_PATCH_VIEWS) \
-	  TOP_SLICE_ODB=$(TOP_PATCH_SLICE)/6_final.odb TOP_SLICE_SPEF=$(TOP_PATCH_SLICE)/6_final.spef \
+# fresh views of a finished slice in folder $(1), from its results in $(2), compared with the top's
+define slice_views_against_top
+	$(MAKE) --no-print-directory slice-views-fresh SLICE_VIEWS_FRESH=$(1) \
+	  TOP_SLICE_ODB=$(2)/6_final.odb TOP_SLICE_SPEF=$(2)/6_final.spef \
 	  TOP_SLICE_CLOCK_TREE=1
-	cmp $(TOP_SLICE_LEF) $(TOP_PATCH_VIEWS)/wfq_slice.lef
+	cmp $(TOP_SLICE_LEF) $(1)/wfq_slice.lef
 	@for corner in SS TT FF; do \
 	  $(PYTHON) scripts/handoff/views_dominate.py $(TOP_SLICE_VIEWS)/wfq_slice_$$corner.lib \
-	    $(TOP_PATCH_VIEWS)/wfq_slice_$$corner.lib > $(TOP_PATCH_VIEWS)/compare_$$corner.txt; \
-	  status=$$?; if [ $$status -gt 1 ]; then tail -1 $(TOP_PATCH_VIEWS)/compare_$$corner.txt; exit 1; fi; \
-	  $(PYTHON) scripts/handoff/views_moves.py $(TOP_PATCH_VIEWS)/compare_$$corner.txt \
-	    > $(TOP_PATCH_VIEWS)/moves_$$corner.txt || exit 1; \
-	  echo "$$corner:"; cat $(TOP_PATCH_VIEWS)/moves_$$corner.txt; \
+	    $(1)/wfq_slice_$$corner.lib > $(1)/compare_$$corner.txt; \
+	  status=$$?; if [ $$status -gt 1 ]; then tail -1 $(1)/compare_$$corner.txt; exit 1; fi; \
+	  $(PYTHON) scripts/handoff/views_moves.py $(1)/compare_$$corner.txt \
+	    > $(1)/moves_$$corner.txt || exit 1; \
+	  echo "$$corner:"; cat $(1)/moves_$$corner.txt; \
 	done
+endef
+
+$(TOP_PATCH_VIEWS)/views.done: $(SLICE_WORK)/patch.done $(TOP_SLICE_VIEW_FILES)
+	$(call slice_views_against_top,$(TOP_PATCH_VIEWS),$(TOP_PATCH_SLICE))
 	touch $@
 
 $(TOP_BUILD)/patch.done: $(TOP_BUILD)/eco_ports.done $(SLICE_WORK)/patch.done $(TOP_PATCH_VIEWS)/views.done

@@ -211,3 +211,4 @@ picture-top:
 	@ls -l $(TOP_PICTURE)
 include $(dir $(lastword $(MAKEFILE_LIST)))patch.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))spare.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))scrub.mk
