@@ -8,7 +8,8 @@ south edge, and the top level's logic (ingress crossbar, AHB-Lite slave with its
 counters) runs in a band along the north edge. What is seen at the ports is given in the Zaniah-WFQ Interface
 specification, and the scheduling rules, floorplan and clocking in the Zaniah-WFQ Specification.
 
-Release 1.0 is described here, release 1.1 in `Release 1.1`_ and release 1.2 in `Release 1.2`_. The slice's layout comes
+Release 1.0 is described here, release 1.1 in `Release 1.1`_, release 1.2 in `Release 1.2`_ and release 1.3 in
+`Release 1.3`_. The slice's layout comes
 from run R28, which rebuilt it at the RTL of the level-1 serve, and was signed off again in run R30. The top's
 layout comes from R30, which closed it against the views of that slice layout, and both levels give SIGNOFF PASS and
 pass the release bars. The figures come from R28 and R30, and the few that their reports do not give name the older
@@ -63,6 +64,32 @@ The chip team takes again the GDS, netlist and SPEF of both levels and the slice
 at SS are 2.26 ps in an output delay (``ingress_ready``), 5.23 ps in a hold time (``rst_n``) and 4.39 ps in a setup
 time (``ingress_desc[44]``). The top's sign-off on these views had not run when this was written, so release 1.2's
 top is not signed off (run record R33).
+
+Release 1.3
+===========
+
+Release 1.3 changes the scrub's rule for taking a flow-state port by force (design review S10) as a functional ECO on
+release 1.1's slice (run R35). It does not carry release 1.2's spare cells.
+
+* The slice keeps its outline, pins and LEF (written afresh, equal to release 1.0's byte for byte), its clock tree
+  and every start cell's place. Sign-off's frozen check reads 100 cells added (17 scan flops named
+  ``u_enqueue/u_scrub/pass_time``, ``previous_pass_time`` and ``time_moved``, 82 gates named ``eco_scrub_cell_*``
+  and the buffer ``eco_scrub_reset_buffer``), 23 removed, 15 swapped to a faster Vt of the same footprint, none
+  moved, and 258 nets routed again.
+* Each new scan flop sits in a chain right after the register named for it in ``eco/scrub/twins``, on that
+  register's clock leaf and scan-enable leaf, so the slice's chains grow by 17 flops in all.
+* The slice's setup at SS is +6.92 ps and its worst hold +15.77 ps (release 1.1: +6.42 ps and +17.87 ps).
+* Against the views that the top was closed against, the new slice's Liberty views move at SS by at most 2.79 ps in
+  an output delay (``ingress_ready``), 9.78 ps in a hold time (``ingress_desc[0]``) and 3.99 ps in a setup time
+  (``ingress_desc[44]``), and at FF by at most 1.42, 3.03 and 1.13 ps (``compare_CORNER.txt``,
+  ``moves_CORNER.txt`` beside the views).
+  The top's own layout is release 1.0's, unchanged, and sign-off's timing of it on these views (R35) reads setup
+  +13.3 ps at SS and hold +8.1 ps at FF, as on release 1.0's views, with SIGNOFF PASS. Flat timing across the
+  hierarchy reads setup +6.9 ps at SS (inside a slice) and hold +8.1 ps at FF in function mode, and passes in shift
+  mode too (R35).
+
+The chip team takes again the slice's GDS, netlist, SPEF and Liberty views and the top's GDS merged with the new
+slice. The slice's LEF and the top's netlist, SPEF, DEF and SDC are release 1.0's.
 
 Hand-off views
 ==============

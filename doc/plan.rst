@@ -249,9 +249,10 @@ each, in about 7,000 cycles. With every tag in level 0 an increment is below one
 less than 2^(G+5) / 3 a cycle, and at most about 4 x 10^-5 of the enqueue cycles are lost, in episodes at least
 1.26 x 10^7 cycles apart at G = 18.
 
-Release 1.3 carries this rule, as a patch to the scrub (``eco/scrub/scrub_force.patch``) applied after release
-1.1's. Releases 1.0 to 1.2 take the port after 16 cycles kept out whatever V has done, which holds the enqueue in
-steady traffic with three or more flows in turn on one bank (design review S10).
+Release 1.3 carries this rule, as a patch to the scrub (``eco/scrub/scrub_force.patch``) applied after release 1.1's,
+and its slice as a functional ECO of release 1.1's layout. Releases 1.0 to 1.2 take the port after 16 cycles kept out
+whatever V has done, which holds the enqueue in steady traffic with three or more flows in turn on one bank (design
+review S10).
 
 Bin manager
 -----------
@@ -1272,7 +1273,9 @@ ECOs
 
 A change to a finished layout is made as an ECO on that layout's database. The RTL and scripts of the finished design
 stay as they are, so that make rebuilds the database, and the ECO has its own sign-off configuration with a
-``[frozen]`` table. Release 1.1's change to the enqueue (`Enqueue pipeline`_) is a functional ECO of the slice.
+``[frozen]`` table. Release 1.1's change to the enqueue (`Enqueue pipeline`_) is a functional ECO of the slice, and
+release 1.3's change to the scrub (`Flow-state scrub`_) is a functional ECO of release 1.1's slice made in the same
+way.
 Release 1.2 adds spare cells to the finished layouts of release 1.1 at both levels as a placement ECO, so that a fix
 after tape-out needs new metal and via masks only.
 

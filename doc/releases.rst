@@ -2,8 +2,9 @@
 Zaniah-WFQ Releases
 =====================
 
-Zaniah-WFQ has been released twice. Release 1.0 is the design and layout of both levels, ``wfq_slice`` and
-``wfq_top``, at commit abfdcad. Release 1.1 keeps those layouts and adds the fix for design review S7 as a
+Release 1.0 is the design and layout of both levels, ``wfq_slice`` and ``wfq_top``, at commit abfdcad. Release 1.1
+keeps those layouts and adds the fix for design review S7 as a functional ECO. Release 1.2, spare cells on release
+1.1's layouts, is not released, and release 1.3 adds the scrub's new force rule to release 1.1's slice as a second
 functional ECO. Each figure below names the run that made it, ``runs/runs.csv`` gives each run's commit, and the
 run records are listed in the `run index <../runs/README.rst>`__. The current state of the design, with its
 targets and open items, is given in the `README <../README.rst>`__.
@@ -245,14 +246,50 @@ enqueue in 24 with three or more flows in turn on one flow-state bank (design re
 once V has moved 2^45 tag units since the start of the scrub's previous pass (specification, Flow-state scrub and
 Range of G). The RTL change (``eco/scrub/scrub_force.patch``) and the testbench's (``eco/scrub/wfq_tb.patch``) are
 patches applied after release 1.1's, to copies in ``build/eco_scrub/`` (``make eco-scrub-rtl``, ``make
-eco-scrub-tb``), and ``signoff/wfq_top_scrub.toml`` and ``signoff/wfq_slice_scrub.toml`` judge them (record M03).
-The rule was reviewed before any layout work (design review, Review of the scrub's force rule).
+eco-scrub-tb``), and ``signoff/wfq_slice_scrub.toml`` and ``signoff/wfq_top_scrub.toml`` judge them. The rule was
+reviewed before any layout work (design review, Review of the scrub's force rule). Release 1.3 is built on release
+1.1's layouts and does not carry release 1.2's spare cells.
+
+Slice
+-----
+
+Run R35 made the rule a functional ECO of release 1.1's finished slice (``make scrub-slice``, flow variant
+``scrub``), in the way release 1.1's fix was made. The patch adds 17 flops, 82 gates and a reset buffer and removes
+23 gates. Each new flop is a scan flop on the clock leaf and in the chain of the register that ``eco/scrub/twins``
+names for it. The 156 nets that the patch touches were routed with every other wire kept and left no marker, 15
+start cells moved to a faster Vt of the same footprint, and no start cell moved. The finished slice equals the
+mended synthesis at all 7,907 observed points on random values (``scrub-compare-test`` shows the comparison failing
+on release 1.1's slice). ``signoff/wfq_slice_scrub.toml`` gives SIGNOFF PASS (29 checks, recorded): setup +6.92 ps
+at SS, worst hold +15.77 ps, 258 nets routed again, mutants 26 of 30 and 16 of 20 (record M04). The run is recorded
+in `run R35 <../runs/r35_scrub_eco.rst>`__.
+
+.. image:: ../runs/images/wfq_slice_r35_scrub.png
+   :alt: wfq_slice of release 1.3 with the new cells marked, run R35
+   :width: 300
+
+The slice of release 1.3 with the 100 new cells marked in magenta, beside the enqueue near the north edge.
+
+Top
+---
+
+The top's own layout is release 1.0's, unchanged, and its GDS is merged with the slice of release 1.3 (``make
+scrub-top``). The slice's LEF written afresh equals release 1.0's, and its Liberty views, each corner written in a
+session of its own, move against those the top was closed against by at most 2.79 ps in an output delay, 9.78 ps in a
+hold time and 3.99 ps in a setup time at SS (``build/flow/wfq_top/slice_scrub/moves_CORNER.txt``).
+``signoff/wfq_top_scrub.toml`` gives SIGNOFF PASS on those views (30 checks, recorded): setup +13.3 ps at SS, hold
++8.1 ps at FF, port skew 31.2 ps, 665 mW at TT with each slice's own run, and 2.18% of drop, with no cell of the top
+added, removed, resized or moved and no net routed again. Its first run began before the slice's had ended, so its
+``levels`` check found no passing run of the slice on that GDS and it counted no slice power. It was run again once
+the slice's run had passed.
 
 State
 -----
 
-On the mended RTL the onebank run measures 1,000 per mille each way with ``ingress_ready`` high throughout, against
-958 and 962 per mille enqueued on release 1.1's RTL, and every other figure of the bench is unchanged. The top's
-bench, coverage and mutants pass, the slice's bench passes, and the slice's mutant check fails its control bar (12
-of 20 against 14), with every new survivor caught by a directed test. No layout carries the mend: release 1.3 needs a
-functional ECO of release 1.2's spare slice, fresh views, the top's GDS merge and sign-off at both levels.
+Release 1.3 is the current release. Both scrub configurations give SIGNOFF PASS, and the slice passes the release
+bars; the top's release run was not made. Flat timing across the hierarchy passes in both modes at SS and FF
+(function mode setup +6.9 ps at SS inside a slice, hold +8.1 ps at FF), as do the IR split (2.855% together on VDD),
+both floorplan checks, scan shift through every chain, port skew and the cell audits. The onebank run measures 1,000
+per mille each way with ``ingress_ready`` high throughout in all four of its steady cases, against 958 and 962 per
+mille enqueued on release 1.1's RTL. Traffic with every tag in level 0 on a bank that the enqueue uses in every
+cycle still loses about 4 x 10^-5 of its enqueue cycles once V has moved 2^45 (design review S11), which no test
+measures.

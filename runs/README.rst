@@ -64,6 +64,9 @@ The records below describe each run that decided something.
    * - R34
      - Release 1.1's layouts and the spare slice rebuilt from an empty build folder with every earlier figure, and
        the spare top's check loop tried on the slice (``r34_rebuild_spare_check.rst``)
+   * - R35
+     - Release 1.3: the scrub's force rule as a functional ECO of release 1.1's slice, the top merged with it, and
+       sign-off of both levels (``r35_scrub_eco.rst``)
    * - M01
      - Mutants at the top
    * - M02

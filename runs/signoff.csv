@@ -33,6 +33,35 @@ wfq_slice_eco,setup_slack_ns,0.006417
 wfq_slice_eco,synth_cells,56833
 wfq_slice_eco,timed_endpoints,27992
 wfq_slice_eco,wire_length_um,378086
+wfq_slice_scrub,bench_migrating_deq_permille,973
+wfq_slice_scrub,bench_migrating_enq_permille,981
+wfq_slice_scrub,bench_pull_latency_max_cycles,4
+wfq_slice_scrub,bench_steady_bank_deq_permille,1000
+wfq_slice_scrub,bench_steady_bank_enq_permille,1000
+wfq_slice_scrub,bench_steady_bank_ready_low_cycles,0
+wfq_slice_scrub,bench_steady_burst_deq_permille,1000
+wfq_slice_scrub,bench_steady_burst_enq_permille,1000
+wfq_slice_scrub,bench_steady_burst_ready_low_cycles,0
+wfq_slice_scrub,bench_steady_deq_permille,1000
+wfq_slice_scrub,bench_steady_enq_permille,1000
+wfq_slice_scrub,bench_steady_order_deq_permille,1000
+wfq_slice_scrub,bench_steady_order_enq_permille,1000
+wfq_slice_scrub,bench_steady_order_ready_low_cycles,0
+wfq_slice_scrub,bench_steady_pair_deq_permille,1000
+wfq_slice_scrub,bench_steady_pair_enq_permille,1000
+wfq_slice_scrub,bench_steady_pair_ready_low_cycles,0
+wfq_slice_scrub,cell_area_um2,7380.6
+wfq_slice_scrub,core_area_um2,21832.7
+wfq_slice_scrub,die_area_um2,22646.5
+wfq_slice_scrub,excepted_endpoints,0
+wfq_slice_scrub,exceptions,4
+wfq_slice_scrub,hold_slack_ns,0.01577
+wfq_slice_scrub,period_ns,1.176
+wfq_slice_scrub,power_mw,82.2895
+wfq_slice_scrub,setup_slack_ns,0.006917
+wfq_slice_scrub,synth_cells,56938
+wfq_slice_scrub,timed_endpoints,28060
+wfq_slice_scrub,wire_length_um,378991
 wfq_slice_spare,bench_migrating_deq_permille,973
 wfq_slice_spare,bench_migrating_enq_permille,981
 wfq_slice_spare,bench_pull_latency_max_cycles,4
@@ -90,3 +119,35 @@ wfq_top_eco,setup_slack_ns,0.013327
 wfq_top_eco,synth_cells,32088
 wfq_top_eco,timed_endpoints,56136
 wfq_top_eco,wire_length_um,577749
+wfq_top_scrub,bench_few_flow_deq_permille,842
+wfq_top_scrub,bench_few_flow_enq_permille,841
+wfq_top_scrub,bench_migrating_deq_permille,973
+wfq_top_scrub,bench_migrating_enq_permille,981
+wfq_top_scrub,bench_pull_latency_max_cycles,4
+wfq_top_scrub,bench_steady_bank_deq_permille,1000
+wfq_top_scrub,bench_steady_bank_enq_permille,1000
+wfq_top_scrub,bench_steady_bank_ready_low_cycles,0
+wfq_top_scrub,bench_steady_burst_deq_permille,1000
+wfq_top_scrub,bench_steady_burst_enq_permille,1000
+wfq_top_scrub,bench_steady_burst_ready_low_cycles,0
+wfq_top_scrub,bench_steady_deq_permille,1000
+wfq_top_scrub,bench_steady_enq_permille,1000
+wfq_top_scrub,bench_steady_order_deq_permille,1000
+wfq_top_scrub,bench_steady_order_enq_permille,1000
+wfq_top_scrub,bench_steady_order_ready_low_cycles,0
+wfq_top_scrub,bench_steady_pair_deq_permille,1000
+wfq_top_scrub,bench_steady_pair_enq_permille,1000
+wfq_top_scrub,bench_steady_pair_ready_low_cycles,0
+wfq_top_scrub,cell_area_um2,8272.4
+wfq_top_scrub,core_area_um2,248894
+wfq_top_scrub,die_area_um2,251170
+wfq_top_scrub,excepted_endpoints,858
+wfq_top_scrub,exceptions,10
+wfq_top_scrub,hold_slack_ns,0.008099
+wfq_top_scrub,max_delays_ns,1.176
+wfq_top_scrub,period_ns,1.176
+wfq_top_scrub,power_mw,665.343
+wfq_top_scrub,setup_slack_ns,0.013327
+wfq_top_scrub,synth_cells,32088
+wfq_top_scrub,timed_endpoints,56136
+wfq_top_scrub,wire_length_um,577749
