@@ -292,4 +292,6 @@ both floorplan checks, scan shift through every chain, port skew and the cell au
 per mille each way with ``ingress_ready`` high throughout in all four of its steady cases, against 958 and 962 per
 mille enqueued on release 1.1's RTL. Traffic with every tag in level 0 on a bank that the enqueue uses in every
 cycle still loses about 4 x 10^-5 of its enqueue cycles once V has moved 2^45 (design review S11), which no test
-measures.
+measures. ``make handoff`` built release 1.3's views and manifest in ``build/handoff/``, and the slice's views written
+once more equal those the top was signed off on. The chip team takes again the slice's GDS, netlist, SPEF and Liberty
+views and the top's GDS merged with the new slice.
