@@ -48,8 +48,8 @@ class StateChecker:
             if diff48(entry.tag, start) < 0 or diff48(entry.tag, time) > reach:
                 failures.append("tag %012x outside the window of V %012x" % (entry.tag, time))
         for flow in self.flows:
-            if diff48(model.last[flow], time) > reach:
-                failures.append("last tag %012x of flow %d beyond the window end" % (model.last[flow], flow))
+            if model.last_total[flow] > model.window_end_total():
+                failures.append("last tag %012x of flow %d beyond the window end" % (model.last_tag(flow), flow))
         return failures
 
 

@@ -256,7 +256,7 @@ def tag_vectors_for(inputs, bins=BINS):
     for gran, time, last, length, weight, append_time, draining2, draining1 in inputs:
         model = Slice(gran=gran, bins=bins, virtual_time=time)
         model.write_weight(1, weight)
-        model.last[1] = last
+        model.set_last(1, last)
         tag = model.form_tag(make_desc(1, length, 0))
         result = place(tag, append_time, gran, bool(draining2), bool(draining1), bins)
         vectors.append((gran, time, last, length, weight, append_time, draining2, draining1,

@@ -14,8 +14,8 @@ def bin_bits(bins):
     return bits
 
 
-# The lowest G fits the largest increment in the level-2 window of BINS - 1 level-2 bins. The scrub keeps every last
-# tag within 2^47 of V up to three values above it, and the range stops one short of that as margin.
+# The lowest G fits the largest increment in the level-2 window of BINS - 1 level-2 bins, and GRAN takes the two
+# values above it as well.
 def gran_range(bins=BINS):
     bits = bin_bits(bins)
     low = 0
@@ -110,7 +110,9 @@ class Slice:
         self.gran_min, self.gran_max = gran_range(bins)
         self.gran = self.gran_min if gran is None else clamp_gran(gran, bins)
         self.virtual_time = virtual_time & MASK48 & ~((1 << self.gran) - 1)
-        self.last = [self.virtual_time] * FLOWS
+        # V and the last tags also without wrap, so that a last tag stays behind V however far V moves past it
+        self.time_total = self.virtual_time
+        self.last_total = [self.time_total] * FLOWS
         self.inverse_weight = [1] * FLOWS
         self.levels = [[deque() for _ in range(bins)] for _ in range(3)]
         self.occupancy = [0, 0, 0]
@@ -149,7 +151,10 @@ class Slice:
         return self.virtual_time >> self.shift2
 
     def window_end(self):
-        return (((self.coarse_index() + self.bins) << self.shift2) - 1) & MASK48
+        return self.window_end_total() & MASK48
+
+    def window_end_total(self):
+        return (((self.time_total >> self.shift2) + self.bins) << self.shift2) - 1
 
     def occupancy_total(self):
         return self.held + len(self.pipeline)
@@ -163,10 +168,18 @@ class Slice:
             return False
         self.gran = clamp_gran(value, self.bins)
         self.virtual_time &= ~((1 << self.gran) - 1)
+        self.time_total &= ~((1 << self.gran) - 1)
         return True
 
     def write_weight(self, flow, inverse_weight):
         self.inverse_weight[flow] = inverse_weight & 0xFFFF
+
+    def last_tag(self, flow):
+        return self.last_total[flow] & MASK48
+
+    # a 48-bit last tag is taken within 2^47 of V, as the signed comparison reads it for a flow of age zero
+    def set_last(self, flow, tag):
+        self.last_total[flow] = self.time_total + diff48(tag, self.virtual_time)
 
     # bins
     def _push(self, level, index, entry):
@@ -185,6 +198,7 @@ class Slice:
             raise ModelError("V would decrease from %012x to %012x" % (self.virtual_time, value))
         if value & MASK48 < self.virtual_time:
             self.stats["wrap"] += 1
+        self.time_total += diff48(value, self.virtual_time)
         self.virtual_time = value & MASK48
 
     def due2_draining(self):
@@ -198,15 +212,13 @@ class Slice:
     def form_tag(self, desc):
         flow = desc_flow(desc)
         increment = desc_length(desc) * self.inverse_weight[flow]
-        last = self.last[flow]
-        base = self.virtual_time if diff48(self.virtual_time, last) > 0 else last
-        tag = (base + increment) & MASK48
-        end = self.window_end()
-        if diff48(tag, self.virtual_time) > diff48(end, self.virtual_time):
+        tag = max(self.time_total, self.last_total[flow]) + increment
+        end = self.window_end_total()
+        if tag > end:
             tag = end
             self.stats["saturated"] += 1
-        self.last[flow] = tag
-        return tag
+        self.last_total[flow] = tag
+        return tag & MASK48
 
     # append stage
     def append(self, desc, tag, staged=False):
