@@ -135,6 +135,7 @@ $(SLICE_WORK)/eco_vt.done: $(SLICE_WORK)/eco.done $(SLICE_WORK)/eco_vt.hash $(AP
 
 include flow/wfq_slice/patch.mk
 include flow/wfq_slice/scrub.mk
+include flow/wfq_slice/age.mk
 include flow/common/spare.mk
 include flow/common/spare_repair.mk
 include flow/wfq_slice/spare.mk
@@ -214,6 +215,8 @@ eco-rtl: build/eco/rtl.done
 include checks.mk
 include flow/handoff.mk
 include eco/scrub/scrub.mk
+include eco/age/age.mk
+include eco/age/tests.mk
 
 # project checks outside the flow
 .PHONY: model-test cases xcheck xcheck-fault directed directed-fault mutant-proofs mutant30-proof
@@ -306,13 +309,14 @@ mutant30-directed-eco-fault: eco-rtl
 SIGNOFF_SLICE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_FLAGS ?= --record
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0 handoff
+.PHONY: signoff signoff-1.4 signoff-1.2 signoff-1.1 signoff-1.0 handoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-slice || status=1; \
 	$(MAKE) --no-print-directory eco-slice || status=1; \
 	$(MAKE) --no-print-directory patch-slice || status=1; \
 	$(MAKE) --no-print-directory scrub-slice || status=1; \
+	$(MAKE) --no-print-directory eco-scrub-tb || status=1; \
 	mkdir -p build/signoff; \
 	signoff run signoff/wfq_slice_scrub.toml --out build/signoff/wfq_slice_scrub -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) \
 	  > build/signoff/wfq_slice_scrub.log 2>&1 & slice=$$!; \
@@ -325,6 +329,30 @@ signoff:
 	$(MAKE) --no-print-directory checks-scrub || status=1; \
 	$(MAKE) --no-print-directory checks-test || status=1; \
 	$(MAKE) --no-print-directory scrub-compare-test || status=1; \
+	exit $$status
+
+# Release 1.4: as release 1.3, with the flow ages' functional ECO made on release 1.3's slice (flow variant age) and the
+# top's own layout merged with that slice, then sign-off of both age configurations and the project's own checks.
+signoff-1.4:
+	@status=0; \
+	$(MAKE) --no-print-directory final-slice || status=1; \
+	$(MAKE) --no-print-directory eco-slice || status=1; \
+	$(MAKE) --no-print-directory patch-slice || status=1; \
+	$(MAKE) --no-print-directory scrub-slice || status=1; \
+	$(MAKE) --no-print-directory age-slice || status=1; \
+	$(MAKE) --no-print-directory eco-scrub-tb eco-age-tb || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/wfq_slice_age.toml --out build/signoff/wfq_slice_age -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_FLAGS) \
+	  > build/signoff/wfq_slice_age.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory final-top || status=1; \
+	$(MAKE) --no-print-directory eco-top || status=1; \
+	$(MAKE) --no-print-directory age-top || status=1; \
+	wait $$slice || status=1; \
+	cat build/signoff/wfq_slice_age.log; \
+	signoff run signoff/wfq_top_age.toml --out build/signoff/wfq_top_age -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-age || status=1; \
+	$(MAKE) --no-print-directory checks-test || status=1; \
+	$(MAKE) --no-print-directory age-compare-test || status=1; \
 	exit $$status
 
 # Release 1.2's spare layouts, built on release 1.1's, under their configurations, with the project's checks on them.
@@ -392,7 +420,7 @@ signoff-1.0:
 # The release bars on both levels' layouts as they stand, side by side (about 35 GB at these job counts): release
 # 1.3's scrub configurations, or an earlier release's with release-1.2, release-1.1 and release-1.0. Nothing may be
 # open, and the figures must lie within 2% of runs/signoff.csv.
-.PHONY: release release-1.2 release-1.1 release-1.0
+.PHONY: release release-1.4 release-1.2 release-1.1 release-1.0
 release:
 	@status=0; mkdir -p build/signoff; \
 	signoff run signoff/wfq_slice_scrub.toml --out build/signoff/release_slice_scrub -j $(SIGNOFF_SLICE_JOBS) --release \
@@ -400,6 +428,16 @@ release:
 	signoff run signoff/wfq_top_scrub.toml --out build/signoff/release_top_scrub -j $(SIGNOFF_TOP_JOBS) --release || status=1; \
 	wait $$slice || status=1; \
 	cat build/signoff/release_slice_scrub.log; \
+	exit $$status
+
+release-1.4:
+	@status=0; mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory eco-scrub-rtl eco-scrub-tb eco-age-rtl eco-age-tb || status=1; \
+	signoff run signoff/wfq_slice_age.toml --out build/signoff/release_slice_age -j $(SIGNOFF_SLICE_JOBS) --release \
+	  > build/signoff/release_slice_age.log 2>&1 & slice=$$!; \
+	signoff run signoff/wfq_top_age.toml --out build/signoff/release_top_age -j $(SIGNOFF_TOP_JOBS) --release || status=1; \
+	wait $$slice || status=1; \
+	cat build/signoff/release_slice_age.log; \
 	exit $$status
 
 release-1.2:
@@ -437,7 +475,13 @@ release-1.0:
 .PHONY: test test-function test-flow test-release
 test:
 	$(MAKE) --no-print-directory eco-rtl
-	$(MAKE) --no-print-directory -j3 test-function test-flow test-scrub-ci
+	$(MAKE) --no-print-directory -j3 test-function test-flow test-copies-ci
+
+# release 1.3's copy and then release 1.4's, one after the other, to keep the bench runs' load as before
+.PHONY: test-copies-ci
+test-copies-ci:
+	$(MAKE) --no-print-directory test-scrub-ci
+	$(MAKE) --no-print-directory test-age-ci
 
 TEST_JOBS ?= 6
 test-function:

@@ -33,7 +33,7 @@ define expect_failure
 	fi
 endef
 
-.PHONY: checks checks-patch checks-spare checks-scrub checks-test scan-shift scan-shift-slice scan-shift-top scan-shift-test \
+.PHONY: checks checks-patch checks-spare checks-scrub checks-age checks-test scan-shift scan-shift-slice scan-shift-top scan-shift-test \
   flat-sta flat-sta-estimate flat-sta-test port-skew port-skew-test ir-split ir-split-test check-slice-final check-top \
   check-top-test audit-cells audit-final audit-final-slice audit-final-top audit-final-test views-compare-test \
   spare-table spare-table-slice spare-table-top spare-cases spare-test spare-table-test check-slice-spare-test \
@@ -82,6 +82,18 @@ checks-scrub:
 	    --slice-signoff build/signoff/wfq_slice_scrub --top-signoff build/signoff/wfq_top_scrub" \
 	  PORT_SKEW_ARGS="--slice-odb $(SCRUB_SLICE_RESULTS)/6_final.odb --top-odb $(SCRUB_TOP_RESULTS)/6_final.odb \
 	    --top-views build/flow/wfq_top/slice_scrub"
+
+# the same checks on release 1.4's layouts (flow variant age)
+AGE_SLICE_RESULTS := build/flow/wfq_slice/results/asap7/wfq_slice/age
+AGE_TOP_RESULTS := build/flow/wfq_top/results/asap7/wfq_top/age
+checks-age:
+	$(MAKE) --no-print-directory -f checks.mk checks CHECKS=build/checks_age AUDIT=build/audit_age \
+	  CHECKS_SLICE_RESULTS=$(AGE_SLICE_RESULTS) CHECKS_TOP_RESULTS=$(AGE_TOP_RESULTS) \
+	  IR_SLICE_REPORT=build/signoff/wfq_slice_age/report.json IR_TOP_REPORT=build/signoff/wfq_top_age/report.json \
+	  FLAT_STA_ARGS="--slice-results $(AGE_SLICE_RESULTS) --top-results $(AGE_TOP_RESULTS) \
+	    --slice-signoff build/signoff/wfq_slice_age --top-signoff build/signoff/wfq_top_age" \
+	  PORT_SKEW_ARGS="--slice-odb $(AGE_SLICE_RESULTS)/6_final.odb --top-odb $(AGE_TOP_RESULTS)/6_final.odb \
+	    --top-views build/flow/wfq_top/slice_age"
 
 checks-test:
 	@status=0; for target in scan-shift-test flat-sta-test port-skew-test ir-split-test check-top-test audit-final-test \

@@ -212,3 +212,4 @@ picture-top:
 include $(dir $(lastword $(MAKEFILE_LIST)))patch.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))spare.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))scrub.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))age.mk

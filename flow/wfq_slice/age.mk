@@ -1,0 +1,89 @@
+# Release 1.4: functional ECO of release 1.3's finished slice with the flow ages (eco/age/age.patch).
+SLICE_AGE_CONFIG := $(ROOT)/flow/wfq_slice/age_config.mk
+SLICE_AGE_WORK := $(BUILD)/wfq_slice_age
+SLICE_AGE_SYNTH := $(SLICE_AGE_WORK)/results/asap7/wfq_slice/base
+SLICE_AGE_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(SLICE_AGE_CONFIG) WORK_HOME=$(SLICE_AGE_WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$$(tr '\n' ' ' < $(DONT_USE_LIST))"
+
+$(SLICE_AGE_WORK)/synth.hash: FORCE
+	$(call hash_inputs,build/eco_age/rtl.hash $(SLICE_AGE_CONFIG) $(SLICE_CONFIG) designs/wfq_slice.json \
+	  flow/wfq_slice/wfq_slice.sdc scripts/cell_list.py,$(FLOW_HOME))
+
+$(SLICE_AGE_WORK)/synth.done: build/eco_age/rtl.done $(SLICE_AGE_WORK)/synth.hash $(DONT_USE_LIST)
+	rm -rf $(SLICE_AGE_WORK)/results $(SLICE_AGE_WORK)/logs $(SLICE_AGE_WORK)/objects
+	$(SLICE_AGE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) scripts/audit_cells.py $(SLICE_AGE_SYNTH)/1_2_yosys.v --top wfq_slice --approved $(APPROVED_CELLS) \
+	  --macro fakeram_256x64 --macro fakeregfile_128x64 --macro fakeregfile_64x64 | tee $(SLICE_AGE_WORK)/synth_audit.txt
+	touch $@
+
+.PHONY: synth-slice-age
+synth-slice-age: $(SLICE_AGE_WORK)/synth.done
+
+SLICE_AGE_RESULTS := $(SLICE_WORK)/results/asap7/wfq_slice/age
+SLICE_AGE_REPORTS := $(SLICE_WORK)/reports/asap7/wfq_slice/age
+# Free areas around the enqueue that take the age flops and their logic (x1 y1 x2 y2 in um): the band above it,
+# between the flow-state banks, and the strips beside the banks' inner edges.
+SLICE_AGE_AREAS := 10.0 280.5 64.4 303.2; 57.0 262.0 64.4 280.5; 60.0 236.0 64.4 262.0; 10.0 236.0 14.5 280.5
+SLICE_AGE_VT_MARGIN := 6
+SLICE_AGE_PATCH_ARGS = --synth $(SLICE_AGE_SYNTH)/1_synth.odb --liberty $(SLICE_PATCH_LIBERTY) \
+  $$(awk '!/^\#/ && NF == 2 { printf " --twin %s=%s", $$1, $$2 }' eco/age/twins) \
+  $$(awk '!/^\#/ && NF == 2 { printf " --removed %s=%s", $$1, $$2 }' eco/age/removed) \
+  $$(awk '!/^\#/ && NF == 1 { printf " --differ %s", $$1 }' eco/age/differ) \
+  --hold scan_en=0 --ignore 'port:scan_out*'
+
+$(SLICE_WORK)/age.hash: FORCE
+	$(call hash_inputs,flow/wfq_slice/eco_patch.py flow/wfq_slice/eco_age_patch.py flow/wfq_slice/age_apply.tcl flow/wfq_slice/eco_route.tcl flow/wfq_slice/eco_repair.tcl flow/common/eco_steps.tcl flow/common/eco_vt.tcl eco/age/twins eco/age/removed eco/age/differ,age $(SLICE_AGE_VT_MARGIN) $(SLICE_AGE_AREAS))
+
+# The edits are computed from release 1.3's finished slice and the synthesis with the ages, and the script stops
+# unless the patched netlist equals the synthesis at every register, macro pin and output on fresh random values.
+# age_apply.tcl makes them, places the age flops over the free areas around the enqueue, gives them clock leaves, scan-enable buffers and
+# four chain segments of their own, and buffers the nets that gained many loads. The repair runs only where the route
+# left markers, and the routed layout takes the same Vt step as release 1.3's.
+$(SLICE_WORK)/age.done: $(SLICE_WORK)/scrub.done $(SLICE_AGE_WORK)/synth.done $(SLICE_WORK)/age.hash
+	mkdir -p $(SLICE_WORK)/age
+	openroad -python -exit flow/wfq_slice/eco_age_patch.py --layout $(SLICE_SCRUB_RESULTS)/6_final.odb \
+	  $(SLICE_AGE_PATCH_ARGS) --prefix eco_age --tcl $(SLICE_WORK)/age/patch.tcl --report $(SLICE_WORK)/age/patch.txt
+	rm -rf $(SLICE_AGE_RESULTS)
+	$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=age ECO_SOURCE=$(SLICE_SCRUB_RESULTS) \
+	  AGE_PATCH_EDITS=$(SLICE_WORK)/age/patch.tcl "AGE_AREAS=$(SLICE_AGE_AREAS)" \
+	  RUN_SCRIPT=$(ROOT)/flow/wfq_slice/age_apply.tcl RUN_LOG_NAME_STEM=6_0_patch run
+	if grep -q '^violation type' $(SLICE_AGE_REPORTS)/6_0_patch_drc.rpt; then \
+	  $(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=age \
+	    RUN_SCRIPT=$(ROOT)/flow/wfq_slice/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_patch_repair run; \
+	else \
+	  echo "eco repair: no markers in the route's DRC report, the repair does not run"; \
+	fi
+	$(SLICE_ORFS) FLOW_VARIANT=age do-6_report
+	cp $(SLICE_AGE_RESULTS)/6_1_fill.sdc $(SLICE_AGE_RESULTS)/6_final.sdc
+	$(SLICE_ORFS) FLOW_VARIANT=age ECO_VT_APPROVED=$(abspath $(APPROVED_CELLS)) ECO_VT_MARGIN=$(SLICE_AGE_VT_MARGIN) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_patch_vt run
+	$(SLICE_ORFS) FLOW_VARIANT=age do-6_report do-gds
+	cp $(SLICE_AGE_RESULTS)/6_1_fill.sdc $(SLICE_AGE_RESULTS)/6_final.sdc
+	$(SLICE_AGE_COMPARE) --layout $(SLICE_AGE_RESULTS)/6_final.odb --report $(SLICE_WORK)/age/compare.txt
+	touch $@
+
+# the finished layout against the synthesis with the ages, by simulation at every register, macro pin and output
+SLICE_AGE_COMPARE = openroad -python -exit flow/wfq_slice/eco_patch.py --compare \
+  --synth $(SLICE_AGE_SYNTH)/1_synth.odb --liberty $(SLICE_PATCH_LIBERTY) --hold scan_en=0 --ignore 'port:scan_out*'
+
+# the comparison must fail on release 1.3's finished slice, which has no ages
+.PHONY: age-compare-test
+age-compare-test: $(SLICE_AGE_WORK)/synth.done $(SLICE_WORK)/scrub.done
+	@mkdir -p $(SLICE_WORK)/age
+	$(call expect_failure,age-compare-test,$(SLICE_AGE_COMPARE) --layout $(SLICE_SCRUB_RESULTS)/6_final.odb \
+	  --report $(SLICE_WORK)/age/compare_test.txt,$(SLICE_WORK)/age/compare_test.log,^failure: register u_enqueue/age_)
+
+.PHONY: age-slice
+age-slice: $(SLICE_WORK)/age.done
+
+# the slice of release 1.4 with the ages' new cells and flops marked
+SLICE_AGE_PICTURE := $(SLICE_WORK)/wfq_slice_age.png
+.PHONY: picture-slice-age
+picture-slice-age: $(SLICE_WORK)/age.done
+	PICTURE_ODB=$(SLICE_AGE_RESULTS)/6_final.odb PICTURE_BOXES=$(SLICE_WORK)/picture_age.txt \
+	  PICTURE_MARK="eco_age_* u_enqueue/age_* u_enqueue/stage1_aged* u_enqueue/time_bit_q*" \
+	  openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > $(SLICE_WORK)/picture_age.log
+	@grep "cells marked" $(SLICE_WORK)/picture_age.log
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(SLICE_WORK)/picture_age.txt -rd png=$(SLICE_AGE_PICTURE)
+	@ls -l $(SLICE_AGE_PICTURE)
