@@ -56,8 +56,8 @@ Findings on the plan
      - The scrub reads flow 12, an enqueue then writes its tag, and the scrub's later write of V erases it.
      - moderate
      - The scrub's write is dropped if the enqueue wrote the flow after the scrub's read, and both write the tag
-       bits only.
-     - onebank
+       bits only. Release 1.4 removes the scrub, so the case no longer arises (S14).
+     - onebank, on releases 1.0 to 1.3
    * - L1
      - With egress paused, 513 descriptors of 16,383 bytes at inverse weight 65,535 put a flow 5.5 x 10^11 ahead
        of V, past 2^39 of a 40-bit tag, so the 514th is served first.
@@ -75,10 +75,13 @@ Findings on the plan
      - Enqueues to flows 0 to 3 keep flow-state bank 0 busy, so a weight write to flow 100 never ends, the bus
        hangs, and idle flows are never scrubbed.
      - serious
-     - A weight write takes the port after 16 cycles of waiting, holding the enqueue for one cycle. The scrub
-       takes its port after 16 cycles kept out once V has moved 2^45 tag units since the start of its previous
-       pass (S10).
-     - onebank, directed test of the scrub's bound
+     - A weight access takes the port after 16 cycles of waiting, holding the enqueue for one cycle. Releases 1.0
+       to 1.3 visit idle flows with the scrub, which takes its port after 16 cycles kept out, from release 1.3 on
+       only once V has moved 2^45 tag units since the start of its previous pass (S10). Release 1.4 removes the
+       scrub, because the flow ages keep stale tags from being read as ahead of V, so idle flows need no visit
+       (S14).
+     - onebank, directed test of the scrub's bound on release 1.3, directed test of the flow ages (``age_bank``)
+       on release 1.4
    * - L4
      - The core completes write W1 after ``hresetn``, and its acknowledge is taken as the next write's, which is
        then lost. A reset of the crossing's data registers could turn W1 into a write of zero to address zero.
@@ -390,7 +393,8 @@ bench showed once the serve was built are listed below.
      - serious
      - A descriptor two behind one of its flow takes that descriptor's weight and skips the flow-state read, and
        the older descriptor's tag write is skipped. Two flows in turn then leave the scrub free ports, and the
-       enqueue takes 916 to 983 per mille in those cases.
+       enqueue takes 916 to 983 per mille in those cases. Release 1.4 has no scrub, and the skipped accesses
+       leave those ports to weight accesses.
      - bench runs few_flow (backlog checks) and onebank
    * - T1
      - The cycle that chooses the dequeue gains four to six gate levels, and the new V step, the served level-2 move
@@ -533,6 +537,11 @@ bound. A tag that the enqueue has read and that a stall holds in c1 to c3 while 
 at G = 18 the margin is 6.15 x 10^13, about 14,300 cycles of V at its fastest, and the length of such stalls was not
 checked.
 
+Finding S14 came after release 1.3 was signed off. Release 1.4 gives every flow an age (Zaniah-WFQ Specification,
+Flow ages) and removes the scrub, because with the ages a stale tag raised to V never changes a finish tag. That
+removal closes S10, S11 and S14 in release 1.4 and makes S12 and S13, which concern the scrub's pass bound, moot.
+Weight accesses then meet only the enqueue at the flow-state ports.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 9 30 18
@@ -551,16 +560,18 @@ checked.
      - serious
      - A visit takes a port by force only once bits 47:40 of V have moved by 32 (2^45 tag units) since the start of
        the previous pass. Releases 1.0 to 1.2 contain the fault. Release 1.3 carries the fix as a patch in ``eco/``.
-     - bench run onebank on the patched RTL (a listed miss on release 1.1's), directed test of the scrub's bound
+       Release 1.4 removes the scrub, so no flow-state access but a forced weight access holds the enqueue (S14).
+     - bench run onebank on release 1.3's and release 1.4's RTL (a listed miss on release 1.1's), directed test
+       of the scrub's bound on release 1.3, directed test of the flow ages (``age_bank``) on release 1.4
    * - S11
      - Flows 0, 1 and 2 of bank 0 in turn at one descriptor a cycle, inverse weight 16,384 at G = 18 (increments of
        2^20, every tag in level 0). No pass ends, V reaches 2^45 in cycle 100,663,302, and the scrub then forces
        about two passes of the bank, 506 forced accesses in 7,135 cycles, every 100,663,296 cycles. The first text
        of the rule said that such traffic never forces.
      - moderate
-     - None in the RTL: the idle flows of a bank that the enqueue uses in every cycle can only be raised by taking a
-       port. The specification gives the cost, at most about 4 x 10^-5 of the enqueue cycles.
-     - none: the episode needs 1.26 x 10^7 cycles or more, beyond the bench's runs
+     - None in release 1.3's RTL, whose specification gave the cost as at most about 4 x 10^-5 of the enqueue
+       cycles. That estimate was wrong (S14). Release 1.4 removes the scrub and with it the forced accesses.
+     - directed test of the flow ages (``age_bank``, S14) on release 1.4
    * - S12
      - A weight read of a flow in the next visit's bank, issued in the last cycle of the previous visit, reaches its
        16 kept-out cycles together with the scrub and takes the port first. A visit takes 20 cycles and
@@ -569,13 +580,35 @@ checked.
      - minor
      - The bound counts the weight access: 2^45 + 5,123 x 2^(G+15), which keeps G <= 19. The weight request keeps
        its 20-cycle bound, so the RTL stays. The crossing brings a forced weight access to a slice at most once in
-       35 cycles, so at most every other visit takes 20 cycles and a pass ends within 9,984.
-     - directed test of the scrub's bound, whose weight phase forces weight reads and writes at the crossing's
-       fastest rate in the cycles of the scrub's forced accesses (20-cycle visits, 9,984-cycle passes, worst tag
-       7.77 x 10^13 behind V against 7.92 x 10^13), and its fault 7
+       35 cycles, so at most every other visit takes 20 cycles and a pass ends within 9,984. Moot in release 1.4,
+       which has no scrub. A weight access there still ends within 20 cycles.
+     - directed test of the scrub's bound on release 1.3, whose weight phase forces weight reads and writes at the
+       crossing's fastest rate in the cycles of the scrub's forced accesses (20-cycle visits, 9,984-cycle passes,
+       worst tag 7.77 x 10^13 behind V against 7.92 x 10^13), and its fault 7. On release 1.4 the weight bound
+       is covered by onebank.
    * - S13
      - The scrub reads V from the enqueue's register, and the flag adds a second one, so the first forced access
        comes two cycles after V crosses the threshold, not one.
      - minor
-     - Range of G counts two cycles. The budget holds.
-     - none: the directed test of the scrub's bound drives the scrub's V input without the enqueue's register
+     - Range of G counts two cycles. The budget holds. Moot in release 1.4, which has no scrub. Its flow ages read
+       V from the same register and show a crossing one cycle after that register crosses, a lag that the
+       specification counts (Flow ages).
+     - none on release 1.3: the directed test of the scrub's bound drives the scrub's V input without the
+       enqueue's register. On release 1.4 the directed test of the flow ages drives V through that register.
+   * - S14
+     - Flows 0, 9 and 18 of flow-state bank 0 in turn, every tag in level 0, once V has moved 2^45 since the start
+       of the scrub's previous pass. The bank's pass stops at its next visit there, the scrub forces about two
+       passes of the bank, and the enqueue loses cycles (``ingress_ready`` low in 9,643 of 285,396 offered cycles in
+       ``make age-bank-scrub``). Earlier traffic can
+       have made most of that advance, so an episode can begin soon after the three flows start. S11 counted only
+       their own advance of V and gave episodes at least 1.26 x 10^7 cycles apart, about 4 x 10^-5 of the cycles.
+     - serious
+     - Every flow has a two-bit age in flops (1,024 a slice), cleared by its tag write and advanced each time V
+       enters a new multiple of 2^45, and the enqueue's read takes V in place of a last tag of age two. The scrub
+       is removed, so no enqueue cycle is lost to stale tags. Release 1.3 contains the fault, and release 1.4
+       carries the fix as a patch in ``eco/``. A read tag that a stall holds in c1 to c3 while V moves
+       by 2^46 - 2^(G+15) or more can still be misread, and no cycle bound is given for such a stall. At G = 18 it
+       needs about 16,000 cycles of V at its fastest.
+     - directed test of the flow ages (``age_bank``), which offers flows 0, 9 and 18 and idle flows of bank 0
+       in every cycle while V crosses 16 or more multiples of 2^45 and wraps at least twice, and checks every
+       tag and that no cycle is lost

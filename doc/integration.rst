@@ -805,13 +805,13 @@ interface specification.
        except in release 1.0 while two flows alternate on one flow-state bank (design review S7, `Open items`_).
        A weight of 0 gives a zero increment.
 
-A core register access ends within 24 ``hclk`` cycles of its address phase, and a weight write takes at most 20
-``clk`` cycles at the slice. A weight write that waits 16 cycles for its flow-state bank takes the port and holds the
-slice's enqueue for one cycle, which can lower ``ingress_ready``.
+A core register access ends within 24 ``hclk`` cycles of its address phase, and a weight access takes at most 20
+``clk`` cycles at the slice. A weight read or write that has waited 16 cycles for its flow-state bank's port takes
+the port and holds the slice's enqueue for one cycle, which can lower ``ingress_ready``.
 
 The increment of a descriptor is its length times its flow's inverse weight, at most 1,073,659,905 tag units. G = 16
-is the smallest width at which one such increment fits in the level-2 window, and G = 18 keeps one value of margin
-below the width at which a stale tag could change sign (Range of G in the specification). A larger G widens all
+is the smallest width at which one such increment fits in the level-2 window, and G = 18 is the top of the legal
+range, to which GRAN clamps a larger value (Range of G in the specification). A larger G widens all
 bins, and with them the bounds on service order, and it widens the window W, which must cover a flow's backlog
 times its increment for the flow's share to follow its weight. The bounds below are in tag units, and divided by a
 flow's inverse weight they give bytes of that flow (Approximations and their bounds in the specification).

@@ -290,15 +290,17 @@ inputs whose head descriptor is for it. A head descriptor that waits for its sli
 behind it on the same input, so uniform random traffic does not reach one descriptor a cycle at every slice.
 
 ``ingress_ready`` of a slice is low while the slice is in reset or initialising, while its enqueue pipeline is held
-(by a full write queue, a weight write or a scrub visit that takes its port, and by an announced step of V, which
-holds tags out of the append stage and stops the pipeline once the stage's two-entry input is full), and once the
-descriptors held (OCC) plus those in its enqueue pipeline reach 927 (831 at ``BINS`` = 64). A scrub visit takes a
-port only once bits 47:40 of V differ by 32 or more from their value at the start of the scrub's previous pass
-(Zaniah-WFQ Specification, Flow-state scrub), so traffic with every tag in level 0 lowers ``ingress_ready`` through
-the scrub in at most about 4 x 10^-5 of the cycles, in episodes at least 1.26 x 10^7 cycles apart. A slice offered a descriptor in every cycle with no pull therefore fills to 928 (832) and never
-holds more. With ``rst_n`` high at the pin from cycle 0 on, ``ingress_ready`` of a slice is first high in cycle 129.
-This is release 1.3's rule. In releases 1.0 to 1.2 a scrub visit takes its port after 16 cycles kept out, so three
-or more flows in turn on one flow-state bank lower ``ingress_ready`` in about one cycle in 24.
+(by a full write queue, a weight access that takes its flow-state port by force, and by an announced step of V,
+which holds tags out of the append stage and stops the pipeline once the stage's two-entry input is full), and once
+the descriptors held (OCC) plus those in its enqueue pipeline reach 927 (831 at ``BINS`` = 64). A slice offered a
+descriptor in every cycle with no pull therefore fills to 928 (832) and never holds more. With ``rst_n`` high at the
+pin from cycle 0 on, ``ingress_ready`` of a slice is first high in cycle 129.
+
+Stale last tags never hold the pipeline, because the flow ages that handle them use no flow-state port (Zaniah-WFQ
+Specification, Flow ages). Traffic with every tag in level 0 therefore loses no cycle of ``ingress_ready`` to them,
+whatever V did before, also with every flow on one flow-state bank. At the flow-state ports only a weight access
+that takes its port by force holds the pipeline, for one cycle, and the specification derives how often the AHB
+crossing lets that happen (AHB-Lite slave and crossing).
 
 Egress and the answer latency
 =============================
@@ -528,11 +530,12 @@ free.
        taken at an ingress pin after the write's data phase ends uses the new weight. A GRAN write is refused
        while the slice is not empty, by the rule in Slice registers. A descriptor taken at the slice's port in
        the cycle of an accepted GRAN write is binned with the old or the new G (free), and leaves normally.
-   * - the scrub against an enqueue
-     - Not visible at the ports. The scrub never changes a tag that an enqueue wrote after the scrub's read. It
-       takes a port only after V has moved about 2^45 tag units since the start of its previous pass, and then
-       holds the enqueue for one cycle, which can lower ``ingress_ready``. Traffic with every tag in level 0 moves
-       V that far in no fewer than 1.26 x 10^7 cycles.
+   * - a weight access and an enqueue on one flow-state port
+     - The enqueue has the port. A weight access that has been kept out of it for 16 cycles takes it in the next
+       cycle and holds the enqueue pipeline for that cycle, which can lower ``ingress_ready``. Either way
+       ``cfg_done`` comes within the bound of Slice registers.
+   * - an enqueue to a flow whose last tag V has passed
+     - The tag is V + its own increment, however far V has moved since the flow's last enqueue.
    * - two AHB accesses to one register
      - Accesses are served one at a time in bus order, so a read after a write returns the written value (after
        the GRAN clamp).

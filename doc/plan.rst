@@ -109,18 +109,16 @@ G has two bounds at ``BINS`` = 32.
 * One maximum increment must fit in the window, so that a flow that starts at V is never saturated by one
   descriptor: 1,073,659,905 <= 31 x 2^(G+10). G = 15 gives 1,040,187,392, below the largest increment, and G = 16
   gives 2,080,374,784, so G >= 16.
-* A last tag must never fall so far behind V that the signed difference changes sign. After a flow's visit its last
-  tag is at least V at the start of that pass, and the scrub forces its ports once V has moved 2^45 beyond that
-  point, seen two cycles later because the scrub reads V from the enqueue's register (`Flow-state scrub`_). The
-  flow is then visited again within 10,240 cycles. V takes at most one level-2 step in two cycles, and a step stays
-  inside the window, so V advances by less than 2^(G+15) in any two cycles. With the step that crosses 2^45, the
-  lag, the pass and a stored tag up to 2^(G+15) ahead of V this needs 2^45 + (1 + 1 + 5,120 + 1) x 2^(G+15) < 2^47.
-  G = 19 gives 1.23 x 10^14 against 1.41 x 10^14, and G = 20 gives 2.11 x 10^14, so G <= 19. 2^45 is the largest
-  power of two that keeps G = 19.
+* The flow ages must tell a stale last tag from one that may still be ahead of V (`Flow ages`_). A stored tag lies
+  less than 2^(G+15) ahead of V (`Clamps`_). V takes at most one level-2 step in two cycles, and a step stays inside
+  the window, so V advances by less than 2^(G+15) in any two cycles. The ages need 2^(G+15) <= 2^45, that is
+  G <= 30.
 
-The legal range is G_min to G_min + 2, with G_min = 31 - 3 x log2(``BINS``), which keeps one value of margin below
-the second bound: 16 to 18 at ``BINS`` = 32 and 13 to 15 at 64. A GRAN write stores values below 16 as 16 and values
-above 18 as 18.
+The legal range is G_min to G_min + 2, with G_min = 31 - 3 x log2(``BINS``): 16 to 18 at ``BINS`` = 32 and 13 to 15
+at 64. The lower end is the first bound. The second lies far above the range, so the upper end is a choice rather
+than a limit. GRAN is decoded into a one-hot select of three widths, and a larger G would widen every bin and the
+bounds of `Approximations and their bounds`_ with them. A GRAN write stores values below 16 as 16 and values above
+18 as 18.
 
 Append rules
 ------------
@@ -174,7 +172,7 @@ Slice
 =====
 
 The slice's data flows from the north edge (ingress) to the south edge (egress). Its units are the enqueue
-pipeline with the flow-state scrub, the bin manager, the descriptor store with its bank arbiter, the migration
+pipeline with the flow ages, the bin manager, the descriptor store with its bank arbiter, the migration
 engine, the dequeue and the egress port.
 
 Enqueue pipeline
@@ -187,9 +185,9 @@ Enqueue pipeline
    * - Stage
      - Work
    * - c0
-     - ingress port register, flow-state read (bank = flow bits 8:7, row = flow bits 6:0)
+     - ingress port register, flow-state read (bank = flow bits 8:7, row = flow bits 6:0) and the flow's age
    * - c1
-     - flow-state data and last-tag bypass, multiply stage 1
+     - flow-state data, V in place of a last tag of age two, last-tag bypass, multiply stage 1
    * - c2
      - multiply stage 2, increment (30 bits)
    * - c3
@@ -203,8 +201,8 @@ partial products summed over two stages, because the approved list has no adder 
 
 A descriptor one or two places behind one of the same flow skips the flow-state read and takes the older
 descriptor's weight along with the bypassed tag. A tag write is skipped when one of the next two descriptors is of
-the same flow and writes a newer tag. Two flows in turn on one flow-state bank therefore leave its ports free for the
-scrub.
+the same flow and writes a newer tag. Two flows in turn on one flow-state bank therefore leave both of its ports
+free for weight accesses.
 
 A weight write keeps both kinds of reuse away from the descriptors in c0 to c2 in the cycle of its grant, because
 they carry the old weight. The next descriptor to leave c0 reads its word, and the one after it may take a weight
@@ -212,47 +210,57 @@ only from the descriptor one place ahead. Every descriptor that leaves c0 after 
 new weight. At most four descriptors of the flow keep the old one, those in c0 to c3 in the grant cycle, since a
 read in the write's cycle returns the old word.
 
-Release 1.1 carries this rule. Its slice adds it to the layout of release 1.0 as a functional ECO, with the change
-to the enqueue kept as a patch (``eco/s7_weight_reuse.patch``). Release 1.0 keeps only the one-place reuse away
-after a grant, so two flows in turn on one bank can keep the old weight (design review S7).
-
 ``ingress_ready`` is a flop. It is high when the slice is out of reset and initialised, the port's one-entry skid
 buffer is empty, and the descriptors held plus those in the pipeline plus 2 are at most the admission limit. The
 skid entry takes a transfer committed while the pipeline stalls, and the 2 covers the transfers already committed
 when the flop falls.
 
-Flow-state scrub
-----------------
+Flow ages
+---------
 
-A background scan visits one flow at a time, bank-interleaved (bank 0 row r, bank 1 row r, bank 2 row r, bank 3
-row r, then row r+1). It reads from the bank when the enqueue does not use its read port, and a cycle later
-compares the last tag with V. When the tag is behind V, it waits for a cycle in which the enqueue does not use the
-bank's write port and writes V into the tag bits, unless the enqueue wrote that flow since the read, in which case
-the write is dropped. The scrub is not visible at the ports, because max(V, last) gives the same tag whether or not
-a stale last tag has been raised.
+While a flow is idle its last tag can fall any distance behind V, and the signed comparison at c3 reads a tag more
+than 2^47 behind V as ahead of it. Every flow therefore has a two-bit age in flops (``age_high`` and ``age_low`` in
+``wfq_enqueue``), 1,024 flops a slice, with two more for the crossing and the age flag of c1. The age counts the
+times that V has entered a new multiple of 2^45 since the cycle of the flow's last tag write at c3, and stops at two.
 
-A visit waits for free ports for as long as V stays near the start of the previous pass. The scrub keeps bits 47:40
-of V from the first read of each pass, and a registered flag is set while bits 47:40 of V differ by 32 or more
-(modulo 256) from their value at the start of the previous pass, that is once V has moved more than 31 x 2^40 and
-at most 2^45 tag units. While the flag is set, a visit that has been kept out of the ports for 16 cycles in all, read
-and write together, takes the port it waits for and holds the enqueue for that cycle. A weight access forced in the
-same cycle takes the port first, so a visit takes at most 16 + 1 + 3 = 20 cycles and the pass ends within
-512 x 20 = 10,240 cycles. A slice sees a forced weight access at most once in 35 cycles (`AHB-Lite slave and
-crossing`_), so at most every other visit takes 20 cycles and a pass in fact ends within 512 x 19 + 256 = 9,984
-cycles. Range of G keeps the 10,240. The distance is counted from the previous pass because a flow visited early in
-one pass can be visited late in the next.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-Traffic that leaves a bank's ports free now and then lets every visit end unforced. A bank whose read and write ports
-the enqueue uses in every cycle, as three or more flows in turn on it do, stops the pass at its next visit there, so
-once in every 2^45 of V's advance the scrub forces about two passes over that bank's 128 flows, a read and a write
-each, in about 7,000 cycles. With every tag in level 0 an increment is below one level-1 bin, so three flows move V by
-less than 2^(G+5) / 3 a cycle, and at most about 4 x 10^-5 of the enqueue cycles are lost, in episodes at least
-1.26 x 10^7 cycles apart at G = 18.
+   * - Event
+     - Age (high, low)
+   * - reset, or a tag write to the flow at c3
+     - 00
+   * - V enters a new multiple of 2^45
+     - 00 to 01, 01 to 11, 11 stays
+   * - weight write
+     - unchanged
 
-Release 1.3 carries this rule, as a patch to the scrub (``eco/scrub/scrub_force.patch``) applied after release 1.1's,
-and its slice as a functional ECO of release 1.1's layout. Releases 1.0 to 1.2 take the port after 16 cycles kept out
-whatever V has done, which holds the enqueue in steady traffic with three or more flows in turn on one bank (design
-review S10).
+A tag write in the cycle of a crossing leaves the age at 00. The ages follow the enqueue's registered copy of V, the
+same copy that c3 uses. V advances by less than 2^(G+15) in any two cycles (`Range of G`_), so it enters a new
+multiple exactly when bit 45 of the copy changes, and a register of that bit gives the crossing. An age therefore
+changes one cycle after the copy crosses.
+
+The age of the port's flow is registered at c0 with the flow-state read. In c1 a word read with age 11 gives V in
+place of its last tag, and a tag from the bypass is never replaced. The ages use no flow-state port, so they cost no
+enqueue cycle.
+
+A tag T written in cycle w, with V_w the copy of V in that cycle, lies from V_w to less than 2^(G+15) beyond it
+(`Clamps`_). Once V has entered two new multiples of 2^45 it is more than 2^45 beyond V_w, and so beyond T, because
+2^(G+15) <= 2^45 (`Range of G`_). V only grows, so V at c3 is at least the value taken in c1, and c3 forms the tag
+from V, as max(V, T) would for such a T.
+
+An age read in cycle r shows the crossings up to cycle r - 1. After a read of age 00 or 01, V in cycle r - 1 has
+entered at most one new multiple since cycle w, so it lies less than 2 x 2^45 beyond the multiple at or below V_w,
+and less than 2^46 beyond T. Without a stall c3 comes in cycle r + 3, four steps of V after cycle r - 1, in which V
+moves by less than 2 x 2^(G+15). V at c3 then lies less than 2^46 + 2^(G+16) <= 2^47 beyond T, or T still lies
+less than 2^(G+15) ahead of it, and the signed comparison reads T right in both cases. A stall that holds the read
+tag in c1 to c3 adds V's advance during the stall, and T is read right while V moves by less than 2^46 - 2^(G+15)
+from the read to c3. No cycle bound is given for such a stall (design review S14).
+
+Idle flows are not visited. A stale last tag stays in its flow-state word until the flow's next enqueue, which
+takes V in its place at age two and compares it with V at c3 otherwise. A scan that raised stale tags to V
+beforehand would change no finish tag, so the flow state is not scanned.
 
 Bin manager
 -----------
@@ -460,11 +468,12 @@ Configuration port
 ------------------
 
 The top reaches a slice's registers over ``cfg_*``: the 512 inverse weights, GRAN and the occupancy OCC. A weight
-write waits for a cycle in which its flow-state bank's write port is free. After 16 cycles of waiting it takes the
-port and the enqueue pipeline stalls for that cycle. It writes the weight bits only, so the write mask keeps it
-apart from a concurrent tag write. A weight read uses the bank's read port in the same way. Every request ends
-within 20 cycles with ``cfg_done`` (17 cycles for the port, plus the read and the reply). A GRAN write is refused
-while the slice is not empty, by the rule of Slice registers in the Zaniah-WFQ Interface specification.
+write waits for a cycle in which the enqueue does not use its flow-state bank's write port. After 16 cycles of
+waiting it takes the port and the enqueue pipeline stalls for that cycle. It writes the weight bits only, so the
+write mask keeps it apart from a concurrent tag write. A weight read uses the bank's read port in the same way.
+Every request ends within 20 cycles with ``cfg_done`` (17 cycles for the port, plus the read and the reply). A GRAN
+write is refused while the slice is not empty, by the rule of Slice registers in the Zaniah-WFQ Interface
+specification.
 
 Throughput
 ----------
@@ -649,12 +658,11 @@ at two. With one flow at two-bin increments the bench's backlog of 864 to 928 sp
 later tags of the flow are held at the window's end and pile into the last level-1 bin of the last level-2 bin. That
 case is measured saturated, which puts about 30 descriptors into each level-2 bin instead of 16.
 
-The scrub takes a flow-state port by force only after V has moved 2^45 tag units since the start of its previous
-pass (`Flow-state scrub`_), so steady traffic loses at most about 4 x 10^-5 of its enqueue cycles to it, and none in
-a run shorter than 1.26 x 10^7 cycles. With a port taken after 16 cycles kept out, as in releases 1.0 to 1.2, three
-or more flows in turn on one bank, or flows in order, lose about one enqueue in 24: the onebank run measures 958 and
-962 per mille enqueued on release 1.1's RTL, and 1,000 each way with ``ingress_ready`` high throughout on release
-1.3's.
+No enqueue cycle is lost to stale tags, because the flow ages use no flow-state port (`Flow ages`_). Traffic with
+every tag in level 0 therefore reaches the steady figure of 1,000 per mille each way whatever V did before, also
+with three or more flows in turn on one flow-state bank or with flows in order, which use both ports of a bank in
+every cycle. At the flow-state ports only a weight access that has been kept out for 16 cycles holds the enqueue,
+for one cycle (`Configuration port`_).
 
 The migrating figure is defined with 512 backlogged flows a slice.
 
@@ -671,6 +679,10 @@ Pipeline hazards
      - last-tag bypass from c3, c4 and the pending write
    * - tag formed before V moves on
      - late-tag raise at the append stage
+   * - last tag left far behind V by an idle flow
+     - the read takes V in place of a last tag of age two (`Flow ages`_)
+   * - read at c0 of the flow whose tag c3 writes in that cycle
+     - the tag comes from the c3 bypass, so the age read with it is not used
    * - announced V step while the append stage holds a tag
      - the step waits for the stage to empty, and new tags wait for the step
    * - announced V step while the engine holds a level-2 move
@@ -705,8 +717,9 @@ Pipeline hazards
    * - served move and the engine's write of the same move
      - the engine holds back the write in the cycle in which the dequeue takes the move, then drops it, so the
        write never enters its queue
-   * - scrub write after an enqueue write
-     - the scrub's write is dropped
+   * - weight access and the enqueue on one flow-state port
+     - the enqueue has the port, and a weight access kept out for 16 cycles takes it and holds the enqueue for that
+       cycle
    * - weight write and tag write to one word
      - disjoint write masks
    * - full write queue
@@ -746,15 +759,17 @@ side adds 1 hclk to raise the request, 3 to synchronise the acknowledge and 1 to
 28 x 1.176 + 5 x 2.5 = 45.4 ns. A preceding access's return to zero adds at most 4 core and 3 hclk cycles, 12.2 ns.
 Every access therefore ends within 24 hclk cycles of its address phase (57.6 ns = 23.0 hclk).
 
-A weight access whose flow-state port is free but for one cycle of a scrub access spends at most 4 cycles in the
-slice and 12 on the core side, so it ends within 12 x 1.176 + 5 x 2.5 = 26.6 ns (10.6 hclk) of its address phase
-once the preceding access has returned to zero. One that waits 16 cycles and takes its port by force takes 18.8 ns
+A weight access whose flow-state port the enqueue leaves free is granted in the cycle after ``cfg_valid``, and its
+``cfg_done`` follows 3 cycles after ``cfg_valid`` for a read and 2 for a write. It spends at most 11 cycles on the
+core side, so it ends within 11 x 1.176 + 5 x 2.5 = 25.4 ns (10.2 hclk) of its address phase once the preceding
+access has returned to zero. One that is kept out for 16 cycles and takes its port by force takes 18.8 ns
 (7.5 hclk) longer. The testbench therefore holds a weight access to a free port to 12 wait states.
 
 Back to back, a new access reaches a slice's ``cfg_valid`` no sooner than 17 core cycles after the previous
 ``cfg_done``: 2 cycles for the reply and acknowledge registers, 5 hclk cycles (10.6 core cycles) for the fabric side
 of the handshake and its return to zero, and 4 cycles to synchronise and issue the request. A weight access forced
-after 16 kept-out cycles therefore takes a flow-state port at most once in 35 core cycles, or 36 after a read.
+after 16 kept-out cycles therefore takes a flow-state port at most once in 35 core cycles, or 36 after a read, and
+holds a slice's enqueue in no more than one cycle in 35.
 
 Weight configuration and counters
 ---------------------------------
@@ -946,7 +961,8 @@ empty and configuration requests held:
 * every bin head to its reserved tail node, 32 rows in each bin table.
 
 Flops reset directly: tails to their reserved nodes, counts and bitmaps to 0, each free bitmap to all its nodes but
-the reserved tails, V to 0 and GRAN to G_min. ``core_ready`` rises when every slice has finished.
+the reserved tails, V to 0, the flow ages to 00 and GRAN to G_min. ``core_ready`` rises when every slice has
+finished.
 
 Floorplan
 =========
@@ -997,7 +1013,7 @@ um2 of cells and no longer holds.
      - Logic beside them
    * - north third
      - 4 flow state, two a side
-     - ingress port register, enqueue pipeline, scrub, configuration port
+     - ingress port register, enqueue pipeline and flow ages, configuration port
    * - middle
      - 3 bin tables, two west and one east
      - bin manager, migration engine, virtual time
@@ -1273,11 +1289,11 @@ ECOs
 
 A change to a finished layout is made as an ECO on that layout's database. The RTL and scripts of the finished design
 stay as they are, so that make rebuilds the database, and the ECO has its own sign-off configuration with a
-``[frozen]`` table. Release 1.1's change to the enqueue (`Enqueue pipeline`_) is a functional ECO of the slice, and
-release 1.3's change to the scrub (`Flow-state scrub`_) is a functional ECO of release 1.1's slice made in the same
-way.
-Release 1.2 adds spare cells to the finished layouts of release 1.1 at both levels as a placement ECO, so that a fix
-after tape-out needs new metal and via masks only.
+``[frozen]`` table. The changes to the slice's RTL after its first layout are functional ECOs, each on the finished
+slice of an earlier release: release 1.1 on release 1.0's, release 1.3 on release 1.1's and release 1.4
+(`Flow ages`_) on release 1.3's. The Zaniah-WFQ Releases document gives each change. Release 1.2 adds spare cells
+to the finished layouts of release 1.1 at both levels as a placement ECO, so that a fix after tape-out needs new
+metal and via masks only.
 
 Spare cells
 -----------
@@ -1698,7 +1714,8 @@ The workload, few_flow and onebank runs of the top testbench print each figure a
      - largest number of cycles from a pull to its answer at the pins, over the whole run (4 by design)
 
 Other runs check the rest of the specification. The steady_bank, steady_order, steady_pair and steady_burst figures
-and the onebank run as described are release 1.3's, whose testbench is a patch (``eco/scrub/wfq_tb.patch``) to that of releases 1.0 to 1.2.
+and the onebank run as described are those of the testbench with ``eco/scrub/wfq_tb.patch`` and
+``eco/age/wfq_tb.patch`` applied (``make eco-age-tb``).
 
 .. list-table::
    :header-rows: 1
@@ -1720,8 +1737,8 @@ and the onebank run as described are release 1.3's, whose testbench is a patch (
      - one flow far ahead of V (saturation), per-flow order
    * - onebank
      - all traffic on one flow-state bank: weight writes that must end within their bound, also against three flows
-       in turn that keep both ports of the bank busy, no cycle lost to the scrub with eight flows in turn on bank 0
-       of one slice and with idle flows in half of its rows, the steady_bank and steady_order figures, and the
+       in turn that keep both ports of the bank busy, no enqueue cycle lost with eight flows in turn on bank 0 of
+       one slice and with idle flows in half of its rows, the steady_bank and steady_order figures, and the
        steady_pair and steady_burst figures, in which every weight access to a port that the enqueue leaves free
        ends within 12 wait states and no cycle is lost
    * - resets

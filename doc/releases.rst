@@ -5,8 +5,9 @@ Zaniah-WFQ Releases
 Release 1.0 is the design and layout of both levels, ``wfq_slice`` and ``wfq_top``, at commit abfdcad. Release 1.1
 keeps those layouts and adds the fix for design review S7 as a functional ECO. Release 1.2, spare cells on release
 1.1's layouts, is not released, and release 1.3 adds the scrub's new force rule to release 1.1's slice as a second
-functional ECO. Each figure below names the run that made it, ``runs/runs.csv`` gives each run's commit, and the
-run records are listed in the `run index <../runs/README.rst>`__. The current state of the design, with its
+functional ECO. Release 1.4, in progress, gives every flow an age and removes the scrub, as a functional ECO of
+release 1.3's slice. Each figure below names the run that made it, ``runs/runs.csv`` gives each run's commit, and
+the run records are listed in the `run index <../runs/README.rst>`__. The current state of the design, with its
 targets and open items, is given in the `README <../README.rst>`__.
 
 Release 1.0
@@ -242,13 +243,17 @@ Release 1.3
 ===========
 
 Release 1.3 changes the scrub's rule for taking a flow-state port by force, because release 1.1's RTL loses about one
-enqueue in 24 with three or more flows in turn on one flow-state bank (design review S10). A visit now forces only
-once V has moved 2^45 tag units since the start of the scrub's previous pass (specification, Flow-state scrub and
-Range of G). The RTL change (``eco/scrub/scrub_force.patch``) and the testbench's (``eco/scrub/wfq_tb.patch``) are
-patches applied after release 1.1's, to copies in ``build/eco_scrub/`` (``make eco-scrub-rtl``, ``make
-eco-scrub-tb``), and ``signoff/wfq_slice_scrub.toml`` and ``signoff/wfq_top_scrub.toml`` judge them. The rule was
-reviewed before any layout work (design review, Review of the scrub's force rule). Release 1.3 is built on release
-1.1's layouts and does not carry release 1.2's spare cells.
+enqueue in 24 with three or more flows in turn on one flow-state bank, or with flows in order (design review S10). In
+releases 1.0 to 1.2 a scrub visit kept out of the ports for 16 cycles takes the port it waits for whatever V has done.
+In release 1.3 it does so only while a registered flag is set, once bits 47:40 of V differ by 32 or more (modulo 256)
+from their value at the start of the scrub's previous pass, that is once V has moved more than 31 x 2^40 and at most
+2^45 tag units. With the flag set a pass ends within 10,240 cycles, and the specification's Range of G required
+2^45 + 5,123 x 2^(G+15) < 2^47, which keeps G <= 19 (design review S12 and S13). The RTL change
+(``eco/scrub/scrub_force.patch``) and the testbench's (``eco/scrub/wfq_tb.patch``) are patches applied after release
+1.1's, to copies in ``build/eco_scrub/`` (``make eco-scrub-rtl``, ``make eco-scrub-tb``), and
+``signoff/wfq_slice_scrub.toml`` and ``signoff/wfq_top_scrub.toml`` judge them. The rule was reviewed before any
+layout work (design review, Review of the scrub's force rule). Release 1.3 is built on release 1.1's layouts and does
+not carry release 1.2's spare cells.
 
 Slice
 -----
@@ -285,12 +290,53 @@ the slice's run had passed.
 State
 -----
 
-Release 1.3 is the current release. Both scrub configurations give SIGNOFF PASS and pass the release bars. Flat timing across the hierarchy passes in both modes at SS and FF
-(function mode setup +6.9 ps at SS inside a slice, hold +8.1 ps at FF), as do the IR split (2.855% together on VDD),
-both floorplan checks, scan shift through every chain, port skew and the cell audits. The onebank run measures 1,000
-per mille each way with ``ingress_ready`` high throughout in all four of its steady cases, against 958 and 962 per
-mille enqueued on release 1.1's RTL. Traffic with every tag in level 0 on a bank that the enqueue uses in every
-cycle still loses about 4 x 10^-5 of its enqueue cycles once V has moved 2^45 (design review S11), which no test
-measures. ``make handoff`` built release 1.3's views and manifest in ``build/handoff/``, and the slice's views written
-once more equal those the top was signed off on. The chip team takes again the slice's GDS, netlist, SPEF and Liberty
-views and the top's GDS merged with the new slice.
+Release 1.3 is the current release. Both scrub configurations give SIGNOFF PASS and pass the release bars. Flat timing
+across the hierarchy passes in both modes at SS and FF (function mode setup +6.9 ps at SS inside a slice, hold +8.1 ps
+at FF), as do the IR split (2.855% together on VDD), both floorplan checks, scan shift through every chain, port skew
+and the cell audits. The onebank run measures 1,000 per mille each way with ``ingress_ready`` high throughout in all
+four of its steady cases, against 958 and 962 per mille enqueued on release 1.1's RTL. Traffic with every tag in
+level 0 on a bank that the enqueue uses in every cycle still loses enqueue cycles once V has moved 2^45 since the
+start of the scrub's previous pass (``ingress_ready`` low in 9,643 of 285,396 offered cycles in ``make
+age-bank-scrub``), and earlier traffic can have made most of that advance (design review S14). Design review S11 had put the loss at about 4 x 10^-5 of the cycles in episodes at
+least 1.26 x 10^7 cycles apart. Release 1.4 removes the scrub and with it that loss. ``make handoff`` built release
+1.3's views and manifest in ``build/handoff/``, and the slice's views written once more equal those the top was
+signed off on. The chip team takes again the slice's GDS, netlist, SPEF and Liberty views and the top's GDS merged
+with the new slice.
+
+Release 1.4
+===========
+
+Release 1.4 gives every flow a two-bit age in flops and removes the flow-state scrub. Release 1.3's scrub took
+flow-state ports by force once V had passed a multiple of 2^45, and with three flows in turn keeping one flow-state
+bank busy it lowered ``ingress_ready`` in 9,643 of the 285,396 cycles offered by the directed test of the flow ages
+(``make age-bank-scrub``, design review S14). With the ages the enqueue's read takes V in place of a last tag that V has
+passed by two crossings of a multiple of 2^45 (specification, Flow ages), so a stale tag raised to V by the scrub
+would change no finish tag, and the scrub has no function left. No enqueue cycle is lost to stale tags. Weight
+accesses meet only the enqueue at the flow-state ports. They use a port that the enqueue leaves free, where
+release 1.3's also gave way to the scrub, and take it by force after 16 cycles kept out, holding the enqueue for
+that cycle, as before. The second bound of Range of G becomes 2^(G+15) <= 2^45 (G <= 30) in place of release 1.3's
+G <= 19, and the legal range and GRAN's clamp stay 16 to 18.
+
+RTL
+---
+
+The RTL change is ``eco/age/age.patch``, applied after release 1.1's and release 1.3's patches to a copy in
+``build/eco_age/rtl`` (``make eco-age-rtl``). It adds 1,026 flops a slice: the 1,024 age bits (8,192 in the block), a
+register of bit 45 of the enqueue's copy of V and the age flag of c1. It deletes ``wfq_scrub.sv`` and with it the
+scrub's 83 flops as synthesised (flow 9, state 3, kept-out count 5, written flag 1, write tag 48, the two pass times
+16 and the flag 1), the enqueue's hold for a forced scrub access and the scrub's address and data paths into the
+flow-state banks. A bank's read address is now the enqueue's row or the weight access's row, its write address the
+weight access's row or that of c3, and its write data the weight and the new tag together, with the write mask
+selecting the weight bits or the tag bits. ``signoff/wfq_slice_age.toml`` and ``signoff/wfq_top_age.toml`` judge
+release 1.4, with release 1.3's testbench patched once more by ``eco/age/wfq_tb.patch`` (``make eco-age-tb``), which
+changes only its messages. The directed tests ``age_bank`` and ``age_wrap`` cover design review S14, and the slice's
+configuration runs ``age_wrap`` as an extra bench.
+
+Layout
+------
+
+The slice is to be a functional ECO of release 1.3's finished slice (``make age-slice``), and the top's own layout
+is to stay unchanged, with its GDS merged with the new slice (``make age-top``). The first attempt, run R36, adds 5,713
+cells and 423 clock, scan-enable, tie and buffer cells, removes 1,587 gates and the scrub's 83 flops, and routes with no marker, but reads setup
+-379 ps at SS and hold -42.5 ps at FF, because the stage neither sizes nor buffers the patch's gates and repairs no
+hold. Release 1.4 is therefore not signed off at either level.

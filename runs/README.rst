@@ -67,6 +67,9 @@ The records below describe each run that decided something.
    * - R35
      - Release 1.3: the scrub's force rule as a functional ECO of release 1.1's slice, the top merged with it, and
        sign-off of both levels (``r35_scrub_eco.rst``)
+   * - R36
+     - Release 1.4: the flow ages as a functional ECO of release 1.3's slice, routed with no marker but far from
+       timing (``r36_age_eco.rst``)
    * - M01
      - Mutants at the top
    * - M02
@@ -76,3 +79,5 @@ The records below describe each run that decided something.
    * - M04
      - Release 1.3's slice mutants answered by the onebank run, and forced weight accesses in the scrub's bound test
        (``m04_scrub_survivors.rst``)
+   * - M05
+     - Release 1.4's mutants, and the extra bench that answers the ages' survivors (``m05_age_mutants.rst``)

@@ -38,3 +38,4 @@ R33t,2026-12-26,wfq_top,40064f8,spare ECO (22 groups of 21) + held tie route (fi
 R34,2026-12-27,both,e868f46,release 1.1 rebuilt from an empty build folder + spare slice + check loop trial on the slice,+6.4,0,+17.9,0,0,74.358x304.56,56833,"slice ECO (55 swaps, +5.87/+18.43), functional ECO (13 added, 5 removed, 40 markers, 815 nets, 36 swaps, +6.42/+17.87) and spare stage (760 spares, 81 nets, repair 55 nets, 0 markers) repeat R28/R31/R33; top route 19015 first-pass violations as R30, top still in its ECO stage at the stop; spare check loop on the slice merged layout: 61 markers on spares, then 14 (6 new held nets)"
 R35,2026-12-27,wfq_slice,e3c2c04,functional ECO of the scrub's force rule on release 1.1's slice (signoff; release),+6.9,0,+15.8,0,0,74.358x304.56,56938,"17 flops + 82 gates + reset buffer added, 23 removed; reset pins moved off the rst_n port net (first try -31.7 ps, 446 endpoints); 156 nets routed with other wires kept, 0 markers; 18 Vt swaps (15 start cells); compare PASS on 7907 points; wfq_slice_scrub SIGNOFF PASS (29 checks, recorded; frozen 100 added, 23 removed, 15 resized, 0 moved, 258 nets rerouted); release bars pass (30 checks)"
 R35t,2026-12-27,wfq_top,e3c2c04,release 1.0 top merged with the scrub slice on its fresh views (signoff),+13.3,0,+8.1,0,0,694.2x361.8,32088,"slice views move up to 9.78 ps (hold, SS); first wfq_top_scrub run FAIL on levels only (began before the slice's run ended, 7.03 mW without slice power); second run ended by out-of-memory; third SIGNOFF PASS (30 checks, recorded; 665.3 mW, IR 2.176%); flat timing, IR split (2.855%), scan shift, port skew, floorplan checks and audits pass; release bars pass"
+R36,2026-12-27,wfq_slice,a79eee4+wip,functional ECO of the flow ages on release 1.3's slice (final report; stage stopped in the Vt step),-379.0,-232.08,-42.5,0,0,74.358x304.56,62741,"5713 cells added (1026 flops), 1587 gates and 83 scrub flops removed; 6136 new cells placed in fill below 70% a 5 um bin; route left 1021 markers, the repair at 1 um routed 11231 nets to 0 markers; new gates unsized and unbuffered (NOR2x1 on four banks' write data, 726 ps slew), hold on chain links between new clock leaves; Vt step STA-2204; not signed off"
