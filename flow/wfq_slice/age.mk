@@ -72,7 +72,7 @@ SLICE_AGE_COMPARE = openroad -python -exit flow/wfq_slice/eco_patch.py --compare
 age-compare-test: $(SLICE_AGE_WORK)/synth.done $(SLICE_WORK)/scrub.done
 	@mkdir -p $(SLICE_WORK)/age
 	$(call expect_failure,age-compare-test,$(SLICE_AGE_COMPARE) --layout $(SLICE_SCRUB_RESULTS)/6_final.odb \
-	  --report $(SLICE_WORK)/age/compare_test.txt,$(SLICE_WORK)/age/compare_test.log,^failure: register u_enqueue/age_)
+	  --report $(SLICE_WORK)/age/compare_test.txt,$(SLICE_WORK)/age/compare_test.log,^failure: macro:u_enqueue/g_bank.*u_flow_state/u_macro/.* differs)
 
 .PHONY: age-slice
 age-slice: $(SLICE_WORK)/age.done
