@@ -1,4 +1,4 @@
-include = "signoff/wfq_slice.limits.toml"
+include = ["signoff/wfq_slice.limits.toml", "signoff/wfq_slice_age_frozen.toml"]
 design = "designs/wfq_slice_age.json"
 
 [files]
@@ -69,9 +69,13 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the slice's logic has no clock gate and no reset synchronizer, so nothing in it reads test_mode; the port keeps the interface that every level shares"
 
-# Functional ECO on release 1.3's finished slice, for the flow ages.
-[frozen]
-start = "build/flow/wfq_slice/results/asap7/wfq_slice/scrub/6_final.odb"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_enqueue/g_age*"]
-reason = "the flow ages' new flops and the clock buffers that drive them"
+# Functional ECO on release 1.3's finished slice, for the flow ages. The [frozen] table, with every removed cell named,
+# is written by flow/wfq_slice/age_frozen.py from the patch's report (make age-frozen) and committed.
+[[rebuilt]]
+committed = "signoff/wfq_slice_age_frozen.toml"
+built = "build/flow/wfq_slice/age/frozen.toml"
+
+# no start cell moves: the stage legalises only new and repaired cells, with every other cell locked
+[[goal]]
+figure = "cells_moved"
+max = 0

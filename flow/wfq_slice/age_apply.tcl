@@ -368,8 +368,8 @@ proc nearest_area {x y} {
   return [lrange $best 1 2]
 }
 
-# Clock: a leaf buffer for each 16 flows (32 flops), and a branch buffer for each four leaves on the net that
-# feeds the nearest leaf buffer of the existing tree, so that the new leaves sit one stage below the old ones.
+# Clock: a leaf buffer for each 16 flows (32 flops), and a branch buffer for each four leaves on the net that feeds
+# the buffer above the nearest leaf buffer of the existing tree, so that the new flops sit as deep as the old ones.
 proc inst_centre {insts} {
   set x 0
   set y 0
@@ -428,7 +428,21 @@ foreach key [lsort [dict keys $leaves]] {
       set best [list $distance $driver]
     }
   }
+  # The branch takes the input net of the buffer that drives the old leaf buffer, so that the new flops sit as many
+  # stages below it as the old ones: run R36 fed the old leaf's input net, and the new flops were clocked one stage
+  # later, 60 to 80 ps at FF.
   set feed [[[lindex $best 1] findITerm A] getNet]
+  set parent ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent ne "" && [regexp {^BUF} [[$parent getMaster] getName]]} {
+    set feed [[$parent findITerm A] getNet]
+  } else {
+    puts "age patch: [$feed getName] has no buffer as its driver, the branch takes it"
+  }
   set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] eco_age_clock_branch_$branch_count]
   set net [odb::dbNet_create $block eco_age_clock_branch_net_$branch_count]
   $net setSigType CLOCK
@@ -797,6 +811,146 @@ foreach inst $legalised {
   dpl::set_padding_inst $inst 0 0
 }
 
+# Timing repair before the route (run R36 had none and missed setup by 379 ps at SS on the patch's unsized gates).
+# Only nets that the patch made or changed may be buffered, and only the cells on them sized: every other net and
+# cell is marked dont_touch, so that the old logic keeps its cells, places and wires. The resizer cannot buffer
+# ahead of a dont_touch load (RSZ-3006), so old cells on those nets stay free, and an old cell that the repair gave a
+# master of another width takes its own master back, so that no old cell moves; no buffer is removed. Wires are
+# estimated from the placement for every net, since the new nets have no extraction. Setup is repaired to
+# AGE_SETUP_MARGIN ps and hold to ECO_HOLD_SLACK_MARGIN ps; the routed layout is read and mended again by
+# age_timing.tcl.
+set free_nets [dict create]
+foreach name $patch_nets {
+  dict set free_nets $name 1
+}
+set free_cells [dict create]
+foreach inst $legalised {
+  dict set free_cells [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set free_nets [$net getName] 1
+    }
+  }
+}
+set kept_cells 0
+set old_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $free_cells [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set on_free 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $free_nets [$net getName]] && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      set on_free 1
+      break
+    }
+  }
+  if {$on_free} {
+    dict set old_masters [$inst getName] [$inst getMaster]
+  } else {
+    $inst setDoNotTouch 1
+    incr kept_cells
+  }
+}
+set kept_nets 0
+foreach net [$block getNets] {
+  if {![dict exists $free_nets [$net getName]] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    incr kept_nets
+  }
+}
+puts "age repair: $kept_cells cells and $kept_nets nets kept as they are, [dict size $free_cells] cells, [dict size $old_masters] old cells on their nets and [dict size $free_nets] nets free"
+# Pin swaps and gate clones connect a free cell to the nets of its inputs, which may be dont_touch (ODB-0373), so
+# neither runs here.
+set ::env(SKIP_BUFFER_REMOVAL) 1
+set ::env(SKIP_PIN_SWAP) 1
+set ::env(SKIP_GATE_CLONING) 1
+estimate_parasitics -placement
+puts "age repair: before, on placement estimates"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+set ::env(SETUP_SLACK_MARGIN) $::env(AGE_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
+set before_repair [eco_placement]
+# the repair may remove new buffers, so the cells are found again by name afterwards
+set legalised_names [lmap inst $legalised {$inst getName}]
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+puts "age repair: after, on placement estimates"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap input_pins fanout}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap input_pins fanout}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set kept_size 0
+set reverted 0
+dict for {name master} $old_masters {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "age repair: the repair removed the old cell $name"
+  }
+  if {[$inst getMaster] ne $master} {
+    if {[[$inst getMaster] getWidth] == [$master getWidth]} {
+      incr kept_size
+    } else {
+      puts "age repair: $name keeps [$master getName], not [[$inst getMaster] getName]"
+      $inst swapMaster $master
+      incr reverted
+    }
+  }
+}
+puts "age repair: $kept_size old cells resized in place, $reverted took their own masters back"
+set repaired {}
+foreach inst [eco_changed $before_repair] {
+  if {[[$inst getMaster] getName] ni $fill_masters && ![dict exists $old_masters [$inst getName]]} {
+    lappend repaired $inst
+  }
+}
+puts "age repair: [llength $repaired] cells new or resized"
+set legalised {}
+foreach name $legalised_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend legalised $inst
+  }
+}
+if {[llength $repaired]} {
+  set names [dict create]
+  foreach inst $repaired {
+    dict set names [$inst getName] 1
+  }
+  # a repaired cell takes free fill space near where the repair put it, and the cells of the patch that it shares
+  # a row with may move again
+  foreach inst $repaired {
+    lassign [$inst getLocation] x y
+    take_fill $inst $x $y 20
+  }
+  foreach name $legalised_names {
+    set inst [$block findInst $name]
+    if {![dict exists $names $name] && $inst ne "NULL"} {
+      lappend repaired $inst
+    }
+  }
+  set legalised $repaired
+  foreach inst $legalised {
+    dpl::set_padding_inst $inst 1 1
+  }
+  eco_legalise $legalised
+  foreach inst $legalised {
+    dpl::set_padding_inst $inst 0 0
+  }
+}
+
 # nets that lost or gained a pin, and those of the new cells
 set touched [dict create]
 foreach name $patch_nets {
@@ -813,8 +967,40 @@ foreach inst $legalised {
     }
   }
 }
+set touched_count [dict size $touched]
+# the stage's new and repaired cells, for the hold step on the routed layout (age_timing.tcl)
+set report [open $::env(REPORTS_DIR)/6_0_patch_cells.txt w]
+foreach name [lsort [lmap inst $legalised {$inst getName}]] {
+  puts $report $name
+}
+close $report
+# Run R36 kept the wires of old nets beside the new cells, and the route left 1,021 markers between them and the new
+# nets, which a second round of 15 minutes then cleared by routing the nets of every cell within 1 um of a marker.
+# Here the signal nets of every cell within 1 um of a new cell lose their wires before the first route, and so do
+# those of the cell whose scan input stopped each of R36's routes on DRT-1231. Clock nets keep theirs.
+set near 0
+dict for {name net} [eco_nets_around $legalised] {
+  if {![dict exists $touched $name] && [$net getSigType] ne "CLOCK"} {
+    dict set touched $name $net
+    incr near
+  }
+}
+foreach name [list {u_enqueue/port_desc\[36\]$_DFFE_PP_}] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "age patch: $name is not in the layout"
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr near
+    }
+  }
+}
 set released [eco_release $touched]
-puts "age patch: [dict size $touched] nets touched, $released lost their wires"
+puts "age patch: $touched_count nets touched and $near nets beside them, $released lost their wires"
 set report [open $::env(REPORTS_DIR)/6_0_patch_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   puts $report $name

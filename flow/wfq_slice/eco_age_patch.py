@@ -267,9 +267,15 @@ def main():
             points.append(net)
     points.sort()
 
+    # An input held in functional mode (scan_en) is constant only there, so it stands in for no net: run R36's patch
+    # gave a functional gate the scan_en port's net in place of a net that was 0 on every vector.
+    def held_port(design, net):
+        source = design.driver.get(net, ("none",))
+        return source[0] == "leaf" and source[1] in fixed
+
     stable_by_value = {}
     for net, value in old_values.items():
-        if net not in unstable and net not in layout.clock_nets:
+        if net not in unstable and net not in layout.clock_nets and not held_port(layout, net):
             stable_by_value.setdefault(value, net)
 
     edits = AgePatch(args.prefix, removed_flops, layout)
@@ -301,6 +307,10 @@ def main():
         # A decode of one flow is one on few vectors, so a net built on it can equal an unrelated net on every
         # vector (kept_f against rst_n). For the new registers' inputs such nets are built from the synthesis' gates.
         if strict[0] and touches_sparse(net):
+            pass
+        elif value in (0, ALL) and synth.driver[net][0] != "const":
+            # a net that is constant on every vector but is no constant of the synthesis carries no information
+            # to match, so it is built from the synthesis' gates
             pass
         elif value in reuse:
             implemented[net] = reuse[value]
@@ -344,7 +354,7 @@ def main():
     held_reach = unstable_after(edits, patched)
     reuse = {}
     for net, value in patched_values.items():
-        if net not in layout.clock_nets and net not in held_reach:
+        if net not in layout.clock_nets and net not in held_reach and not held_port(patched, net):
             reuse.setdefault(value, net)
     implemented.clear()
     strict[0] = True
