@@ -70,12 +70,9 @@ names = ["test_mode"]
 reason = "the slice's logic has no clock gate and no reset synchronizer, so nothing in it reads test_mode; the port keeps the interface that every level shares"
 
 # Functional ECO on release 1.3's finished slice, for the flow ages. The [frozen] table, with every removed cell named,
-# is written by flow/wfq_slice/age_frozen.py from the patch's report (make age-frozen) and committed.
+# is written by flow/wfq_slice/age_frozen.py from the patch's report and the stage's list of moved old cells (make
+# age-frozen) and committed.
 [[rebuilt]]
 committed = "signoff/wfq_slice_age_frozen.toml"
 built = "build/flow/wfq_slice/age/frozen.toml"
 
-# no start cell moves: the stage legalises only new and repaired cells, with every other cell locked
-[[goal]]
-figure = "cells_moved"
-max = 0

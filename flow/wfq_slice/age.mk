@@ -26,8 +26,12 @@ SLICE_AGE_REPORTS := $(SLICE_WORK)/reports/asap7/wfq_slice/age
 # between the flow-state banks, and the strips beside the banks' inner edges.
 SLICE_AGE_AREAS := 10.0 280.5 64.4 303.2; 57.0 262.0 64.4 280.5; 60.0 236.0 64.4 262.0; 10.0 236.0 14.5 280.5
 SLICE_AGE_VT_MARGIN := 6
-# setup margin in ps of the stage's repair on wires estimated from the placement, ahead of the route
+# setup margin in ps of the stage's repair on wires estimated from the placement, ahead of the route, and the hold
+# margin in ps below which the hold step on the routed layout mends an old net's endpoint (a new net's: 21 ps)
 SLICE_AGE_SETUP_MARGIN := 30
+SLICE_AGE_OLD_HOLD_MARGIN := 10
+# setup margin in ps of the repair on the routed layout's extraction
+SLICE_AGE_ROUTED_SETUP_MARGIN := 10
 SLICE_AGE_PATCH_ARGS = --synth $(SLICE_AGE_SYNTH)/1_synth.odb --liberty $(SLICE_PATCH_LIBERTY) \
   $$(awk '!/^\#/ && NF == 2 { printf " --twin %s=%s", $$1, $$2 }' eco/age/twins) \
   $$(awk '!/^\#/ && NF == 2 { printf " --removed %s=%s", $$1, $$2 }' eco/age/removed) \
@@ -35,7 +39,7 @@ SLICE_AGE_PATCH_ARGS = --synth $(SLICE_AGE_SYNTH)/1_synth.odb --liberty $(SLICE_
   --hold scan_en=0 --ignore 'port:scan_out*'
 
 $(SLICE_WORK)/age.hash: FORCE
-	$(call hash_inputs,flow/wfq_slice/eco_patch.py flow/wfq_slice/eco_age_patch.py flow/wfq_slice/age_apply.tcl flow/wfq_slice/age_timing.tcl flow/wfq_slice/age_reroute.tcl flow/wfq_slice/eco_route.tcl flow/common/eco_steps.tcl flow/common/eco_vt.tcl eco/age/twins eco/age/removed eco/age/differ,age $(SLICE_AGE_VT_MARGIN) $(SLICE_AGE_SETUP_MARGIN) $(SLICE_AGE_AREAS))
+	$(call hash_inputs,flow/wfq_slice/eco_patch.py flow/wfq_slice/eco_age_patch.py flow/wfq_slice/age_apply.tcl flow/wfq_slice/age_timing.tcl flow/wfq_slice/age_reroute.tcl flow/wfq_slice/eco_route.tcl flow/common/eco_steps.tcl flow/common/eco_vt.tcl eco/age/twins eco/age/removed eco/age/differ,age $(SLICE_AGE_VT_MARGIN) $(SLICE_AGE_SETUP_MARGIN) $(SLICE_AGE_OLD_HOLD_MARGIN) $(SLICE_AGE_ROUTED_SETUP_MARGIN) $(SLICE_AGE_AREAS))
 
 # The edits are computed from release 1.3's finished slice and the synthesis with the ages, and the script stops
 # unless the patched netlist equals the synthesis at every register, macro pin and output on fresh random values.
@@ -53,28 +57,40 @@ age_reroute = if $(2) grep -q '^violation type' $(SLICE_AGE_REPORTS)/6_0_patch_d
 	  echo "age reroute: no markers in the route's DRC report, nothing is routed again"; \
 	fi
 
+# the Vt step for setup (release 1.3's), once after the first hold step and once after the second
+SLICE_AGE_VT = $(SLICE_ORFS) FLOW_VARIANT=age ECO_VT_APPROVED=$(abspath $(APPROVED_CELLS)) ECO_VT_MARGIN=$(SLICE_AGE_VT_MARGIN) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_patch_vt run
+
 $(SLICE_WORK)/age.done: $(SLICE_WORK)/scrub.done $(SLICE_AGE_WORK)/synth.done $(SLICE_WORK)/age.hash
 	mkdir -p $(SLICE_WORK)/age
 	openroad -python -exit flow/wfq_slice/eco_age_patch.py --layout $(SLICE_SCRUB_RESULTS)/6_final.odb \
 	  $(SLICE_AGE_PATCH_ARGS) --prefix eco_age --tcl $(SLICE_WORK)/age/patch.tcl --report $(SLICE_WORK)/age/patch.txt
-	$(PYTHON) flow/wfq_slice/age_frozen.py $(SLICE_WORK)/age/patch.txt $(SLICE_AGE_FROZEN_START) $(SLICE_WORK)/age/frozen.toml
-	rm -rf $(SLICE_AGE_RESULTS) $(SLICE_AGE_REPORTS)/6_0_patch_timing.routed
+	rm -rf $(SLICE_AGE_RESULTS) $(SLICE_AGE_REPORTS)
 	$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=age ECO_SOURCE=$(SLICE_SCRUB_RESULTS) \
 	  AGE_PATCH_EDITS=$(SLICE_WORK)/age/patch.tcl "AGE_AREAS=$(SLICE_AGE_AREAS)" AGE_SETUP_MARGIN=$(SLICE_AGE_SETUP_MARGIN) \
 	  RUN_SCRIPT=$(ROOT)/flow/wfq_slice/age_apply.tcl RUN_LOG_NAME_STEM=6_0_patch run
 	$(call age_reroute,6_0_patch_reroute)
 	$(SLICE_ORFS) FLOW_VARIANT=age do-6_report
 	cp $(SLICE_AGE_RESULTS)/6_1_fill.sdc $(SLICE_AGE_RESULTS)/6_final.sdc
-	$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=age \
+	$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=age AGE_OLD_HOLD_MARGIN=$(SLICE_AGE_OLD_HOLD_MARGIN) \
+	  AGE_ROUTED_SETUP_MARGIN=$(SLICE_AGE_ROUTED_SETUP_MARGIN) \
 	  RUN_SCRIPT=$(ROOT)/flow/wfq_slice/age_timing.tcl RUN_LOG_NAME_STEM=6_0_patch_timing run
 	$(call age_reroute,6_0_patch_timing_reroute,test -f $(SLICE_AGE_REPORTS)/6_0_patch_timing.routed &&)
 	$(SLICE_ORFS) FLOW_VARIANT=age do-6_report
 	cp $(SLICE_AGE_RESULTS)/6_1_fill.sdc $(SLICE_AGE_RESULTS)/6_final.sdc
-	$(SLICE_ORFS) FLOW_VARIANT=age ECO_VT_APPROVED=$(abspath $(APPROVED_CELLS)) ECO_VT_MARGIN=$(SLICE_AGE_VT_MARGIN) \
-	  RUN_SCRIPT=$(ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_patch_vt run
+	$(SLICE_AGE_VT)
+	$(SLICE_ORFS) FLOW_VARIANT=age do-6_report
+	cp $(SLICE_AGE_RESULTS)/6_1_fill.sdc $(SLICE_AGE_RESULTS)/6_final.sdc
+	$(SLICE_ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=age AGE_OLD_HOLD_MARGIN=$(SLICE_AGE_OLD_HOLD_MARGIN) \
+	  AGE_TIMING_SETUP=0 AGE_TIMING_ROUTE=near RUN_SCRIPT=$(ROOT)/flow/wfq_slice/age_timing.tcl RUN_LOG_NAME_STEM=6_0_patch_hold run
+	$(call age_reroute,6_0_patch_hold_reroute,test -f $(SLICE_AGE_REPORTS)/6_0_patch_timing.routed &&)
+	$(SLICE_ORFS) FLOW_VARIANT=age do-6_report
+	cp $(SLICE_AGE_RESULTS)/6_1_fill.sdc $(SLICE_AGE_RESULTS)/6_final.sdc
+	$(SLICE_AGE_VT)
 	$(SLICE_ORFS) FLOW_VARIANT=age do-6_report do-gds
 	cp $(SLICE_AGE_RESULTS)/6_1_fill.sdc $(SLICE_AGE_RESULTS)/6_final.sdc
 	$(SLICE_AGE_COMPARE) --layout $(SLICE_AGE_RESULTS)/6_final.odb --report $(SLICE_WORK)/age/compare.txt
+	$(SLICE_AGE_FROZEN)
 	touch $@
 
 # the finished layout against the synthesis with the ages, by simulation at every register, macro pin and output
@@ -90,9 +106,11 @@ age-compare-test: $(SLICE_AGE_WORK)/synth.done $(SLICE_WORK)/scrub.done
 
 # the sign-off's [frozen] table, from the patch's report; signoff/wfq_slice_age_frozen.toml is its committed copy
 SLICE_AGE_FROZEN_START := build/flow/wfq_slice/results/asap7/wfq_slice/scrub/6_final.odb
+SLICE_AGE_FROZEN = $(PYTHON) flow/wfq_slice/age_frozen.py $(SLICE_WORK)/age/patch.txt $(SLICE_AGE_REPORTS)/6_0_patch_moved.txt \
+  $(SLICE_AGE_FROZEN_START) $(SLICE_WORK)/age/frozen.toml
 .PHONY: age-frozen
 age-frozen: $(SLICE_WORK)/age.done
-	$(PYTHON) flow/wfq_slice/age_frozen.py $(SLICE_WORK)/age/patch.txt $(SLICE_AGE_FROZEN_START) $(SLICE_WORK)/age/frozen.toml
+	$(SLICE_AGE_FROZEN)
 	cmp $(SLICE_WORK)/age/frozen.toml signoff/wfq_slice_age_frozen.toml
 
 .PHONY: age-slice

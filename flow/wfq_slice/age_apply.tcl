@@ -157,6 +157,52 @@ foreach entry $patch_held_nets {
 }
 puts "age patch: [llength $patch_removed_flops] registers removed from their chains, $tie_count outputs held by tie cells"
 
+# A net of the patch that carries the same write data to several flow-state banks gets a copy of its driving gate for
+# each bank after the first, so that each bank's pins have a short net of their own, as in release 1.3. In run R37 one
+# gate drove a write-data pin of all four banks, and the repaired net needed wire buffers and read -133 ps at SS.
+set copy_count 0
+foreach name [lsort -unique $patch_cells] {
+  set inst [patch_inst $name]
+  if {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|TIE)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set banks [dict create]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} {
+        dict lappend banks [$load getName] $iterm
+      }
+    }
+    if {[dict size $banks] < 2} {
+      continue
+    }
+    foreach bank [lrange [lsort [dict keys $banks]] 1 end] {
+      incr copy_count
+      set copy [odb::dbInst_create $block [$inst getMaster] eco_age_bank_copy_$copy_count]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+          lappend patch_nets [[$iterm getNet] getName]
+        }
+      }
+      set copy_net [odb::dbNet_create $block eco_age_bank_copy_net_$copy_count]
+      [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+      foreach iterm [dict get $banks $bank] {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      lappend patch_cells eco_age_bank_copy_$copy_count
+      lappend patch_nets [$net getName] [$copy_net getName]
+    }
+  }
+}
+puts "age patch: $copy_count copies of gates that drove several flow-state banks"
+
 # new flops as scan flops
 proc scan_flop {name} {
   set block [ord::get_db_block]
@@ -457,55 +503,6 @@ foreach key [lsort [dict keys $leaves]] {
   puts "age patch: eco_age_clock_branch_$branch_count on [$feed getName] drives [llength $members] leaves"
 }
 
-# scan enable: a buffer for each 64 flops, fed from the existing scan-enable net whose driver is nearest
-set se_nets {}
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm SE] getNet]
-    if {$net ne "NULL" && [lsearch -exact $se_nets $net] < 0} {
-      lappend se_nets $net
-    }
-  }
-}
-set se_drivers {}
-foreach net $se_nets {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend se_drivers [list [$iterm getInst] $net]
-    }
-  }
-}
-set enable_count 0
-foreach key [lsort [dict keys $groups]] {
-  set group [scan $key %d]
-  if {$group % 2} {
-    continue
-  }
-  set members [concat [dict get $groups $key] [dict get $groups [format %02d [expr {$group + 1}]]]]
-  incr enable_count
-  lassign [inst_centre $members] x y
-  set best ""
-  foreach entry $se_drivers {
-    lassign $entry driver feed
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $feed]
-    }
-  }
-  set feed [lindex $best 1]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] eco_age_scan_enable_$enable_count]
-  set net [odb::dbNet_create $block eco_age_scan_enable_net_$enable_count]
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach flop $members {
-    [$flop findITerm SE] connect $net
-  }
-  take_fill $buffer $x $y 10
-  lappend extra_cells $buffer
-  lappend patch_nets [$net getName] [$feed getName]
-}
-
 # Scan: the age flops in four segments of 256 in the order of their flows, each put into one chain after that chain's
 # flop nearest to the segment's start.
 set chains {}
@@ -705,6 +702,36 @@ proc buffer_loads {net loads prefix} {
   return $level
 }
 
+# Scan enable: the age flops' SE pins hang from a tree of their own, 16 pins a buffer by location (buffer_loads), fed
+# by a buffer beside the scan_en input buffer from that buffer's own net, so that the new pins sit no deeper in the
+# tree than the old ones. Run R37 gave each 64 flops one buffer on the nearest old scan-enable net: a row of the grid
+# is some 54 um wide, and the routed nets read 91 fF and 725 ps of slew at SS.
+set se_port_net [[$block findBTerm scan_en] getNet]
+set se_root ""
+foreach iterm [$se_port_net getITerms] {
+  if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    set se_root [[[$iterm getInst] findITerm Y] getNet]
+    set se_input [$iterm getInst]
+  }
+}
+if {$se_root eq ""} {
+  error "age patch: no buffer reads the scan_en port"
+}
+set se_pins [lmap entry $age_flops {[lindex $entry 2] findITerm SE}]
+set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] eco_age_scan_enable_root]
+set se_net [odb::dbNet_create $block eco_age_scan_enable_root_net]
+[$buffer findITerm A] connect $se_root
+[$buffer findITerm Y] connect $se_net
+foreach iterm $se_pins {
+  $iterm connect $se_net
+}
+lassign [$se_input getLocation] x y
+take_fill $buffer $x $y 10
+lappend extra_cells $buffer
+lappend patch_nets [$se_root getName] [$se_net getName]
+set levels [buffer_loads $se_net $se_pins eco_age_scan_enable]
+puts "age patch: [llength $se_pins] scan-enable pins under $levels levels of buffers from [$se_root getName]"
+
 set new_names [dict create]
 foreach name $patch_cells {
   dict set new_names $name 1
@@ -813,12 +840,14 @@ foreach inst $legalised {
 
 # Timing repair before the route (run R36 had none and missed setup by 379 ps at SS on the patch's unsized gates).
 # Only nets that the patch made or changed may be buffered, and only the cells on them sized: every other net and
-# cell is marked dont_touch, so that the old logic keeps its cells, places and wires. The resizer cannot buffer
-# ahead of a dont_touch load (RSZ-3006), so old cells on those nets stay free, and an old cell that the repair gave a
-# master of another width takes its own master back, so that no old cell moves; no buffer is removed. Wires are
-# estimated from the placement for every net, since the new nets have no extraction. Setup is repaired to
-# AGE_SETUP_MARGIN ps and hold to ECO_HOLD_SLACK_MARGIN ps; the routed layout is read and mended again by
-# age_timing.tcl.
+# cell is marked dont_touch, so that the rest of the old logic keeps its cells, places and wires. The resizer cannot
+# buffer ahead of a dont_touch load (RSZ-3006), so old cells on those nets stay free; an old cell that the repair
+# sizes is legalised with the new cells and listed in 6_0_patch_resized.txt, which the sign-off's [frozen] table
+# names (run R37 gave such cells their own masters back, and the paths through them then read -124 to -160 ps at SS
+# after the route). No buffer is removed. Wires are estimated from the placement for every net, since the new nets
+# have no extraction. Setup is repaired to AGE_SETUP_MARGIN ps. Hold is left to the routed layout's extraction
+# (age_timing.tcl): run R37's repair to 21 ps on estimated wires put delay buffers on paths that then missed setup
+# by up to 133 ps after the route.
 set free_nets [dict create]
 foreach name $patch_nets {
   dict set free_nets $name 1
@@ -879,7 +908,6 @@ set before_repair [eco_placement]
 set legalised_names [lmap inst $legalised {$inst getName}]
 repair_design_helper
 repair_timing_helper -setup
-repair_timing_helper -hold
 puts "age repair: after, on placement estimates"
 report_worst_slack -max
 report_tns -max
@@ -892,31 +920,25 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
-set kept_size 0
-set reverted 0
+set resized {}
 dict for {name master} $old_masters {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "age repair: the repair removed the old cell $name"
   }
   if {[$inst getMaster] ne $master} {
-    if {[[$inst getMaster] getWidth] == [$master getWidth]} {
-      incr kept_size
-    } else {
-      puts "age repair: $name keeps [$master getName], not [[$inst getMaster] getName]"
-      $inst swapMaster $master
-      incr reverted
-    }
+    lappend resized $inst
+    puts "age repair: $name [$master getName] -> [[$inst getMaster] getName]"
   }
 }
-puts "age repair: $kept_size old cells resized in place, $reverted took their own masters back"
+puts "age repair: [llength $resized] old cells resized"
 set repaired {}
 foreach inst [eco_changed $before_repair] {
   if {[[$inst getMaster] getName] ni $fill_masters && ![dict exists $old_masters [$inst getName]]} {
     lappend repaired $inst
   }
 }
-puts "age repair: [llength $repaired] cells new or resized"
+puts "age repair: [llength $repaired] new cells"
 set legalised {}
 foreach name $legalised_names {
   set inst [$block findInst $name]
@@ -924,7 +946,8 @@ foreach name $legalised_names {
     lappend legalised $inst
   }
 }
-if {[llength $repaired]} {
+set old_places [dict create]
+if {[llength $repaired] || [llength $resized]} {
   set names [dict create]
   foreach inst $repaired {
     dict set names [$inst getName] 1
@@ -935,6 +958,55 @@ if {[llength $repaired]} {
     lassign [$inst getLocation] x y
     take_fill $inst $x $y 20
   }
+  # A resized old cell grows into the fill beside it, keeping its left edge where it can, and is listed in
+  # 6_0_patch_moved.txt if that moves it, for the sign-off's [frozen] table. One that the fill beside it cannot take
+  # gets its own master back (in the first try of run R38 two buffers sized from BUFx6f to BUFx12f found no room within
+  # the legaliser's reach, DPL-0036).
+  set kept_resized {}
+  foreach inst $resized {
+    set box [$inst getBBox]
+    set row_y [$box yMin]
+    set entries [expr {[dict exists $fills $row_y] ? [dict get $fills $row_y] : {}}]
+    set left [$box xMin]
+    set right [expr {[$box xMin] + [[dict get $old_masters [$inst getName]] getWidth]}]
+    set grown 1
+    while {$grown} {
+      set grown 0
+      foreach entry $entries {
+        lassign $entry fill_min fill_max fill_name
+        if {$fill_max == $left} {
+          set left $fill_min
+          set grown 1
+        } elseif {$fill_min == $right} {
+          set right $fill_max
+          set grown 1
+        }
+      }
+    }
+    set width [[$inst getMaster] getWidth]
+    if {$right - $left < $width} {
+      puts "age repair: [$inst getName] keeps [[dict get $old_masters [$inst getName]] getName], no room for [[$inst getMaster] getName]"
+      $inst swapMaster [dict get $old_masters [$inst getName]]
+      continue
+    }
+    dict set old_places [$inst getName] [$inst getLocation]
+    set place [expr {min([$box xMin], $right - $width)}]
+    $inst setLocation $place $row_y
+    set kept {}
+    foreach entry $entries {
+      lassign $entry fill_min fill_max fill_name
+      if {$fill_max > $place && $fill_min < $place + $width} {
+        incr fill_removed
+        odb::dbInst_destroy [$block findInst $fill_name]
+      } else {
+        lappend kept $entry
+      }
+    }
+    dict set names [$inst getName] 1
+    lappend repaired $inst
+    lappend kept_resized $inst
+  }
+  set resized $kept_resized
   foreach name $legalised_names {
     set inst [$block findInst $name]
     if {![dict exists $names $name] && $inst ne "NULL"} {
@@ -942,14 +1014,27 @@ if {[llength $repaired]} {
     }
   }
   set legalised $repaired
+  # resized old cells take no padding, so that one that fits stays where it is
   foreach inst $legalised {
-    dpl::set_padding_inst $inst 1 1
+    if {![dict exists $old_places [$inst getName]]} {
+      dpl::set_padding_inst $inst 1 1
+    }
   }
   eco_legalise $legalised
   foreach inst $legalised {
     dpl::set_padding_inst $inst 0 0
   }
 }
+set moved 0
+set report [open $::env(REPORTS_DIR)/6_0_patch_moved.txt w]
+dict for {name place} $old_places {
+  if {[[$block findInst $name] getLocation] ne $place} {
+    puts $report $name
+    incr moved
+  }
+}
+close $report
+puts "age repair: $moved of the [llength $resized] resized old cells moved"
 
 # nets that lost or gained a pin, and those of the new cells
 set touched [dict create]
@@ -974,33 +1059,21 @@ foreach name [lsort [lmap inst $legalised {$inst getName}]] {
   puts $report $name
 }
 close $report
-# Run R36 kept the wires of old nets beside the new cells, and the route left 1,021 markers between them and the new
-# nets, which a second round of 15 minutes then cleared by routing the nets of every cell within 1 um of a marker.
-# Here the signal nets of every cell within 1 um of a new cell lose their wires before the first route, and so do
-# those of the cell whose scan input stopped each of R36's routes on DRT-1231. Clock nets keep theirs.
+# Every signal net loses its wires and is routed again from the global route's guides; clock nets keep theirs. Run
+# R36 kept the wires of old nets beside the new cells, and its route left 1,021 markers between them and the new
+# nets. Run R37 released the nets of every cell within 1 um of a new cell as well: its route left 288 markers in the
+# enqueue's upper part and the band above it, its repair rounds stopped three times on DRT-1231 at new flops' pins
+# and left 804, where routing every signal net again then left none; the slice's first ECO (run R13) had met the same
+# stops until every net was routed again.
 set near 0
-dict for {name net} [eco_nets_around $legalised] {
+dict for {name net} [eco_signal_nets] {
   if {![dict exists $touched $name] && [$net getSigType] ne "CLOCK"} {
     dict set touched $name $net
     incr near
   }
 }
-foreach name [list {u_enqueue/port_desc\[36\]$_DFFE_PP_}] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    puts "age patch: $name is not in the layout"
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && ![dict exists $touched [$net getName]]} {
-      dict set touched [$net getName] $net
-      incr near
-    }
-  }
-}
 set released [eco_release $touched]
-puts "age patch: $touched_count nets touched and $near nets beside them, $released lost their wires"
+puts "age patch: $touched_count nets touched and $near other signal nets, $released lost their wires"
 set report [open $::env(REPORTS_DIR)/6_0_patch_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   puts $report $name
