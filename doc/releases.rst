@@ -335,8 +335,13 @@ configuration runs ``age_wrap`` as an extra bench.
 Layout
 ------
 
-The slice is to be a functional ECO of release 1.3's finished slice (``make age-slice``), and the top's own layout
-is to stay unchanged, with its GDS merged with the new slice (``make age-top``). The first attempt, run R36, adds 5,713
-cells and 423 clock, scan-enable, tie and buffer cells, removes 1,587 gates and the scrub's 83 flops, and routes with no marker, but reads setup
--379 ps at SS and hold -42.5 ps at FF, because the stage neither sizes nor buffers the patch's gates and repairs no
-hold. Release 1.4 is therefore not signed off at either level.
+The slice is a functional ECO of release 1.3's finished slice (``make age-slice``), and the top's own layout is to
+stay unchanged, with its GDS merged with the new slice (``make age-top``). The first attempt, run R36, added 5,713
+cells and 423 clock, scan-enable, tie and buffer cells, removed 1,587 gates and the scrub's 83 flops, and routed
+with no marker, but read setup -379 ps at SS and hold -42.5 ps at FF, because the stage neither sized nor buffered
+the patch's gates and repaired no hold. Runs R37 and R38 (``runs/r37_age_timing.rst``) add a repair of the new logic
+on estimated wires, a copy of each write-data gate for each flow-state bank, a scan-enable tree of the age flops' own,
+a route of every signal net, and a repair of setup and hold on the extraction with a second route, then a second
+hold step and release 1.3's Vt step. Run R38 routes with no marker and reads setup +7.89 ps at SS and hold +2.96 ps at FF in the flow's final report;
+sign-off has not judged it, so the slice is not signed off. The top has not been merged
+with this slice, so release 1.4 is not released.

@@ -70,6 +70,9 @@ The records below describe each run that decided something.
    * - R36
      - Release 1.4: the flow ages as a functional ECO of release 1.3's slice, routed with no marker but far from
        timing (``r36_age_eco.rst``)
+   * - R37, R38
+     - Release 1.4's slice again, with repair of the new logic on estimated wires and on the extraction, routes of
+       every signal net, and hold steps on the routed layout (``r37_age_timing.rst``)
    * - M01
      - Mutants at the top
    * - M02
