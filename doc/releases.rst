@@ -342,6 +342,8 @@ with no marker, but read setup -379 ps at SS and hold -42.5 ps at FF, because th
 the patch's gates and repaired no hold. Runs R37 and R38 (``runs/r37_age_timing.rst``) add a repair of the new logic
 on estimated wires, a copy of each write-data gate for each flow-state bank, a scan-enable tree of the age flops' own,
 a route of every signal net, and a repair of setup and hold on the extraction with a second route, then a second
-hold step and release 1.3's Vt step. Run R38 routes with no marker and reads setup +7.89 ps at SS and hold +2.96 ps at FF in the flow's final report;
-sign-off has not judged it, so the slice is not signed off. The top has not been merged
+hold step and release 1.3's Vt step. Run R38 routes with no marker and passes sign-off's slack check (setup +7.89 ps at SS, hold +2.96 ps), but its
+sign-off fails on the clock slew of 14 new flops (74.4 ps at TT against 60 ps), so the slice is not signed off. The
+slice's mutants reach 27 of 30 with the extra bench ``age_wrap`` and 25 of 30 (83.3%) with the bench alone, which is
+what a release counts, against 85%. The top has not been merged
 with this slice, so release 1.4 is not released.

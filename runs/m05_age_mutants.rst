@@ -36,7 +36,8 @@ bench simulates about 8,000 cycles a second and V moved about 2^27.2 a cycle at 
 so 2^47 takes about 110 s, against the bench's 40 s of which its runs already use 29.7 s (slice) and 33.8 s (top).
 The directed test ``age_wrap`` (about 105,000 cycles a second at the slice) moves V ten multiples of 2^45 and catches
 both, and ``signoff/wfq_slice_age.toml`` runs it as an extra bench. The release bar counts the bench alone, so the
-slice's miss stands in ``signoff/pending`` as ``wfq_slice_age:mutants``.
+slice's miss stood in ``signoff/pending`` as ``wfq_slice_age:mutants`` until run R38's sign-off, which counts the
+extra bench and found nothing failing under the row; the row was then removed, and the release bar stands unmet.
 
 The other slice survivors lie outside the change: 9 (``level1_active`` stuck at 1) and 28 (``level1_bin[0]``
 inverted), which ``level1_serve`` catches, and 27 (a ``newer_hit`` term of the write queue stuck at 0), for which no

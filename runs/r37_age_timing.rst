@@ -4,8 +4,9 @@ Timing of the flow ages' ECO (release 1.4, runs R37 and R38)
 Runs R37 and R38 make release 1.4's slice again as a functional ECO of release 1.3's finished slice (``make
 age-slice``), after run R36 had routed it with no marker but missed setup by 379 ps at SS and hold by 42.5 ps at FF.
 Both route with no marker. R37 misses setup by 358 ps at SS. R38 reads setup +7.89 ps at SS and hold +2.96 ps at FF in the flow's
-final report, after a repair on the routed layout's extraction and two hold steps. Sign-off has not judged it, so
-the slice is not signed off, and the top was not merged with it.
+final report, after a repair on the routed layout's extraction and two hold steps. Its sign-off fails on the clock
+slew of 14 new flops (74.4 ps at TT against 60 ps), so the slice is not signed off, and the top was not merged with
+it.
 Threads are pinned as in R36: four for every step and eight for the ECO's routes.
 
 Run R37
@@ -144,7 +145,7 @@ On the layout before the second hold step:
 
 The frozen check was run alone, with the table that ``flow/wfq_slice/age_frozen.py`` writes from the patch's report
 and the stage's list of the six old cells that moved; no other sign-off check ran on that layout. The figures above
-are the flow's own final report, not sign-off's.
+are the flow's own final report; sign-off's follow below.
 
 .. image:: images/wfq_slice_r38_age.png
    :width: 200
@@ -153,10 +154,34 @@ R38's layout after its first hold step and the Vt step (the second hold step add
 cells, the new flops and their clock, scan-enable and delay buffers in magenta, in the band between the four
 flow-state banks above the enqueue.
 
+Sign-off
+--------
+
+``signoff run signoff/wfq_slice_age.toml -j 10 --record`` on R38's final layout gave SIGNOFF FAIL with 28 checks
+passed (14 minutes at ten jobs):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed      setup +7.886 ps at SS, hold +2.958 ps
+   PASS  frozen       6 of 6 items passed        1,678 placement and 1,149 clock-tree changes listed
+   PASS  equiv, rtl, gatesim, bench, coverage, lvs, drc, routing, ir, power, electrical, crossings, rebuilt, goals
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 74.385 ps (at most 60), u_enqueue/age_low[368]$_DFF_P_/CLK; 14 of 7463 pins over
+   FAIL  mutants      2 of 3 items passed
+         fail pending/*: nothing fails under the pending row wfq_slice_age:mutants: remove the row
+
+The clock slew misses lie on the new leaves: each BUFx12f leaf drives 32 age flops along a row of the grid some
+54 um wide, and the far flops see 74 ps at TT. The stage needs smaller leaves (16 flops) or leaves in the middle of
+their rows. The mutant check passes in this run, with ``age_wrap`` as extra bench (27 of 30), so the pending row
+``wfq_slice_age:mutants`` was removed; the release bar, which counts the bench alone (25 of 30, 83.3%, record
+M05), is therefore unmet without a pending row, and a release run will fail on it. The run wrote its 29 figures to
+``runs/signoff.csv``.
+
 What remains
 ------------
 
-* A sign-off of ``wfq_slice_age`` on this layout. ``make age-slice`` has not run in one piece with the stage as
+* The clock slew of the new leaves (above), then a sign-off of ``wfq_slice_age`` that passes. ``make age-slice`` has
+  not run in one piece with the stage as
   committed: R38's steps after the stage's route were run by hand in the recipe's order, with the stage's scripts as
   committed, except that the first hold step was first tried in a form that gave old cells their masters back and
   was stopped in its route, and the second hold step first stopped on reading a setup margin that it does not use.
@@ -169,5 +194,5 @@ What remains
 Not done
 --------
 
-Sign-off of ``wfq_slice_age`` and ``wfq_top_age`` did not run, and release 1.3 stays the current release.
+Sign-off of ``wfq_top_age`` did not run, and release 1.3 stays the current release.
 

@@ -40,4 +40,4 @@ R35,2026-12-27,wfq_slice,e3c2c04,functional ECO of the scrub's force rule on rel
 R35t,2026-12-27,wfq_top,e3c2c04,release 1.0 top merged with the scrub slice on its fresh views (signoff),+13.3,0,+8.1,0,0,694.2x361.8,32088,"slice views move up to 9.78 ps (hold, SS); first wfq_top_scrub run FAIL on levels only (began before the slice's run ended, 7.03 mW without slice power); second run ended by out-of-memory; third SIGNOFF PASS (30 checks, recorded; 665.3 mW, IR 2.176%); flat timing, IR split (2.855%), scan shift, port skew, floorplan checks and audits pass; release bars pass"
 R36,2026-12-27,wfq_slice,a79eee4+wip,functional ECO of the flow ages on release 1.3's slice (final report; stage stopped in the Vt step),-379.0,-232.08,-42.5,0,0,74.358x304.56,62741,"5713 cells added (1026 flops), 1587 gates and 83 scrub flops removed; 6136 new cells placed in fill below 70% a 5 um bin; route left 1021 markers, the repair at 1 um routed 11231 nets to 0 markers; new gates unsized and unbuffered (NOR2x1 on four banks' write data, 726 ps slew), hold on chain links between new clock leaves; Vt step STA-2204; not signed off"
 R37,2026-12-27,wfq_slice,2a52d16,functional ECO of the flow ages with repair on estimated wires (extraction after a route of every signal net),-357.9,-260.62,-0.03,0,0,74.358x304.56,62741,"patch 5433 cells (no held port or constant net reused), 1589 gates and 83 scrub flops removed; repair_design 270 buffers, setup to 30 ps and hold to 21 ps (62 buffers) on placement estimates (-13.5 ps after); route with nets near new cells released left 288 markers, local repair at 1 and 5 um stalled at 804 (3 DRT-1231 stops), route of all 63524 signal nets 0 markers; fails on age-flop scan enable (91 fF, 725 ps slew), reverted upsizes on init_count[7] paths and write data shared by four banks; not signed off"
-R38,2026-12-28,wfq_slice,26e8e61,functional ECO of the flow ages with bank copies of write-data gates and own scan-enable tree; repair on the extraction and two hold steps (final report),+7.89,0,+2.96,0,0,74.358x304.56,62741,"144 write-data gate copies; scan-enable tree 1024 pins under 2 levels; repair on estimates +7.6 ps; route of all signal nets 0 markers; extraction -124.3 ps (patch gates at synthesis sizes on nets three times the estimate); setup repair on the extraction +4.4 ps and 240 hold buffers, second route of all nets 0 markers, +4.92/-15.10; Vt 1 swap +8.14; second hold step 94 buffers, 3749 nets near them routed, 0 markers, +7.89/+2.96, Vt 0 swaps; compare PASS and signoff --only frozen PASS before the second hold step; not signed off"
+R38,2026-12-28,wfq_slice,26e8e61,functional ECO of the flow ages with bank copies of write-data gates and own scan-enable tree; repair on the extraction and two hold steps (signoff),+7.89,0,+2.96,0,0,74.358x304.56,62741,"144 write-data gate copies; scan-enable tree 1024 pins under 2 levels; repair on estimates +7.6 ps; route of all signal nets 0 markers; extraction -124.3 ps (patch gates at synthesis sizes on nets three times the estimate); setup repair on the extraction +4.4 ps and 240 hold buffers, second route of all nets 0 markers, +4.92/-15.10; Vt 1 swap +8.14; second hold step 94 buffers, 3749 nets near them routed, 0 markers, +7.89/+2.96, Vt 0 swaps; compare PASS and signoff --only frozen PASS before the second hold step; wfq_slice_age SIGNOFF FAIL, 28 checks passed: clocks (slew 74.4 ps at TT on 14 age-flop clock pins, limit 60) and mutants (pending row with nothing under it, removed; 27/30 with age_wrap, 25/30 bench alone); 29 figures recorded; not signed off"

@@ -16,6 +16,35 @@ wfq_slice,setup_slack_ns,0.005874
 wfq_slice,synth_cells,57203
 wfq_slice,timed_endpoints,27988
 wfq_slice,wire_length_um,377899
+wfq_slice_age,bench_migrating_deq_permille,973
+wfq_slice_age,bench_migrating_enq_permille,981
+wfq_slice_age,bench_pull_latency_max_cycles,4
+wfq_slice_age,bench_steady_bank_deq_permille,1000
+wfq_slice_age,bench_steady_bank_enq_permille,1000
+wfq_slice_age,bench_steady_bank_ready_low_cycles,0
+wfq_slice_age,bench_steady_burst_deq_permille,1000
+wfq_slice_age,bench_steady_burst_enq_permille,1000
+wfq_slice_age,bench_steady_burst_ready_low_cycles,0
+wfq_slice_age,bench_steady_deq_permille,1000
+wfq_slice_age,bench_steady_enq_permille,1000
+wfq_slice_age,bench_steady_order_deq_permille,1000
+wfq_slice_age,bench_steady_order_enq_permille,1000
+wfq_slice_age,bench_steady_order_ready_low_cycles,0
+wfq_slice_age,bench_steady_pair_deq_permille,1000
+wfq_slice_age,bench_steady_pair_enq_permille,1000
+wfq_slice_age,bench_steady_pair_ready_low_cycles,0
+wfq_slice_age,cell_area_um2,8095.2
+wfq_slice_age,core_area_um2,21832.7
+wfq_slice_age,die_area_um2,22646.5
+wfq_slice_age,excepted_endpoints,0
+wfq_slice_age,exceptions,4
+wfq_slice_age,hold_slack_ns,0.002958
+wfq_slice_age,period_ns,1.176
+wfq_slice_age,power_mw,83.7182
+wfq_slice_age,setup_slack_ns,0.007886
+wfq_slice_age,synth_cells,62741
+wfq_slice_age,timed_endpoints,31832
+wfq_slice_age,wire_length_um,449365
 wfq_slice_eco,bench_migrating_deq_permille,973
 wfq_slice_eco,bench_migrating_enq_permille,981
 wfq_slice_eco,bench_pull_latency_max_cycles,4
